@@ -62,6 +62,9 @@ set_input_delay {*}$core -max 420 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$config -max 420 [get_ports cfg_rst_n]
 set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+# Both resets are asynchronous at the pins and enter two-flop synchronizers,
+# whose first stage may go metastable; only their setup bound is kept.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
