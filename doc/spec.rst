@@ -1,0 +1,675 @@
+=================
+ARL specification
+=================
+
+Function
+========
+
+The ARL is the downstream aggregate rate limiter of the OLT. It shapes 1,024
+subscriber aggregates, and every aggregate has two members, a low-latency
+member (LL, class 0) and a best-effort member (BE, class 1). A member is
+numbered ``{aggregate[9:0], class}``, so there are 2,048 members. The queue
+manager (QM) tells the ARL about the head packet of every member with an event,
+and the ARL answers with grants, one member at a time, in the order that the
+virtual-clock rule gives. A grant lets the QM send that member's head packet.
+
+Every aggregate keeps a theoretical arrival time (TAT). The aggregate may
+depart when its TAT is not ahead of ``now``, and every departure pushes the TAT
+forward by the packet's length times the aggregate's increment. The aggregates
+that have a backlogged member wait in a heap ordered by TAT. Each departure
+takes one slot of eight core cycles, so the ARL grants at most
+850 MHz / 8 = 106.25 million packets per second, against the 60 million that
+four 10 Gb/s ports need at 64 bytes.
+
+Inside a departing aggregate, the LL member goes first as long as its own
+virtual time (VT) is not ahead of ``now``. Its VT is charged with the
+increment scaled up by the LL weight shift, so LL may take the lead for
+1/2^shift of the aggregate's rate. Beyond that share the BE member goes first,
+and LL goes only when BE has nothing to send.
+
+The ports and registers are specified in the ARL interface specification. This
+document describes how the block does its job and how it is built.
+
+Virtual-clock rule
+==================
+
+The rule follows the thesis on ATM switch interconnection and gated virtual
+clock scheduling, Section 4.2. Equation 4.1 gives the expected delivery time of
+packet k at a reference server of period T as d(k) = max(t(k), d(k-1)) + T,
+where t(k) is the arrival time. Equation 4.2 orders arrival, head-of-line time,
+departure and expected delivery, and equation 4.3 shows that the arrival time
+may be replaced by the time h(k) at which the packet becomes the head of its
+stream, so d(k) = max(h(k), d(k-1)) + T. The ARL sees only head packets, so it
+uses equation 4.3, with the period T scaled by the packet length.
+
+The aggregate's TAT holds d(k-1), the expected delivery time of its last
+packet. When an event makes an idle aggregate backlogged, its TAT becomes
+max(TAT, now), which is max(h(k), d(k-1)), and packet k departs once ``now``
+reaches it. The departure adds the packet's charge, so the TAT becomes d(k).
+For a member that stays backlogged, the next head appears when the previous
+packet departs, which can be a little after that packet was due. The ARL does
+not count that lateness, up to a limit W, so that a busy aggregate keeps its
+configured rate (section Lateness allowance).
+
+Time base
+---------
+
+``now`` is a 22-bit count of ticks. A tick is 2^TICK_SHIFT core cycles, where
+TICK_SHIFT is a register field from 0 to 7. ``now`` only advances while the
+shaper is enabled and the grant FIFO has space (fewer than four grants), so a
+stalled QM or a disabled shaper does not age the keys. A 7-bit prescaler counts
+those running cycles and ``now`` steps by one when its low TICK_SHIFT bits are
+all ones. Both reset to 0 with the core. Initialization does not stop ``now``.
+
+Times wrap, so they are compared by difference. A time a is not ahead of b when
+(a - b) mod 2^22 is 0 or at least 2^21, and a is ahead of b otherwise. This
+orders two times correctly as long as they lie less than 2^21 ticks apart.
+
+Every slot samples ``now`` and the lateness allowance W during its phase 0, as
+now_s and W_s. All compares and charges of the slot use these samples, and the
+slot's floor is floor_s = (now_s - W_s) mod 2^22.
+
+Increment and charge
+--------------------
+
+The increment is an unsigned 16-bit number with 10 fraction bits. It gives the
+aggregate's cost in ticks per byte, times 1,024. A departure of L bytes charges
+
+    charge = (L x increment) >> 10
+
+ticks. The product of a 14-bit length and a 16-bit increment has 30 bits, so the
+charge is at most (16,383 x 65,535) >> 10 = 1,048,496 ticks, below 2^20 - 1.
+The member's VT is charged the same way with ``increment << shift`` in place of
+the increment. A register write whose scaled increment would not fit 16 bits is
+refused, so the scaled increment is always exact and the member shares stay as
+configured.
+
+On a departure, with x the old TAT (or VT) and q its charge, the new value is
+computed by the saturating rule sat(x, q):
+
+1. base = x if x is ahead of floor_s, else floor_s.
+2. d = base - now_s, read as a signed 22-bit number.
+3. e = d + q, limited to 2^20 - 1.
+4. The result is (now_s + e) mod 2^22.
+
+The floor keeps lateness up to W (section Lateness allowance), and the limit
+keeps every lead within a quarter window (section Wrap window).
+
+As an example, take an aggregate limited to 1 Gb/s at TICK_SHIFT 0. A tick is
+then one core cycle, and a byte takes 850 MHz / 125 MB/s = 6.8 ticks, so the
+increment is 6.8 x 1,024 = 6,963. A 1,500-byte packet charges
+(1,500 x 6,963) >> 10 = 10,199 ticks, which is 12.0 us.
+
+Rate range and accuracy
+-----------------------
+
+The rate is 1,024 / increment bytes per tick, and a tick lasts
+2^TICK_SHIFT / 850 MHz. The slowest rate has increment 65,535. The table shows
+four settings, with the increment closest to 10 Gb/s and the step between two
+neighbouring increments, which is about 1 / increment of the rate.
+
+============  =========  ============  =============  ==========
+TICK_SHIFT    tick       slowest rate  10 Gb/s incr.  rate step
+============  =========  ============  =============  ==========
+0             1.18 ns    106 Mb/s      696            0.14%
+2             4.71 ns    26.6 Mb/s     174            0.57%
+4             18.8 ns    6.64 Mb/s     44             2.3%
+7             151 ns     830 kb/s      5              20%
+============  =========  ============  =============  ==========
+
+A small TICK_SHIFT gives fine steps at high rates, and a large one reaches slow
+rates. At TICK_SHIFT 0 every rate from 106 Mb/s to 10 Gb/s can be set with a
+step of at most 0.15%, and slower tiers need a larger setting.
+
+The shift right truncates the charge, so every packet is charged less than one
+tick too little and an aggregate never runs slower than configured because of
+it. The error is largest for short packets at high rates. At TICK_SHIFT 0 and
+10 Gb/s, a 64-byte packet costs 43.5 ticks and is charged 43, which is 1.2%
+fast, while a 1,500-byte packet is charged 1,019 of 1,019.5 ticks.
+
+Lateness allowance
+------------------
+
+A departure can come later than its TAT for two reasons. The loop looks at the
+head only at the start of each slot, which costs up to 7 cycles, and up to
+1,023 other due aggregates can stand ahead of it in the heap, which costs up
+to 1,023 slots. The worst departure is therefore 7 + 1,023 x 8 = 8,191 cycles
+late, which is at most 8,192 ticks at any TICK_SHIFT.
+
+Without the floor, a late departure would restart the charge from ``now`` and
+the lost time would lower the aggregate's rate (the ARL design review, finding
+R4). With base = max(x, now - W), a departure that is at most W late keeps its
+place on the reference server's schedule, and lateness beyond W is forgiven.
+The default W is 8,192 ticks, which covers the worst case above. The register
+accepts values up to 65,536.
+
+Wrap window
+-----------
+
+Heap keys are compared with each other, so every live TAT and VT must stay
+within a quarter window (2^20 ticks) of ``now`` on each side. Two such times
+then differ by less than 2^21 and the wrap compare orders them correctly.
+
+Leads are bounded by the saturating rule, which never sets a value more than
+2^20 - 1 ticks ahead of now_s. An insertion sets the key to max(TAT, now),
+which is never ahead of ``now`` by more than the TAT already was.
+
+Lags are bounded by the floor. A departure never sets a key behind floor_s, so
+a key lags ``now`` by at most W when it is set. Once it lags by more than W,
+every other departure is keyed after it, and it is served within one pass over
+a full heap, 1,024 slots or 8,192 cycles, which is at most 8,192 ticks. A key
+therefore lags by at most 65,536 + 8,192 = 73,728 ticks, well below 2^20.
+Because ``now`` holds while the grant FIFO is full or the shaper is disabled,
+these bounds do not depend on how long the QM stalls.
+
+Idle members and idle aggregates are not in the heap, but their VT and TAT are
+read again later. The scrubber (section Scrubber) sets each VT, and the TAT of
+an aggregate out of the heap, to floor_s when it is behind it. A sweep of the
+1,024 rows takes 8,192 cycles when the scrubber is not made to skip, so those
+lags stay below W plus 8,192 ticks.
+
+Aggregate table
+===============
+
+Row
+---
+
+The table holds one 128-bit row per aggregate in four ``fakeram_256x128``
+banks. The bank is ``aggregate[1:0]`` and the row is ``aggregate[9:2]``. The
+macro has no write mask, so every write is a whole-row write, and the seven
+unused bits are written as 0.
+
+=========  ======================================================
+bits       field
+=========  ======================================================
+[21:0]     TAT
+[37:22]    increment (ticks per byte times 1,024)
+[41:38]    LL weight shift
+[45:42]    BE weight shift
+[67:46]    LL VT
+[81:68]    LL head length
+[82]       LL backlogged
+[104:83]   BE VT
+[118:105]  BE head length
+[119]      BE backlogged
+[120]      in-heap
+[127:121]  zero
+=========  ======================================================
+
+Access calendar
+---------------
+
+The four banks share one address and write bus and one read bus, and every
+cycle of the slot belongs to one agent. An access "at phase p" is captured by
+the macro at the end of phase p, and its read data comes out during phase p+1.
+The agent presents its request during phase p-1 and the table registers it, so
+the macro pins are driven from registers.
+
+=====  ==================================================
+phase  access
+=====  ==================================================
+0      loop read of the head aggregate's row
+1      event read
+2      scrubber read (the sweep may read too)
+3      event write
+4      AXI read (table window)
+5      scrubber or initialization-sweep write
+6      loop write-back
+7      AXI write (table window)
+=====  ==================================================
+
+An agent that has nothing to do in a slot leaves its cycle idle. Every agent
+reads and writes a row inside one slot, so two agents can only meet on a row
+within one slot. The loop owns its row from phase 0 to phase 6. An event or an
+AXI configuration write for that row is merged into the loop's write-back
+(section Merges), and the scrubber skips any row that the loop, the slot event
+or the AXI access uses in its slot. The event's read and write (phases 1 and 3)
+come before the AXI read and write (phases 4 and 7), so an event and an AXI
+access on one row simply take effect in that order. During an initialization
+the loop, the events and the scrubber stop, and only the sweep and AXI
+accesses use the table.
+
+Departure loop
+==============
+
+The loop is active in a slot when the head register holds an entry, the shaper
+is enabled and no initialization is in progress. It takes eight cycles, one
+slot, and it cannot be pipelined further because the next slot needs the head
+that it leaves behind.
+
+=====  ==================================================================
+cycle  step
+=====  ==================================================================
+C0     now_s and W_s sampled, head key compared with now_s, row read
+C1     table macro read (240 ps derated) and read bus
+C2     member choice, both scaled increments formed, then a select
+C3     first stage of the two 14x16 multiplies, floor compares
+C4     second multiply stage, floor compares completed
+C5     saturate, select and add for TAT and VT
+C6     write-back, new key against tree root and pending insertion,
+       grant pushed into the FIFO
+C7     head register updated, first tree operation issued
+=====  ==================================================================
+
+In C0 the head is due when its key is not ahead of now_s, and there is space
+when the grant FIFO holds fewer than four grants. The member c is chosen from
+the row R in this order:
+
+1. LL, if LL is backlogged and the LL VT is not ahead of now_s.
+2. BE, if BE is backlogged.
+3. LL, if LL is backlogged.
+
+The aggregate departs when it is due, there is space and a member was chosen.
+It is then charged with R's length of c, R's increment and R's shift of c. TAT
+and the VT of c take their new values by the saturating rule, c's backlogged
+bit is cleared, and its length is kept. The grant ``{aggregate, c}`` enters the
+FIFO at the end of C6. The BE VT is charged like the LL VT and can be read
+through the registers, but only the LL VT takes part in the member choice.
+
+Merges
+------
+
+The loop's row can also be the target of the slot's event or of an AXI
+configuration write. Both are merged into the loop's write-back instead of
+writing the row themselves:
+
+* The event sets its member's length and backlogged bit, unless the loop
+  departs that same member. In that case the grant wins and the event is
+  discarded, since the QM reports the member again once it has taken the grant.
+* The AXI write replaces the increment and both shifts. The loop still charges
+  this departure with the configuration it read.
+
+Whether the aggregate stays in the heap is decided on the merged row. If no
+member is backlogged it leaves the heap (in-heap written 0), with a grant only
+if it departed. Otherwise it stays, with the new key TAT' after a departure and
+with its old key when it did not depart. The loop always writes the merged row
+back in C6 when it is active. Deciding on the merged row keeps an event that
+lands in the aggregate's removal slot from stranding it (the ARL design review,
+finding R1).
+
+A head with no backlogged member (after the QM dropped its last packet) leaves
+the heap in its own slot without a grant. A head that is not due, or a full
+FIFO, gives no departure, and the head logic still takes the slot's pending
+insertion.
+
+Heap
+====
+
+Order and head logic
+--------------------
+
+The heap holds an entry ``{key[21:0], aggregate[9:0]}`` for every aggregate
+with a backlogged member, at most 1,024. The key always equals the TAT in the
+aggregate's row. Entries are totally ordered. An entry e1 comes before e2 when
+the keys differ and key1 is not ahead of key2, or when the keys are equal and
+aggregate1 is the smaller number. Because the order is total, the departure
+order does not depend on the shape of the tree, and a reference model may keep
+the heap as a set and take its minimum.
+
+The head register holds the minimum entry and sits in the departure loop. In
+every slot, from the values of C6, the head logic looks at up to three
+entries: the loop's result ``cur`` (the new entry after a departure, the old
+head if it stayed without departing, none if it left or there was no head),
+the slot's pending insertion P from the event unit, and the tree root T. It
+keeps the minimum in the head register and sends the others into the tree.
+
+========  ==============  ==============================================
+new head  others present  tree operations
+========  ==============  ==============================================
+T         cur and P       replace-root with the smaller, insert the larger
+T         cur or P        replace-root with the one present
+T         neither         delete-root
+cur       P               insert P
+P         cur             insert cur
+========  ==============  ==============================================
+
+There are at most two tree operations per slot. The first is issued in C7 and
+the second four cycles later, in C3 of the next slot.
+
+Tree
+----
+
+The tree (``arl_heap``) has ten levels below the head register with 1,023
+nodes, so head and tree hold exactly 1,024 entries. Level l has 2^(l-1) nodes.
+The upper levels are flops, and every deeper level keeps its nodes as sibling
+pairs in 1R1W macros, one 64-bit word per pair (left child in the low half), so
+one read returns both children.
+
+=====  =====  ====================================================
+level  nodes  storage (FLOP_LEVELS = 6)
+=====  =====  ====================================================
+1-6    1-32   flops
+7      64     ``fakeregfile_64x64``, 32 of its words used
+8      128    ``fakeregfile_64x64``
+9      256    ``fakeregfile_128x64``
+10     512    two ``fakeregfile_128x64``, pair index bit 7 selects
+=====  =====  ====================================================
+
+At FLOP_LEVELS = 5, level 6 moves into two ``fakeregfile_32x46``, one holding
+the left and one the right siblings at the pair index, and the timing below
+holds with level 6 read from them. Both ports of every 1R1W macro take
+``clk``.
+
+Every node keeps a free count F(n) in flops, the number of free places in its
+subtree (11 - l bits at level l, a valid bit at level 10), about 2,040 bits in
+all. A node is empty when F(n) equals its subtree size, and an empty node
+always has an empty subtree. The tree runs three operations top-down, one level
+per stage:
+
+insert(e)
+    At an empty node, e is placed. Otherwise the node keeps the smaller of e
+    and its own entry and carries the other on, to the left child if that has a
+    free place and to the right child otherwise. F decrements along the path.
+
+replace-root(e)
+    The node takes its smaller non-empty child's entry and carries e down to
+    that child, if the child comes before e. Otherwise the node takes e and the
+    operation ends.
+
+delete-root
+    A hole starts at the root. The hole takes its smaller non-empty child's
+    entry and moves down to that child, until it reaches a node with no
+    children, which becomes empty. F increments along the path.
+
+``clear`` empties the tree in one cycle and is used only when no operation is
+in flight.
+
+Stage timing
+------------
+
+An operation issued in cycle t decides level l in cycle t + 3l - 2, so the
+levels are three cycles apart. The pair word of level l+1 that this decision
+needs is read two cycles before it, once the level l-1 decision has given its
+address. A write is captured in the cycle after the decision.
+
+=====  ========  ========================  ========================
+level  decision  child pair word read      write captured
+=====  ========  ========================  ========================
+1      t + 1     fixed word (flops)        t + 2
+2      t + 4     t + 2 (flops)             t + 5
+5      t + 13    t + 11 (flops)            t + 14
+6      t + 16    t + 14 (level 7 macro)    t + 17
+7      t + 19    t + 17 (level 8 macro)    t + 20 (level 7 macro)
+8      t + 22    t + 20 (level 9 macro)    t + 23 (level 8 macro)
+9      t + 25    t + 23 (level 10 macros)  t + 26 (level 9 macro)
+10     t + 28    none                      t + 29 (level 10)
+=====  ========  ========================  ========================
+
+Operations are issued at least four cycles apart, so an operation decides at
+level l one cycle after the operation ahead of it decided at level l+1. The
+word read two cycles earlier may be stale, and it is corrected in the decision
+cycle by the value that the operation ahead wrote into the same word and half
+in the previous cycle. Reads of a level macro then always fall two cycles off
+its writes, and each macro is read once and written once per operation, which
+is 25% of its cycles at two operations per slot.
+
+The root and its valid bit reflect every operation issued in cycle t or earlier
+from cycle t + 3 on. The second operation of a slot, issued in C3 of the next
+slot, is therefore visible to that slot's head logic in C6. An operation is
+fully written 29 cycles after its issue, less than four slots.
+
+Events and grants
+=================
+
+The event unit has a two-entry buffer. ``evt_ready`` comes from a flop and is
+high when the buffer holds fewer than two events, the core is out of reset and
+no initialization is in progress. The slot event of a slot is the oldest
+buffered event in its phase 0, and it leaves the buffer at the end of phase 0,
+so the unit handles one event per slot.
+
+An event for a member whose grant is still in the grant FIFO is discarded,
+because the QM reports that member's head again once it takes the grant. The
+unit keeps a stale bit per buffered event for this. The bit is set at
+acceptance when a FIFO entry or the grant being pushed in that cycle matches
+the member, and set while the event waits when a push matches it. The exact
+rule is in the ARL interface specification, section Events.
+
+A slot event that is not discarded and whose aggregate is not the loop's reads
+the row in phase 1 and writes it in phase 3 with the member's length and
+backlogged bit (length not zero). If the row was out of the heap and now has a
+backlogged member, it sets in-heap, sets TAT to max(TAT, now_s) and hands the
+entry ``{TAT, aggregate}`` to the head logic of the same slot as the pending
+insertion P. The event unit never requests an insertion for the loop's row.
+
+The grant FIFO has four entries including the output register. A push comes at
+the end of C6 of a departing slot, and a grant pushed into an empty FIFO shows
+on ``gnt_member`` from C7. The loop does not depart while the FIFO is full.
+
+Scrubber
+========
+
+The scrubber keeps idle times within the wrap window. Its index s starts at 0
+after a core reset and is kept across initialization. In each slot it reads row
+s in phase 2 and writes it in phase 5, setting each VT that is behind floor_s,
+and the TAT of an aggregate out of the heap that is behind floor_s, to floor_s.
+Then s steps to the next aggregate, modulo 1,024.
+
+The scrubber skips a slot (no access, s unchanged) when s is the loop's
+aggregate, the aggregate of the slot event (even if that event is discarded or
+merged) or the aggregate of the slot's AXI table access. It does not run during
+initialization. Scrubbing never changes the outcome of a departure while the
+keys stay within the quarter window, because a time at the floor and a time
+behind it are treated alike by the saturating rule.
+
+Registers
+=========
+
+The register map, field layout, reset values and access rules are given in the
+ARL interface specification, section Registers. Two of its rules come from
+the design. The weight shift write rule keeps the scaled increment exact (the
+ARL design review, finding R6), and LATENESS is limited to 65,536 ticks so that
+the lag bound of section Wrap window holds.
+
+Resets and initialization
+=========================
+
+Each clock domain has its own reset synchronizer, ``arl_reset_sync``. Its two
+plain flops give the early reset, and further flops give the reset of the
+logic, four ``clk`` flops in the core and two ``cfg_clk`` flops in the
+configuration domain. Every flop inside uses a synchronous reset, because the
+ASAP7 scan flops have no asynchronous one. If ``rst_n`` is sampled high at clk
+edge e0 by the first synchronizer flop for the first time, the cycle that
+begins at edge e0 + 5 is phase 0 of slot 0.
+
+The ready flops watch the early resets, so each ready drops at least one
+``cfg_clk`` period before the logic behind it enters reset and rises only after
+it leaves. A core reset empties the heap, the grant FIFO and the event buffer,
+idles the loop and returns the registers and counters to their reset values.
+The port-level effects of each reset are given in the ARL interface
+specification, section Resets.
+
+After every core reset, and on every INIT command, the table and heap are
+brought back in step by an initialization. Let S0 be the first slot whose
+phase 0 lies at or after the start (slot 0 after a core reset).
+
+1. From the start ``evt_ready`` is low and the buffered events are dropped. A
+   slot that began before the start completes normally, with its departure,
+   its slot event and its tree operations.
+2. Slots S0 to S0+4 are idle, so that tree operations in flight drain (an
+   operation takes less than four slots).
+3. In phase 0 of slot S0+5 the head becomes invalid, the tree is cleared and
+   ``now`` is sampled as init_now.
+4. In slot S0+5+i the sweep writes the row of aggregate i in phase 5, for i
+   from 0 to 1,023. TAT and both VTs become init_now, lengths, backlogged and
+   in-heap bits become 0. The increment and shifts are read in phase 2 and
+   written back after a core reset, and cleared by an INIT command.
+5. From phase 0 of slot S0+1029 the initialization is done and ``evt_ready``
+   follows the buffer again.
+
+After a core reset the initialization takes 1,029 slots, 8,232 cycles or
+9.7 us. The QM then reports every backlogged member again, since all grants and
+events in flight were void.
+
+Clock gating and scan
+=====================
+
+Clock gates are the kit's ICG cell behind ``arl_clock_gate``, with ``scan_en``
+on its test enable. They sit on register groups that share one load enable
+(heap flop levels and free counts, buffers, registers). A gated group's enable
+includes its reset, so the synchronous reset still acts.
+
+The design uses full scan with eight chains, one for each bit of ``scan_in``
+and ``scan_out``. The layout flow swaps every flop for its scan version and
+stitches the chains by location. Every chain holds flops of one clock domain
+only, and the chains are balanced in length within their domain. No chain ends
+on the first flop of a reset synchronizer, so that flop drives only the second
+one and no port. Every chain's tail is ANDed with ``scan_en`` before
+``scan_out``, so the outputs are constant in functional mode. In the RTL,
+before stitching, ``scan_out`` is tied to 0.
+
+Floorplan and clocking
+======================
+
+Size
+----
+
+The size below is an estimate for FLOP_LEVELS = 6, to be corrected after the
+first synthesis. The core area of the L is then fixed at 48% utilization
+(standard cells and macros over the L's core area) and frozen at RTL freeze.
+
+==================================  ==========  =============
+item                                count       area (um2)
+==================================  ==========  =============
+standard cells, as placed           49,000      6,400
+``fakeram_256x128`` 16.72 x 84 um   4           5,618
+``fakeregfile_64x64`` 8.36 x 28 um  2           468
+``fakeregfile_128x64`` 8.36 x 33.6  3           843
+total                                           13,330
+L core area at 48%                              27,770
+bounding box (4/3 of the L)                     37,020
+==================================  ==========  =============
+
+At FLOP_LEVELS = 5 the two ``fakeregfile_32x46`` (6.08 x 16.8 um, 204 um2 in
+all) join the macros and the 1,024 entry bits of level 6 leave the flops.
+
+A 3:2 box of 37,020 um2 is about 236 x 157 um. Taking out its top-right quarter
+leaves an L with a full-height left half 118 um wide and a lower-right arm
+118 x 79 um.
+
+Macro placement
+---------------
+
+The table macros are 84 um tall, more than the 79 um arm, so they stand in the
+left half, which has the full height. They form two facing pairs, pin edges
+toward each other, and each pair shares one pin channel of at least 10 um.
+With the narrowest channel a pair is 2 x 16.72 + 10 = 43.4 um wide, so both
+pairs need at least 87 um of the left half's 118 um. The shared buses join the pairs across the banks on M6,
+where fewer straps leave room for them (finding R12).
+
+The heap macros are 28 and 33.6 um tall and fit in the arm under the notch.
+They stand in level order from the inner corner eastward (7, 8, 9, 10a, 10b),
+pin edges toward the corner, with each stage's logic between them. Their five
+widths add up to 42 um of the arm's 118 um. The inner corner holds the head
+register, the departure loop, the flop levels, the event unit and the grant
+FIFO, close to the QM pins and to both macro groups. The AXI slave and the
+registers sit in the left half near the bottom edge. Macros get halos, and the
+channels between them get partial blockages.
+
+Pins
+----
+
+The pins sit where their neighbours are. The QM pins are on the two notch edges
+in the QM's order from the inner corner outward (valid, ready, member, then
+length). Pins on horizontal edges use M5 and those on vertical edges use M4.
+
+=====================  ============  =====  ====================  ============
+edge                   length (um)   pins   ports                 layer
+=====================  ============  =====  ====================  ============
+notch, horizontal      118           27     ``evt_*``             M5
+notch, vertical        79            13     ``gnt_*``             M4
+bottom                 236           141    clocks, resets,       M5
+                                            ``s_axi_*`` (120),
+                                            ``scan_*`` (17)
+=====================  ============  =====  ====================  ============
+
+Kept to the left half of the bottom edge, near the AXI slave, the 141 pins
+still have 0.84 um each, about 17 M5 tracks.
+
+Clocks and timing budgets
+-------------------------
+
+``clk`` runs at 850 MHz and ``cfg_clk`` at 425 MHz. The chip divides
+``cfg_clk`` from ``clk`` and both rise together, so paths between them are
+timed as one synchronous pair with no exception, and a path from one to the
+other gets one core period. Both enter on the bottom edge. The port delays
+count from the mean clock arrival at the registers, so the tree's insertion
+delay does not eat into the port budgets.
+
+=================================  ================================
+item                               budget
+=================================  ================================
+core period                        1,176.47 ps
+setup uncertainty                  35 ps (hold 8 ps)
+register to register               1,141 ps
+QM port, outside                   420 ps
+QM port, inside                    1,176.47 - 420 - 35 = 721 ps
+AXI port, outside                  1,100 ps of 2,352.94 ps
+AXI port, inside                   2,352.94 - 1,100 - 35 = 1,218 ps
+table macro read                   218 ps typical, 240 ps derated
+C1 after the macro read            1,141 - 240 = 901 ps
+scan shift                         10 ns, 3 ns outside each way
+=================================  ================================
+
+Setup is checked at SS, 0.63 V and 100 C with 5% OCV. The macros have only a
+typical view, so their own delays are derated by 10%, and every figure that
+rests on them is an estimate. The inside budgets cover the one gate through
+which ``gnt_ready``, ``s_axi_rready`` and ``s_axi_bready`` reach their output
+registers (finding R11). Every macro input has a 50 ps hold requirement, and
+the 957 of them would take thousands of hold buffers, so the clock arrival at
+the macros is planned with the clock tree instead of left to hold repair
+(finding R13). The placed slack at the slow corner and the hold buffer count
+come from the trial run's record.
+
+Power grid
+----------
+
+The grid has M1 rails, M5 straps (also over the macros, down to their M4 power
+pins), M6 straps and M7 straps as the top supply layer. The chip feeds the
+block only at its M7 straps, which lie where the feed points fall, one VDD and
+one VSS strap of 2 um in every 40 um. M7 has a 0.064 um pitch, so 40 um holds
+625 tracks, and the two straps block about 64 of them (10%) against the 30%
+limit, which would allow straps of up to about 6 um. The M6 straps also stay
+within 30% of the M6 tracks, and fewer of them run over the table banks.
+
+Static IR drop must stay within 3% on each rail. The ARL is one flat level, so
+that share is all its own. The drop is estimated at the floorplan with 4 mW per
+``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64``, 1.5 mW per
+``fakeregfile_64x64`` (26.5 mW for the nine macros) and a first cell power. The
+plan's estimate, checked in the ARL design review, is 1.6% on average and 2.2%
+at the table row. The measured drop comes from the trial run's record.
+
+Stack
+-----
+
+The product drops M8, M9 and the vias to them. A script derives the
+seven-layer technology LEF, RC settings, routing layers and GDS layer map from
+the installed ASAP7 platform, and the kit's DRC and LVS decks apply unchanged.
+Signals and the power grid share M1 to M7.
+
+Verification
+============
+
+A slot-accurate reference model comes first. Because the entry order is total,
+it predicts every grant from the events and register writes. The
+self-checking testbench is written from this specification and the ARL
+interface specification, independently of the RTL, and compares the ports with
+the model. Its runs cover:
+
+* the heap, with every pair of operations in consecutive slots, a full heap and
+  equal keys, and the member choice
+* the virtual-clock rule, with one aggregate alone and two contending, held to
+  the expected delivery times of equation 4.3
+* the wrap window, with a saturated charge behind a late root, LL at the
+  largest weight shift followed by BE traffic, and ``gnt_ready`` held low for
+  longer than 2^21 ticks
+* events at every cycle of their aggregate's departure slot, a drop event while
+  the member's grant is queued, and an event handshake in the grant's own cycle
+* the registers, with AXI writes that meet the head aggregate, refused writes,
+  and random ready patterns on every output channel
+* each reset alone in mid-traffic, a transfer offered at each reset edge, an
+  access in the first cycle after each reset ends, and an INIT command in
+  mid-traffic followed by a full heap
+* traffic whose packets find their members empty, at one event and one slot per
+  packet
+* a sustained workload over all 1,024 aggregates, which prints the cycles per
+  departure (at most 8.0) and gives the activity for power
