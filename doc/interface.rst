@@ -1,0 +1,335 @@
+============================
+ARL interface specification
+============================
+
+The ARL has three neighbours. The queue manager (QM) sends events and takes
+grants on the core clock ``clk``. The control fabric reads and writes the
+registers through an AXI4-Lite slave on the configuration clock ``cfg_clk``.
+The tester drives the scan ports. This document gives everything that is seen
+at the ports and registers, and is the reference for the testbench. How the
+block works inside is described in the ARL specification.
+
+Clocks
+======
+
+``clk`` runs at 850 MHz (1,176.47 ps). ``cfg_clk`` runs at 425 MHz
+(2,352.94 ps). The chip divides it from ``clk``, so every ``cfg_clk`` rising
+edge is also a ``clk`` rising edge. Core cycles are counted in slots of eight,
+phase 0 to 7, from the first cycle after the core leaves reset. Phase numbers
+below are those of the core.
+
+Ports
+=====
+
+Every event, grant and AXI port is registered at the block boundary. The only
+logic between a pin and its register is the one gate through which
+``gnt_ready``, ``s_axi_rready`` and ``s_axi_bready`` reach the load enables of
+their channel's output registers. No input reaches an output in the same cycle.
+
+=================  ===  =====  =======  ==============================================
+port               dir  width  clock    meaning
+=================  ===  =====  =======  ==============================================
+``clk``            in   1               core clock, 850 MHz
+``cfg_clk``        in   1               configuration clock, 425 MHz, rising with clk
+``rst_n``          in   1      async    core reset, active low, synchronized to clk
+``cfg_rst_n``      in   1      async    configuration reset, active low, synchronized
+                                        to cfg_clk
+``evt_valid``      in   1      clk      an event is offered
+``evt_ready``      out  1      clk      the ARL takes an event in this cycle
+``evt_member``     in   11     clk      member ``{aggregate, class}`` (class 0 LL, 1 BE)
+``evt_length``     in   14     clk      new head length in bytes, 0 for no packet
+``gnt_valid``      out  1      clk      a grant is offered
+``gnt_ready``      in   1      clk      the QM takes the grant in this cycle
+``gnt_member``     out  11     clk      member whose head packet may leave
+``s_axi_awvalid``  in   1      cfg_clk  write address valid
+``s_axi_awready``  out  1      cfg_clk  write address ready
+``s_axi_awaddr``   in   16     cfg_clk  write byte address
+``s_axi_awprot``   in   3      cfg_clk  protection type, ignored
+``s_axi_wvalid``   in   1      cfg_clk  write data valid
+``s_axi_wready``   out  1      cfg_clk  write data ready
+``s_axi_wdata``    in   32     cfg_clk  write data
+``s_axi_wstrb``    in   4      cfg_clk  byte strobes, must be 4'hF
+``s_axi_bvalid``   out  1      cfg_clk  write response valid
+``s_axi_bready``   in   1      cfg_clk  write response ready
+``s_axi_bresp``    out  2      cfg_clk  OKAY (0) or SLVERR (2)
+``s_axi_arvalid``  in   1      cfg_clk  read address valid
+``s_axi_arready``  out  1      cfg_clk  read address ready
+``s_axi_araddr``   in   16     cfg_clk  read byte address
+``s_axi_arprot``   in   3      cfg_clk  protection type, ignored
+``s_axi_rvalid``   out  1      cfg_clk  read data valid
+``s_axi_rready``   in   1      cfg_clk  read data ready
+``s_axi_rdata``    out  32     cfg_clk  read data
+``s_axi_rresp``    out  2      cfg_clk  OKAY (0) or SLVERR (2)
+``scan_en``        in   1               scan shift enable and clock gate test enable
+``scan_in``        in   8               one scan chain per bit
+``scan_out``       out  8               chain tails, ANDed with ``scan_en``
+=================  ===  =====  =======  ==============================================
+
+The resets are asynchronous at the pins and are synchronized inside, so a
+reset must be low at a rising edge of its clock to be seen. The scan ports are
+timed on ``clk`` in functional mode, where ``scan_en`` must be 0 and
+``scan_out`` then reads 0. Before the chains are stitched, ``scan_out`` is 0
+in every mode.
+
+Events
+======
+
+The QM sends one event per head packet. It sends an event when a member gets a
+head packet, either after being empty or after taking a grant, and when a head
+changes without a grant (a drop). ``evt_length`` is the new head's length, or 0
+when the drop leaves the member empty. An event is taken in a cycle in which
+``evt_valid`` and ``evt_ready`` are both high.
+
+``evt_ready`` comes straight from a flop and does not depend on
+``evt_valid``. It is high in a cycle exactly when the ARL holds fewer than two
+waiting events, the core is out of reset and no initialization is in
+progress. The ARL handles one event per slot, the oldest waiting one, taken
+at phase 0. An event is therefore handled in the first slot whose phase 0
+follows its handshake, or one slot later when an older event is waiting. It
+takes effect in that slot, and its member can be granted from the next slot
+on.
+
+An event for member m is discarded if, in its handshake cycle or in any later
+cycle up to phase 0 of its slot, a grant for m was held in the grant FIFO
+(the grant on ``gnt_member`` included) or entered the FIFO at the end of that
+cycle. A discarded event has no effect beyond the DISCARDS counter. The QM
+reports the member again once it takes the grant, so it must send the answer
+to a grant in a cycle after the grant's handshake.
+
+Grants
+======
+
+A grant names the member whose head packet may leave. The ARL grants a member
+only while it is backlogged, and the grant clears the backlog, so the member
+gets no further grant until an event reports its next head. A grant that
+reaches the QM for a member whose packet was dropped meanwhile is void at the
+QM.
+
+``gnt_valid`` and ``gnt_member`` come from the output register of a
+four-entry grant FIFO. A grant stays on the port, unchanged, until a cycle in
+which ``gnt_ready`` is high. A grant that enters an empty FIFO at the end of
+phase 6 shows from phase 7 of the same slot. While the FIFO holds four grants
+the ARL does not depart and ``now`` holds, so ``gnt_ready`` may stay low for
+any time without harm. ``gnt_valid`` is 0 while the core is in reset.
+
+Configuration port
+==================
+
+The slave serves one transaction at a time. A write is complete when both its
+AW and W handshakes are done, in either order or together, and a read is
+complete at its AR handshake. When a complete write and a read are waiting at
+once, the write is served first. Every response is OKAY (0) or SLVERR (2).
+Responses come from ``cfg_clk`` flops, and a transaction's data and response
+are held until ``s_axi_bready`` or ``s_axi_rready`` takes them.
+
+Let E be the ``cfg_clk`` edge that ends the completing handshake. The core
+takes the request at the ``clk`` edge E+1, which is the middle of the next
+``cfg_clk`` cycle. The time from E to the response is not fixed, and a table
+access also waits for its slot.
+
+A transaction is answered with SLVERR, and has no other effect, when:
+
+* its address is not one of those in the register map (an unaligned address
+  included)
+* it writes a read-only register
+* its ``s_axi_wstrb`` is not 4'hF
+* it writes LATENESS with a value above 65,536
+* it writes AGG_CFG with an increment that would overflow 16 bits when shifted
+  left by the LL shift or by the BE shift
+* it writes INIT with bit 0 set while an initialization is in progress
+
+The data of a read answered with SLVERR carries no meaning. A transaction
+that a core reset strands is also answered with SLVERR (section Resets).
+
+Registers
+=========
+
+All registers are 32 bits wide at byte addresses. Bits that are not listed
+read 0 and are ignored on writes. Aggregate a (0 to 1,023) has its own words
+in the table window, at the base address plus 4a.
+
+=============  ============  ===  =============================================  ============
+address        name          acc  fields                                         reset
+=============  ============  ===  =============================================  ============
+0x0000         ID            RO   [31:0] 0x41524C01                              0x41524C01
+0x0004         CTRL          RW   [0] enable, [10:8] tick_shift                  0
+0x0008         LATENESS      RW   [16:0] W in ticks, 0 to 65,536                 8,192
+0x000C         INIT          RW   write [0] = 1 starts an initialization,        0x00000001
+                                  read [0] = init_busy
+0x0010         STATUS        RO   [0] init_busy, [1] init_done,                  0x00000001
+                                  [6:4] grant FIFO count
+0x0014         NOW           RO   [21:0] now                                     0
+0x0018         GRANTS        RO   grants pushed, wrapping                        0
+0x001C         EVENTS        RO   events taken, wrapping                         0
+0x0020         DISCARDS      RO   events discarded, wrapping                     0
+0x1000 + 4a    AGG_CFG       RW   [15:0] increment, [19:16] LL shift,            see below
+                                  [23:20] BE shift
+0x2000 + 4a    AGG_TAT       RO   [21:0] TAT, [31] in-heap                       see below
+0x3000 + 4a    AGG_VT_LL     RO   [21:0] LL VT                                   see below
+0x4000 + 4a    AGG_VT_BE     RO   [21:0] BE VT                                   see below
+0x5000 + 4a    AGG_STATE     RO   [13:0] LL length, [14] LL backlogged,          see below
+                                  [29:16] BE length, [30] BE backlogged,
+                                  [31] in-heap
+=============  ============  ===  =============================================  ============
+
+The reset column gives the value read after a core reset. The initialization
+that follows every core reset starts at once, so INIT and STATUS read
+init_busy = 1 until it ends. The counters count every event handshake
+(EVENTS), every discarded event (DISCARDS) and every grant entering the FIFO
+(GRANTS), and wrap at 2^32. Writing 0 to INIT bit 0 does nothing. An INIT
+command leaves the global registers and counters as they are.
+
+The table window shows the aggregate's row. After an initialization, TAT and
+both VTs equal ``now`` as sampled when the sweep began, lengths, backlogged
+and in-heap bits are 0, and the increment and shifts are kept after a core
+reset and cleared by an INIT command. The table macros power up with unknown
+contents, so software writes every AGG_CFG, or issues INIT, before it sets
+CTRL.enable for the first time. Departures and the background scrubber also
+change the window's values, as the ARL specification, sections Departure loop
+and Scrubber, describes.
+
+While CTRL.enable is 0, events are still taken and aggregates still enter the
+heap, but nothing departs and ``now`` holds.
+
+The increment has 10 fraction bits and gives ticks per byte times 1,024, and a
+tick is 2^tick_shift core cycles. The ARL specification, section
+Virtual-clock rule, derives the rates from them.
+
+Effect latencies
+================
+
+E is the ``cfg_clk`` edge that ends the completing handshake, and E+n is the
+n-th ``clk`` edge after it. A table access is served in the first slot whose
+phase 0 begins at edge E+1 or later.
+
+=============================  =====================================================
+access                         effect
+=============================  =====================================================
+global register write          the new value holds in core cycles from edge E+2
+CTRL.enable                    ``now`` uses it in every cycle, the departure loop
+                               at phase 0 of each slot
+CTRL.tick_shift                ``now`` uses it in every cycle, and the prescaler
+                               keeps counting across the change
+LATENESS                       sampled at phase 0 of each slot
+INIT write                     the initialization starts in the cycle from edge E+2
+global register read           NOW and the counters return their value in the
+                               cycle from edge E+1
+table window read              returns the row as it stands in phase 4 of the slot
+AGG_CFG write                  written in phase 7 of the slot, used by departures
+                               from the next slot
+=============================  =====================================================
+
+``now`` advances by one tick in every cycle in which CTRL.enable is 1, the
+grant FIFO holds fewer than four grants and the low tick_shift bits of the
+7-bit prescaler are all ones. The prescaler counts those same cycles. Both are
+0 after a core reset, and an initialization does not stop them.
+
+Meeting requests
+================
+
+The table below gives the outcome wherever two requests can meet on one row or
+resource. The departure loop uses the head aggregate's row from phase 0 to
+phase 6 of every slot in which the head is valid, the shaper is enabled and no
+initialization runs. The slot's event and the slot's AXI table access are the
+other two users, and the scrubber runs in the background.
+
+=============================================  ==================================================
+meeting                                        outcome
+=============================================  ==================================================
+event and loop on the head row                 The event is merged into the loop's write-back and
+                                               holds from the next slot. If the loop grants the
+                                               event's member in that slot, the grant wins and
+                                               the event is discarded and counted. An event that
+                                               leaves a member backlogged keeps the aggregate in
+                                               the heap.
+AXI write and loop on one row                  Merged. The slot's departure is charged with the
+                                               old configuration, later ones with the new.
+event, AXI write and loop on one row           Both are merged, each into its own fields.
+AXI read and loop on one row                   Returns the row as of phase 4, before the slot's
+                                               departure is written back.
+event and AXI access on one row, one slot      The event first. The read returns the row with the
+                                               event's update, and the write keeps it.
+loop and scrubber on one row                   The scrubber skips that slot.
+event and scrubber                             The scrubber skips that slot.
+AXI access and scrubber                        The scrubber skips that slot.
+event for a member with a queued grant         Discarded (section Events).
+event and grant handshakes for one member      Discarded, because the grant is still held in
+in one cycle                                   that cycle.
+two events for one member                      Served in order, one per slot. The later length
+                                               holds.
+complete write and read waiting together       The write is served first.
+register write and a slot in progress          The slot keeps the enable and W of its phase 0.
+two aggregates with equal keys                 The lower aggregate number departs first.
+INIT write during an initialization            SLVERR, no effect.
+INIT during traffic                            See section Initialization.
+AXI table access during an initialization      See section Initialization.
+reset during a transfer                        See section Resets.
+=============================================  ==================================================
+
+The order of departures is fully defined by the keys and aggregate numbers. The
+internal shape of the heap is free and cannot be seen at the ports.
+
+Initialization
+==============
+
+An initialization runs after every core reset and after every INIT command. It
+starts in slot 0 after a core reset, and in the cycle from edge E+2 after an
+INIT write. Let S0 be the first slot whose phase 0 lies at or after the start.
+
+* From the start, ``evt_ready`` is low, init_busy reads 1 and init_done 0, and
+  the events already waiting are dropped without being counted.
+* A slot whose phase 0 came before the start completes normally, with its
+  departure, its grant and its event. No event and no departure happen in any
+  later slot until the initialization ends.
+* The grant FIFO is not flushed by an INIT command. Its grants stay on the port
+  until the QM takes them, and count as normal grants.
+* Every row is swept in slots S0+5 to S0+1028, aggregate i in slot S0+5+i.
+* From phase 0 of slot S0+1029, init_busy reads 0, init_done reads 1 and
+  ``evt_ready`` follows the event buffer again.
+
+The heap is empty afterwards, so the QM must report every backlogged member
+again once init_done reads 1. An initialization after a core reset takes 1,029
+slots (8,232 cycles).
+
+Global registers work normally during an initialization, and table reads
+return the row as it stands in phase 4. Software must not write AGG_CFG while
+init_busy reads 1. A write served in the slot that sweeps its row would return
+the rest of the row to its state before the sweep, and one served before that
+slot is cleared again by an INIT command, so the outcome of such a write is not
+specified.
+
+Resets
+======
+
+Each domain leaves reset a fixed number of its own cycles after its pin rises.
+If ``rst_n`` is first sampled high at ``clk`` edge e0, the cycle from edge
+e0+5 is phase 0 of slot 0. Likewise, if ``cfg_rst_n`` is first sampled high at
+``cfg_clk`` edge c0, the configuration logic leaves reset in the ``cfg_clk``
+cycle from edge c0+3. No port accepts a transfer while the logic behind
+it is in reset. Each ready drops at least one ``cfg_clk`` period before that
+logic enters reset and rises only after it leaves, so a transfer offered at a
+reset edge is never taken into logic in reset.
+
+=========================  ============================================================
+reset                      effect at the ports
+=========================  ============================================================
+core reset (``rst_n``)     ``evt_ready`` and ``gnt_valid`` are 0, and every
+                           ``s_axi_*ready`` is 0. Waiting events and queued grants are
+                           void. Registers, counters and ``now`` return to reset. An
+                           initialization follows. An AXI transaction that was sent to
+                           the core and not yet answered, or was sent during the
+                           reset, is answered with SLVERR once the reset is seen.
+                           Whether its table write happened is free, but a row is never
+                           partly written.
+configuration reset        Every ``s_axi_*ready`` is 0 and the transaction in flight
+(``cfg_rst_n``)            is dropped with no response. The core discards a request
+                           that it has not started and any response while the
+                           configuration domain is in reset, so the first access
+                           after the reset gets its own answer. Whether a write that
+                           was being served takes effect is free, but a row is never
+                           partly written. The QM ports and the core go on.
+=========================  ============================================================
+
+Every ``s_axi_*ready`` stays low while either domain is in reset. After a core
+reset the first AXI access is served as soon as the readies rise, with the
+initialization already running.
