@@ -1,0 +1,50 @@
+{
+  "top": "arl",
+  "files": [
+    "rtl/arl_row_pkg.sv",
+    "rtl/arl_reset_sync.sv",
+    "rtl/arl_clock_gate.sv",
+    "rtl/arl_sram_sp.sv",
+    "rtl/arl_sram_2p.sv",
+    "rtl/arl_table.sv",
+    "rtl/arl_heap_nodes.sv",
+    "rtl/arl_heap_level.sv",
+    "rtl/arl_heap.sv",
+    "rtl/arl_departure.sv",
+    "rtl/arl_event.sv",
+    "rtl/arl_grant.sv",
+    "rtl/arl_init.sv",
+    "rtl/arl_axi.sv",
+    "rtl/arl_csr.sv",
+    "rtl/arl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.17647, "target_ns": 1.17647},
+    {"port": "cfg_clk", "period_ns": 2.35294, "target_ns": 2.35294}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "arl_tb",
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeregfile_32x46.sv",
+      "tb/arl_model.sv",
+      "tb/arl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/arl_model.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "cycles_per_departure", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
