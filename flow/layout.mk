@@ -1,0 +1,136 @@
+# Layout stages, included from the top Makefile
+#
+# Each stage reruns only when the content of its inputs changes: a stage's
+# stamp holds the checksums of its scripts, its settings, its netlist or the
+# previous stage's database, and is rewritten only when they differ.
+
+-include tools/layout.mk
+
+LAYOUT_TOOL ?= openroad -exit -no_init
+PICTURE_TOOL ?= openroad -exit -no_init -gui
+LAYOUT_OUT ?= build/pnr
+LAYOUT_NETLIST ?= build/synth/arl.v
+LAYOUT_SDC ?= constraints/func.sdc
+PLATFORM_OUT ?= build/platform
+THREADS ?= 4
+export LAYOUT_NETLIST THREADS
+
+LAYOUT_STAMPS := $(LAYOUT_OUT)/stamps
+LAYOUT_LOGS := $(LAYOUT_OUT)/logs
+LAYOUT_REPORTS := $(LAYOUT_OUT)/reports
+LAYOUT_COMMON := flow/util.tcl $(PLATFORM_OUT)/platform.tcl $(LAYOUT_SDC)
+
+.PHONY: floorplan scan pdn place picture early check-floorplan test-check-floorplan test-flow-checks layout-force
+.DELETE_ON_ERROR:
+
+floorplan: $(LAYOUT_OUT)/1_floorplan.odb
+scan: $(LAYOUT_OUT)/2_1_scan.odb
+pdn: $(LAYOUT_OUT)/2_2_pdn.odb
+place: $(LAYOUT_OUT)/3_place.odb $(LAYOUT_REPORTS)/3_place.check
+picture: $(LAYOUT_REPORTS)/3_place.png
+early: $(LAYOUT_OUT)/early/report.json
+check-floorplan: $(LAYOUT_REPORTS)/1_floorplan.check $(LAYOUT_REPORTS)/3_place.check
+
+# stamp FILE GROUPS INPUTS: checksums of the inputs and of the settings groups
+define layout_stamp
+	@mkdir -p $(LAYOUT_STAMPS)
+	@{ sha256sum $(3) && grep -E '^set ($(2))\(' flow/settings.tcl | grep -v '(threads)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# run STAGE SCRIPT: a layout stage with its log
+define layout_run
+	@mkdir -p $(LAYOUT_LOGS)
+	$(LAYOUT_TOOL) $(2) > $(LAYOUT_LOGS)/$(1).log 2>&1 || { grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/$(1).log | tail -5; \
+		echo "$(1) failed, see $(LAYOUT_LOGS)/$(1).log"; exit 1; }
+	@grep -h '^\(floorplan\|scan\|pdn\):' $(LAYOUT_LOGS)/$(1).log || true
+endef
+
+$(LAYOUT_STAMPS)/1_floorplan.sum: $(LAYOUT_NETLIST) $(PLATFORM_OUT)/platform.tcl layout-force
+	$(call layout_stamp,$@,run|floorplan|macros|pins|taps,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
+
+$(LAYOUT_OUT)/1_floorplan.odb: $(LAYOUT_STAMPS)/1_floorplan.sum
+	$(call layout_run,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_STAMPS)/2_1_scan.sum: $(LAYOUT_OUT)/1_floorplan.odb layout-force
+	$(call layout_stamp,$@,run|scan,flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_OUT)/1_floorplan.odb)
+
+$(LAYOUT_OUT)/2_1_scan.odb: $(LAYOUT_STAMPS)/2_1_scan.sum
+	$(call layout_run,2_1_scan,flow/scan.tcl)
+
+$(LAYOUT_STAMPS)/2_2_pdn.sum: $(LAYOUT_OUT)/2_1_scan.odb layout-force
+	$(call layout_stamp,$@,run|floorplan|macros|taps|pdn,flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_OUT)/2_1_scan.odb)
+
+$(LAYOUT_OUT)/2_2_pdn.odb: $(LAYOUT_STAMPS)/2_2_pdn.sum
+	$(call layout_run,2_2_pdn,flow/pdn.tcl)
+
+$(LAYOUT_STAMPS)/3_place.sum: $(LAYOUT_OUT)/2_2_pdn.odb layout-force
+	$(call layout_stamp,$@,run|floorplan|macros|place,flow/place.tcl scripts/congestion_map.py $(LAYOUT_COMMON) $(LAYOUT_OUT)/2_2_pdn.odb)
+
+$(LAYOUT_OUT)/3_place.odb: $(LAYOUT_STAMPS)/3_place.sum
+	$(call layout_run,3_place,flow/place.tcl)
+	python3 scripts/congestion_map.py --geometry $(LAYOUT_REPORTS)/3_place.congestion.geometry \
+		--guide $(LAYOUT_OUT)/3_place.guide --out $(LAYOUT_REPORTS)/3_place.congestion --layer M6
+
+# floorplan and scan targets
+$(LAYOUT_STAMPS)/1_floorplan.check.sum: $(LAYOUT_OUT)/1_floorplan.odb layout-force
+	$(call layout_stamp,$@,run|floorplan|macros|pins|scan,scripts/check_floorplan.tcl $(LAYOUT_OUT)/1_floorplan.def)
+
+$(LAYOUT_REPORTS)/1_floorplan.check: $(LAYOUT_STAMPS)/1_floorplan.check.sum
+	CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_OUT)/1_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl \
+		> $@.log 2>&1 || { grep -E '^(FAIL|Error)' $@.log; exit 1; }
+	grep -E '^(utilization|check_floorplan)' $@.log > $@
+
+$(LAYOUT_STAMPS)/3_place.check.sum: $(LAYOUT_OUT)/3_place.odb layout-force
+	$(call layout_stamp,$@,run|floorplan|macros|pins|scan,scripts/check_floorplan.tcl $(LAYOUT_OUT)/3_place.def)
+
+$(LAYOUT_REPORTS)/3_place.check: $(LAYOUT_STAMPS)/3_place.check.sum
+	CHECK_DEF=$(LAYOUT_OUT)/3_place.def openroad -exit -no_init scripts/check_floorplan.tcl \
+		> $@.log 2>&1 || { grep -E '^(FAIL|Error)' $@.log; exit 1; }
+	grep -E '^(utilization|check_floorplan)' $@.log > $@
+
+# The check must fail on a placed layout with a table bank flipped.
+test-check-floorplan: $(LAYOUT_OUT)/3_place.odb
+	@mkdir -p $(LAYOUT_OUT)/tests
+	python3 tests/cases/flipped_macro.py $(LAYOUT_OUT)/3_place.def $(LAYOUT_OUT)/tests/flipped_macro.def
+	@if CHECK_DEF=$(LAYOUT_OUT)/tests/flipped_macro.def openroad -exit -no_init scripts/check_floorplan.tcl \
+		> $(LAYOUT_OUT)/tests/flipped_macro.log 2>&1; then \
+		echo "check_floorplan passed a flipped table bank"; exit 1; fi
+	@grep -q 'do not face each other' $(LAYOUT_OUT)/tests/flipped_macro.log || \
+		{ echo "check_floorplan failed for another reason"; tail -5 $(LAYOUT_OUT)/tests/flipped_macro.log; exit 1; }
+	@grep '^FAIL' $(LAYOUT_OUT)/tests/flipped_macro.log
+	@echo "check_floorplan: flipped table bank refused, as it must be"
+
+# The floorplan stage must stop on a name that matches nothing and on an
+# unconstrained output.
+test-flow-checks: $(LAYOUT_NETLIST) $(PLATFORM_OUT)/platform.tcl
+	@mkdir -p $(LAYOUT_OUT)/tests
+	python3 tests/cases/bad_constraints.py $(LAYOUT_SDC) $(LAYOUT_OUT)/tests
+	@for case in unmatched:'match nothing' unconstrained:'unconstrained endpoints'; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if LAYOUT_OUT=$(LAYOUT_OUT)/tests/$$name LAYOUT_SDC=$(LAYOUT_OUT)/tests/$$name.sdc \
+			$(LAYOUT_TOOL) flow/floorplan.tcl > $(LAYOUT_OUT)/tests/$$name.log 2>&1; then \
+			echo "floorplan passed $$name.sdc"; exit 1; fi; \
+		grep -q "FLOW-ERROR.*$$expected" $(LAYOUT_OUT)/tests/$$name.log || \
+			{ echo "$$name.sdc failed for another reason"; tail -3 $(LAYOUT_OUT)/tests/$$name.log; exit 1; }; \
+		grep 'FLOW-ERROR' $(LAYOUT_OUT)/tests/$$name.log; \
+	done
+
+# picture of the placed design
+$(LAYOUT_STAMPS)/3_place.picture.sum: $(LAYOUT_OUT)/3_place.odb layout-force
+	$(call layout_stamp,$@,run,flow/picture.tcl $(LAYOUT_OUT)/3_place.def)
+
+$(LAYOUT_REPORTS)/3_place.png: $(LAYOUT_STAMPS)/3_place.picture.sum
+	PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/3_place.picture.log 2>&1
+	test -s $@
+
+# constraints and taps before routing
+$(LAYOUT_STAMPS)/early.sum: $(LAYOUT_OUT)/3_place.odb layout-force
+	$(call layout_stamp,$@,run,$(LAYOUT_OUT)/3_place.def constraints/func.sdc constraints/shift.sdc signoff/arl.toml signoff/arl.limits.toml)
+
+$(LAYOUT_OUT)/early/report.json: $(LAYOUT_STAMPS)/early.sum
+	signoff run signoff/arl.toml --early $(LAYOUT_OUT)/3_place.def --out $(LAYOUT_OUT)/early -j $(THREADS) \
+		> $(LAYOUT_LOGS)/early.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/early.log; exit 1; }
+	tail -3 $(LAYOUT_LOGS)/early.log
+
+layout-force:

@@ -1,0 +1,184 @@
+# Placement, repair at the slow corner, and a global route for congestion
+
+source flow/util.tcl
+
+read_physical
+read_libraries {slow fast}
+read_db $run(out)/2_2_pdn.odb
+read_constraints $run(func_sdc)
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+set block [ord::get_db_block]
+check_constrained 3_place
+
+# placement
+global_placement -timing_driven -routability_driven -density $place(density)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place(setup_margin)
+detailed_placement
+
+if {[catch {check_placement -verbose -report_file_name $run(reports)/3_place.legality.rpt} message]} {
+    fail "the placement is not legal: $message (see $run(reports)/3_place.legality.rpt)"
+}
+connect_supplies
+
+# global route
+tee -variable routing [list global_route -guide_file $run(out)/3_place.guide \
+    -congestion_report_file $run(reports)/3_place.congestion.rpt -allow_congestion -verbose]
+estimate_parasitics -global_routing
+
+write_stage 3_place
+
+# congestion geometry
+# Gcells, layers, supply straps and macros, for the congestion map drawn
+# from the guides.
+set geometry [open $run(reports)/3_place.congestion.geometry w]
+set grid_x [[$block getGCellGrid] getGridX]
+puts $geometry "gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]"
+set die [$block getDieArea]
+puts $geometry "die [$die xMax] [$die yMax]"
+set notch [list [$die xMax] [$die yMax]]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > 0 && $x < [$die xMax] && $y > 0 && $y < [$die yMax]} {
+        set notch [list $x $y]
+    }
+}
+puts $geometry "notch $notch"
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+    puts $geometry "layer [$layer getName] [$layer getDirection] [$layer getPitch]"
+}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            puts $geometry "strap [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+}
+foreach inst [concat [table_banks] [heap_levels]] {
+    set box [$inst getBBox]
+    puts $geometry "macro [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $geometry
+
+# timing
+proc slack_summary {path_delay} {
+    set lines {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set ends [find_timing_paths -path_group $name -path_delay $path_delay -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach end $ends {
+            set tns [expr {$tns + [get_property $end slack]}]
+        }
+        set worst [find_timing_paths -path_group $name -path_delay $path_delay -group_path_count 1]
+        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+        lappend lines [format "%-8s %-4s WNS %8s ps  TNS %10.1f ps  failing endpoints %d" $name $path_delay \
+            [expr {$wns eq "none" ? $wns : [format %.1f $wns]}] $tns [llength $ends]]
+    }
+    return $lines
+}
+
+set report [open $run(reports)/3_place.rpt w]
+puts $report "# placed design, global routes, slow corner for setup"
+foreach line [slack_summary max] {
+    puts $report $line
+}
+foreach line [slack_summary min] {
+    puts $report $line
+}
+report_checks -path_delay max -group_path_count $place(report_paths) -fields {slew cap fanout} \
+    -format full_clock_expanded > $run(reports)/3_place.paths.rpt
+
+# utilization of the L
+set cell_area 0.0
+set macro_area 0.0
+set vt_count [dict create LVT 0 RVT 0 SLVT 0 other 0]
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr cells
+    switch -regexp -matchvar vt -- [$master getName] {
+        {_ASAP7_75t_SL$} { dict incr vt_count SLVT }
+        {_ASAP7_75t_L$} { dict incr vt_count LVT }
+        {_ASAP7_75t_R$} { dict incr vt_count RVT }
+        default { dict incr vt_count other }
+    }
+}
+set core_area [core_l_area]
+puts $report [format "utilization of the L: %.2f%% (cells %.1f um2 with taps, macros %.1f um2, core %.1f um2)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts $report "cells by threshold voltage (taps left out), $cells in all:"
+dict for {vt count} $vt_count {
+    puts $report [format "  %-5s %6d  %5.1f%%" $vt $count [expr {100.0 * $count / max($cells, 1)}]]
+}
+
+# routing congestion
+puts $report "global route:"
+puts $report $routing
+close $report
+
+# hold at the macros
+# Macro inputs need 50 ps of hold (their Liberty) at every corner. With
+# ideal clocks the count shows what the tree must plan for; the buffers are
+# counted by a trial hold repair after the stage's files are written.
+set macro_inputs {}
+foreach inst [concat [table_banks] [heap_levels]] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend macro_inputs [get_pins [$iterm getName]]
+        }
+    }
+}
+set hold_report [open $run(reports)/3_place.hold.rpt w]
+foreach corner {slow fast} {
+    set ends [find_timing_paths -to $macro_inputs -path_delay min -scene $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set worst 0.0
+    foreach end $ends {
+        set worst [expr {min($worst, [get_property $end slack])}]
+    }
+    puts $hold_report [format "%s corner: %d of %d macro inputs miss hold, worst %.1f ps" $corner [llength $ends] \
+        [llength $macro_inputs] $worst]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0 -skip_cell_moves
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added $inst
+    }
+}
+set at_macros 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[[[$sink getInst] getMaster] isBlock]} {
+                incr at_macros
+                break
+            }
+        }
+    }
+}
+puts $hold_report "trial hold repair with ideal clocks: [llength $added] buffers, $at_macros of them drive macro pins directly"
+close $hold_report

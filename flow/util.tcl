@@ -1,0 +1,148 @@
+# Shared steps of the layout stages
+
+source flow/settings.tcl
+source $run(platform)
+set_thread_count $run(threads)
+file mkdir $run(out) $run(reports)
+
+proc fail {message} {
+    puts "FLOW-ERROR: $message"
+    exit 1
+}
+
+proc um {dbu} {
+    expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc read_libraries {corners} {
+    global SLOW_LIB_FILES FAST_LIB_FILES
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set files [expr {$corner eq "slow" ? $SLOW_LIB_FILES : $FAST_LIB_FILES}]
+        foreach file $files {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
+    }
+}
+
+proc read_physical {} {
+    global TECH_LEF CELL_LEFS MACRO_LEFS
+    read_lef $TECH_LEF
+    foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
+        read_lef $lef
+    }
+}
+
+# Every SDC command must find its objects: a pattern that matches nothing is
+# only a warning in the timer, so the warnings are caught and turned into a stop.
+proc read_constraints {sdc} {
+    tee -quiet -variable messages [list read_sdc $sdc]
+    puts -nonewline $messages
+    set missing [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .* not found\.?$} $messages]
+    if {[llength $missing]} {
+        fail "[llength $missing] names in $sdc match nothing: [join $missing {; }]"
+    }
+}
+
+proc check_constrained {where} {
+    global run
+    tee -quiet -variable setup {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops}
+    set report $run(reports)/$where.check_setup.rpt
+    set out [open $report w]
+    puts $out $setup
+    close $out
+    set findings [regexp -all -inline -line {^Warning: There (?:is|are) [0-9]+ .*$} $setup]
+    if {[llength $findings]} {
+        puts [join $findings \n]
+        fail "check_setup: [join $findings {; }] (see $report)"
+    }
+}
+
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        fail "[llength $open] supply pins are not on a supply net, such as [lrange $open 0 4]"
+    }
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    check_supply_pins
+}
+
+# Macros are found by master and by the RTL hierarchy in their names, so the
+# netlist may be flat (dotted names) or kept (slashes).
+proc find_macros {master_pattern name_pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![string match $master_pattern [$master getName]]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp $name_pattern $name -> index suffix]} {
+            lappend found [list $index $suffix $inst]
+        }
+    }
+    lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] { lindex $entry 2 }
+}
+
+proc table_banks {} {
+    global macros
+    find_macros $macros(table_master) $macros(table_name)
+}
+
+proc heap_levels {} {
+    global macros
+    find_macros $macros(heap_master) $macros(heap_name)
+}
+
+proc write_stage {name} {
+    global run
+    write_db $run(out)/$name.odb
+    write_def $run(out)/$name.def
+    write_verilog $run(out)/$name.v
+}
+
+# The core is the die's L less the margin on every edge; the notch keeps
+# its size, since its two edges move inward along with the outer ones.
+proc core_l_area {} {
+    global floorplan
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set width [um [$die getDX]]
+    set height [um [$die getDY]]
+    set notch_x $width
+    set notch_y $height
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        set x [um $x]
+        set y [um $y]
+        if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
+            set notch_x $x
+            set notch_y $y
+        }
+    }
+    set margin $floorplan(margin)
+    expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}
+}
