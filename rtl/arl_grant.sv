@@ -57,37 +57,42 @@ module arl_grant (
     end
 
     // entries behind it, oldest first
-    logic        shift;
-    logic        bypass;
-    logic [2:0]  moved;
-    logic [10:0] moved_member [3];
+    // Both next states are formed from registers alone, so gnt_ready only
+    // selects between them. A push fills the first free entry; on a move the
+    // entries shift toward the output first, and a push into an empty queue
+    // goes straight out.
+    logic [2:0]  hold_fill;
+    logic [2:0]  move_fill;
+    logic [2:0]  hold_queued;
+    logic [2:0]  move_queued;
+    logic [10:0] hold_member [3];
+    logic [10:0] move_member [3];
 
-    assign shift = advance & queued[0];
-    assign bypass = advance & ~queued[0];
-    assign moved = shift ? {1'b0, queued[2:1]} : queued;
+    assign hold_fill = {3{push}} & {queued[1] & ~queued[2], queued[0] & ~queued[1], ~queued[0]};
+    assign move_fill = {3{push & queued[0]}} & {queued[2], queued[1] & ~queued[2], ~queued[1]};
+    assign hold_queued = queued | hold_fill;
+    assign move_queued = ({3{queued[0]}} & {1'b0, queued[2:1]}) | move_fill;
 
     always_comb begin
-        moved_member[0] = shift ? queue_member[1] : queue_member[0];
-        moved_member[1] = shift ? queue_member[2] : queue_member[1];
-        moved_member[2] = queue_member[2];
+        for (int i = 0; i < 3; i++) begin
+            hold_member[i] = hold_fill[i] ? push_member : queue_member[i];
+        end
+        move_member[0] = move_fill[0] ? push_member : queue_member[1];
+        move_member[1] = move_fill[1] ? push_member : queue_member[2];
+        move_member[2] = move_fill[2] ? push_member : queue_member[2];
     end
-
-    // a push that does not go straight out fills the first free entry
-    logic [2:0] fill;
-
-    assign fill = {3{push & ~bypass}} & {moved[1] & ~moved[2], moved[0] & ~moved[1], ~moved[0]};
 
     always_ff @(posedge clk) begin
         if (clear) begin
             queued <= '0;
         end else begin
-            queued <= moved | fill;
+            queued <= advance ? move_queued : hold_queued;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 3; i++) begin
-            queue_member[i] <= fill[i] ? push_member : moved_member[i];
+            queue_member[i] <= advance ? move_member[i] : hold_member[i];
         end
     end
 
