@@ -124,8 +124,9 @@ def main():
     tile_columns, tile_rows = (columns + tile - 1) // tile, (rows + tile - 1) // tile
 
     def in_die(tx, ty):
-        x, y = (tx + 0.5) * tile * step, (ty + 0.5) * tile * step
-        return x < width and y < height and not (x > notch_x and y > notch_y)
+        x = min((tx + 0.5) * tile * step, (tx * tile * step + width) / 2)
+        y = min((ty + 0.5) * tile * step, (ty * tile * step + height) / 2)
+        return not (x > notch_x and y > notch_y)
 
     banks = [box for name, master, box in geometry["macros"] if "u_table" in name]
 
