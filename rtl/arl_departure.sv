@@ -320,35 +320,49 @@ module arl_departure
     logic        current_first_pending;
     logic        current_first_root;
     logic        pending_first_root;
+    logic        current_lower;
+    logic        take_current_now;
+    logic        take_pending_now;
+    logic        take_root_now;
 
     assign current_valid = head_valid & (~active | stay);
     assign current_entry = {depart ? departed_key : head_key, head_aggregate};
     assign grant_push = phase6 & depart;
     assign grant_member = {head_aggregate, member_class};
 
+    assign current_first_pending = precedes(current_entry, pending_entry);
+    assign current_first_root = precedes(current_entry, root_entry);
+    assign pending_first_root = precedes(pending_entry, root_entry);
+    assign current_lower = current_valid & (~pending_valid | current_first_pending);
+    assign take_current_now = current_lower & (~root_valid | current_first_root);
+    assign take_pending_now = ~take_current_now & pending_valid & (~root_valid | pending_first_root);
+    assign take_root_now = ~take_current_now & ~take_pending_now & root_valid;
+
+    // The choice is registered here, so phase 7 only steers the entries, which
+    // hold still until the head register loads.
+    logic       take_current;
+    logic       take_pending;
+    logic       next_valid;
+    logic       first_valid;
+    logic [1:0] first_kind;
+    logic       first_current;
+    logic       second_needed;
+    logic       second_current;
+
     always_ff @(posedge clk) begin
-        current_first_pending <= precedes(current_entry, pending_entry);
-        current_first_root <= precedes(current_entry, root_entry);
-        pending_first_root <= precedes(pending_entry, root_entry);
+        take_current <= take_current_now;
+        take_pending <= take_pending_now;
+        next_valid <= current_valid | pending_valid | root_valid;
+        first_valid <= take_root_now | (take_current_now & pending_valid) | (take_pending_now & current_valid);
+        first_kind <= take_root_now ? ((current_valid | pending_valid) ? OP_REPLACE : OP_DELETE) : OP_INSERT;
+        first_current <= take_root_now ? current_lower : take_pending_now;
+        second_needed <= take_root_now & current_valid & pending_valid;
+        second_current <= ~current_lower;
     end
 
     // C7: new head, tree operations, next loop read
-    logic        take_current;
-    logic        take_pending;
-    logic        take_root;
-    logic        next_valid;
     logic [31:0] next_entry;
-    logic [31:0] lower_entry;
-    logic [31:0] upper_entry;
-    logic        first_valid;
-    logic [1:0]  first_kind;
     logic [31:0] first_entry;
-    logic        second_needed;
-
-    assign take_current = current_valid & (~pending_valid | current_first_pending) & (~root_valid | current_first_root);
-    assign take_pending = ~take_current & pending_valid & (~root_valid | pending_first_root);
-    assign take_root = ~take_current & ~take_pending & root_valid;
-    assign next_valid = current_valid | pending_valid | root_valid;
 
     always_comb begin
         next_entry = root_entry;
@@ -360,35 +374,7 @@ module arl_departure
         end
     end
 
-    // lower and upper of the loop's entry and the pending one
-    always_comb begin
-        lower_entry = pending_entry;
-        upper_entry = current_entry;
-        if (current_valid & (~pending_valid | current_first_pending)) begin
-            lower_entry = current_entry;
-            upper_entry = pending_entry;
-        end
-    end
-
-    always_comb begin
-        first_valid = 1'b0;
-        first_kind = OP_INSERT;
-        first_entry = lower_entry;
-        if (take_root) begin
-            first_valid = 1'b1;
-            first_kind = (current_valid | pending_valid) ? OP_REPLACE : OP_DELETE;
-        end
-        if (take_current & pending_valid) begin
-            first_valid = 1'b1;
-            first_entry = pending_entry;
-        end
-        if (take_pending & current_valid) begin
-            first_valid = 1'b1;
-            first_entry = current_entry;
-        end
-    end
-
-    assign second_needed = take_root & current_valid & pending_valid;
+    assign first_entry = first_current ? current_entry : pending_entry;
 
     always_ff @(posedge clk) begin
         if (rst | init_clear) begin
@@ -420,7 +406,7 @@ module arl_departure
 
     always_ff @(posedge clk) begin
         if (phase7) begin
-            second_entry <= upper_entry;
+            second_entry <= second_current ? current_entry : pending_entry;
         end
     end
 
