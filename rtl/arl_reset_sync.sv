@@ -1,0 +1,29 @@
+// Reset synchronizer with a separate early output for port readies
+module arl_reset_sync #(
+    parameter int EXTRA_STAGES = 4
+) (
+    input  logic clk,
+    input  logic reset_n_in,
+    output logic early_reset,
+    output logic reset
+);
+
+    logic [1:0]              synchronizer;
+    logic [EXTRA_STAGES-1:0] delay;
+
+    // two-flop synchronizer
+    always_ff @(posedge clk) begin
+        synchronizer[0] <= reset_n_in;
+        synchronizer[1] <= synchronizer[0];
+    end
+
+    assign early_reset = ~synchronizer[1];
+
+    // logic reset delay
+    always_ff @(posedge clk) begin
+        delay <= EXTRA_STAGES'({delay, synchronizer[1]});
+    end
+
+    assign reset = ~delay[EXTRA_STAGES-1];
+
+endmodule
