@@ -70,7 +70,9 @@ puts $report "macros $macros"
 puts $report "flops $flops"
 dict for {name count} $vt { puts $report [format "%s %d %.1f%%" $name $count [expr {$logic ? 100.0 * $count / $logic : 0}]] }
 puts $report "area_um2 [format %.1f $area]"
-puts $report "setup_slack_ps [format %.1f [worst_slack -max]]"
+# Ideal clocks and no buffers on the nets left to layout; the layout
+# estimate's slack is in the FLOW-040 note of the log.
+puts $report "unbuffered_setup_slack_ps [format %.1f [worst_slack -max]]"
 close $report
 
 # Sign-off bounds the share of SLVT cells, so a netlist over it is refused here.
