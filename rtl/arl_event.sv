@@ -179,11 +179,19 @@ module arl_event
     end
 
     // ready for the next cycle: one arrival now fills the last place
-    logic blocked;
-    logic ready_free;
-    logic ready_unless_valid;
+    // The logic reset is the early reset four cycles late, so the early reset
+    // three cycles late is the logic reset of the next cycle. The early reset
+    // itself is only seen one cycle late.
+    logic [2:0] early_delay;
+    logic       blocked;
+    logic       ready_free;
+    logic       ready_unless_valid;
 
-    assign blocked = rst | early_reset | init_busy_next;
+    always_ff @(posedge clk) begin
+        early_delay <= {early_delay[1:0], early_reset};
+    end
+
+    assign blocked = rst | early_reset | early_delay[2] | init_busy_next;
     assign ready_free = ~blocked & ((held_next == 2'd0) | ((held_next == 2'd1) & ~evt_ready));
     assign ready_unless_valid = ~blocked & (held_next == 2'd1) & evt_ready;
 
