@@ -63,7 +63,10 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$config -max 420 [get_ports cfg_rst_n]
 set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers,
-# whose first stage may go metastable; only their setup bound is kept.
+# whose first stage may go metastable, so they keep only an upper bound of one
+# period of their own clock to that first stage and no hold check.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 2352 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # scan
