@@ -211,6 +211,7 @@ module arl #(
     arl_departure u_departure (
         .clk              (clk),
         .rst              (core_reset),
+        .scan_en          (scan_en),
         .enable           (enable),
         .tick_shift       (tick_shift),
         .lateness         (lateness),
@@ -324,6 +325,7 @@ module arl #(
     arl_init u_init (
         .clk              (clk),
         .rst              (core_reset),
+        .scan_en          (scan_en),
         .phase            (phase),
         .now              (now),
         .floor_sample     (floor_sample),

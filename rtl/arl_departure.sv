@@ -10,6 +10,7 @@ module arl_departure
 (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     // configuration
     input  logic         enable,
@@ -146,11 +147,17 @@ module arl_departure
 
     // C1: row of the head aggregate
     row_t row;
+    logic row_clk;
 
-    always_ff @(posedge clk) begin
-        if (phase == 3'd1) begin
-            row <= table_read_data;
-        end
+    arl_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd1),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+        row <= table_read_data;
     end
 
     // C2: member choice and weighted increments

@@ -8,6 +8,7 @@ module arl_init
 (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     // time base
     input  logic [2:0]   phase,
@@ -133,11 +134,17 @@ module arl_init
 
     // row read in phase 2
     row_t row;
+    logic row_clk;
 
-    always_ff @(posedge clk) begin
-        if (phase == 3'd3) begin
-            row <= table_read_data;
-        end
+    arl_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (phase == 3'd3),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+        row <= table_read_data;
     end
 
     // rewritten row for phase 5
