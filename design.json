@@ -20,11 +20,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.17647, "target_ns": 1.17647},
-    {"port": "cfg_clk", "period_ns": 2.35294, "target_ns": 2.35294}
+    {
+      "port": "clk",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "arl_tb",
     "files": [
@@ -35,16 +53,37 @@
       "tb/arl_model.sv",
       "tb/arl_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": null,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/arl_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "cycles_per_departure", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_departure",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
