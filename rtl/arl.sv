@@ -260,6 +260,7 @@ module arl #(
     );
 
     // events
+    logic         core_reset_next;
     logic         event_taken;
     logic [9:0]   event_aggregate;
     logic [3:0]   entry_valid;
@@ -272,6 +273,7 @@ module arl #(
         .clk              (clk),
         .rst              (core_reset),
         .early_reset      (core_early_reset),
+        .reset_next       (core_reset_next),
         .evt_valid        (evt_valid),
         .evt_ready        (evt_ready),
         .evt_member       (evt_member),
@@ -306,7 +308,7 @@ module arl #(
     arl_grant u_grant (
         .clk          (clk),
         .rst          (core_reset),
-        .early_reset  (core_early_reset),
+        .reset_next   (core_reset_next),
         .push         (grant_push),
         .push_member  (grant_member),
         .gnt_valid    (gnt_valid),

@@ -10,6 +10,7 @@ module arl_event
     input  logic         clk,
     input  logic         rst,
     input  logic         early_reset,
+    output logic         reset_next,
 
     // queue manager
     input  logic         evt_valid,
@@ -178,20 +179,24 @@ module arl_event
         end
     end
 
-    // ready for the next cycle: one arrival now fills the last place
+    // logic reset of the next cycle
     // The logic reset is the early reset four cycles late, so the early reset
-    // three cycles late is the logic reset of the next cycle. The early reset
-    // itself is only seen one cycle late.
+    // three cycles late is the logic reset of the next cycle.
     logic [2:0] early_delay;
-    logic       blocked;
-    logic       ready_free;
-    logic       ready_unless_valid;
 
     always_ff @(posedge clk) begin
         early_delay <= {early_delay[1:0], early_reset};
     end
 
-    assign blocked = rst | early_reset | early_delay[2] | init_busy_next;
+    assign reset_next = early_delay[2];
+
+    // ready for the next cycle: one arrival now fills the last place
+    // The early reset itself is only seen one cycle late.
+    logic blocked;
+    logic ready_free;
+    logic ready_unless_valid;
+
+    assign blocked = rst | early_reset | reset_next | init_busy_next;
     assign ready_free = ~blocked & ((held_next == 2'd0) | ((held_next == 2'd1) & ~evt_ready));
     assign ready_unless_valid = ~blocked & (held_next == 2'd1) & evt_ready;
 

@@ -2,7 +2,7 @@
 module arl_grant (
     input  logic        clk,
     input  logic        rst,
-    input  logic        early_reset,
+    input  logic        reset_next,
 
     // loop
     input  logic        push,
@@ -20,16 +20,10 @@ module arl_grant (
 );
 
     // The output register is emptied from the first cycle of the core reset,
-    // so it is cleared one cycle ahead of that reset, by the early reset three
-    // cycles late.
-    logic [2:0] early_delay;
-    logic       clear;
+    // so it is cleared one cycle ahead of that reset.
+    logic clear;
 
-    always_ff @(posedge clk) begin
-        early_delay <= {early_delay[1:0], early_reset};
-    end
-
-    assign clear = rst | early_delay[2];
+    assign clear = rst | reset_next;
 
     logic [2:0]  queued;
     logic [10:0] queue_member [3];
