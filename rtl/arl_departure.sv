@@ -209,7 +209,7 @@ module arl_departure
     end
 
     // C3: partial products, floor compares
-    // The stage registers below load every cycle; their inputs are steady from
+    // The stage registers below load every cycle. Their inputs are steady from
     // C3 to C7, so each stage holds the loop's values when the next one reads.
     logic [21:0] member_vt;
     logic [21:0] tat_low;

@@ -87,8 +87,8 @@ module arl_event
     assign event_accept = accepted;
 
     // stale test of the arriving event
-    // The FIFO may have popped, in the handshake cycle, a grant it held then;
-    // that grant is still in the copy of the output register.
+    // The FIFO may have popped, in the handshake cycle, a grant it held then.
+    // That grant is still in the copy of the output register.
     logic        output_held;
     logic [10:0] output_member;
 

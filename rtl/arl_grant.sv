@@ -52,7 +52,7 @@ module arl_grant (
 
     // entries behind it, oldest first
     // Both next states are formed from registers alone, so gnt_ready only
-    // selects between them. A push fills the first free entry; on a move the
+    // selects between them. A push fills the first free entry. On a move the
     // entries shift toward the output first, and a push into an empty queue
     // goes straight out.
     logic [2:0]  hold_fill;

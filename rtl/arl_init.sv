@@ -177,8 +177,8 @@ module arl_init
         end
     end
 
-    // In phase 1 the sweep reads only to keep the configuration; the
-    // scrubber's decision is made then too.
+    // In phase 1 the sweep reads only to keep the configuration, and the
+    // scrubber decides whether it runs in this slot.
     always_comb begin
         table_request = 1'b0;
         if (phase1) begin
