@@ -57,9 +57,19 @@
       "tb"
     ],
     "data": [],
-    "seconds": null,
+    "seconds": 34,
     "plusargs": [
-      "+test=smoke"
+      "+test=heap +seed=1",
+      "+test=member +seed=2",
+      "+test=offsets +seed=3",
+      "+test=axi +seed=4",
+      "+test=resets +seed=5",
+      "+test=empty +seed=6",
+      "+test=delivery +seed=7",
+      "+test=wrap +seed=8",
+      "+test=stall +seed=9",
+      "+test=workload +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

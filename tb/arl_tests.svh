@@ -1,0 +1,892 @@
+// Runs of the ARL testbench, included into arl_tb
+
+  task automatic wait_push_of(input int member, input longint limit);
+    longint start;
+    start = current_cycle();
+    do begin
+      tick();
+      if (current_cycle() - start > limit) begin
+        tb_error($sformatf("member %0d was not granted", member));
+        return;
+      end
+    end while (!(model.last_push && model.last_push_member == 11'(member)));
+  endtask
+
+  task automatic print_kind_pairs();
+    string names [5];
+    names[0] = "none";
+    names[1] = "insert";
+    names[2] = "replace";
+    names[3] = "delete";
+    names[4] = "replace+insert";
+    for (int i = 1; i < 5; i++)
+      $display("heap operations %-15s then insert %0d, replace %0d, delete %0d, replace+insert %0d", names[i],
+               model.kind_pairs[i][1], model.kind_pairs[i][2], model.kind_pairs[i][3], model.kind_pairs[i][4]);
+  endtask
+
+  // ties, a full heap, every pair of tree operations in consecutive slots
+  task automatic test_heap();
+    int order [AGGS];
+    bit [31:0] config_word;
+    cycle_limit = 300000;
+    power_on();
+    for (int a = 0; a < AGGS; a++) begin
+      config_word = legal_config(0, 1, 1024);
+      if (a % 8 == 3)
+        config_word[15:0] = 0;
+      csr_write(AGG_CFG + 16'(a * 4), config_word);
+    end
+    qm_delay_min = 1;
+    qm_delay_max = 12;
+    qm_length_min = 64;
+    qm_length_max = 1518;
+
+    // every aggregate enters with the same key while the shaper is off
+    for (int a = 0; a < AGGS; a++)
+      order[a] = a;
+    for (int a = AGGS - 1; a > 0; a--) begin
+      int j, t;
+      j = random_range(0, 0, a);
+      t = order[a];
+      order[a] = order[j];
+      order[j] = t;
+    end
+    for (int i = 0; i < AGGS; i++) begin
+      int cls;
+      cls = random_range(0, 0, 2);
+      if (cls != 1)
+        qm_arrive(order[i] * 2, random_range(0, 1, 3));
+      if (cls != 0)
+        qm_arrive(order[i] * 2 + 1, random_range(0, 1, 3));
+    end
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(64);
+    if (model.set_size != AGGS)
+      tb_error($sformatf("heap holds %0d aggregates, expected all %0d", model.set_size, AGGS));
+    csr_check(STATUS, 32'h2);
+
+    set_control(1, 0);
+    wait_pushes(1, 100);
+    if (recent_push_member[10:1] != 0)
+      tb_error($sformatf("first departure of equal keys was aggregate %0d, not 0", recent_push_member[10:1]));
+
+    // mixed traffic with drops, stalls and shaper pauses
+    qm_allow_void = 1;
+    for (int round = 0; round < 8; round++) begin
+      qm_ready_mode = round % 4 == 3 ? 3 : 1;
+      qm_ready_percent = 50 + 10 * (round % 5);
+      random_traffic(5000, 0, AGGS - 1, 6 + 4 * (round % 3), 1);
+      set_control(0, 0);
+      random_traffic(200, 0, AGGS - 1, 20, 2);
+      set_control(1, 0);
+    end
+    random_traffic(3000, 0, 63, 25, 0);
+    drain(200000);
+    print_kind_pairs();
+    for (int i = 1; i < 5; i++)
+      for (int j = 1; j < 5; j++)
+        if (model.kind_pairs[i][j] == 0)
+          tb_error($sformatf("no slot with heap operations %0d followed by %0d", i, j));
+    if (model.max_set_size != AGGS)
+      tb_error("the heap was never full");
+  endtask
+
+  // member choice, weight shares, refused shift writes, LL at the largest shift
+  task automatic test_member();
+    longint be_slot, start;
+    bit checked;
+    cycle_limit = 200000;
+    power_on();
+    set_config(1, 16'h2000, 2, 0);
+    csr_write_expect(AGG_CFG + 4, {8'd0, 4'd0, 4'd4, 16'h2000}, 4'hF, SLVERR);
+    csr_write_expect(AGG_CFG + 4, {8'd0, 4'd3, 4'd2, 16'h2000}, 4'hF, SLVERR);
+    csr_check(AGG_CFG + 4, {8'd0, 4'd0, 4'd2, 16'h2000});
+    set_config(2, 16'h0FF0, 4, 0);
+    csr_write_expect(AGG_CFG + 8, {8'd0, 4'd0, 4'd5, 16'h0FF0}, 4'hF, SLVERR);
+    csr_check(AGG_CFG + 8, {8'd0, 4'd0, 4'd4, 16'h0FF0});
+    set_config(3, 16'h0001, 15, 0);
+    csr_write_expect(AGG_CFG + 12, {8'd0, 4'd0, 4'd15, 16'h0002}, 4'hF, SLVERR);
+    set_config(4, 16'h0180, 1, 2);
+    set_config(5, 16'h0040, 3, 1);
+    qm_allow_void = 1;
+
+    // both members always backlogged on aggregates 1 and 2
+    q_fixed[2] = 8;
+    q_fixed[3] = 8;
+    q_fixed[4] = 64;
+    q_fixed[5] = 64;
+    q_fixed[6] = 16383;
+    q_fixed[7] = 64;
+    qm_delay_min = 1;
+    qm_delay_max = 4;
+    set_control(1, 0);
+    qm_arrive(2, UNLIMITED);
+    qm_arrive(3, UNLIMITED);
+    qm_arrive(4, UNLIMITED);
+    qm_arrive(5, UNLIMITED);
+    qm_arrive(6, UNLIMITED);
+
+    // LL alone at shift 15 runs its VT to the saturation limit, then BE arrives
+    start = current_cycle();
+    while (push_ll[3] < 40 && current_cycle() - start < 20000) begin
+      random_traffic(1, 4, 5, 3, 1);
+    end
+    if (model.saturations == 0)
+      tb_error("no saturated virtual time");
+    csr_read_expect(AGG_VT_LL + 12, OKAY);
+    qm_arrive(7, 3);
+    be_slot = -1;
+    checked = 0;
+    start = current_cycle();
+    while (!checked && current_cycle() - start < 4000) begin
+      tick();
+      if (be_slot < 0 && model.phase == 1 && model.event_taken && model.event_member_s == 11'd7)
+        be_slot = model.slot;
+      if (be_slot >= 0 && model.last_push && model.last_push_member[10:1] == 3 && model.slot > be_slot) begin
+        if (model.last_push_member[0] != 1)
+          tb_error("LL far over its share went ahead of a newly backlogged BE");
+        checked = 1;
+      end
+    end
+    if (!checked)
+      tb_error("aggregate 3 did not depart after BE arrived");
+    qm_stop(6);
+
+    // shares at the largest legal shifts
+    start = current_cycle();
+    while ((push_ll[1] + push_be[1] < 128 || push_ll[2] + push_be[2] < 128) && current_cycle() - start < 60000) begin
+      random_traffic(1, 4, 5, 2, 1);
+    end
+    $display("aggregate 1, increment 0x2000 at LL shift 2: LL took %0d of %0d departures", push_ll[1],
+             push_ll[1] + push_be[1]);
+    $display("aggregate 2, increment 0x0FF0 at LL shift 4: LL took %0d of %0d departures", push_ll[2],
+             push_ll[2] + push_be[2]);
+    if (push_ll[1] + push_be[1] < 128 || push_ll[2] + push_be[2] < 128)
+      tb_error("aggregates 1 and 2 fell short of 128 departures");
+    if (push_ll[1] * 128 < (push_ll[1] + push_be[1]) * 30 || push_ll[1] * 128 > (push_ll[1] + push_be[1]) * 34)
+      tb_error($sformatf("aggregate 1 LL share %0d of %0d, expected one in four", push_ll[1], push_ll[1] + push_be[1]));
+    if (push_ll[2] * 128 < (push_ll[2] + push_be[2]) * 6 || push_ll[2] * 128 > (push_ll[2] + push_be[2]) * 10)
+      tb_error($sformatf("aggregate 2 LL share %0d of %0d, expected one in sixteen", push_ll[2], push_ll[2] + push_be[2]));
+    $display("member choice: LL on time %0d, BE while LL backlogged %0d, BE alone %0d, LL ahead %0d",
+             model.choice_count[0], model.choice_count[1], model.choice_count[2], model.choice_count[3]);
+    for (int i = 0; i < 4; i++)
+      if (model.choice_count[i] == 0)
+        tb_error($sformatf("member choice case %0d never happened", i));
+    for (int m = 2; m < 12; m++)
+      qm_stop(m);
+    qm_allow_void = 1;
+    drain(100000);
+  endtask
+
+  // an event at every cycle offset of its aggregate's departure slot, and drops while a grant waits
+  task automatic test_offsets();
+    bit [31:0] before_discards, after_discards;
+    longint start;
+    cycle_limit = 200000;
+    power_on();
+    set_config(12, 16'd256, 0, 0);
+    set_config(20, 16'd256, 0, 0);
+    set_config(21, 16'd512, 1, 0);
+    set_control(1, 0);
+
+    // aggregate 12 departs LL every few slots; a BE event lands around each departure
+    q_fixed[24] = 64;
+    q_fixed[25] = 64;
+    qm_arrive(24, UNLIMITED);
+    for (int delay = 1; delay <= 12; delay++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        qm_delay_min = delay;
+        qm_delay_max = delay;
+        wait_push_of(24, 2000);
+        q_count[25] = 1;
+        q_head[25] = 64;
+        qm_backlog++;
+        qm_post(25, 64, current_cycle() + offset);
+        start = current_cycle();
+        while (q_count[25] != 0 && current_cycle() - start < 2000)
+          tick();
+        if (q_count[25] != 0)
+          tb_error("the BE packet of aggregate 12 was not granted");
+        ticks(random_range(0, 0, 9));
+      end
+    end
+    qm_stop(24);
+    drain(4000);
+
+    // the same with the LL answer late enough that the aggregate leaves the heap first
+    qm_arrive(24, UNLIMITED);
+    for (int offset = 0; offset < 48; offset++) begin
+      qm_delay_min = 10 + offset % 20;
+      qm_delay_max = qm_delay_min;
+      wait_push_of(24, 2000);
+      q_count[25] = 1;
+      q_head[25] = 64;
+      qm_backlog++;
+      qm_post(25, 64, current_cycle() + offset);
+      start = current_cycle();
+      while (q_count[25] != 0 && current_cycle() - start < 2000)
+        tick();
+    end
+    qm_stop(24);
+    drain(4000);
+
+    // a drop while the member's grant waits in the FIFO is discarded
+    qm_allow_void = 1;
+    q_fixed[40] = 64;
+    qm_delay_min = 1;
+    qm_delay_max = 3;
+    csr_read(DISCARDS, before_discards);
+    qm_ready_mode = 2;
+    qm_arrive(40, 3);
+    while (!(model.p_gnt_valid && model.p_gnt_member == 11'd40))
+      tick();
+    ticks(random_range(0, 0, 20));
+    qm_drop(40);
+    ticks(40);
+    csr_read(DISCARDS, after_discards);
+    if (after_discards != before_discards + 1)
+      tb_error($sformatf("DISCARDS went from %0d to %0d, expected one more", before_discards, after_discards));
+    if (push_ll[20] != 1)
+      tb_error("member 40 was granted twice while its first grant waited");
+    qm_ready_mode = 0;
+    wait_until_idle(4000);
+
+    // the drop taken in the same cycle as the grant
+    for (int variant = 0; variant < 8; variant++) begin
+      qm_ready_mode = 2;
+      qm_arrive(40, 2 + variant % 2);
+      while (!(model.p_gnt_valid && model.p_gnt_member == 11'd40))
+        tick();
+      ticks(variant);
+      armed_member = 40;
+      armed = 1;
+      start = current_cycle();
+      while (armed != 0 && current_cycle() - start < 4000)
+        tick();
+      if (armed != 0)
+        tb_error("no cycle took the drop and the grant of member 40 together");
+      armed = 0;
+      wait_until_idle(4000);
+    end
+
+    // the drop taken in the cycle its member's grant enters the FIFO
+    q_fixed[42] = 64;
+    for (int variant = 0; variant < 16; variant++) begin
+      qm_arrive(42, 3);
+      armed_member = 42;
+      armed_drop = variant % 4 != 0;
+      armed = 2;
+      start = current_cycle();
+      while (armed != 0 && current_cycle() - start < 4000)
+        tick();
+      if (armed != 0)
+        tb_error("member 42 did not depart with an event slot free");
+      armed = 0;
+      wait_until_idle(4000);
+    end
+
+    // a drop to empty while the grant waits makes the grant void at the QM
+    qm_ready_mode = 2;
+    qm_arrive(40, 1);
+    while (!(model.p_gnt_valid && model.p_gnt_member == 11'd40))
+      tick();
+    qm_drop(40);
+    ticks(30);
+    qm_ready_mode = 0;
+    wait_until_idle(4000);
+    if (void_grants == 0)
+      tb_error("no grant found its member empty");
+    $display("offsets: %0d events merged into the loop, %0d discarded", model.event_merges, model.events_discarded);
+  endtask
+
+  // register map, responses, table window accesses that meet the head aggregate
+  task automatic test_axi();
+    bit [31:0] data, value;
+    bit [1:0] resp_w, resp_r;
+    cycle_limit = 250000;
+    power_on();
+    csr_check(ID_ADDR, 32'h41524C01);
+    csr_check(CTRL, 32'h0);
+    csr_check(LATENESS, 32'd8192);
+    csr_check(INIT, 32'h0);
+    csr_check(STATUS, 32'h2);
+    csr_check(NOW, 32'h0);
+
+    // read-only, unmapped, unaligned and strobes
+    csr_write_expect(ID_ADDR, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(STATUS, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(NOW, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(GRANTS, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(EVENTS, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(DISCARDS, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(AGG_TAT + 16'h10, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(AGG_VT_LL + 16'h10, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(AGG_VT_BE + 16'hFFC, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(AGG_STATE, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(16'h0024, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(16'h0FFC, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(16'h6000, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(16'hFFFC, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(16'h0005, 32'h1, 4'hF, SLVERR);
+    csr_write_expect(16'h1002, 32'h1, 4'hF, SLVERR);
+    csr_read_expect(16'h0024, SLVERR);
+    csr_read_expect(16'h0800, SLVERR);
+    csr_read_expect(16'h6000, SLVERR);
+    csr_read_expect(16'hA004, SLVERR);
+    csr_read_expect(16'h0006, SLVERR);
+    csr_read_expect(16'h3001, SLVERR);
+    csr_write_expect(CTRL, 32'h1, 4'h7, SLVERR);
+    csr_write_expect(CTRL, 32'h1, 4'h0, SLVERR);
+    csr_write_expect(AGG_CFG + 16'h40, 32'h10, 4'hE, SLVERR);
+    csr_check(CTRL, 32'h0);
+
+    // fields and limits
+    csr_write(CTRL, 32'hFFFF_F8FE);
+    csr_check(CTRL, 32'h0000_0000);
+    csr_write(CTRL, 32'hFFFF_FFFF);
+    csr_check(CTRL, 32'h0000_0701);
+    csr_write(CTRL, 32'h0);
+    csr_write(LATENESS, 32'd65536);
+    csr_check(LATENESS, 32'd65536);
+    csr_write_expect(LATENESS, 32'd65537, 4'hF, SLVERR);
+    csr_write_expect(LATENESS, 32'h8000_0000, 4'hF, SLVERR);
+    csr_check(LATENESS, 32'd65536);
+    csr_write(LATENESS, 32'd8192);
+
+    // INIT, and INIT again while it runs
+    csr_write(INIT, 32'h0);
+    csr_check(STATUS, 32'h2);
+    csr_write(INIT, 32'hFFFF_FFFF);
+    csr_check(STATUS, 32'h1);
+    csr_check(INIT, 32'h1);
+    csr_write_expect(INIT, 32'h1, 4'hF, SLVERR);
+    csr_read_expect(AGG_STATE + 16'h100, OKAY);
+    wait_init_done();
+    csr_check(AGG_CFG + 16'h100, 32'h0);
+
+    // a complete write and a read waiting together: the write goes first
+    for (int i = 0; i < 6; i++) begin
+      value = 32'(random_range(0, 0, 65536));
+      fork
+        axi_write(LATENESS, value, 4'hF, resp_w);
+        axi_read(LATENESS, data, resp_r);
+      join
+      if (resp_w != OKAY || resp_r != OKAY || data != value)
+        tb_error($sformatf("write and read of LATENESS together: %0d/%0d, read %0d, expected %0d", resp_w, resp_r,
+                           data, value));
+    end
+    csr_write(LATENESS, 32'd8192);
+
+    // traffic on aggregates 100 to 107, with configuration writes that meet the head
+    configure_all(96, 111, 64, 4096);
+    qm_arrive(200, UNLIMITED);
+    qm_arrive(201, UNLIMITED);
+    set_control(1, 0);
+    axi_valid_delay = 3;
+    axi_bready_percent = 40;
+    axi_rready_percent = 40;
+    qm_ready_mode = 1;
+    qm_ready_percent = 80;
+    qm_delay_min = 1;
+    qm_delay_max = 6;
+    for (int i = 0; i < 600; i++) begin
+      int a, choice;
+      a = random_range(0, 0, 3) == 0 ? random_range(0, 96, 111) : 100;
+      choice = random_range(0, 0, 9);
+      case (choice)
+        0, 1, 2: csr_write(AGG_CFG + 16'(a * 4), legal_config(0, 64, 4096));
+        3: csr_write_expect(AGG_CFG + 16'(a * 4), {8'd0, 4'd15, 4'd15, 16'hFFFF}, 4'hF, SLVERR);
+        4: csr_read_expect(AGG_TAT + 16'(a * 4), OKAY);
+        5: csr_read_expect(AGG_VT_LL + 16'(a * 4), OKAY);
+        6: csr_read_expect(AGG_VT_BE + 16'(a * 4), OKAY);
+        7: csr_read_expect(AGG_STATE + 16'(a * 4), OKAY);
+        8: csr_read_expect(AGG_CFG + 16'(a * 4), OKAY);
+        default: begin
+          case (random_range(0, 0, 5))
+            0: csr_read_expect(NOW, OKAY);
+            1: csr_read_expect(STATUS, OKAY);
+            2: csr_read_expect(GRANTS, OKAY);
+            3: csr_read_expect(EVENTS, OKAY);
+            4: csr_read_expect(DISCARDS, OKAY);
+            default: set_control(1, random_range(0, 0, 3));
+          endcase
+        end
+      endcase
+      if (random_range(0, 0, 7) == 0)
+        ticks(random_range(0, 0, 11));
+      // aggregate 100 is alone in the heap, so it is the head, for the first part
+      if (i == 250)
+        for (int m = 202; m < 216; m++)
+          qm_arrive(m, UNLIMITED);
+    end
+    if (model.window_merges < 20)
+      tb_error($sformatf("only %0d configuration writes met the head aggregate", model.window_merges));
+    $display("axi: %0d configuration writes merged into the loop", model.window_merges);
+
+    // now at every tick shift
+    for (int shift = 0; shift < 8; shift++) begin
+      set_control(1, shift);
+      for (int i = 0; i < 3; i++) begin
+        csr_read_expect(NOW, OKAY);
+        ticks(random_range(0, 0, 40));
+      end
+    end
+    set_control(1, 0);
+    axi_bready_percent = 100;
+    axi_rready_percent = 100;
+    for (int m = 192; m < 224; m++)
+      qm_stop(m);
+    drain(100000);
+    csr_read_expect(GRANTS, OKAY);
+    csr_read_expect(EVENTS, OKAY);
+  endtask
+
+  // each reset alone in mid-traffic, INIT in mid-traffic, then a full heap
+  task automatic test_resets();
+    bit [1:0] resp;
+    bit [31:0] data;
+    cycle_limit = 400000;
+    power_on();
+    configure_all(0, 63, 16, 256);
+    set_control(1, 0);
+    qm_ready_mode = 1;
+    qm_ready_percent = 80;
+    qm_delay_min = 1;
+    qm_delay_max = 8;
+    for (int m = 0; m < 128; m++)
+      qm_arrive(m, random_range(0, 1, 4));
+    random_traffic(3000, 0, 63, 10, 0);
+
+    // core reset alone, with an event, a grant and AXI transfers offered at the reset edge
+    for (int round = 0; round < 3; round++) begin
+      qm_ready_mode = 0;
+      fork
+        begin
+          if (round == 1)
+            axi_write(AGG_CFG + 16'(4 * (900 + round)), 32'h0000_0123, 4'hF, resp);
+          else
+            axi_read(round == 0 ? AGG_STATE + 16'd4 : NOW, data, resp);
+          if (resp != SLVERR && resp != OKAY)
+            tb_error($sformatf("transfer at the core reset edge answered %0d", resp));
+          $display("core reset %0d: %s offered at the reset edge answered %s", round, round == 1 ? "write" : "read",
+                   resp == OKAY ? "OKAY" : "SLVERR");
+        end
+        begin
+          do
+            tick();
+          while (!(s_axi_awvalid || s_axi_arvalid));
+          ticks(round);
+          $display("core reset %0d: reset edge at cycle %0d, phase %0d, evt_valid %b, gnt_valid %b", round,
+                   current_cycle(), model.phase, evt_valid, model.p_gnt_valid);
+          rst_n = 0;
+        end
+      join
+      ticks(10 + round);
+      rst_n = 1;
+      qm_report_all();
+      csr_check(STATUS, 32'h1);
+      wait_init_done();
+      set_config(900 + round, 16'h0010, 0, 0);
+      set_control(1, 0);
+      qm_ready_mode = 1;
+      random_traffic(3000, 0, 63, 10, 0);
+    end
+
+    // configuration reset alone, with a transfer offered at the reset edge
+    for (int round = 0; round < 3; round++) begin
+      fork
+        begin
+          case (round)
+            0: axi_write(LATENESS, 32'd8192, 4'hF, resp);
+            1: axi_read(NOW, data, resp);
+            default: axi_write(AGG_CFG + 16'(4 * 950), 32'h0000_0040, 4'hF, resp);
+          endcase
+        end
+        begin
+          // the reset is first sampled low at the cfg_clk edge where the transfer is offered
+          do
+            tick();
+          while (!(s_axi_awvalid || s_axi_arvalid));
+          if (round == 2)
+            ticks(2);
+          cfg_rst_n = 0;
+        end
+      join
+      $display("configuration reset %0d: transfer offered at the reset edge %s", round,
+               resp == 2'd3 ? "dropped with no response" : "answered before the reset");
+      ticks(2 * (5 + round));
+      cfg_rst_n = 1;
+      if (round == 1)
+        csr_check(ID_ADDR, 32'h41524C01);
+      else
+        csr_read_expect(NOW, OKAY);
+      set_config(950, 16'h0040, 0, 0);
+      random_traffic(2000, 0, 63, 10, 0);
+    end
+
+    // both resets together
+    rst_n = 0;
+    cfg_rst_n = 0;
+    ticks(12);
+    rst_n = 1;
+    ticks(1);
+    cfg_rst_n = 1;
+    qm_report_all();
+    wait_init_done();
+    set_control(1, 0);
+    random_traffic(2000, 0, 63, 10, 0);
+
+    // INIT in mid-traffic, then a full heap
+    csr_write(INIT, 32'h1);
+    wait_init_done();
+    set_control(0, 0);
+    qm_report_all();
+    for (int a = 0; a < AGGS; a++)
+      if (q_count[2 * a] == 0 && q_count[2 * a + 1] == 0)
+        qm_arrive(2 * a + random_range(0, 0, 1), random_range(0, 1, 2));
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(32);
+    if (model.set_size != AGGS)
+      tb_error($sformatf("after INIT the heap holds %0d aggregates, expected %0d", model.set_size, AGGS));
+    configure_all(0, 63, 16, 256);
+    set_control(1, 0);
+    qm_ready_mode = 1;
+    drain(100000);
+  endtask
+
+  // traffic that finds its members empty: one event and one slot per packet
+  task automatic test_empty();
+    longint first_push;
+    real per_departure;
+    cycle_limit = 120000;
+    power_on();
+    configure_all(0, 255, 1, 4);
+    set_control(1, 0);
+    qm_answer_empty = 0;
+    qm_delay_min = 1;
+    qm_delay_max = 2;
+    first_push = 0;
+    for (longint i = 0; i < 40000; i++) begin
+      if (chance(0, 14)) begin
+        int m;
+        m = random_range(0, 0, 511);
+        if (q_count[m] == 0)
+          qm_arrive(m, 1);
+      end
+      if (i == 12000)
+        first_push = pushes_seen;
+      tick();
+    end
+    if (pushes_seen < first_push + 2400)
+      tb_error("fewer than 2,400 departures in the measuring window");
+    per_departure = real'(push_cycles[int'((first_push + 2400) % 65536)] - push_cycles[int'(first_push % 65536)]) /
+                    2400.0;
+    $display("empty members: %0.2f cycles per departure over 2400 departures", per_departure);
+    if (per_departure > 8.0)
+      tb_error("departures slower than one per slot");
+    drain(100000);
+    if (events_sent != packets_arrived || model.grants_pushed != packets_arrived)
+      tb_error($sformatf("%0d packets took %0d events and %0d grants", packets_arrived, events_sent,
+                         model.grants_pushed));
+    if (model.events_discarded != 0)
+      tb_error("events were discarded");
+    $display("empty members: %0d packets, %0d events, %0d grants", packets_arrived, events_sent, model.grants_pushed);
+  endtask
+
+  // departures held to the expected delivery times of the virtual-clock rule
+  task automatic test_delivery();
+    longint start;
+    cycle_limit = 200000;
+    power_on();
+    qm_delay_min = 1;
+    qm_delay_max = 3;
+
+    // one aggregate alone, one 64-byte packet per 43 cycles
+    set_config(7, 16'd688, 0, 0);
+    set_control(1, 0);
+    track_slack = 0;
+    track[7] = 1;
+    track_increment[7] = 16'd688;
+    q_fixed[14] = 64;
+    qm_arrive(14, 200);
+    wait_until_idle(20000);
+    if (track_count[7] != 200)
+      tb_error($sformatf("aggregate 7 left %0d of 200 packets", track_count[7]));
+
+    // two aggregates contending for the whole port, 64 bytes per 16 cycles each
+    set_config(8, 16'd256, 1, 1);
+    set_config(9, 16'd256, 0, 2);
+    track_slack = 8 * 1024;
+    for (int a = 8; a <= 9; a++) begin
+      track[a] = 1;
+      track_increment[a] = 16'd256;
+      q_fixed[2 * a] = 64;
+      q_fixed[2 * a + 1] = 64;
+    end
+    qm_arrive(16, 150);
+    qm_arrive(17, 150);
+    qm_arrive(18, 150);
+    qm_arrive(19, 150);
+    wait_until_idle(40000);
+    if (track_count[8] != 300 || track_count[9] != 300)
+      tb_error("aggregates 8 and 9 did not leave all their packets");
+
+    // one aggregate at tick shift 2, 43 cycles a packet again
+    set_control(1, 2);
+    set_config(10, 16'd172, 0, 0);
+    track_slack = 3 * 1024;
+    track[10] = 1;
+    track_increment[10] = 16'd172;
+    q_fixed[20] = 64;
+    qm_arrive(20, 100);
+    wait_until_idle(20000);
+
+    // idle gaps, so each packet starts a new busy period
+    set_control(1, 0);
+    set_config(11, 16'd1024, 0, 0);
+    track_slack = 0;
+    track[11] = 1;
+    track_increment[11] = 16'd1024;
+    for (int i = 0; i < 40; i++) begin
+      q_fixed[22] = 14'(random_range(0, 64, 200));
+      qm_arrive(22, random_range(0, 1, 3));
+      start = current_cycle();
+      while (q_count[22] > 0 && current_cycle() - start < 4000)
+        tick();
+      ticks(random_range(0, 0, 600));
+    end
+    wait_until_idle(4000);
+    $display("delivery: %0d departures checked against their expected delivery times", track_checked);
+  endtask
+
+  // The late heap takes both members of aggregates 16 to 79, reported while the shaper is off, so that no event
+  // backlog builds and they stay in the heap while their keys fall behind now.
+  task automatic late_heap_on();
+    set_control(0, 0);
+    for (int m = 32; m < 160; m++)
+      qm_arrive(m, UNLIMITED);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(32);
+    set_control(1, 0);
+  endtask
+
+  task automatic late_heap_off();
+    for (int m = 32; m < 160; m++)
+      qm_stop(m);
+  endtask
+
+  // now wraps past 2^22 with saturated charges and a late heap
+  task automatic test_wrap();
+    cycle_limit = 4700000;
+    power_on();
+    csr_write(LATENESS, 32'd65536);
+    for (int a = 0; a < 8; a++)
+      set_config(a, 16'hFFFF, 0, 0);
+    for (int a = 8; a < 12; a++)
+      set_config(a, 16'h0040, 9, 0);
+    configure_all(16, 79, 2048, 2048);
+    for (int m = 0; m < 16; m++) begin
+      q_fixed[m] = 16383;
+      qm_arrive(m, UNLIMITED);
+    end
+    for (int a = 8; a < 12; a++) begin
+      q_fixed[2 * a] = 16383;
+      q_fixed[2 * a + 1] = 64;
+      qm_arrive(2 * a, UNLIMITED);
+    end
+    for (int m = 32; m < 160; m++)
+      q_fixed[m] = 64;
+    qm_delay_min = 1;
+    qm_delay_max = 4;
+    set_control(1, 0);
+
+    // the late heap builds up behind the saturated charges
+    late_heap_on();
+    ticks(110000);
+    csr_read_expect(AGG_TAT, OKAY);
+    csr_read_expect(AGG_TAT + 16'd64, OKAY);
+    late_heap_off();
+
+    // light load until the saturated keys pass 2^22, then the late heap again
+    while (model.now < 64'd3100000 && model.now > 64'd1000) begin
+      ticks(5000);
+      if (random_range(0, 0, 20) == 0)
+        qm_arrive(2 * random_range(0, 8, 11) + 1, 2);
+    end
+    late_heap_on();
+    ticks(90000);
+    for (int a = 0; a < 12; a++)
+      csr_read_expect(AGG_TAT + 16'(4 * a), OKAY);
+    late_heap_off();
+
+    // light load until now nears the wrap, then the late heap across it
+    while (model.now > 64'd1000000 && model.now < 64'd4120000)
+      ticks(5000);
+    late_heap_on();
+    while (model.now > 64'd1000000)
+      ticks(1000);
+    ticks(20000);
+    for (int a = 0; a < 12; a++) begin
+      csr_read_expect(AGG_TAT + 16'(4 * a), OKAY);
+      csr_read_expect(AGG_VT_LL + 16'(4 * a), OKAY);
+    end
+    $display("wrap: now %0d after wrapping, %0d saturated charges, %0d keys past 2^22", model.now, model.saturations,
+             model.wrapped_keys);
+    $display("wrap: largest lateness %0d ticks, %0d charges of 2^19 or more behind a late root", model.max_lateness,
+             model.late_root_charges);
+    if (model.max_lateness < 50000)
+      tb_error("the heap never ran late by most of the lateness allowance");
+    if (model.late_root_charges == 0)
+      tb_error("no large charge departed while the tree root was late");
+    if (model.saturations == 0)
+      tb_error("no charge saturated");
+    for (int a = 0; a < 8; a++)
+      if (push_ll[a] + push_be[a] < 3)
+        tb_error($sformatf("aggregate %0d with saturated charges departed only %0d times", a, push_ll[a] + push_be[a]));
+    if (model.wrapped_keys == 0)
+      tb_error("no key wrapped past 2^22");
+    late_heap_off();
+    for (int m = 0; m < 24; m++)
+      qm_stop(m);
+  endtask
+
+  // a stalled grant port: random ready patterns, and gnt_ready low for longer than 2^21 ticks
+  task automatic test_stall();
+    bit [31:0] now_before, now_after;
+    longint start;
+    cycle_limit = 2300000;
+    power_on();
+    configure_all(0, 63, 128, 2048);
+    set_control(1, 0);
+    qm_allow_void = 1;
+    qm_delay_min = 1;
+    qm_delay_max = 10;
+    for (int m = 0; m < 64; m++)
+      qm_arrive(m, UNLIMITED);
+    qm_ready_mode = 1;
+    qm_ready_percent = 30;
+    random_traffic(6000, 32, 63, 5, 1);
+    qm_ready_mode = 3;
+    random_traffic(6000, 32, 63, 5, 1);
+
+    // the long stall: the FIFO fills and now holds
+    qm_ready_mode = 2;
+    ticks(200);
+    if (model.fifo_count != 4)
+      tb_error("the grant FIFO did not fill");
+    csr_check(STATUS, 32'h42);
+    csr_read(NOW, now_before);
+    random_traffic(2000, 32, 63, 10, 0);
+    start = current_cycle();
+    while (current_cycle() - start < 64'd2097152 + 64'd2000)
+      ticks(100000);
+    csr_read(NOW, now_after);
+    if (now_after != now_before)
+      tb_error($sformatf("now moved from %0d to %0d while the grant FIFO was full", now_before, now_after));
+    qm_ready_mode = 0;
+    start = pushes_seen;
+    ticks(64);
+    if (pushes_seen - start < 4)
+      tb_error("departures did not resume after the stall");
+    qm_ready_mode = 1;
+    qm_ready_percent = 60;
+    random_traffic(6000, 32, 63, 5, 0);
+    for (int m = 0; m < 128; m++)
+      qm_stop(m);
+    drain(400000);
+  endtask
+
+  // all 1,024 aggregates backlogged: throughput figure and the activity for power
+  task automatic test_workload();
+    longint first_push, departures;
+    real per_departure;
+    cycle_limit = 150000;
+    power_on();
+    configure_all(0, AGGS - 1, 256, 4096);
+    qm_delay_min = 1;
+    qm_delay_max = 3;
+    qm_length_min = 64;
+    qm_length_max = 1518;
+    set_control(1, 0);
+    for (int a = 0; a < AGGS; a++) begin
+      qm_arrive(2 * a, UNLIMITED);
+      qm_arrive(2 * a + 1, UNLIMITED);
+    end
+    ticks(20000);
+    departures = 4000;
+    first_push = pushes_seen;
+    while (pushes_seen < first_push + departures)
+      tick();
+    per_departure = real'(push_cycles[int'((first_push + departures) % 65536)] -
+                          push_cycles[int'(first_push % 65536)]) / real'(departures);
+    $display("FIGURE cycles_per_departure %0.2f", per_departure);
+    if (per_departure > 8.0)
+      tb_error("sustained departures slower than one per slot");
+    csr_read_expect(GRANTS, OKAY);
+    csr_read_expect(EVENTS, OKAY);
+    $display("workload: largest heap %0d aggregates", model.max_set_size);
+  endtask
+
+  // a random mix of everything, with an INIT and a core reset on the way
+  task automatic test_random();
+    cycle_limit = 400000;
+    power_on();
+    configure_all(0, 255, 0, 256);
+    qm_allow_void = 1;
+    qm_delay_min = 1;
+    qm_delay_max = 20;
+    qm_length_min = 1;
+    qm_length_max = 16383;
+    axi_valid_delay = 2;
+    axi_bready_percent = 70;
+    axi_rready_percent = 70;
+    set_control(1, 0);
+    for (int round = 0; round < 24; round++) begin
+      qm_ready_mode = random_range(0, 0, 3);
+      qm_ready_percent = random_range(0, 20, 100);
+      fork
+        random_traffic(4000, 0, 255, random_range(0, 2, 12), random_range(0, 0, 3));
+        begin
+          for (int i = 0; i < 20; i++) begin
+            int a;
+            a = random_range(0, 0, 255);
+            case (random_range(0, 0, 7))
+              0: csr_write(AGG_CFG + 16'(4 * a), legal_config(0, 0, 256));
+              1: csr_write_expect(AGG_CFG + 16'(4 * a), {8'd0, 4'd15, 4'd1, 16'h8000}, 4'hF, SLVERR);
+              2: csr_read_expect(AGG_TAT + 16'(4 * a), OKAY);
+              3: csr_read_expect(AGG_STATE + 16'(4 * a), OKAY);
+              4: csr_read_expect(AGG_VT_LL + 16'(4 * a), OKAY);
+              5: csr_read_expect(NOW, OKAY);
+              6: csr_write(LATENESS, 32'(random_range(0, 0, 65536)));
+              default: set_control(random_range(0, 0, 5) != 0, random_range(0, 0, 2));
+            endcase
+            ticks(random_range(0, 0, 150));
+          end
+        end
+      join
+      if (round == 8) begin
+        csr_write(INIT, 32'h1);
+        wait_init_done();
+        qm_report_all();
+        configure_all(0, 255, 0, 256);
+        set_control(1, 0);
+      end
+      if (round == 16) begin
+        ticks(random_range(0, 0, 7));
+        rst_n = 0;
+        ticks(8);
+        rst_n = 1;
+        qm_report_all();
+        wait_init_done();
+        configure_all(0, 255, 0, 256);
+        set_control(1, 0);
+      end
+    end
+    set_control(1, 0);
+    axi_bready_percent = 100;
+    axi_rready_percent = 100;
+    drain(200000);
+  endtask

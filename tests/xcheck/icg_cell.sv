@@ -1,0 +1,13 @@
+// Behaviour of the kit's latch clock gate, for the four-state reset check
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latched;
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
