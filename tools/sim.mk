@@ -1,0 +1,35 @@
+# Simulation with Poppy: the four-state reset check and every bench run, included from the top Makefile
+
+POPPY ?= poppy
+SIM_OUT ?= build/sim
+SIM_DESIGN = $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_MODELS = $(shell python3 -c 'import json;print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if f.startswith("tb/models/")))')
+SIM_BENCH = $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+XCHECK_DEFINES ?=
+
+.PHONY: xcheck xcheck-bad bench
+
+# Poppy runs four-state by default, so the check sees every bit that reset leaves unknown.
+xcheck:
+	mkdir -p $(SIM_OUT)
+	$(POPPY) sim $(XCHECK_DEFINES) $(SIM_DESIGN) $(SIM_MODELS) tests/xcheck/icg_cell.sv tests/xcheck/arl_xcheck_tb.sv \
+		--top arl_xcheck_tb > $(SIM_OUT)/xcheck.log 2>&1; status=$$?; \
+		grep XCHECK $(SIM_OUT)/xcheck.log; \
+		test $$status -eq 0 && grep -q '^XCHECK PASS' $(SIM_OUT)/xcheck.log
+
+# the same check with the configuration reset left undriven, which must fail
+xcheck-bad:
+	! $(MAKE) --no-print-directory xcheck XCHECK_DEFINES=+define+XCHECK_FLOAT_CFG_RESET SIM_OUT=$(SIM_OUT)/bad
+
+# every run that design.json lists, each ending in BENCH PASS
+bench:
+	mkdir -p $(SIM_OUT)/bench
+	@python3 -c 'import json;print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	{ failed=0; while read -r args; do \
+		name=$$(echo $$args | tr ' +=' '_.-'); \
+		$(POPPY) sim -I tb $(SIM_DESIGN) $(SIM_BENCH) tests/xcheck/icg_cell.sv --top arl_tb $$args \
+			> $(SIM_OUT)/bench/$$name.log 2>&1; status=$$?; \
+		last=$$(tail -1 $(SIM_OUT)/bench/$$name.log); \
+		echo "$$args: $$last"; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; exit $$failed; }
