@@ -86,6 +86,28 @@ module arl_model (
     return product[29:10];
   endfunction
 
+  // The testbench drives the inputs of a cycle at its falling edge, right after this model steps. So at each
+  // falling edge the inputs still on the ports and the outputs stored at the previous falling edge belong to the
+  // cycle that has just ended, and that cycle is stepped.
+  bit        have_previous = 0;
+  bit        in_evt_valid = 0;
+  bit [10:0] in_evt_member = 0;
+  bit [13:0] in_evt_length = 0;
+  bit        in_gnt_ready = 0;
+  bit        in_rst_n = 0, in_cfg_rst_n = 0;
+  bit        in_awvalid = 0, in_wvalid = 0, in_arvalid = 0, in_bready = 0, in_rready = 0;
+  bit [15:0] in_awaddr = 0, in_araddr = 0;
+  bit [31:0] in_wdata = 0;
+  bit [3:0]  in_wstrb = 0;
+  logic        out_evt_ready, out_gnt_valid;
+  logic [10:0] out_gnt_member;
+  logic        out_awready, out_wready, out_arready, out_bvalid, out_rvalid;
+  logic [1:0]  out_bresp, out_rresp;
+  logic [31:0] out_rdata;
+  bit          out_cfg_clk = 0;
+  bit          out_ready_free = 0;
+  event        stepped;
+
   // observed state, visible to the testbench
   longint cyc = 0;
   int     errors = 0;
@@ -1141,28 +1163,6 @@ module arl_model (
     if ($value$plusargs("debug_to=%d", debug_to))
       ;
   end
-
-  // Ports of the cycle being stepped. The testbench drives its inputs right after this block at every falling
-  // edge, so the inputs seen here are those of the cycle that ends at the coming rising edge's predecessor, and
-  // its outputs were stored at the previous falling edge.
-  bit        have_previous = 0;
-  bit        in_evt_valid = 0;
-  bit [10:0] in_evt_member = 0;
-  bit [13:0] in_evt_length = 0;
-  bit        in_gnt_ready = 0;
-  bit        in_rst_n = 0, in_cfg_rst_n = 0;
-  bit        in_awvalid = 0, in_wvalid = 0, in_arvalid = 0, in_bready = 0, in_rready = 0;
-  bit [15:0] in_awaddr = 0, in_araddr = 0;
-  bit [31:0] in_wdata = 0;
-  bit [3:0]  in_wstrb = 0;
-  logic        out_evt_ready, out_gnt_valid;
-  logic [10:0] out_gnt_member;
-  logic        out_awready, out_wready, out_arready, out_bvalid, out_rvalid;
-  logic [1:0]  out_bresp, out_rresp;
-  logic [31:0] out_rdata;
-  bit          out_cfg_clk = 0;
-  bit          out_ready_free = 0;
-  event        stepped;
 
   task automatic step();
     bit evt_hs, gnt_hs, cfg_edge_next;

@@ -193,6 +193,7 @@ module arl_tb;
   int        armed = 0;
   int        armed_member = 0;
   bit        armed_drop = 0;
+  int        armed_phase = 6;
   int        qm_ready_mode = 0;
   int        qm_ready_percent = 100;
   int        qm_burst_left = 0;
@@ -218,6 +219,7 @@ module arl_tb;
   // delivery tracking against the virtual-clock rule, in 1/1024 ticks
   bit        track [AGGS];
   longint    track_due [AGGS];
+  longint    track_floor [AGGS];
   int        track_count [AGGS];
   bit [15:0] track_increment [AGGS];
   longint    track_slack = 0;
@@ -345,8 +347,6 @@ module arl_tb;
   // time its packet became head of line ("ATM switching and virtual clock scheduling", section 4.2, equation 4.3).
   // The upper bound takes the exact T, the lower bound the charge that the table applies, which drops the
   // fraction below 1/1024 tick.
-  longint    track_floor [AGGS];
-
   task automatic track_departure(input bit [10:0] member, input bit [21:0] now_s);
     int a;
     longint departure, due, floor_due, hol, product;
@@ -403,7 +403,7 @@ module arl_tb;
         qm_drop(armed_member);
         armed = 0;
       end
-      2: if (model.phase == 6 && model.loop_depart && model.loop_aggregate == armed_member / 2 &&
+      2: if (model.phase == armed_phase && model.loop_depart && model.loop_aggregate == armed_member / 2 &&
              model.loop_class == 1'(armed_member % 2) && model.p_evt_ready && ring_count == 0 && !presenting) begin
         if (armed_drop)
           qm_drop(armed_member);
@@ -767,6 +767,8 @@ module arl_tb;
 
   // ---------------------------------------------------------------- run
 
+  bit [15:0] final_reads [6] = '{STATUS, NOW, GRANTS, EVENTS, DISCARDS, CTRL};
+
   initial begin
     for (int i = 0; i < 4; i++)
       rng[i] = 64'h9E3779B97F4A7C15 * (i + 1);
@@ -795,6 +797,8 @@ module arl_tb;
       default: tb_error($sformatf("no test named %s", test_name));
     endcase
     ticks(32);
+    foreach (final_reads[i])
+      csr_read_expect(final_reads[i], OKAY);
     finish_run();
   end
 
@@ -828,6 +832,8 @@ module arl_tb;
       tb_error($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       finish_run();
     end
+    if (model.judged && scan_out !== 8'd0)
+      tb_error($sformatf("scan_out %b with scan_en low", scan_out));
     qm_step();
     axi_step();
   endtask

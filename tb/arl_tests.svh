@@ -20,7 +20,7 @@
     names[3] = "delete";
     names[4] = "replace+insert";
     for (int i = 1; i < 5; i++)
-      $display("heap operations %-15s then insert %0d, replace %0d, delete %0d, replace+insert %0d", names[i],
+      $display("heap operations %s then insert %0d, replace %0d, delete %0d, replace+insert %0d", names[i],
                model.kind_pairs[i][1], model.kind_pairs[i][2], model.kind_pairs[i][3], model.kind_pairs[i][4]);
   endtask
 
@@ -187,7 +187,7 @@
     power_on();
     set_config(12, 16'd256, 0, 0);
     set_config(20, 16'd256, 0, 0);
-    set_config(21, 16'd512, 1, 0);
+    set_config(21, 16'd0, 0, 0);
     set_control(1, 0);
 
     // aggregate 12 departs LL every few slots; a BE event lands around each departure
@@ -268,14 +268,16 @@
         tb_error("no cycle took the drop and the grant of member 40 together");
       armed = 0;
       wait_until_idle(4000);
+      csr_read_expect(DISCARDS, OKAY);
     end
 
-    // the drop taken in the cycle its member's grant enters the FIFO
+    // drops taken in each phase of the slot that grants their member, the push coming in the same or a later cycle
     q_fixed[42] = 64;
-    for (int variant = 0; variant < 16; variant++) begin
+    for (int variant = 0; variant < 24; variant++) begin
       qm_arrive(42, 3);
       armed_member = 42;
-      armed_drop = variant % 4 != 0;
+      armed_drop = variant % 8 != 0;
+      armed_phase = 1 + variant % 7;
       armed = 2;
       start = current_cycle();
       while (armed != 0 && current_cycle() - start < 4000)
@@ -284,6 +286,7 @@
         tb_error("member 42 did not depart with an event slot free");
       armed = 0;
       wait_until_idle(4000);
+      csr_read_expect(DISCARDS, OKAY);
     end
 
     // a drop to empty while the grant waits makes the grant void at the QM
