@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci ci-function ci-layout signoff-function signoff-early signoff clean
+.PHONY: all ci ci-function ci-layout signoff-function signoff-mutants clean
 all: place
 
 include flow/flow.mk
@@ -15,10 +15,25 @@ include flow/layout.mk
 
 # sign-off groups used while working; each run gets its own folder
 signoff-function:
-	signoff run signoff/arl.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/arl.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function
 
 signoff-mutants:
-	signoff run signoff/arl.toml --only mutants --out build/signoff/mutants
+	signoff run signoff/arl.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+
+# The checks of every landing: the bench and mutants on the RTL, the four-state
+# reset check, and the flow through placement with its own checks, the
+# equivalence of the placed netlist and the early sign-off of the placed layout.
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/arl.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+	$(MAKE) --no-print-directory xcheck xcheck-bad
+
+ci-layout:
+	$(MAKE) --no-print-directory platform synth place check-floorplan picture
+	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/3_place.v
+	$(MAKE) --no-print-directory early
 
 clean:
 	rm -rf build/*
