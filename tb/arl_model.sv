@@ -297,6 +297,14 @@ module arl_model (
     window_row = '0;
   end
 
+  task automatic row_write(input int aggregate, input row_t r);
+    if (aggregate == debug_aggregate)
+      $display("cycle %0d phase %0d slot %0d: row %0d written, TAT %h in-heap %b LL %b/%0d VT %h BE %b/%0d VT %h cfg %h/%0d/%0d now %0d",
+               cyc, phase, slot, aggregate, r.tat, r.in_heap, r.ll_backlogged, r.ll_length, r.ll_vt, r.be_backlogged,
+               r.be_length, r.be_vt, r.increment, r.ll_shift, r.be_shift, now);
+    table_row[aggregate] = r;
+  endtask
+
   // heap as a set
   task automatic set_insert(input int aggregate, input bit [21:0] key);
     if (in_set[aggregate]) begin
@@ -690,7 +698,7 @@ module arl_model (
     end
     if (!table_row[b].in_heap && in_set[b])
       model_error($sformatf("aggregate %0d in the heap with in-heap clear", b));
-    table_row[b] = r;
+    row_write(b, r);
   endtask
 
   // phase 4: table window read
@@ -727,7 +735,7 @@ module arl_model (
         r.be_shift = 0;
         config_known[sweep_row] = 1;
       end
-      table_row[sweep_row] = r;
+      row_write(sweep_row, r);
       row_known[sweep_row] = 1;
       return;
     end
@@ -753,7 +761,7 @@ module arl_model (
       if (changed && row_known[scrub_index])
         scrub_writes++;
       if (row_known[scrub_index])
-        table_row[scrub_index] = r;
+        row_write(scrub_index, r);
       scrub_index = (scrub_index + 1) % AGGS;
     end
   endtask
@@ -797,7 +805,7 @@ module arl_model (
     end
     loop_stay = m.ll_backlogged || m.be_backlogged;
     m.in_heap = loop_stay;
-    table_row[loop_aggregate] = m;
+    row_write(loop_aggregate, m);
   endtask
 
   // phase 7: table window write and head logic
@@ -811,7 +819,7 @@ module arl_model (
     r.increment = txn_wdata[t][15:0];
     r.ll_shift = txn_wdata[t][19:16];
     r.be_shift = txn_wdata[t][23:20];
-    table_row[window_aggregate] = r;
+    row_write(window_aggregate, r);
     config_written(t);
     answer(t, OKAY, 0, 0);
   endtask
@@ -1157,7 +1165,10 @@ module arl_model (
   endtask
 
   longint debug_from = -1, debug_to = -1;
+  int     debug_aggregate = -1;
   initial begin
+    if ($value$plusargs("debug_aggregate=%d", debug_aggregate))
+      ;
     if ($value$plusargs("debug_from=%d", debug_from))
       ;
     if ($value$plusargs("debug_to=%d", debug_to))
