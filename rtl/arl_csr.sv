@@ -1,8 +1,8 @@
 // Configuration registers, counters and the table window of the ARL on clk.
 // A request from arl_axi is taken at the first clk sample of its pulse. Global registers are read and written in
-// that cycle and answered at once. A table window access waits for the next slot, reads its row at phase 4 and,
-// for a configuration write, writes the row back at phase 7 with the increment and shifts replaced, or hands the
-// new configuration to the departure loop when the loop owns that row in the slot.
+// that cycle and answered at once. A table window access waits for the next slot outside initialization, reads its
+// row at phase 4 and, for a configuration write, writes the row back at phase 7 with the increment and shifts
+// replaced, or hands the new configuration to the departure loop when the loop owns that row in the slot.
 module arl_csr (
     input  logic         clk,
     input  logic         early_reset,
@@ -205,9 +205,13 @@ module arl_csr (
     // table window service
     // A pending access is served in the next slot. While the configuration domain is in reset, a pending access
     // is dropped and one being served goes unanswered, so a stale answer never meets a later request.
+    // No access starts while initialization runs or an INIT is about to start, so that no write lands on a row
+    // after the sweep rewrote it. An access whose slot began before the start still ends in that slot, well
+    // ahead of the sweep.
     logic       window_pending;
     logic       window_waiting;
     logic       slot_start;
+    logic       initializing;
     logic       serve_start;
     logic       merge_start;
     logic       serving;
@@ -218,7 +222,8 @@ module arl_csr (
 
     assign slot_start = phase == 3'd0;
     assign window_waiting = window_pending | window_request;
-    assign serve_start = slot_start & window_waiting & ~configuration_reset;
+    assign initializing = init_busy | init_command;
+    assign serve_start = slot_start & window_waiting & ~configuration_reset & ~initializing;
     assign merge_start = serve_start & req_write & loop_active & (loop_aggregate == req_addr[11:2]);
 
     always_ff @(posedge clk) begin

@@ -1,10 +1,11 @@
 // Departure loop, head register and time base.
 // Every slot of eight cycles the loop reads the head aggregate's row, picks a
-// member, charges TAT and the member's VT with the two weighted multiplies and
-// writes the row back in phase 6, pushing a grant when the member departs. The
-// head logic then takes the minimum of the loop's new entry, the event unit's
-// pending insertion and the tree root, and issues up to two tree operations, in
-// phase 7 and in phase 3 of the next slot.
+// member, charges TAT and the member's VT with the two weighted multiplies,
+// lifts every other VT that fell behind the floor and writes the row back in
+// phase 6, pushing a grant when the member departs. The head logic then takes
+// the minimum of the loop's new entry, the event unit's pending insertion and
+// the tree root, and issues up to two tree operations, in phase 7 and in phase 3
+// of the next slot.
 module arl_departure
     import arl_row_pkg::*;
 (
@@ -218,6 +219,8 @@ module arl_departure
     logic [21:0] vt_high;
     logic        tat_late;
     logic        vt_late;
+    logic        ll_vt_behind;
+    logic        be_vt_behind;
     logic [21:0] tat_offset;
     logic [21:0] vt_offset;
 
@@ -230,6 +233,8 @@ module arl_departure
         vt_high <= length * scaled[15:8];
         tat_late <= not_ahead(row.tat, floor_sample);
         vt_late <= not_ahead(member_vt, floor_sample);
+        ll_vt_behind <= ahead(floor_sample, row.ll_vt);
+        be_vt_behind <= ahead(floor_sample, row.be_vt);
         tat_offset <= row.tat - now_sample;
         vt_offset <= member_vt - now_sample;
     end
@@ -284,6 +289,12 @@ module arl_departure
     always_comb begin
         merged = row;
         merged.spare = '0;
+        if (ll_vt_behind) begin
+            merged.ll_vt = floor_sample;
+        end
+        if (be_vt_behind) begin
+            merged.be_vt = floor_sample;
+        end
         if (depart) begin
             merged.tat = tat_next;
         end

@@ -2,7 +2,9 @@
 // After a core reset or an INIT command, five idle slots let the tree drain,
 // then the head and tree are cleared and 1,024 slots rewrite one row each with
 // the time of the clear. Outside initialization the scrubber walks the rows
-// and lifts times that fell behind the floor, skipping rows in use this slot.
+// and lifts times that fell behind the floor. It waits on a row that the slot
+// event or the table window uses and steps past the loop's row, which the loop
+// floors itself.
 module arl_init
     import arl_row_pkg::*;
 (
@@ -103,23 +105,27 @@ module arl_init
     // scrubber
     logic [9:0] scrub_index;
     logic       scrub_slot;
+    logic       scrub_wait;
     logic       scrub_skip;
     logic       scrub;
+    logic       scrub_step;
 
-    assign scrub_skip = (loop_active & (loop_aggregate == scrub_index))
-                      | (event_taken & (event_aggregate == scrub_index))
+    assign scrub_wait = (event_taken & (event_aggregate == scrub_index))
                       | (win_active & (win_aggregate == scrub_index));
+    assign scrub_skip = scrub_wait | (loop_active & (loop_aggregate == scrub_index));
 
     always_ff @(posedge clk) begin
         if (rst) begin
             scrub_slot <= 1'b0;
             scrub <= 1'b0;
+            scrub_step <= 1'b0;
         end else begin
             if (phase0) begin
                 scrub_slot <= ~init_busy;
             end
             if (phase1) begin
                 scrub <= scrub_slot & ~scrub_skip;
+                scrub_step <= scrub_slot & ~scrub_wait;
             end
         end
     end
@@ -127,7 +133,7 @@ module arl_init
     always_ff @(posedge clk) begin
         if (rst) begin
             scrub_index <= '0;
-        end else if (phase4 & scrub) begin
+        end else if (phase4 & scrub_step) begin
             scrub_index <= scrub_index + 10'd1;
         end
     end
