@@ -540,6 +540,23 @@
     set_control(1, 0);
     random_traffic(2000, 0, 63, 10, 0);
 
+    // a core reset while an INIT command's initialization runs, and a configuration reset during the next one
+    csr_write(INIT, 32'h1);
+    ticks(random_range(0, 1000, 4000));
+    rst_n = 0;
+    ticks(9);
+    rst_n = 1;
+    ticks(random_range(0, 500, 3000));
+    cfg_rst_n = 0;
+    ticks(10);
+    cfg_rst_n = 1;
+    csr_check(STATUS, 32'h1);
+    qm_report_all();
+    wait_init_done();
+    configure_all(0, 63, 16, 256);
+    set_control(1, 0);
+    random_traffic(2000, 0, 63, 10, 0);
+
     // INIT in mid-traffic, then a full heap
     csr_write(INIT, 32'h1);
     wait_init_done();
