@@ -183,6 +183,7 @@ module arl_model (
   bit [21:0] pending_key = 0;
   int        pending_aggregate = 0;
   bit        scrub_active = 0;
+  bit        scrub_wait = 0, scrub_pass = 0;
   bit        window_active = 0, window_merged = 0;
   int        window_txn = -1;
   int        window_aggregate = 0;
@@ -575,14 +576,16 @@ module arl_model (
     event_merged = 0;
     pending_valid = 0;
     scrub_active = 0;
+    scrub_wait = 0;
+    scrub_pass = 0;
     window_active = 0;
     window_merged = 0;
     window_txn = -1;
     now_s = now;
     floor_s = now - {5'd0, lateness};
 
-    // table window
-    if (table_request >= 0) begin
+    // table window, which waits while an initialization runs
+    if (table_request >= 0 && !init_busy) begin
       if (cfg_early || cfg_reset) begin
         mark_uncertain(table_request);
       end else begin
@@ -672,10 +675,11 @@ module arl_model (
       end
     end
 
-    // scrubber
-    scrub_active = !(loop_active && scrub_index == loop_aggregate) &&
-                   !(event_taken && scrub_index == event_member_s[10:1]) &&
-                   !(window_active && scrub_index == window_aggregate);
+    // scrubber: it waits on the row of the slot event or the table window, and steps past the loop's row
+    scrub_wait = (event_taken && scrub_index == int'(event_member_s[10:1])) ||
+                 (window_active && scrub_index == window_aggregate);
+    scrub_pass = !scrub_wait && loop_active && scrub_index == loop_aggregate;
+    scrub_active = !scrub_wait && !scrub_pass;
   endtask
 
   // phase 3: event write
@@ -739,6 +743,8 @@ module arl_model (
       row_known[sweep_row] = 1;
       return;
     end
+    if (slot_normal && scrub_pass)
+      scrub_index = (scrub_index + 1) % AGGS;
     if (!slot_normal || !scrub_active)
       return;
     begin
@@ -803,6 +809,11 @@ module arl_model (
       push = 1;
       push_member = {10'(loop_aggregate), loop_class};
     end
+    // the write-back floors every member VT that it does not charge, as the scrubber would
+    if (!(loop_depart && loop_class == 0) && ahead(floor_s, m.ll_vt))
+      m.ll_vt = floor_s;
+    if (!(loop_depart && loop_class == 1) && ahead(floor_s, m.be_vt))
+      m.be_vt = floor_s;
     loop_stay = m.ll_backlogged || m.be_backlogged;
     m.in_heap = loop_stay;
     row_write(loop_aggregate, m);
