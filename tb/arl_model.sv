@@ -647,7 +647,8 @@ module arl_model (
         last_charge = charge_t;
         if (new_vt == now_s + 22'h0FFFFF || new_tat == now_s + 22'h0FFFFF)
           saturations++;
-        if (new_tat < now_s || new_vt < now_s)
+        // a key that lies across 2^22 from now_s
+        if (ahead(new_tat, now_s) && new_tat < now_s)
           wrapped_keys++;
         if (loop_class == 0 && r.ll_backlogged && !ahead(r.ll_vt, now_s))
           choice_count[0]++;

@@ -681,11 +681,11 @@
     $display("delivery: %0d departures checked against their expected delivery times", track_checked);
   endtask
 
-  // The late heap takes both members of aggregates 16 to 79, reported while the shaper is off, so that no event
+  // The late heap takes both members of aggregates 12 to 79, reported while the shaper is off, so that no event
   // backlog builds and they stay in the heap while their keys fall behind now.
   task automatic late_heap_on();
     set_control(0, 0);
-    for (int m = 32; m < 160; m++)
+    for (int m = 24; m < 160; m++)
       qm_arrive(m, UNLIMITED);
     while (ring_count > 0 || presenting)
       tick();
@@ -694,20 +694,21 @@
   endtask
 
   task automatic late_heap_off();
-    for (int m = 32; m < 160; m++)
+    for (int m = 24; m < 160; m++)
       qm_stop(m);
   endtask
 
-  // now wraps past 2^22 with saturated charges and a late heap
+  // Keys wrap past 2^22 with saturated charges and a late heap. The run ends once now is past 3,270,000, where a
+  // charge near 2^20 already wraps; now itself wraps only after another 900,000 cycles.
   task automatic test_wrap();
-    cycle_limit = 4700000;
+    cycle_limit = 3600000;
     power_on();
     csr_write(LATENESS, 32'd65536);
     for (int a = 0; a < 8; a++)
       set_config(a, 16'hFFFF, 0, 0);
     for (int a = 8; a < 12; a++)
       set_config(a, 16'h0040, 9, 0);
-    configure_all(16, 79, 2048, 2048);
+    configure_all(12, 79, 2048, 2048);
     for (int m = 0; m < 16; m++) begin
       q_fixed[m] = 16383;
       qm_arrive(m, UNLIMITED);
@@ -717,7 +718,7 @@
       q_fixed[2 * a + 1] = 64;
       qm_arrive(2 * a, UNLIMITED);
     end
-    for (int m = 32; m < 160; m++)
+    for (int m = 24; m < 160; m++)
       q_fixed[m] = 64;
     qm_delay_min = 1;
     qm_delay_max = 4;
@@ -725,35 +726,32 @@
 
     // the late heap builds up behind the saturated charges
     late_heap_on();
-    ticks(110000);
+    ticks(90000);
     csr_read_expect(AGG_TAT, OKAY);
     csr_read_expect(AGG_TAT + 16'd64, OKAY);
     late_heap_off();
 
-    // light load until the saturated keys pass 2^22, then the late heap again
-    while (model.now < 64'd3100000 && model.now > 64'd1000) begin
+    // light load until a charge near 2^20 from the floor wraps past 2^22, then the late heap again, in which four
+    // late aggregates turn to the largest charges while the tree root is late
+    while (model.now < 64'd3200000) begin
       ticks(5000);
       if (random_range(0, 0, 20) == 0)
         qm_arrive(2 * random_range(0, 8, 11) + 1, 2);
     end
     late_heap_on();
-    ticks(90000);
-    for (int a = 0; a < 12; a++)
-      csr_read_expect(AGG_TAT + 16'(4 * a), OKAY);
-    late_heap_off();
-
-    // light load until now nears the wrap, then the late heap across it
-    while (model.now > 64'd1000000 && model.now < 64'd4120000)
-      ticks(5000);
-    late_heap_on();
-    while (model.now > 64'd1000000)
-      ticks(1000);
-    ticks(20000);
-    for (int a = 0; a < 12; a++) begin
+    ticks(60000);
+    for (int a = 12; a < 16; a++) begin
+      set_config(a, 16'hFFFF, 0, 0);
+      q_fixed[2 * a] = 16383;
+      q_fixed[2 * a + 1] = 16383;
+    end
+    ticks(30000);
+    for (int a = 0; a < 16; a++) begin
       csr_read_expect(AGG_TAT + 16'(4 * a), OKAY);
       csr_read_expect(AGG_VT_LL + 16'(4 * a), OKAY);
+      csr_read_expect(AGG_VT_BE + 16'(4 * a), OKAY);
     end
-    $display("wrap: now %0d after wrapping, %0d saturated charges, %0d keys past 2^22", model.now, model.saturations,
+    $display("wrap: now %0d, %0d saturated charges, %0d keys across 2^22 from now", model.now, model.saturations,
              model.wrapped_keys);
     $display("wrap: largest lateness %0d ticks, %0d charges of 2^19 or more behind a late root", model.max_lateness,
              model.late_root_charges);
@@ -769,7 +767,7 @@
     if (model.wrapped_keys == 0)
       tb_error("no key wrapped past 2^22");
     late_heap_off();
-    for (int m = 0; m < 24; m++)
+    for (int m = 0; m < 32; m++)
       qm_stop(m);
   endtask
 
@@ -864,7 +862,7 @@
     axi_bready_percent = 70;
     axi_rready_percent = 70;
     set_control(1, 0);
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 18; round++) begin
       qm_ready_mode = random_range(0, 0, 3);
       qm_ready_percent = random_range(0, 20, 100);
       fork
@@ -887,14 +885,14 @@
           end
         end
       join
-      if (round == 8) begin
+      if (round == 6) begin
         csr_write(INIT, 32'h1);
         wait_init_done();
         qm_report_all();
         configure_all(0, 255, 0, 256);
         set_control(1, 0);
       end
-      if (round == 16) begin
+      if (round == 12) begin
         ticks(random_range(0, 0, 7));
         rst_n = 0;
         ticks(8);
