@@ -57,7 +57,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 34,
+    "seconds": 29,
     "plusargs": [
       "+test=heap +seed=1",
       "+test=member +seed=2",
