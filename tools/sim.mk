@@ -26,9 +26,9 @@ bench:
 	mkdir -p $(SIM_OUT)/bench
 	@python3 -c 'import json;print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	{ failed=0; while read -r args; do \
-		name=$$(echo $$args | tr ' +=' '_.-'); \
+		name=$$(echo $$args | tr -d '+' | tr ' =' '_-'); \
 		$(POPPY) sim -I tb $(SIM_DESIGN) $(SIM_BENCH) tests/xcheck/icg_cell.sv --top arl_tb $$args \
-			> $(SIM_OUT)/bench/$$name.log 2>&1; status=$$?; \
+			> $(SIM_OUT)/bench/$$name.log 2> $(SIM_OUT)/bench/$$name.err; status=$$?; \
 		last=$$(tail -1 $(SIM_OUT)/bench/$$name.log); \
 		echo "$$args: $$last"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
