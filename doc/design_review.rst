@@ -14,72 +14,69 @@ has a failing case, and the ARL specification describes the plan as fixed.
    write-back, but the event unit sees in-heap set and inserts nothing, so the
    row stays backlogged out of the heap.","serious","The loop decides at C6, on
    the merged row, whether the aggregate stays, and the event unit never
-   inserts the loop's row.","bench run with an event at every cycle of its
-   aggregate's departure slot"
+   inserts the loop's row.","offsets run"
    "R2","Packets that find their members empty cost two events and two slots
    each, which caps the block at 53 Mpps against 60 Mpps.","serious","A grant
    consumes the head, and an aggregate left without a backlogged member leaves
-   the heap in its own departure.","bench run of traffic that finds its members
-   empty (cycles per departure, ``evt_ready``)"
+   the heap in its own departure.","empty run (cycles per departure,
+   ``evt_ready``)"
    "R3","A saturated charge of 2^21 - 1 behind a late root puts two keys over
    half the window apart. The order inverts and nothing departs for 2.5
    ms.","serious","TAT and VT saturate at ``now`` + 2^20 - 1, ``now`` holds
    while the loop cannot depart, and the floor keeps every lag below
-   2^20.","bench runs with a saturated charge behind a late root and with
-   ``gnt_ready`` low for over 2^21 ticks"
+   2^20.","wrap and stall runs"
    "R4","Charging from the departure cycle loses lateness. An aggregate set to
    one 64-byte packet per 43 cycles departs every 48, at 89.6% of its
    rate.","serious","TAT and VT charge from max(time, ``now`` - W), with a
-   bounded lateness allowance W.","bench runs of one aggregate alone and two
-   contending, held to equation 4.3"
+   bounded lateness allowance W.","delivery run, and wrap run for lateness
+   near W"
    "R5","With BE idle, an LL VT at a large shift builds a lead past half the
    window and reads as behind ``now``, so LL goes first far over its
    share.","moderate","The stored lead saturates at ``now`` + 2^20 - 1, as for
-   R3.","bench run of LL traffic at the largest shift, then BE traffic"
+   R3.","member run"
    "R6","Saturating the scaled increment at 16 bits (0x2000 with LL shift 4)
    gives LL one departure in 8 instead of one in 16.","moderate","A write whose
-   scaled increment would overflow 16 bits is refused with SLVERR.","bench run
-   with the refused write and the LL share at the largest legal shift"
+   scaled increment would overflow 16 bits is refused with SLVERR.","member
+   run"
    "R7","After a core reset rows still read in-heap with an empty heap, and an
    initialization during traffic can put an aggregate in the heap twice and
    overflow it.","serious","After a core reset and on INIT, events stop while a
    sweep resets every row, the heap is cleared with the loop idle, and the QM
-   reports its members again.","bench runs with a core reset and an INIT
-   command in mid-traffic, each followed by a full heap"
+   reports its members again.","resets and random runs"
    "R8","A ready is still high while its logic resets, a core reset strands an
    AXI write without a response, and after a configuration reset the core
    returns an old response.","serious","Each ready drops a ``cfg_clk`` period
    before its logic resets, a stranded transaction gets SLVERR, and the core
-   discards traffic during a configuration reset.","bench runs with each reset
-   alone in mid-traffic, a transfer at each reset edge and an access in the
-   first cycle after it"
+   discards traffic during a configuration reset.","resets run"
    "R9","A drop event while the member's grant is still queued clears its
    waiting state, and the member is granted twice.","moderate","An event for a
    member with a queued grant is discarded, and the loop's grant wins over a
-   merged event.","bench run with a drop event while the member's grant is
-   queued"
+   merged event.","offsets run"
    "R10","The C5 step (wrap compare, select and add) arrives at 1,148 ps
    against 1,132 ps required at the slow corner, before
    wires.","moderate","``now`` is sampled at C0, the floor compares move to C3
    and C4, and C5 only saturates, selects and adds (748 ps).","placed timing at
-   the slow corner, trial-netlist run record"
+   the slow corner, in the run record of the trial synthesis and placement"
    "R11","Output registers that cannot see ``gnt_ready`` in the same cycle
    either repeat or drop a grant.","moderate","``gnt_ready``, ``s_axi_rready``
    and ``s_axi_bready`` reach their output load enables through one gate,
-   within the 721 ps (QM) and 1,218 ps (AXI) inside budgets.","bench runs with
-   random ready patterns on every output channel"
+   within the 721 ps (QM) and 1,218 ps (AXI) inside budgets.","heap, stall,
+   axi and random runs"
    "R12","Per-bank buses from banks facing each other's backs put about 800
    nets on M6 over the last bank, 116% of its usable tracks.","moderate","The
    banks share one address and write bus and one read bus, stand as two facing
    pairs with shared pin channels, and fewer M6 straps cross
-   them.","global-route congestion map of the first placed run"
+   them.","global-route congestion map of the trial placement"
    "R13","The 957 macro inputs need 50 ps of hold each, about five buffers
    each, some 4,800 cells.","note","The clock arrival at the macros is planned
-   with the clock tree.","hold buffers counted after clock tree synthesis"
+   with the clock tree.","macro hold inputs counted at the trial placement,
+   buffers after clock tree synthesis in a later run"
 
 Also checked and found sound: heap capacity, the tree stage and its bypass
 (about 200 ps of margin), the calendar, 48.0% utilization at 49,000 cells, pin
 counts, inside port budgets, the two-stage multiply, the C6 minimum (260 ps of
 slack), static IR drop (1.6% on average and 2.2% at the table row, with 2 um M7
 straps every 40 um and M6 at about 10% of its tracks) and a count of 42,000 to
-47,000 cells before hold buffers.
+47,000 cells before hold buffers. The trial synthesis and placement later
+replaced the cell count, the outline and the grid with measured figures, which
+the ARL specification gives in section Floorplan and clocking.

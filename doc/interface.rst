@@ -22,9 +22,10 @@ Ports
 =====
 
 Every event, grant and AXI port is registered at the block boundary. The only
-logic between a pin and its register is the one gate through which
-``gnt_ready``, ``s_axi_rready`` and ``s_axi_bready`` reach the load enables of
-their channel's output registers. No input reaches an output in the same cycle.
+logic between a pin and its register is one gate, through which ``gnt_ready``,
+``s_axi_rready`` and ``s_axi_bready`` reach the load enables of their
+channel's output registers and ``evt_valid`` reaches the ``evt_ready`` flop.
+No input reaches an output in the same cycle.
 
 =================  ===  =====  =======  ==============================================
 port               dir  width  clock    meaning
@@ -65,11 +66,11 @@ port               dir  width  clock    meaning
 ``scan_out``       out  8               chain tails, ANDed with ``scan_en``
 =================  ===  =====  =======  ==============================================
 
-The resets are asynchronous at the pins and are synchronized inside, so a
-reset must be low at a rising edge of its clock to be seen. The scan ports are
-timed on ``clk`` in functional mode, where ``scan_en`` must be 0 and
-``scan_out`` then reads 0. Before the chains are stitched, ``scan_out`` is 0
-in every mode.
+The resets are asynchronous at the pins and are synchronized inside. ``rst_n``
+must stay low for at least two rising edges of ``clk``, and ``cfg_rst_n`` for
+at least two rising edges of ``cfg_clk``. The scan ports are timed on ``clk``
+in functional mode, where ``scan_en`` must be 0 and ``scan_out`` then reads 0.
+Before the chains are stitched, ``scan_out`` is 0 in every mode.
 
 Events
 ======
@@ -80,14 +81,16 @@ changes without a grant (a drop). ``evt_length`` is the new head's length, or 0
 when the drop leaves the member empty. An event is taken in a cycle in which
 ``evt_valid`` and ``evt_ready`` are both high.
 
-``evt_ready`` comes straight from a flop and does not depend on
-``evt_valid``. It is high in a cycle exactly when the ARL holds fewer than two
-waiting events, the core is out of reset and no initialization is in
-progress. The ARL handles one event per slot, the oldest waiting one, taken
-at phase 0. An event is therefore handled in the first slot whose phase 0
-follows its handshake, or one slot later when an older event is waiting. It
-takes effect in that slot, and its member can be granted from the next slot
-on.
+``evt_ready`` comes from a flop whose next value takes ``evt_valid`` through
+one gate, so that it counts the handshake of the current cycle. It is high in a
+cycle exactly when the ARL holds fewer than two waiting events in that cycle,
+the core is out of reset and no initialization is in progress. For example,
+with one event waiting, a handshake in cycle c drops ``evt_ready`` in cycle c+1
+unless the waiting event leaves at the end of cycle c. The ARL handles one
+event per slot, the oldest waiting one, taken at phase 0. An event is therefore
+handled in the first slot whose phase 0 follows its handshake, or one slot
+later when an older event is waiting. It takes effect in that slot, and its
+member can be granted from the next slot on.
 
 An event for member m is discarded if, in its handshake cycle or in any later
 cycle up to phase 0 of its slot, a grant for m was held in the grant FIFO
@@ -122,31 +125,43 @@ once, the write is served first. Every response is OKAY (0) or SLVERR (2).
 Responses come from ``cfg_clk`` flops, and a transaction's data and response
 are held until ``s_axi_bready`` or ``s_axi_rready`` takes them.
 
-Let E be the ``cfg_clk`` edge that ends the completing handshake. The core
-takes the request at the ``clk`` edge E+1, which is the middle of the next
-``cfg_clk`` cycle. The time from E to the response is not fixed, and a table
-access also waits for its slot.
+Let E be the ``cfg_clk`` edge that ends the completing handshake, and E+n the
+n-th ``clk`` edge after it. The core takes the request at edge E+1, which is
+the middle of the next ``cfg_clk`` cycle, and answers as the table below
+gives. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the next ``cfg_clk`` edge
+that sees the answer, which is edge E+4 for a global register access or a
+refusal.
+
+===================================  =========================================
+transaction                          the core answers from
+===================================  =========================================
+global register access, or refused   ``clk`` edge E+2
+table window read                    the end of phase 5 of its slot
+table window write                   the end of phase 7 of its slot
+===================================  =========================================
+
+A table window access is served in the first slot whose phase 0 begins at edge
+E+1 or later and finds no initialization in progress.
 
 A transaction is answered with SLVERR, and has no other effect, when:
 
-* its address is not one of those in the register map (an unaligned address
-  included)
+* its address is unaligned or is not one of those in the register map
 * it writes a read-only register
-* its ``s_axi_wstrb`` is not 4'hF
+* it is a write whose ``s_axi_wstrb`` is not 4'hF (a read ignores the strobes)
 * it writes LATENESS with a value above 65,536
 * it writes AGG_CFG with an increment that would overflow 16 bits when shifted
   left by the LL shift or by the BE shift
-* it writes INIT with bit 0 set while an initialization is in progress
+* it writes INIT while an initialization is in progress, whatever the value
 
-The data of a read answered with SLVERR carries no meaning. A transaction
-that a core reset strands is also answered with SLVERR (section Resets).
+A read answered with SLVERR returns ``s_axi_rdata`` = 0. A transaction that a
+core reset strands is also answered with SLVERR (section Resets).
 
 Registers
 =========
 
-All registers are 32 bits wide at byte addresses. Bits that are not listed
-read 0 and are ignored on writes. Aggregate a (0 to 1,023) has its own words
-in the table window, at the base address plus 4a.
+All registers are 32 bits wide at byte addresses. Bits that are not listed read
+0 and are ignored on writes (AGG_CFG bits 31:24 included). Aggregate a (0 to
+1,023) has its own words in the table window, at the base address plus 4a.
 
 =============  ============  ===  =============================================  ============
 address        name          acc  fields                                         reset
@@ -173,11 +188,11 @@ address        name          acc  fields                                        
 =============  ============  ===  =============================================  ============
 
 The reset column gives the value read after a core reset. The initialization
-that follows every core reset starts at once, so INIT and STATUS read
-init_busy = 1 until it ends. The counters count every event handshake
-(EVENTS), every discarded event (DISCARDS) and every grant entering the FIFO
-(GRANTS), and wrap at 2^32. Writing 0 to INIT bit 0 does nothing. An INIT
-command leaves the global registers and counters as they are.
+that follows every core reset starts at once, so INIT and STATUS read init_busy
+= 1 until it ends. The counters count every event handshake (EVENTS), every
+discarded event (DISCARDS) and every grant entering the FIFO (GRANTS), and wrap
+at 2^32. Writing 0 to INIT bit 0 does nothing while no initialization is in
+progress. An INIT command leaves the global registers and counters as they are.
 
 The table window shows the aggregate's row. After an initialization, TAT and
 both VTs equal ``now`` as sampled when the sweep began, lengths, backlogged
@@ -198,9 +213,7 @@ Virtual-clock rule, derives the rates from them.
 Effect latencies
 ================
 
-E is the ``cfg_clk`` edge that ends the completing handshake, and E+n is the
-n-th ``clk`` edge after it. A table access is served in the first slot whose
-phase 0 begins at edge E+1 or later.
+E and E+n are as in section Configuration port.
 
 =============================  =====================================================
 access                         effect
@@ -249,9 +262,11 @@ AXI read and loop on one row                   Returns the row as of phase 4, be
                                                departure is written back.
 event and AXI access on one row, one slot      The event first. The read returns the row with the
                                                event's update, and the write keeps it.
-loop and scrubber on one row                   The scrubber skips that slot.
-event and scrubber                             The scrubber skips that slot.
-AXI access and scrubber                        The scrubber skips that slot.
+loop and scrubber on one row                   The scrubber moves on to the next row,
+                                               and the loop's write-back does its work
+                                               on that row.
+event and scrubber                             The scrubber waits that slot.
+AXI access and scrubber                        The scrubber waits that slot.
 event for a member with a queued grant         Discarded (section Events).
 event and grant handshakes for one member      Discarded, because the grant is still held in
 in one cycle                                   that cycle.
@@ -262,7 +277,7 @@ register write and a slot in progress          The slot keeps the enable and W o
 two aggregates with equal keys                 The lower aggregate number departs first.
 INIT write during an initialization            SLVERR, no effect.
 INIT during traffic                            See section Initialization.
-AXI table access during an initialization      See section Initialization.
+AXI table access during an initialization      Waits until the initialization ends.
 reset during a transfer                        See section Resets.
 =============================================  ==================================================
 
@@ -291,12 +306,11 @@ The heap is empty afterwards, so the QM must report every backlogged member
 again once init_done reads 1. An initialization after a core reset takes 1,029
 slots (8,232 cycles).
 
-Global registers work normally during an initialization, and table reads
-return the row as it stands in phase 4. Software must not write AGG_CFG while
-init_busy reads 1. A write served in the slot that sweeps its row would return
-the rest of the row to its state before the sweep, and one served before that
-slot is cleared again by an INIT command, so the outcome of such a write is not
-specified.
+Global registers work normally during an initialization. A table window read or
+write that has not been served when it starts waits until it ends and is served
+in slot S0+1029, so that no write can undo the sweep. After a core reset or an
+INIT command, a table access can therefore take up to 1,029 slots (about 9.7
+us) to be answered.
 
 Resets
 ======

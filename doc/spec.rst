@@ -163,10 +163,13 @@ Because ``now`` holds while the grant FIFO is full or the shaper is disabled,
 these bounds do not depend on how long the QM stalls.
 
 Idle members and idle aggregates are not in the heap, but their VT and TAT are
-read again later. The scrubber (section Scrubber) sets each VT, and the TAT of
-an aggregate out of the heap, to floor_s when it is behind it. A sweep of the
-1,024 rows takes 8,192 cycles when the scrubber is not made to skip, so those
-lags stay below W plus 8,192 ticks.
+read again later. The scrubber (section Scrubber) raises each VT, and the TAT
+of an aggregate out of the heap, to floor_s when it is behind it. It steps past
+the head aggregate's row, because the loop's write-back floors that row's VTs
+in every active slot, and it waits only on the row of the slot event and the
+row of the table window access. No row therefore escapes the scrubber for more
+than one sweep of 1,024 slots (8,192 cycles) plus one slot for each of those
+waits, and these lags stay below W plus that time.
 
 Aggregate table
 ===============
@@ -283,9 +286,12 @@ Whether the aggregate stays in the heap is decided on the merged row. If no
 member is backlogged it leaves the heap (in-heap written 0), with a grant only
 if it departed. Otherwise it stays, with the new key TAT' after a departure and
 with its old key when it did not depart. The loop always writes the merged row
-back in C6 when it is active. Deciding on the merged row keeps an event that
-lands in the aggregate's removal slot from stranding it (the ARL design review,
-finding R1).
+back in C6 when it is active, and in that write-back it raises every VT that is
+behind floor_s to floor_s, as the scrubber would. The VT it has just charged
+keeps its charge. A head can stay the head for many slots, and this keeps its
+idle member's VT inside the wrap window without help from the scrubber.
+Deciding on the merged row keeps an event that lands in the aggregate's removal
+slot from stranding it (the ARL design review, finding R1).
 
 A head with no backlogged member (after the QM dropped its last packet) leaves
 the heap in its own slot without a grant. A head that is not due, or a full
@@ -411,11 +417,12 @@ fully written 29 cycles after its issue, less than four slots.
 Events and grants
 =================
 
-The event unit has a two-entry buffer. ``evt_ready`` comes from a flop and is
-high when the buffer holds fewer than two events, the core is out of reset and
-no initialization is in progress. The slot event of a slot is the oldest
-buffered event in its phase 0, and it leaves the buffer at the end of phase 0,
-so the unit handles one event per slot.
+The event unit has a two-entry buffer. ``evt_ready`` comes from a flop, which
+sees ``evt_valid`` through one gate, and is high exactly when the buffer holds
+fewer than two events, the core is out of reset and no initialization is in
+progress. The slot event of a slot is the oldest buffered event in its phase 0,
+and it leaves the buffer at the end of phase 0, so the unit handles one event
+per slot.
 
 An event for a member whose grant is still in the grant FIFO is discarded,
 because the QM reports that member's head again once it takes the grant. The
@@ -444,9 +451,12 @@ s in phase 2 and writes it in phase 5, setting each VT that is behind floor_s,
 and the TAT of an aggregate out of the heap that is behind floor_s, to floor_s.
 Then s steps to the next aggregate, modulo 1,024.
 
-The scrubber skips a slot (no access, s unchanged) when s is the loop's
-aggregate, the aggregate of the slot event (even if that event is discarded or
-merged) or the aggregate of the slot's AXI table access. It does not run during
+The scrubber waits a slot (no access, s unchanged) when s is the aggregate of
+the slot event (even if that event is discarded or merged) or of the slot's AXI
+table access, since those agents use the row later in the same slot. When s is
+the loop's aggregate it makes no access but steps on to the next row, because
+the loop's write-back floors that row itself. A head that stays the head for a
+long time therefore never holds up the sweep. The scrubber does not run during
 initialization. Scrubbing never changes the outcome of a departure while the
 keys stay within the quarter window, because a time at the floor and a time
 behind it are treated alike by the saturating rule.
@@ -484,7 +494,8 @@ phase 0 lies at or after the start (slot 0 after a core reset).
 
 1. From the start ``evt_ready`` is low and the buffered events are dropped. A
    slot that began before the start completes normally, with its departure,
-   its slot event and its tree operations.
+   its slot event and its tree operations. Table window accesses wait until
+   the end, so that no AXI write can undo the sweep.
 2. Slots S0 to S0+4 are idle, so that tree operations in flight drain (an
    operation takes less than four slots).
 3. In phase 0 of slot S0+5 the head becomes invalid, the tree is cleared and
@@ -493,8 +504,8 @@ phase 0 lies at or after the start (slot 0 after a core reset).
    from 0 to 1,023. TAT and both VTs become init_now, lengths, backlogged and
    in-heap bits become 0. The increment and shifts are read in phase 2 and
    written back after a core reset, and cleared by an INIT command.
-5. From phase 0 of slot S0+1029 the initialization is done and ``evt_ready``
-   follows the buffer again.
+5. From phase 0 of slot S0+1029 the initialization is done, ``evt_ready``
+   follows the buffer again and a waiting table window access is served.
 
 After a core reset the initialization takes 1,029 slots, 8,232 cycles or
 9.7 us. The QM then reports every backlogged member again, since all grants and
@@ -523,43 +534,61 @@ Floorplan and clocking
 Size
 ----
 
-The size below is an estimate for FLOP_LEVELS = 6, to be corrected after the
-first synthesis. The core area of the L is then fixed at 48% utilization
-(standard cells and macros over the L's core area) and frozen at RTL freeze.
+The plan started from an estimate of 49,000 standard cells (6,400 um2) at
+FLOP_LEVELS = 6, which gave a core L of 27,770 um2. The trial synthesis and
+placement at FLOP_LEVELS = 6 replaced it with the measured figures below, and
+the outline is derived from them at 48% utilization (standard cells and macros
+over the L's core area).
 
 ==================================  ==========  =============
 item                                count       area (um2)
 ==================================  ==========  =============
-standard cells, as placed           49,000      6,400
+standard cells after synthesis                  4,394
 ``fakeram_256x128`` 16.72 x 84 um   4           5,618
 ``fakeregfile_64x64`` 8.36 x 28 um  2           468
 ``fakeregfile_128x64`` 8.36 x 33.6  3           843
-total                                           13,330
-L core area at 48%                              27,770
-bounding box (4/3 of the L)                     37,020
+total                                           11,323
+L core area needed at 48%                       23,589
+core L as built (47.85%)                        23,663.7
+die box 221.184 x 147.420 um                    32,607
 ==================================  ==========  =============
 
-At FLOP_LEVELS = 5 the two ``fakeregfile_32x46`` (6.08 x 16.8 um, 204 um2 in
-all) join the macros and the 1,024 entry bits of level 6 leave the flops.
+Synthesis gave 29,276 cells, 7,580 of them registers. The heap alone took
+21,276 cells at FLOP_LEVELS = 6 and 20,424 at FLOP_LEVELS = 5, so 6 comes
+nearest the planned 49,000 and is kept. At FLOP_LEVELS = 5 the two
+``fakeregfile_32x46`` (6.08 x 16.8 um, 204 um2 in all) would join the macros
+and the 1,024 entry bits of level 6 would leave the flops. Placed with scan
+flops and repair, the design has 31,410 cells (taps left out).
 
-A 3:2 box of 37,020 um2 is about 236 x 157 um. Taking out its top-right quarter
-leaves an L with a full-height left half 118 um wide and a lower-right arm
-118 x 79 um.
+The planned size is therefore about 31,500 cells as placed, before the clock
+tree and hold repair. The architecture's tally of 42,000 to 47,000 cells
+counted more logic per heap level and per register than synthesis needs, and
+nothing was padded or cut to reach the new figure.
+
+The die is a 3:2 box with its top-right quarter cut away, and the core L is the
+die less a 1.08 um margin on every edge, notch edges included. A box of W x H
+then has a core L of (W - 2.16)(H - 2.16) - WH/4. Solving this for 23,589 um2
+gives H = 147.21 um. Rounding H up to a multiple of two rows and W = 1.5 H up
+to a multiple of two sites, so that the notch corner lands on a row boundary
+and a site edge, gives the die box of 221.184 x 147.420 um with the notch
+corner at (110.592, 73.710). The core L has a full-height left half 108.4 um
+wide and a lower-right arm 110.6 um wide and 71.6 um tall.
 
 Macro placement
 ---------------
 
-The table macros are 84 um tall, more than the 79 um arm, so they stand in the
-left half, which has the full height. They form two facing pairs, pin edges
-toward each other, and each pair shares one pin channel of at least 10 um.
-With the narrowest channel a pair is 2 x 16.72 + 10 = 43.4 um wide, so both
-pairs need at least 87 um of the left half's 118 um. The shared buses join the pairs across the banks on M6,
-where fewer straps leave room for them (finding R12).
+The table macros are 84 um tall, more than the arm's 71.6 um, so they stand in
+the left half, which has the full height. They form two facing pairs, pin
+edges toward each other, and each pair shares one pin channel of at least
+10 um. With the narrowest channel a pair is 2 x 16.72 + 10 = 43.4 um wide, so
+both pairs need at least 87 um of the left half's 108.4 um. The shared buses
+join the pairs across the banks on M6, where fewer straps leave room for them
+(finding R12).
 
 The heap macros are 28 and 33.6 um tall and fit in the arm under the notch.
 They stand in level order from the inner corner eastward (7, 8, 9, 10a, 10b),
 pin edges toward the corner, with each stage's logic between them. Their five
-widths add up to 42 um of the arm's 118 um. The inner corner holds the head
+widths add up to 42 um of the arm's 110.6 um. The inner corner holds the head
 register, the departure loop, the flop levels, the event unit and the grant
 FIFO, close to the QM pins and to both macro groups. The AXI slave and the
 registers sit in the left half near the bottom edge. Macros get halos, and the
@@ -575,15 +604,15 @@ length). Pins on horizontal edges use M5 and those on vertical edges use M4.
 =====================  ============  =====  ====================  ============
 edge                   length (um)   pins   ports                 layer
 =====================  ============  =====  ====================  ============
-notch, horizontal      118           27     ``evt_*``             M5
-notch, vertical        79            13     ``gnt_*``             M4
-bottom                 236           141    clocks, resets,       M5
+notch, horizontal      110.6         27     ``evt_*``             M5
+notch, vertical        73.7          13     ``gnt_*``             M4
+bottom                 221.2         141    clocks, resets,       M5
                                             ``s_axi_*`` (120),
                                             ``scan_*`` (17)
 =====================  ============  =====  ====================  ============
 
 Kept to the left half of the bottom edge, near the AXI slave, the 141 pins
-still have 0.84 um each, about 17 M5 tracks.
+still have 0.78 um each, about 16 M5 tracks.
 
 Clocks and timing budgets
 -------------------------
@@ -614,11 +643,13 @@ Setup is checked at SS, 0.63 V and 100 C with 5% OCV. The macros have only a
 typical view, so their own delays are derated by 10%, and every figure that
 rests on them is an estimate. The inside budgets cover the one gate through
 which ``gnt_ready``, ``s_axi_rready`` and ``s_axi_bready`` reach their output
-registers (finding R11). Every macro input has a 50 ps hold requirement, and
-the 957 of them would take thousands of hold buffers, so the clock arrival at
-the macros is planned with the clock tree instead of left to hold repair
-(finding R13). The placed slack at the slow corner and the hold buffer count
-come from the trial run's record.
+registers (finding R11), and the one through which ``evt_valid`` reaches the
+``evt_ready`` flop. Every macro input has a 50 ps hold requirement, and the 957
+of them would take thousands of hold buffers, so the clock arrival at the
+macros is planned with the clock tree instead of left to hold repair (finding
+R13). The placed slack at the slow corner is given in the run record of the
+trial synthesis and placement, FLOP_LEVELS = 6, and the hold buffers are
+counted after clock tree synthesis.
 
 Power grid
 ----------
@@ -626,17 +657,20 @@ Power grid
 The grid has M1 rails, M5 straps (also over the macros, down to their M4 power
 pins), M6 straps and M7 straps as the top supply layer. The chip feeds the
 block only at its M7 straps, which lie where the feed points fall, one VDD and
-one VSS strap of 2 um in every 40 um. M7 has a 0.064 um pitch, so 40 um holds
-625 tracks, and the two straps block about 64 of them (10%) against the 30%
-limit, which would allow straps of up to about 6 um. The M6 straps also stay
-within 30% of the M6 tracks, and fewer of them run over the table banks.
+one VSS strap in every 40 um, 20 um apart. The technology LEF allows no M6 or
+M7 wire wider than 0.544 um, so each M7 strap is a bundle of 0.544 um wires.
+In the trial layout a bundle holds four wires at a 1.28 um step, 4.4 um in
+all, and the M7 straps take about 12.8% of the M7 tracks over the core,
+against a limit of 30%. The M6 straps are 0.544 um wide at a 5.4 um pitch and
+take about 20% of the M6 tracks. Over the table banks only one pair in three
+is kept, to leave tracks for the shared buses.
 
 Static IR drop must stay within 3% on each rail. The ARL is one flat level, so
-that share is all its own. The drop is estimated at the floorplan with 4 mW per
-``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64``, 1.5 mW per
-``fakeregfile_64x64`` (26.5 mW for the nine macros) and a first cell power. The
-plan's estimate, checked in the ARL design review, is 1.6% on average and 2.2%
-at the table row. The measured drop comes from the trial run's record.
+that share is all its own. The first estimate at the floorplan takes the macro
+powers of 4 mW per ``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64`` and
+1.5 mW per ``fakeregfile_64x64`` (26.5 mW for the nine macros), 21.8 mW of
+cell power spread over the core and feed points every 40 um on M7. Its worst
+drop is 1.81% on VDD and 2.79% on VSS.
 
 Stack
 -----
@@ -653,23 +687,43 @@ A slot-accurate reference model comes first. Because the entry order is total,
 it predicts every grant from the events and register writes. The
 self-checking testbench is written from this specification and the ARL
 interface specification, independently of the RTL, and compares the ports with
-the model. Its runs cover:
+the model. Each run is selected by name and seed (``+test=heap +seed=1``), and
+every run ends by reading the status registers and counters.
 
-* the heap, with every pair of operations in consecutive slots, a full heap and
-  equal keys, and the member choice
-* the virtual-clock rule, with one aggregate alone and two contending, held to
-  the expected delivery times of equation 4.3
-* the wrap window, with a saturated charge behind a late root, LL at the
-  largest weight shift followed by BE traffic, and ``gnt_ready`` held low for
-  longer than 2^21 ticks
-* events at every cycle of their aggregate's departure slot, a drop event while
-  the member's grant is queued, and an event handshake in the grant's own cycle
-* the registers, with AXI writes that meet the head aggregate, refused writes,
-  and random ready patterns on every output channel
-* each reset alone in mid-traffic, a transfer offered at each reset edge, an
-  access in the first cycle after each reset ends, and an INIT command in
-  mid-traffic followed by a full heap
-* traffic whose packets find their members empty, at one event and one slot per
-  packet
-* a sustained workload over all 1,024 aggregates, which prints the cycles per
-  departure (at most 8.0) and gives the activity for power
+========  ====================================================================
+run       coverage
+========  ====================================================================
+heap      every aggregate entered with one key (the lowest number departs
+          first), a full heap, every pair of tree operations in consecutive
+          slots, then mixed traffic with drops, grant stalls and the shaper
+          switched off and on
+member    all four cases of the member choice, the LL share at the largest
+          legal shifts, refused shift writes, and LL alone at shift 15 up to
+          a saturated VT followed by BE traffic
+offsets   an event at every cycle of its aggregate's departure slot, a drop
+          while the member's grant is queued, a drop taken in the grant's own
+          handshake cycle or in any phase of the grant's slot, and a grant
+          that finds its member empty
+axi       the register map, read-only, unmapped and unaligned addresses,
+          strobes, field limits, INIT while busy, a write and a read waiting
+          together, configuration writes that meet the head aggregate under
+          random ``s_axi_bready`` and ``s_axi_rready``, and ``now`` at every
+          tick shift
+resets    each reset alone in mid-traffic with transfers offered at its edge,
+          both resets together, a core reset during an INIT initialization
+          and a configuration reset during the next one, then an INIT in
+          mid-traffic followed by a full heap
+empty     packets that find their members empty, one event and one slot per
+          packet, at most 8.0 cycles per departure
+delivery  one aggregate alone, two contending, one at tick shift 2 and one
+          with idle gaps, each departure held to the expected delivery time of
+          equation 4.3
+wrap      saturated charges, a heap running late by most of W = 65,536,
+          large charges behind a late root, and keys wrapping past 2^22
+stall     random ``gnt_ready`` patterns, then ``gnt_ready`` low for longer
+          than 2^21 ticks with ``now`` held and the FIFO full
+workload  all 1,024 aggregates backlogged, which prints the cycles per
+          departure (at most 8.0) and gives the activity for power
+random    a random mix of traffic, drops, register accesses and ready
+          patterns, with an INIT and a core reset on the way
+========  ====================================================================
