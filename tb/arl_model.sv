@@ -216,9 +216,6 @@ module arl_model (
   bit        b_wait = 0, r_wait = 0;
   bit [1:0]  b_last = 0, r_last_resp = 0;
   bit [31:0] r_last_data = 0;
-  bit [15:0] last_response_addr = 0;
-  bit [1:0]  last_response = 0;
-  bit [31:0] last_response_data = 0;
 
   // counter history for reads whose update latency is not specified
   bit [31:0] history_grants [HISTORY];
@@ -237,6 +234,7 @@ module arl_model (
   longint    wrapped_keys = 0;
   longint    max_lateness = 0;
   longint    late_root_charges = 0;
+  longint    vt_meets_now = 0;
   int        max_set_size = 0;
   int        last_kind = 0;
   longint    kind_pairs [5][5];
@@ -623,6 +621,8 @@ module arl_model (
       if (loop_due && longint'(22'(now_s - head_key)) > max_lateness)
         max_lateness = longint'(22'(now_s - head_key));
       has_choice = 1;
+      if (r.ll_backlogged && r.be_backlogged && r.ll_vt == now_s)
+        vt_meets_now++;
       if (r.ll_backlogged && !ahead(r.ll_vt, now_s))
         loop_class = 0;
       else if (r.be_backlogged)
@@ -1090,9 +1090,6 @@ module arl_model (
             model_error($sformatf("read %h returned %h, expected %h", txn_addr[t], out_rdata, txn_rdata[t]));
           end
         end
-        last_response_addr = txn_addr[t];
-        last_response = resp;
-        last_response_data = out_rdata;
         txn_state[t] = 0;
         txn_first = (txn_first + 1) % TXNS;
         txn_count--;

@@ -210,7 +210,6 @@ module arl_tb;
   longint    drops = 0;
   longint    packets_arrived = 0;
   longint    pushes_seen = 0;
-  longint    last_push_cycle = 0;
   bit [10:0] recent_push_member = 0;
   longint    push_cycles [65536];
   longint    push_ll [AGGS];
@@ -349,7 +348,7 @@ module arl_tb;
   // fraction below 1/1024 tick.
   task automatic track_departure(input bit [10:0] member, input bit [21:0] now_s);
     int a;
-    longint departure, due, floor_due, hol, product;
+    longint departure, due, hol, product;
     a = member[10:1];
     departure = longint'(now_s) * 1024;
     hol = track_hol[member] * 1024;
@@ -384,7 +383,6 @@ module arl_tb;
       int a;
       a = model.last_push_member[10:1];
       pushes_seen++;
-      last_push_cycle = c - 1;
       recent_push_member = model.last_push_member;
       push_cycles[int'(pushes_seen % 65536)] = c - 1;
       if (model.last_push_member[0])

@@ -177,6 +177,23 @@
       qm_stop(m);
     qm_allow_void = 1;
     drain(100000);
+
+    // No lateness allowance: the floor is now itself. The aggregate is due every third slot and charges its LL VT
+    // as much as its TAT, so the LL VT meets now exactly at each departure while BE waits.
+    csr_write(LATENESS, 32'd0);
+    set_config(30, 16'd384, 0, 0);
+    q_fixed[60] = 64;
+    q_fixed[61] = 64;
+    qm_delay_min = 1;
+    qm_delay_max = 1;
+    qm_arrive(61, 5);
+    qm_arrive(60, 100);
+    wait_until_idle(40000);
+    if (model.vt_meets_now == 0)
+      tb_error("no LL departure with its VT equal to now");
+    $display("lateness 0: LL took %0d of %0d departures, %0d with its VT equal to now", push_ll[30],
+             push_ll[30] + push_be[30], model.vt_meets_now);
+    csr_write(LATENESS, 32'd8192);
   endtask
 
   // an event at every cycle offset of its aggregate's departure slot, and drops while a grant waits
@@ -557,6 +574,19 @@
     set_control(1, 0);
     random_traffic(2000, 0, 63, 10, 0);
 
+    // a full heap, so that the deepest tree level holds entries when INIT clears the tree
+    set_control(0, 0);
+    for (int a = 0; a < AGGS; a++)
+      if (q_count[2 * a] == 0 && q_count[2 * a + 1] == 0)
+        qm_arrive(2 * a + random_range(0, 0, 1), 1);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(32);
+    if (model.set_size != AGGS)
+      tb_error($sformatf("before INIT the heap holds %0d aggregates, expected %0d", model.set_size, AGGS));
+    set_control(1, 0);
+    random_traffic(200, 0, 63, 10, 0);
+
     // INIT in mid-traffic, then a full heap
     csr_write(INIT, 32'h1);
     wait_init_done();
@@ -863,6 +893,7 @@
     axi_rready_percent = 70;
     set_control(1, 0);
     for (int round = 0; round < 18; round++) begin
+      qm_answer_empty = round % 3 == 1;
       qm_ready_mode = random_range(0, 0, 3);
       qm_ready_percent = random_range(0, 20, 100);
       fork
