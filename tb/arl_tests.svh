@@ -306,6 +306,34 @@
       csr_read_expect(DISCARDS, OKAY);
     end
 
+    // drops for the members of all four grants in a full FIFO, so that each FIFO position meets one
+    set_config(20, 16'd256, 0, 0);
+    set_config(53, 16'd256, 0, 0);
+    set_config(86, 16'd256, 0, 0);
+    set_config(119, 16'd256, 0, 0);
+    for (int round = 0; round < 2; round++) begin
+      csr_read(DISCARDS, before_discards);
+      qm_ready_mode = 2;
+      qm_arrive(40 + round, 3);
+      qm_arrive(106 + round, 3);
+      qm_arrive(172 + round, 3);
+      qm_arrive(238 + round, 3);
+      start = current_cycle();
+      while (model.fifo_count < 4 && current_cycle() - start < 2000)
+        tick();
+      qm_drop(40 + round);
+      qm_drop(106 + round);
+      qm_drop(172 + round);
+      qm_drop(238 + round);
+      ticks(80);
+      csr_read(DISCARDS, after_discards);
+      if (after_discards != before_discards + 4)
+        tb_error($sformatf("drops for four queued grants: DISCARDS went from %0d to %0d", before_discards,
+                           after_discards));
+      qm_ready_mode = 0;
+      wait_until_idle(4000);
+    end
+
     // a drop to empty while the grant waits makes the grant void at the QM
     qm_ready_mode = 2;
     qm_arrive(40, 1);
