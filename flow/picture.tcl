@@ -25,6 +25,9 @@ gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 save_image -area $area -resolution 0.15 [file normalize $run(reports)/$stage.png]
 
+# small copy for the README
+save_image -area $area -resolution 0.4 [file normalize $run(reports)/$stage.small.png]
+
 # power grid alone
 gui::set_display_controls "Layers/*" visible false
 foreach layer {M5 M6 M7} {
