@@ -1,0 +1,105 @@
+# ARL: downstream aggregate rate limiter
+
+The ARL is the downstream aggregate rate limiter of a 10G-PON OLT. It shapes
+1,024 subscriber aggregates, each with a low-latency and a best-effort member,
+by the virtual-clock rule: the queue manager reports each member's head packet,
+and the ARL grants one member at a time back to it, at most one departure every
+eight core cycles (106 million per second at 850 MHz). Due times are kept in a
+ten-level timestamp heap (six levels in flops, four in register-file macros)
+and aggregate state in four 256x128 table macros. Configuration comes over an
+AXI4-Lite slave on a 425 MHz clock. The block is implemented on ASAP7 cut to
+seven metal layers (M1 to M7) as an L-shaped outline.
+
+![Placed ARL](doc/images/arl_placed.png)
+
+*The placed trial layout at commit 249e859 (made by `make picture`,
+flow/picture.tcl): table banks as two facing pairs on the left, the heap's
+macro chain in the lower arm, M7 straps on the 40 um feed-point pitch.*
+
+## Targets and results
+
+Nothing here is signed off yet: the layout has reached placement and global
+routing, and the whole sign-off has not run. Each figure names the run that
+made it; the runs are described in [runs/](runs/README.rst).
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock | 850 MHz (1,176.47 ps) | setup WNS +77.6 ps at placement, before the clock tree | trial placement, 249e859 |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at sign-off | +77.6 ps with global routes (estimate, not sign-off) | trial placement, 249e859 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 at sign-off | open: -10.9 ps with ideal clocks, no clock tree yet | trial placement, 249e859 |
+| starting utilization of the L | 48% | 47.65% at the floorplan | trial placement, 249e859 |
+| SLVT share | at most 28% of cells | 4.5% of placed cells | trial placement, 249e859 |
+| static IR drop per rail | within 3% | 1.87% VDD, 2.87% VSS (floorplan estimate, not sign-off) | trial placement, 249e859 |
+| power straps | within 30% of M6 and of M7 tracks | M6 20.2%, M7 12.7% | trial placement, 249e859 |
+| no shape above M7 | none | open: no GDS yet | not run |
+| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | sign-off bench, 249e859 |
+| size | about 49,000 cells planned | 29,800 synthesized, 31,885 placed (plan corrected in the specification) | trial placement, 249e859 |
+
+## What is closed and what is open
+
+Closed:
+- The specification, the interface and the design review table (`doc/`).
+- The whole RTL at full size (`rtl/`, `FLOP_LEVELS` = 6; 5 also builds) and the
+  slot-accurate reference model with the self-checking testbench (`tb/`):
+  eleven runs, BENCH PASS, 29 s together; `signoff --only lock,design,bench`
+  passes; mutants caught: 29 of 30 and 19 of 20 in control logic.
+- The four-state reset check (`make xcheck`) and its failing case.
+- The seven-layer platform, the constraints of both modes, synthesis at
+  850 MHz, the L floorplan, scan flops, the power grid and placement with
+  repair; the equivalence of the placed netlist with the RTL; the early
+  sign-off of the placed layout.
+
+Open:
+- Scan chain stitching, clock trees, hold repair, routing, GDS and the whole
+  sign-off in both modes; the own checks of strap tracks, SLVT share, skew and
+  insertion delay, shapes above M7 and the scan shift.
+- Coverage (it joins CI at RTL freeze); RTL freeze itself.
+- One global-route gcell edge is one track short under heap macro 10a.
+- One mutant survives: the level-10 heap node write gated by `clear`, which
+  differs only if the tree is cleared with an operation in flight, which the
+  initialization never does. No test reaches it; it stays listed.
+- `evt_valid` reaches the `evt_ready` flop through one gate (so that
+  `evt_ready` is exact in every cycle), and the event and AXI input registers
+  load through enables. The architecture allows a gate between a pin and a
+  port register only for `gnt_ready`, `s_axi_rready` and `s_axi_bready`.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run` on a clean checkout:
+
+    make ci
+
+It runs the bench and mutants through the sign-off command, the four-state
+reset check, synthesis, the layout through placement and global route with
+the floorplan checks (each seen to fail on a bad input), the equivalence of
+the placed netlist with the RTL and the early sign-off of the placed layout,
+in about 20 minutes on 8 threads.
+
+Other targets: `make synth`, `make place`, `make picture`, `make eqcheck`,
+`make bench` (all runs in the simulator), `make xcheck`,
+`make signoff-function`. Results go to `build/`, which starts empty.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off;
+only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
+equivalence use the team's tools, which `tools/README.rst` lists with their
+versions and the step each one runs. OpenROAD draws the pictures, Verilator
+runs the bench under sign-off, and Python 3 and Tcl run the project's own
+scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
+the kit; `make platform` derives the seven-layer stack from it into `build/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | testbench, reference model, own macro models |
+| `tests/` | the four-state reset check and the bad inputs of the own checks |
+| `constraints/` | SDC of the functional and scan shift modes |
+| `flow/` | stack set-up script and the layout stages with their settings |
+| `scripts/` | own checks (floorplan, congestion map) |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and run records |
