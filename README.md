@@ -35,6 +35,10 @@ made it; the runs are described in [runs/](runs/README.rst).
 | departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | sign-off bench, 249e859 |
 | size | about 49,000 cells planned | 29,800 synthesized, 31,885 placed (plan corrected in the specification) | trial placement, 249e859 |
 
+The ARL is one flat level: nothing is hardened separately, so flat timing
+across a hierarchy does not apply, and one sign-off configuration
+(`signoff/arl.toml`) with one limits file covers the block.
+
 ## What is closed and what is open
 
 Closed:
