@@ -33,3 +33,21 @@ bench:
 		echo "$$args: $$last"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; exit $$failed; }
+
+# Scan shift of a netlist with the kit's cell models, the chains listed by the
+# layout flow and both clocks at 100 MHz; scripts/scan_shift.py writes the
+# testbench and judges the log.
+SCAN_NETLIST ?= build/pnr/6_final.v
+SCAN_CHAINS ?= build/pnr/reports/chains.txt
+SCAN_OUT ?= build/checks/scan_shift
+# Poppy keeps helper threads of its own: one simulating thread takes about two
+# cores, and ran the shift faster than two.
+SCAN_THREADS ?= 1
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(SCAN_OUT)
+	@python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)
+	@$(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
+		-f $(SCAN_OUT)/files.f --top scan_shift_tb > $(SCAN_OUT)/sim.log 2>&1; \
+	python3 scripts/scan_shift.py judge --out $(SCAN_OUT) --log $(SCAN_OUT)/sim.log --status $$?
