@@ -12,6 +12,7 @@ include flow/flow.mk
 include tools/tools.mk
 include flow/layout.mk
 -include tools/sim.mk
+-include scripts/checks.mk
 
 # sign-off groups used while working; each run gets its own folder
 signoff-function:

@@ -1,0 +1,127 @@
+# Own checks of the layout, included from the top Makefile
+#
+# Each check prints one line, CHECK NAME PASS|FAIL FIGURE, and fails on a miss
+# or on an input that it can't read. own-checks runs them all on the final
+# layout; test-own-checks shows each of them failing on a bad input.
+
+CHECKS_OUT ?= build/checks
+CHECK_LAYOUT ?= build/pnr
+CHECK_FLOORPLAN_DEF ?= $(CHECK_LAYOUT)/1_floorplan.def
+CHECK_DEF ?= $(CHECK_LAYOUT)/6_final.def
+CHECK_GDS ?= $(CHECK_LAYOUT)/6_final.gds
+CHECK_NETLIST ?= $(CHECK_LAYOUT)/6_final.v
+CHECK_SPEF ?= $(wildcard $(CHECK_LAYOUT)/6_final.spef)
+CHECK_CHAINS ?= $(CHECK_LAYOUT)/reports/chains.txt
+CHECK_PARASITICS ?= extract
+KIT_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+OWN_CHECKS := check-utilization check-straps check-vt check-gds-layers check-clock-tree check-scan-shift
+OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS))
+
+.PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_CHECK_TESTS)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -s $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+test-own-checks:
+	@failed=""; for test in $(OWN_CHECK_TESTS); do \
+		$(MAKE) --no-print-directory -s $$test || failed="$$failed $$test"; done; \
+	if [ -n "$$failed" ]; then echo "own check tests failed:$$failed"; exit 1; fi
+
+# The platform's variables come from its make include; without them no check can run.
+define need_platform
+	@test -n "$(TECH_LEF)" && test -n "$(KLAYOUT_LAYER_MAP)" || \
+		{ echo "CHECK $(1) FAIL no platform (make platform)"; exit 1; }
+endef
+
+# run_bad TARGET LOG SETTINGS: a check on its bad input, which must fail
+define run_bad
+	@if $(MAKE) --no-print-directory -s $(1) $(3) > $(2) 2>&1; then \
+		cat $(2); echo "$(1) passed a bad input"; exit 1; fi
+endef
+
+# expect_failure CHECK LOG TEXT: and it must have failed for the reason given
+define expect_failure
+	@grep '^CHECK' $(2) || { echo "CHECK $(1) printed no verdict"; tail -5 $(2); exit 1; }
+	@grep -q '^CHECK $(1) FAIL.*$(3)' $(2) || { echo "$(1) did not fail on its bad input for the reason expected"; exit 1; }
+	@echo "$(1): bad input refused, as it must be"
+endef
+
+check-utilization:
+	$(call need_platform,utilization)
+	python3 scripts/check_utilization.py $(CHECK_FLOORPLAN_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+check-straps:
+	$(call need_platform,straps)
+	python3 scripts/check_straps.py $(CHECK_DEF) --tech-lef $(TECH_LEF)
+
+check-vt:
+	python3 scripts/check_vt.py $(CHECK_NETLIST)
+
+check-gds-layers:
+	$(call need_platform,gds_layers)
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "CHECK gds_layers FAIL no Python with klayout (PYTHON_EXE)"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(CHECK_GDS) --map $(KLAYOUT_LAYER_MAP) --kit-layers $(KIT_LAYERS)
+
+check-clock-tree:
+	$(call need_platform,clock_tree)
+	python3 scripts/check_clock_tree.py $(CHECK_DEF) --out $(CHECKS_OUT)/clock_tree \
+		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--parasitics $(CHECK_PARASITICS))
+
+# The simulator's own target runs the shift (tools/sim.mk).
+check-scan-shift:
+	@$(MAKE) --no-print-directory -s scan-shift SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) \
+		SCAN_OUT=$(CHECKS_OUT)/scan_shift
+
+# bad inputs
+CHECK_TESTS := $(CHECKS_OUT)/tests
+
+test-check-utilization:
+	@mkdir -p $(CHECK_TESTS)
+	python3 tests/cases/missing_bank.py $(CHECK_FLOORPLAN_DEF) $(CHECK_TESTS)/missing_bank.def
+	$(call run_bad,check-utilization,$(CHECK_TESTS)/missing_bank.log,CHECK_FLOORPLAN_DEF=$(CHECK_TESTS)/missing_bank.def)
+	$(call expect_failure,utilization,$(CHECK_TESTS)/missing_bank.log,[0-9.]*% .target 48)
+
+test-check-straps:
+	@mkdir -p $(CHECK_TESTS)
+	python3 tests/cases/dense_straps.py $(CHECK_DEF) $(CHECK_TESTS)/dense_straps.def
+	$(call run_bad,check-straps,$(CHECK_TESTS)/dense_straps.log,CHECK_DEF=$(CHECK_TESTS)/dense_straps.def)
+	$(call expect_failure,straps,$(CHECK_TESTS)/dense_straps.log,M6 [3-9][0-9])
+
+test-check-vt:
+	@mkdir -p $(CHECK_TESTS)
+	python3 tests/cases/slvt_swap.py $(CHECK_NETLIST) $(CHECK_TESTS)/slvt_swap.v
+	$(call run_bad,check-vt,$(CHECK_TESTS)/slvt_swap.log,CHECK_NETLIST=$(CHECK_TESTS)/slvt_swap.v)
+	$(call expect_failure,vt,$(CHECK_TESTS)/slvt_swap.log,SLVT [0-9.]*% of)
+
+# a kit cell with a box on M8, and one with a box on a layer that no map names
+test-check-gds-layers:
+	@mkdir -p $(CHECK_TESTS)
+	$(KLAYOUT_PYTHON) tests/cases/gds_extra_layer.py $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds INVx1_ASAP7_75t_L 80/0 \
+		$(CHECK_TESTS)/m8_box.gds
+	$(call run_bad,check-gds-layers,$(CHECK_TESTS)/m8_box.log,CHECK_GDS=$(CHECK_TESTS)/m8_box.gds)
+	$(call expect_failure,gds_layers,$(CHECK_TESTS)/m8_box.log,shapes on M8)
+	$(KLAYOUT_PYTHON) tests/cases/gds_extra_layer.py $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds INVx1_ASAP7_75t_L 150/0 \
+		$(CHECK_TESTS)/unnamed_box.gds
+	$(call run_bad,check-gds-layers,$(CHECK_TESTS)/unnamed_box.log,CHECK_GDS=$(CHECK_TESTS)/unnamed_box.gds)
+	$(call expect_failure,gds_layers,$(CHECK_TESTS)/unnamed_box.log,unnamed layer 150/0)
+
+# The moved buffer's routes no longer reach it, so this case is timed with
+# parasitics estimated from the placement.
+test-check-clock-tree:
+	@mkdir -p $(CHECK_TESTS)
+	python3 tests/cases/far_clock_buffer.py $(CHECK_DEF) $(CHECK_TESTS)/far_clock_buffer.def
+	$(call run_bad,check-clock-tree,$(CHECK_TESTS)/far_clock_buffer.log,CHECK_DEF=$(CHECK_TESTS)/far_clock_buffer.def \
+		CHECK_SPEF= CHECK_PARASITICS=estimate CHECKS_OUT=$(CHECK_TESTS))
+	$(call expect_failure,clock_tree,$(CHECK_TESTS)/far_clock_buffer.log,skew [0-9.]* ps at the clk registers)
+
+test-check-scan-shift:
+	@mkdir -p $(CHECK_TESTS)
+	python3 tests/cases/stuck_scan_enable.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_TESTS)/stuck_scan_enable.v
+	$(call run_bad,check-scan-shift,$(CHECK_TESTS)/stuck_scan_enable.log,CHECK_NETLIST=$(CHECK_TESTS)/stuck_scan_enable.v \
+		CHECKS_OUT=$(CHECK_TESTS))
+	$(call expect_failure,scan_shift,$(CHECK_TESTS)/stuck_scan_enable.log,chain 3 .* gives the pattern back nowhere)
