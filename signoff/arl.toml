@@ -51,3 +51,9 @@ reason = "the layout flow swaps in scan flops and stitches the eight chains; sca
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+
+# coverage
+[[coverage.exclude]]
+module = "arl_grant"
+text = ["move_member[2] = move_fill[2] ? push_member : queue_member[2];"]
+reason = "a push into the third queue entry needs a full FIFO, but the loop departs only when it finds fewer than four grants at phase 0 and nothing else pushes before phase 6"
