@@ -21,13 +21,14 @@ signoff-function:
 signoff-mutants:
 	signoff run signoff/arl.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
-# The checks of every landing: the bench and mutants on the RTL, the four-state
-# reset check, and the flow through placement with its own checks, the
-# equivalence of the placed netlist and the early sign-off of the placed layout.
+# The checks of every landing: the bench, coverage and mutants on the RTL, the
+# four-state reset check, and the flow through placement with its own checks,
+# the equivalence of the placed netlist and the early sign-off of the placed
+# layout.
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/arl.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+	signoff run signoff/arl.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	$(MAKE) --no-print-directory xcheck xcheck-bad
 
 ci-layout:
