@@ -74,6 +74,46 @@ if {$spef_file ne ""} {
     stop "ARRIVAL_PARASITICS is '$parasitics', not extract or estimate"
 }
 
+# Every net of the clock trees must have parasitics; extraction of a layout
+# without routes only warns and leaves ideal wires.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated [dict create]
+foreach line [split $annotation \n] {
+    set name [string map {\\ ""} [string trim $line]]
+    if {$name ne "" && ![string match "Found *" $name]} {
+        dict set unannotated $name 1
+    }
+}
+set tree_drivers [dict create]
+set seen_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && ![dict exists $seen_nets [$net getName]]} {
+        dict set seen_nets [$net getName] 1
+        set next "NULL"
+        foreach bterm [$net getBTerms] {
+            dict set tree_drivers [$bterm getName] 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            dict set tree_drivers "[string map {\\ ""} [$driver getName]]/[[$iterm getMTerm] getName]" 1
+            foreach input {CLK A} {
+                set input_iterm [$driver findITerm $input]
+                if {$input_iterm ne "NULL"} {
+                    set next [$input_iterm getNet]
+                    break
+                }
+            }
+        }
+        set net $next
+    }
+}
+set bare [lmap name [dict keys $tree_drivers] { expr {[dict exists $unannotated $name] ? $name : [continue]} }]
+if {[llength $bare]} {
+    stop "[llength $bare] of [dict size $tree_drivers] clock tree nets have no parasitics ($source), such as [lindex $bare 0]"
+}
+
 # arrivals
 # Clock gates are part of the tree, so only flops and macros count as sinks.
 # The timer lists only the read clocks of the register files among its
