@@ -63,9 +63,12 @@ if {$spef_file ne ""} {
         stop "can't read the extraction rules $rules"
     }
     define_process_corner -ext_model_index 0 X
-    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    # The timer sees extracted parasitics only once they are read back.
+    set extracted [file rootname $out_file].spef
+    if {[catch {extract_parasitics -ext_model_file $rules} message] || [catch {write_spef $extracted} message]} {
         stop "extraction failed: $message"
     }
+    read_spef $extracted
     set source "extracted"
 } elseif {$parasitics eq "estimate"} {
     estimate_parasitics -placement
