@@ -1,0 +1,14 @@
+# Options of laypnr's own for the layout stages, sourced by flow/util.tcl
+
+proc tool_options {step} {
+    global cts
+    switch -- $step {
+        clock_tree_synthesis {
+            # Without a bound the tree builder spends skew on timing.
+            return [list -max_skew $cts(max_skew)]
+        }
+        default {
+            return {}
+        }
+    }
+}
