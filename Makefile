@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci ci-function ci-layout signoff-function signoff-mutants clean
+.PHONY: all ci ci-function ci-layout signoff signoff-function signoff-mutants clean
 all: place
 
 include flow/flow.mk
@@ -13,6 +13,18 @@ include tools/tools.mk
 include flow/layout.mk
 -include tools/sim.mk
 -include scripts/checks.mk
+
+# The whole sign-off of the final layout, then the project's own checks,
+# which are make targets named in OWN_CHECKS; both must pass.
+SIGNOFF_OUT ?= build/signoff/arl
+OWN_CHECKS ?=
+
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/arl.toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_OUT).log 2>&1; \
+		status=$$?; grep -E '^(FAIL|OPEN|ERROR)|SIGNOFF' $(SIGNOFF_OUT).log | tail -40; \
+		own=0; $(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || own=$$?;) \
+		exit $$(( status || own ))
 
 # sign-off groups used while working; each run gets its own folder
 signoff-function:

@@ -13,14 +13,17 @@ LAYOUT_NETLIST ?= build/synth/arl.v
 LAYOUT_SDC ?= constraints/func.sdc
 PLATFORM_OUT ?= build/platform
 THREADS ?= 4
-export LAYOUT_NETLIST THREADS
+LAYOUT_HOOKS ?=
+export LAYOUT_NETLIST THREADS LAYOUT_HOOKS
 
 LAYOUT_STAMPS := $(LAYOUT_OUT)/stamps
 LAYOUT_LOGS := $(LAYOUT_OUT)/logs
 LAYOUT_REPORTS := $(LAYOUT_OUT)/reports
 LAYOUT_COMMON := flow/util.tcl $(PLATFORM_OUT)/platform.tcl $(LAYOUT_SDC)
+LAYOUT_LATE := $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 
 .PHONY: floorplan scan pdn place picture early check-floorplan test-check-floorplan test-flow-checks layout-force
+.PHONY: chains cts route eco gds test-chain-check
 .DELETE_ON_ERROR:
 
 floorplan: $(LAYOUT_OUT)/1_floorplan.odb
@@ -29,6 +32,11 @@ pdn: $(LAYOUT_OUT)/2_2_pdn.odb
 place: $(LAYOUT_OUT)/3_place.odb $(LAYOUT_REPORTS)/3_place.check
 picture: $(LAYOUT_REPORTS)/3_place.png
 early: $(LAYOUT_OUT)/early/report.json
+chains: $(LAYOUT_OUT)/3_2_chains.odb
+cts: $(LAYOUT_OUT)/4_cts.odb
+route: $(LAYOUT_OUT)/5_route.odb
+eco: $(LAYOUT_OUT)/6_eco.odb
+gds: $(LAYOUT_OUT)/6_final.gds
 check-floorplan: $(LAYOUT_REPORTS)/1_floorplan.check $(LAYOUT_REPORTS)/3_place.check
 
 # stamp FILE GROUPS INPUTS: checksums of the inputs and of the settings groups
@@ -43,7 +51,7 @@ define layout_run
 	@mkdir -p $(LAYOUT_LOGS)
 	$(LAYOUT_TOOL) $(2) > $(LAYOUT_LOGS)/$(1).log 2>&1 || { grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/$(1).log | tail -5; \
 		echo "$(1) failed, see $(LAYOUT_LOGS)/$(1).log"; exit 1; }
-	@grep -h '^\(floorplan\|scan\|pdn\):' $(LAYOUT_LOGS)/$(1).log || true
+	@grep -h '^\(floorplan\|scan\|pdn\|chains\|cts\|route\|eco\|final\):' $(LAYOUT_LOGS)/$(1).log || true
 endef
 
 $(LAYOUT_STAMPS)/1_floorplan.sum: $(LAYOUT_NETLIST) $(PLATFORM_OUT)/platform.tcl layout-force
@@ -71,6 +79,50 @@ $(LAYOUT_OUT)/3_place.odb: $(LAYOUT_STAMPS)/3_place.sum
 	$(call layout_run,3_place,flow/place.tcl)
 	python3 scripts/congestion_map.py --geometry $(LAYOUT_REPORTS)/3_place.congestion.geometry \
 		--guide $(LAYOUT_OUT)/3_place.guide --out $(LAYOUT_REPORTS)/3_place.congestion --layer M6
+
+$(LAYOUT_STAMPS)/3_2_chains.sum: $(LAYOUT_OUT)/3_place.odb layout-force
+	$(call layout_stamp,$@,run|scan|chains,flow/chains.tcl flow/chain_check.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/3_place.odb)
+
+$(LAYOUT_OUT)/3_2_chains.odb: $(LAYOUT_STAMPS)/3_2_chains.sum
+	$(call layout_run,3_2_chains,flow/chains.tcl)
+
+$(LAYOUT_STAMPS)/4_cts.sum: $(LAYOUT_OUT)/3_2_chains.odb layout-force
+	$(call layout_stamp,$@,run|scan|macros|cts,flow/cts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/3_2_chains.odb)
+
+$(LAYOUT_OUT)/4_cts.odb: $(LAYOUT_STAMPS)/4_cts.sum
+	$(call layout_run,4_cts,flow/cts.tcl)
+
+$(LAYOUT_STAMPS)/5_route.sum: $(LAYOUT_OUT)/4_cts.odb layout-force
+	$(call layout_stamp,$@,run|scan|cts|route,flow/route.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
+
+$(LAYOUT_OUT)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sum
+	$(call layout_run,5_route,flow/route.tcl)
+
+# The ECO reads sign-off's parasitics where a whole sign-off left them, so
+# their checksums join its stamp.
+ECO_PARASITICS ?= build/signoff/arl/parasitics
+
+$(LAYOUT_STAMPS)/6_eco.sum: $(LAYOUT_OUT)/5_route.odb layout-force
+	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef))
+
+$(LAYOUT_OUT)/6_eco.odb: $(LAYOUT_STAMPS)/6_eco.sum
+	$(call layout_run,6_eco,flow/eco.tcl)
+
+# final files: database, DEF and netlist, then the GDS with the kit's cells
+# merged in; the memories have no layout and stay black boxes
+$(LAYOUT_STAMPS)/6_final.sum: $(LAYOUT_OUT)/6_eco.odb layout-force
+	$(call layout_stamp,$@,run|scan,flow/final.tcl flow/stream_gds.py $(LAYOUT_LATE) $(LAYOUT_OUT)/6_eco.odb $(PLATFORM_OUT)/asap7.map $(PLATFORM_OUT)/asap7.lyt)
+
+$(LAYOUT_OUT)/6_final.def: $(LAYOUT_STAMPS)/6_final.sum
+	$(call layout_run,6_final,flow/final.tcl)
+
+$(LAYOUT_OUT)/6_final.gds: $(LAYOUT_OUT)/6_final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(LAYOUT_OUT)/6_final.def -rd gds_file=$@ \
+		-rd tech_file=$(KLAYOUT_TECH_FILE) -rd layer_map=$(KLAYOUT_LAYER_MAP) \
+		-rd lef_files="$(strip $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd cell_gds="$(strip $(GDS_FILES))" \
+		-rd black_boxes='fake(ram|regfile)_.*' > $(LAYOUT_LOGS)/6_final.gds.log 2>&1 || \
+		{ grep -v '^Warning' $(LAYOUT_LOGS)/6_final.gds.log | tail -5; rm -f $@; exit 1; }
+	@grep '^stream_gds:' $(LAYOUT_LOGS)/6_final.gds.log
 
 # floorplan and scan targets
 $(LAYOUT_STAMPS)/1_floorplan.check.sum: $(LAYOUT_OUT)/1_floorplan.odb layout-force

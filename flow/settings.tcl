@@ -88,3 +88,57 @@ set pdn(ir_limit_pct) 3.0
 set place(density) 0.55
 set place(setup_margin) 0
 set place(report_paths) 20
+
+# chains
+# Eight chains, shared out by the clocks' flop counts. A synchronizer's first
+# stage is always followed by its second stage.
+set chains(count) 8
+set chains(flop) {^SDFH}
+set chains(gate) AND2x2_ASAP7_75t_L
+set chains(curve_order) 10
+set chains(synchronizers) {{u_core_reset.synchronizer[0] u_core_reset.synchronizer[1]} {u_cfg_reset.synchronizer[0] u_cfg_reset.synchronizer[1]}}
+set chains(enable_fanout) {32 12 12}
+set chains(enable_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# cts
+# BUFx12 clock cells with clock wires priced on M5; the tree's skew is held to
+# cts(max_skew) so that the port registers stay near the mean arrival.
+set cts(buffers) {BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(wire_layer) M5
+set cts(cluster_size) 32
+set cts(cluster_diameter) 40
+set cts(max_skew) 30
+# The macros' clock arrives this far ahead of the mean register at the slow
+# corner, which covers most of their 50 ps input hold (design review R13).
+set cts(macro_buffer) BUFx12_ASAP7_75t_L
+set cts(macro_lead) 60
+set cts(macro_reach) 60
+set cts(macro_tolerance) 10
+set cts(port_window) 25
+set cts(port_skip) scan_*
+set cts(port_rounds) 4
+set cts(delay_buffer) BUFx2_ASAP7_75t_L
+set cts(setup_margin) 20
+set cts(hold_margin) 5
+
+# route
+# The kit's global-route adjustment; detailed routing starts only when
+# setup misses by less than route(setup_miss_limit) on global routes.
+set route(adjustment) 0.15
+set route(pin_column_out) 0.024
+set route(pin_column_in) 0.096
+set route(setup_margin) 10
+set route(hold_margin) 5
+set route(setup_miss_limit) 30
+set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# eco
+# Sign-off's parasitics are read when they were extracted from the routed
+# layout itself; repair starts below the floors.
+set eco(parasitics) build/signoff/arl/parasitics
+set eco(spef_corners) {slow SS fast FF}
+set eco(setup_floor) 0
+set eco(hold_floor) 0
+set eco(setup_margin) 10
+set eco(hold_margin) 5

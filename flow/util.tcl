@@ -5,6 +5,15 @@ source $run(platform)
 set_thread_count $run(threads)
 file mkdir $run(out) $run(reports)
 
+# Options that only the router in use knows come from its hook file
+# (LAYOUT_HOOKS), which redefines tool_options; without one, steps run plain.
+proc tool_options {step} {
+    return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc fail {message} {
     puts "FLOW-ERROR: $message"
     exit 1
@@ -52,6 +61,15 @@ proc read_constraints {sdc} {
     if {[llength $missing]} {
         fail "[llength $missing] names in $sdc match nothing: [join $missing {; }]"
     }
+}
+
+# The layout times the scan shift paths along with the functional ones:
+# scan_en is left free here, so that hold repair covers the chains too.
+# Sign-off holds it by case analysis in each mode.
+proc read_flow_constraints {sdc} {
+    global scan
+    read_constraints $sdc
+    unset_case_analysis [get_ports $scan(enable)]
 }
 
 proc check_constrained {where} {
@@ -145,4 +163,81 @@ proc core_l_area {} {
     }
     set margin $floorplan(margin)
     expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Placed cells, taps and fill left out
+proc cell_count {} {
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        incr cells
+    }
+    return $cells
+}
+
+# WNS, TNS and failing endpoints of each clock at one corner
+proc timing_summary {path_delay corner} {
+    set lines {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set ends [find_timing_paths -path_group $name -path_delay $path_delay -scene $corner \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach end $ends {
+            set tns [expr {$tns + [get_property $end slack]}]
+        }
+        set worst [find_timing_paths -path_group $name -path_delay $path_delay -scene $corner -group_path_count 1]
+        set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+        lappend lines [format "%-8s %-4s %-5s WNS %8s ps  TNS %10.1f ps  failing endpoints %d" $name \
+            [expr {$path_delay eq "max" ? "setup" : "hold"}] $corner $wns $tns [llength $ends]]
+    }
+    return $lines
+}
+
+# Router markers in a report, {real notch}
+# The router counts the area outside the L as an obstruction, so the pins on
+# the notch's edges, which end on the edge to meet the queue manager's wires,
+# each get a marker against it that no wire can mend. Markers against an
+# obstruction on the notch's edge lines are counted apart.
+proc notch_corner {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lassign $point x y
+        if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+            return [list [um $x] [um $y]]
+        }
+    }
+    return ""
+}
+
+proc count_markers {file} {
+    lassign [notch_corner] notch_x notch_y
+    set text [read [set channel [open $file]]]
+    close $channel
+    set real 0
+    set notch 0
+    foreach marker [split [regsub -all {violation type: } $text \x01] \x01] {
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $marker -> x1 y1 x2 y2]} continue
+        set on_notch [expr {$notch_x ne "" && [string match *obstruction:* $marker] &&
+            ((abs($x1 - $notch_x) < 0.002 && abs($x2 - $notch_x) < 0.002 && $y1 >= $notch_y - 0.002) ||
+             (abs($y1 - $notch_y) < 0.002 && abs($y2 - $notch_y) < 0.002 && $x1 >= $notch_x - 0.002))}]
+        if {$on_notch} {
+            incr notch
+        } else {
+            incr real
+        }
+    }
+    list $real $notch
 }

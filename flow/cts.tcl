@@ -1,0 +1,370 @@
+# Clock trees, macro clocks on the register tree, port registers at the mean, repair at both corners
+
+source flow/util.tcl
+
+read_physical
+read_libraries {slow fast}
+read_db $run(out)/3_2_chains.odb
+read_flow_constraints $run(func_sdc)
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_wire_rc -clock -layer $cts(wire_layer)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Latency of a clock pin at a corner, midway between its early and late
+# rising arrivals, as the port budgets count it.
+proc latency {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner $pin]
+    if {![regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# macro clocks off the tree
+# The tree builder would give the macros a tree of their own. Their clock
+# pins are taken off before it runs and hung on the register tree after it.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins [dict create]
+foreach inst [concat [table_banks] [heap_levels]] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            dict lappend macro_clock_pins $inst $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[dict size $macro_clock_pins] == 0} {
+    fail "no macro clock pin on clk"
+}
+
+# clock trees
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+    {*}[tool_options clock_tree_synthesis]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The sign-off helper measures the mean arrival only once this is set.
+set ::clock_tree_built 1
+
+# macro clocks
+# Each macro gets its own buffer beside its clock pins, fed from the clk
+# tree net whose arrival puts the macro cts(macro_lead) ahead of the mean
+# register at the slow corner. Macro inputs then keep their 50 ps hold
+# without a buffer chain on every pin, and the read data leave earlier.
+set tree_nets {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend pending [[output_of $inst] getNet]
+        }
+    }
+}
+set candidates {}
+foreach net $tree_nets {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set arrival [latency [get_pins [[output_of $driver] getName]] slow]
+    if {$arrival eq ""} continue
+    lappend candidates [list $net [center $driver] $arrival]
+}
+
+set mean_slow [mean_clock_arrival clk slow]
+set target [expr {$mean_slow - $cts(macro_lead)}]
+set buffer_master [$db findMaster $cts(macro_buffer)]
+set macro_buffers {}
+set count 0
+dict for {inst macro_pins} $macro_clock_pins {
+    lassign [[lindex $macro_pins 0] getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
+    set net [odb::dbNet_create $block "macro_clock_$count"]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $macro_pins {
+        $iterm connect $net
+    }
+    # The pins are on the macro's west edge; the buffer stands outside its halo.
+    set x [expr {[[$inst getBBox] xMin] - [dbu $macros(halo)] - [$buffer_master getWidth]}]
+    if {[$inst getOrient] in {MY FN}} {
+        set x [expr {[[$inst getBBox] xMax] + [dbu $macros(halo)]}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $inst $buffer
+    incr count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Each macro is first fed from the nearest tree net, which measures what its
+# buffer and wires add; it then moves to the nearby net whose own arrival is
+# closest to the target less that, and is corrected once more from what its
+# pins see.
+proc nearest_candidate {buffer} {
+    global candidates
+    lassign [center $buffer] x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net place arrival
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $candidate]
+        }
+    }
+    lindex $best 1
+}
+
+proc feed_macro {inst buffer wanted} {
+    global candidates cts
+    lassign [center $buffer] x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net place arrival
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > [dbu $cts(macro_reach)]} continue
+        set miss [expr {abs($arrival - $wanted)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $candidate]
+        }
+    }
+    if {$best eq ""} {
+        fail "no clock tree net within $cts(macro_reach) um of [$inst getName]"
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [lindex $best 1 0]
+    return [lindex $best 1 2]
+}
+
+proc macro_latency {inst corner} {
+    global macro_clock_pins
+    latency [get_pins [[lindex [dict get $macro_clock_pins $inst] 0] getName]] $corner
+}
+
+set source_arrival [dict create]
+dict for {inst buffer} $macro_buffers {
+    set candidate [nearest_candidate $buffer]
+    [$buffer findITerm A] connect [lindex $candidate 0]
+    dict set source_arrival $inst [lindex $candidate 2]
+}
+estimate_parasitics -placement
+dict for {inst buffer} $macro_buffers {
+    set added [expr {[macro_latency $inst slow] - [dict get $source_arrival $inst]}]
+    dict set source_arrival $inst [feed_macro $inst $buffer [expr {$target - $added}]]
+}
+estimate_parasitics -placement
+dict for {inst buffer} $macro_buffers {
+    set error [expr {[macro_latency $inst slow] - $target}]
+    if {abs($error) > $cts(macro_tolerance)} {
+        feed_macro $inst $buffer [expr {[dict get $source_arrival $inst] - $error}]
+    }
+}
+estimate_parasitics -placement
+
+# port registers
+# Sign-off wants every register on a port path near the mean arrival of its
+# clock. The scan ports are left out: their paths are timed only in shift,
+# whose period leaves a far wider window. One that comes early gets delay buffers on its clock pin; one that
+# comes late is moved up onto the net ahead of its leaf buffer.
+proc port_registers {} {
+    global cts
+    set registers [dict create]
+    foreach cell [all_registers -cells -edge_triggered] {
+        if {![get_property $cell is_macro]} {
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    set found [dict create]
+    set pins {}
+    foreach port [all_inputs -no_clocks] {
+        if {[string match $cts(port_skip) [get_name $port]]} continue
+        lappend pins {*}[get_fanout -from $port -flat -endpoints_only]
+    }
+    foreach port [all_outputs] {
+        if {[string match $cts(port_skip) [get_name $port]]} continue
+        lappend pins {*}[get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach pin $pins {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name]} {
+            dict set found $name [dict get $registers $name]
+        }
+    }
+    return [dict values $found]
+}
+
+proc register_clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Offsets from the mean at both corners, {register clock slow fast}
+proc port_offsets {} {
+    set means [dict create]
+    set clock_of [dict create]
+    foreach clock {clk cfg_clk} {
+        foreach corner {slow fast} {
+            dict set means $clock $corner [mean_clock_arrival $clock $corner]
+        }
+        foreach cell [all_registers -cells -edge_triggered -clock $clock] {
+            dict set clock_of [get_full_name $cell] $clock
+        }
+    }
+    set offsets {}
+    foreach cell [port_registers] {
+        set pin [register_clock_pin $cell]
+        if {$pin eq "" || ![dict exists $clock_of [get_full_name $cell]]} continue
+        set clock [dict get $clock_of [get_full_name $cell]]
+        set slow [expr {[latency $pin slow] - [dict get $means $clock slow]}]
+        set fast [expr {[latency $pin fast] - [dict get $means $clock fast]}]
+        lappend offsets [list $cell $clock $slow $fast $pin]
+    }
+    return $offsets
+}
+
+set delayed 0
+set raised 0
+for {set round 0} {$round < $cts(port_rounds)} {incr round} {
+    set changed 0
+    foreach entry [port_offsets] {
+        lassign $entry cell clock slow fast pin
+        set worst [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+        if {abs($worst) <= $cts(port_window)} continue
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$worst < 0} {
+            insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [list $pin] \
+                -buffer_name port_clock_delay -net_name port_clock_delay
+            incr delayed
+        } else {
+            set leaf [driver_of [$iterm getNet]]
+            if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+            $iterm disconnect
+            $iterm connect [[$leaf findITerm A] getNet]
+            incr raised
+        }
+        incr changed
+    }
+    if {$changed == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# constraints behind the tree
+# Port delays now count from the register nearest the mean arrival.
+read_flow_constraints $run(func_sdc)
+estimate_parasitics -placement
+
+# repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin)
+set after_setup [dict create]
+foreach inst [$block getInsts] {
+    dict set after_setup [$inst getName] 1
+}
+repair_timing -hold -hold_margin $cts(hold_margin) {*}[tool_options repair_hold]
+detailed_placement
+estimate_parasitics -placement
+if {[catch {check_placement -verbose -report_file_name $run(reports)/4_cts.legality.rpt} message]} {
+    fail "the placement is not legal: $message (see $run(reports)/4_cts.legality.rpt)"
+}
+connect_supplies
+
+# hold buffers
+set hold_buffers 0
+set at_macros 0
+foreach inst [$block getInsts] {
+    if {[dict exists $after_setup [$inst getName]]} continue
+    incr hold_buffers
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    foreach sink [[$output getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            incr at_macros
+            break
+        }
+    }
+}
+
+write_stage 4_cts
+
+# report
+set report [open $run(reports)/4_cts.rpt w]
+puts $report "# clock trees and repair, placement estimates"
+foreach corner {slow fast} {
+    foreach line [timing_summary max $corner] {
+        puts $report $line
+    }
+    foreach line [timing_summary min $corner] {
+        puts $report $line
+    }
+}
+puts $report "hold buffers: $hold_buffers, $at_macros of them drive macro pins"
+puts $report "cells: [cell_count]"
+foreach clock {clk cfg_clk} {
+    foreach corner {slow fast} {
+        set clock_pins [all_registers -clock $clock -clock_pins -edge_triggered]
+        set low ""
+        set high ""
+        foreach pin $clock_pins {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            set value [latency $pin $corner]
+            if {$value eq ""} continue
+            set low [expr {$low eq "" ? $value : min($low, $value)}]
+            set high [expr {$high eq "" ? $value : max($high, $value)}]
+        }
+        puts $report [format "%-8s %-5s latency mean %.1f ps, registers %.1f to %.1f ps" $clock $corner \
+            [mean_clock_arrival $clock $corner] $low $high]
+    }
+}
+dict for {inst macro_pins} $macro_clock_pins {
+    set pin [get_pins [[lindex $macro_pins 0] getName]]
+    puts $report [format "macro %-40s clock %.1f ps slow, %.1f ps fast" [$inst getName] \
+        [latency $pin slow] [latency $pin fast]]
+}
+set worst 0.0
+set outside 0
+set offsets [port_offsets]
+foreach entry $offsets {
+    lassign $entry cell clock slow fast
+    set worst [expr {max($worst, abs($slow), abs($fast))}]
+    if {max(abs($slow), abs($fast)) > $cts(port_window)} {
+        incr outside
+    }
+}
+puts $report [format "port registers: %d, worst %.1f ps from the mean, %d over %.0f ps; %d delayed, %d moved up" \
+    [llength $offsets] $worst $outside $cts(port_window) $delayed $raised]
+close $report
+puts "cts: [join [timing_summary max slow] {; }]"
+puts "cts: hold buffers $hold_buffers, $at_macros at macro pins"

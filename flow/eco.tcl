@@ -1,0 +1,209 @@
+# Incremental repair of the routed layout, then a new route and fill where cells changed
+
+source flow/util.tcl
+
+read_physical
+read_libraries {slow fast}
+read_db $run(out)/5_route.odb
+set ::clock_tree_built 1
+read_flow_constraints $run(func_sdc)
+set_propagated_clock [all_clocks]
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $route(adjustment)
+
+set block [ord::get_db_block]
+
+# parasitics
+# Sign-off's own files are read when they were extracted from this very
+# layout, that is when they name exactly its signal nets; otherwise the
+# layout is extracted here with the kit's rules.
+proc spef_nets {file} {
+    set names [dict create]
+    set channel [open $file]
+    set map [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
+            dict set map "*$index" $name
+        } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+            if {[dict exists $map $name]} {
+                set name [dict get $map $name]
+            }
+            dict set names [string map {\\ ""} $name] 1
+        }
+    }
+    close $channel
+    return $names
+}
+
+proc layout_nets {} {
+    set names [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        dict set names [string map {\\ ""} [$net getName]] 1
+    }
+    return $names
+}
+
+set source "extraction with the kit's rules"
+set found {}
+foreach {corner name} $eco(spef_corners) {
+    set file $eco(parasitics)/$name.spef
+    if {[file exists $file]} {
+        lappend found $corner $file
+    }
+}
+if {[llength $found] == [llength $eco(spef_corners)]} {
+    set wanted [layout_nets]
+    set matches 1
+    foreach {corner file} $found {
+        set named [spef_nets $file]
+        set missing 0
+        dict for {name _} $wanted {
+            if {![dict exists $named $name]} {
+                incr missing
+            }
+        }
+        if {$missing > 0} {
+            puts "eco: $file lacks $missing nets of this layout, so it is not read"
+            set matches 0
+        }
+    }
+    if {$matches} {
+        foreach {corner file} $found {
+            read_spef -corner $corner $file
+        }
+        set source "sign-off's parasitics ([join [dict values $found] {, }])"
+    }
+}
+if {[string match extraction* $source]} {
+    extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
+    write_spef $run(out)/6_eco.start.spef
+    read_spef $run(out)/6_eco.start.spef
+}
+
+# what fails
+proc failures {} {
+    global eco
+    set found {}
+    foreach {corner path_delay} {slow max slow min fast min} {
+        set slack [worst_slack -[expr {$path_delay eq "max" ? "max" : "min"}] -scene $corner]
+        set margin [expr {$path_delay eq "max" ? $eco(setup_floor) : $eco(hold_floor)}]
+        if {$slack < $margin} {
+            lappend found [format "%s %s %.1f ps" [expr {$path_delay eq "max" ? "setup" : "hold"}] $corner $slack]
+        }
+    }
+    foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]] {
+        if {$count > 0} {
+            lappend found "$count $kind violations"
+        }
+    }
+    return $found
+}
+
+set report [open $run(reports)/6_eco.rpt w]
+puts $report "# ECO on the routed layout, timed with $source"
+puts $report "before:"
+foreach corner {slow fast} {
+    foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {
+        puts $report "  $line"
+    }
+}
+set before_failures [failures]
+puts $report "failing: [expr {[llength $before_failures] ? [join $before_failures {; }] : {nothing}}]"
+
+if {![llength $before_failures]} {
+    puts $report "nothing to repair; the layout is written unchanged"
+    close $report
+    puts "eco: nothing to repair ($source)"
+    write_stage 6_eco
+    exit 0
+}
+
+# repair
+# Cells that stand keep their places: only new and resized cells are
+# legalized, and the nets on them lose their wires for the new route.
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) {*}[tool_options repair_hold]
+
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -guide_file $run(out)/6_eco.guide
+
+detailed_route -output_drc $run(reports)/6_eco.drc.rpt -verbose 1 {*}[tool_options detailed_route]
+lassign [count_markers $run(reports)/6_eco.drc.rpt] violations notch_markers
+set antenna_nets [check_antennas -report_file $run(reports)/6_eco.antenna.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $run(reports)/6_eco.drc.rpt -verbose 1 {*}[tool_options detailed_route]
+    lassign [count_markers $run(reports)/6_eco.drc.rpt] violations notch_markers
+    set antenna_nets [check_antennas -report_file $run(reports)/6_eco.antenna.rpt]
+}
+filler_placement $route(fillers)
+if {[catch {check_placement -verbose -report_file_name $run(reports)/6_eco.legality.rpt} message]} {
+    fail "the placement is not legal: $message (see $run(reports)/6_eco.legality.rpt)"
+}
+connect_supplies
+write_stage 6_eco
+
+# after
+extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
+write_spef $run(out)/6_eco.spef
+read_spef $run(out)/6_eco.spef
+puts $report "changed: $changed_cells cells, [dict size $touched] nets routed again"
+puts $report "after (extracted here):"
+foreach corner {slow fast} {
+    foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {
+        puts $report "  $line"
+    }
+}
+set after_failures [failures]
+puts $report "failing: [expr {[llength $after_failures] ? [join $after_failures {; }] : {nothing}}]"
+puts $report "router violations: $violations, and $notch_markers markers of notch pins against the outside of the L"
+puts $report "antenna nets: $antenna_nets"
+puts $report "cells: [cell_count]"
+close $report
+puts "eco: $changed_cells cells changed; before [join $before_failures {, }]; after [expr {[llength $after_failures] ? [join $after_failures {, }] : {nothing fails}}]"
+if {$violations > 0} {
+    fail "$violations router violations remain after the ECO (see $run(reports)/6_eco.drc.rpt)"
+}

@@ -1,0 +1,132 @@
+# Global and detailed routing, antennas and filler cells
+
+source flow/util.tcl
+
+read_physical
+read_libraries {slow fast}
+read_db $run(out)/4_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints $run(func_sdc)
+set_propagated_clock [all_clocks]
+source $SET_RC_TCL
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $route(adjustment)
+
+set block [ord::get_db_block]
+
+# macro pin columns
+# Pins of one net stand 0.144 um apart on a macro's edge, and the router
+# likes to join them with an M5 wire down the pin column, whose via pads
+# reach the macro's own M4 supply stripes 24 nm inside the edge. An M5
+# blockage over the column makes it reach each pin along M4 from outside.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [concat [table_banks] [heap_levels]] {
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+        set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+    }
+    set macro_box [$inst getBBox]
+    set inward [expr {$low == [$macro_box xMin] ? 1 : -1}]
+    set x1 [expr {$inward > 0 ? $low - [dbu $route(pin_column_out)] : $low - [dbu $route(pin_column_in)]}]
+    set x2 [expr {$inward > 0 ? $high + [dbu $route(pin_column_in)] : $high + [dbu $route(pin_column_out)]}]
+    odb::dbObstruction_create $block $m5 $x1 [$macro_box yMin] $x2 [$macro_box yMax]
+}
+
+# global route
+# Any overflow stops the stage: detailed routing starts only from a clean
+# global route.
+tee -variable global_log [list global_route -guide_file $run(out)/5_route.guide \
+    -congestion_report_file $run(reports)/5_route.congestion.rpt -verbose]
+if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_log -> overflow]} {
+    fail "no overflow total in the global route's report"
+}
+if {$overflow > 0} {
+    fail "global route ends with $overflow overflow (see $run(reports)/5_route.congestion.rpt)"
+}
+
+# repair on global routes
+estimate_parasitics -global_routing
+set global_before [timing_summary max slow]
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin) {*}[tool_options repair_hold]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -guide_file $run(out)/5_route.guide
+estimate_parasitics -global_routing
+
+set global_lines [concat [timing_summary max slow] [timing_summary min slow] [timing_summary min fast]]
+set worst_setup [worst_slack -max -scene slow]
+if {$worst_setup < -$route(setup_miss_limit)} {
+    foreach line $global_lines {
+        puts $line
+    }
+    report_checks -path_delay max -group_path_count 10 -scene slow > $run(reports)/5_route.global_paths.rpt
+    fail [format "setup misses by %.1f ps on global routes, more than %.0f ps; detailed routing would not mend it (see %s)" \
+        [expr {-$worst_setup}] $route(setup_miss_limit) $run(reports)/5_route.global_paths.rpt]
+}
+
+# detailed route
+detailed_route -output_drc $run(reports)/5_route.drc.rpt -verbose 1 {*}[tool_options detailed_route]
+lassign [count_markers $run(reports)/5_route.drc.rpt] violations notch_markers
+
+# antennas
+set antenna_nets [check_antennas -report_file $run(reports)/5_route.antenna.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $run(reports)/5_route.drc.rpt -verbose 1 {*}[tool_options detailed_route]
+    lassign [count_markers $run(reports)/5_route.drc.rpt] violations notch_markers
+    set antenna_nets [check_antennas -report_file $run(reports)/5_route.antenna.rpt]
+}
+
+# filler cells
+filler_placement $route(fillers)
+if {[catch {check_placement -verbose -report_file_name $run(reports)/5_route.legality.rpt} message]} {
+    fail "the placement is not legal: $message (see $run(reports)/5_route.legality.rpt)"
+}
+connect_supplies
+
+# The database is written before extraction, which drops the router's patches.
+write_stage 5_route
+
+# report
+extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
+write_spef $run(out)/5_route.spef
+read_spef $run(out)/5_route.spef
+set report [open $run(reports)/5_route.rpt w]
+puts $report "# routed design"
+puts $report "global route: overflow $overflow"
+puts $report "on global routes, before repair:"
+foreach line $global_before {
+    puts $report "  $line"
+}
+puts $report "on global routes, after repair:"
+foreach line $global_lines {
+    puts $report "  $line"
+}
+puts $report "extracted:"
+foreach corner {slow fast} {
+    foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {
+        puts $report "  $line"
+    }
+}
+puts $report "router violations: $violations, and $notch_markers markers of notch pins against the outside of the L"
+puts $report "antenna nets: $antenna_nets"
+puts $report "cells: [cell_count]"
+tee -quiet -variable wire_text {report_wire_length -summary}
+puts $report [string trim $wire_text]
+close $report
+report_checks -path_delay max -group_path_count 20 -scene slow -fields {slew cap fanout} \
+    -format full_clock_expanded > $run(reports)/5_route.paths.rpt
+puts "route: overflow $overflow, router violations $violations (notch pin markers $notch_markers), antenna nets $antenna_nets"
+puts "route: [join [timing_summary max slow] {; }]"
+
+if {$violations > 0} {
+    fail "$violations router violations remain (see $run(reports)/5_route.drc.rpt)"
+}
