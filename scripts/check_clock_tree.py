@@ -41,8 +41,9 @@ for corner in corners:
                        ARRIVAL_OUT=os.path.join(arguments.out, f"arrivals.{corner}.tsv"),
                        ARRIVAL_SDC=arguments.sdc, ARRIVAL_PARASITICS=arguments.parasitics,
                        ARRIVAL_SPEF=arguments.spef or "")
-    if os.path.exists(environment["ARRIVAL_OUT"]):
-        os.remove(environment["ARRIVAL_OUT"])
+    for stale in (environment["ARRIVAL_OUT"], os.path.splitext(environment["ARRIVAL_OUT"])[0] + ".spef"):
+        if os.path.exists(stale):
+            os.remove(stale)
     log = open(os.path.join(arguments.out, f"arrivals.{corner}.log"), "w")
     try:
         runs[corner] = (subprocess.Popen(["openroad", "-exit", "-no_init", "scripts/clock_arrivals.tcl"],

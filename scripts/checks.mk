@@ -110,14 +110,18 @@ test-check-gds-layers:
 	$(call run_bad,check-gds-layers,$(CHECK_TESTS)/unnamed_box.log,CHECK_GDS=$(CHECK_TESTS)/unnamed_box.gds)
 	$(call expect_failure,gds_layers,$(CHECK_TESTS)/unnamed_box.log,unnamed layer 150/0)
 
-# The moved buffer's routes no longer reach it, so this case is timed with
-# parasitics estimated from the placement.
+# The bad case takes the final parasitics, the layout's own or else those that
+# the check extracts, with one clock net made slow.
+CLOCK_TEST_SPEF = $(or $(CHECK_SPEF),$(CHECKS_OUT)/clock_tree/arrivals.slow.spef)
+
 test-check-clock-tree:
 	@mkdir -p $(CHECK_TESTS)
-	python3 tests/cases/far_clock_buffer.py $(CHECK_DEF) $(CHECK_TESTS)/far_clock_buffer.def
-	$(call run_bad,check-clock-tree,$(CHECK_TESTS)/far_clock_buffer.log,CHECK_DEF=$(CHECK_TESTS)/far_clock_buffer.def \
-		CHECK_SPEF= CHECK_PARASITICS=estimate CHECKS_OUT=$(CHECK_TESTS))
-	$(call expect_failure,clock_tree,$(CHECK_TESTS)/far_clock_buffer.log,skew [0-9.]* ps at the clk registers)
+	@$(if $(CHECK_SPEF),,$(MAKE) --no-print-directory -s check-clock-tree > $(CHECK_TESTS)/clock_tree_extraction.log 2>&1;) \
+		test -f $(CLOCK_TEST_SPEF) || { echo "CHECK clock_tree FAIL no parasitics for the bad case"; exit 1; }
+	python3 tests/cases/slow_clock_net.py $(CLOCK_TEST_SPEF) $(CHECK_TESTS)/slow_clock_net.spef
+	$(call run_bad,check-clock-tree,$(CHECK_TESTS)/slow_clock_net.log,CHECK_SPEF=$(CHECK_TESTS)/slow_clock_net.spef \
+		CHECKS_OUT=$(CHECK_TESTS))
+	$(call expect_failure,clock_tree,$(CHECK_TESTS)/slow_clock_net.log,skew [0-9.]* ps at the clk registers)
 
 test-check-scan-shift:
 	@mkdir -p $(CHECK_TESTS)
