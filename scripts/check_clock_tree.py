@@ -4,10 +4,11 @@ at the slow and the fast corner, measured by the timer on a layout with its cloc
 
 Both limits are fractions of the core period, which also bounds every path
 between clk and cfg_clk. Skew (latest less earliest arrival among one clock's
-registers, and again among its macro clock pins) is held to 5%, 58.8 ps, as
-the sign-off holds the port registers. Insertion (the latest arrival) is held
-to 25%, 294 ps, so that the 5% early and late derates on the unshared part of
-the tree cost a path at most about 29 ps, less than the 35 ps setup uncertainty.
+registers, and again among its macro clock pins) is held to 5%, 58.8 ps, the
+distance from the mean that the sign-off allows a port register, here taken
+end to end over all of them. Insertion (the latest arrival) is held to 25%,
+294 ps, so that the 5% early and late derates on the unshared part of the tree
+cost a path at most about 29 ps, less than the 35 ps setup uncertainty.
 """
 import argparse
 import os
