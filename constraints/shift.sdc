@@ -62,6 +62,13 @@ set_input_delay {*}$core -max 3000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$config -max 3000 [get_ports cfg_rst_n]
 set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+# Both resets stay asynchronous at the pins in shift, as in functional mode,
+# and keep a bound of one shift period and no hold check. With scan_en high
+# every synchronizer's first stage takes its scan input, so the reset pin's
+# value at its D pin is never captured in this mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
