@@ -59,11 +59,9 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers' first stages take the chain through their scan inputs, and the tester holds both resets still"
+# Shift needs no entry of its own: scan_en selects every flop's scan input
+# there, so the reset pins reach no register and form no crossing, and an
+# entry for them would match nothing.
 
 [[inserted]]
 hold = { scan_en = 0 }
