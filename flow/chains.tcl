@@ -287,7 +287,7 @@ foreach entry $chain_list index $best_order {
         odb::dbNet_destroy $tie_net
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
-    set gate_net [odb::dbNet_create $block "scan_out_gate_$index"]
+    set gate_net [odb::dbNet_create $block "scan_out_value_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm Y] connect $gate_net
     [$port_buffer findITerm A] connect $gate_net
@@ -343,6 +343,30 @@ foreach iterm $loads {
     $iterm connect $enable_net
 }
 
+# input buffers
+# Sign-off wants a buffer between every switching input and its logic. Each
+# input that meets a gate or a flop directly gets one at its pin; the clocks
+# get their trees later and scan_en has its own.
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    if {$name eq $scan(enable)} continue
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    lassign [pin_center $bterm] x y
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $chains(port_buffer) \
+        -location [list [um $x] [um $y]] -buffer_name input_buffer -net_name input_buffer
+    incr port_buffers
+}
+
 # legal places and electrical repair
 detailed_placement
 estimate_parasitics -placement
@@ -377,6 +401,7 @@ foreach entry $traced {
 }
 puts $report [format "flops in chains: %d, estimated chain wire %.0f um" $flops $chain_length_total]
 puts $report "scan enable tree: $buffer_count buffers in $level levels, [llength $leaves] loads"
+puts $report "input buffers: $port_buffers"
 close $report
 puts "chains: [llength $traced] chains, lengths [join [lmap entry $traced { llength [lindex $entry 2] }] {, }]; scan enable tree of $buffer_count buffers"
 

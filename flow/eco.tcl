@@ -11,7 +11,9 @@ set_propagated_clock [all_clocks]
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $route(adjustment)
+dict for {layers share} $route(adjustment) {
+    set_global_routing_layer_adjustment $layers $share
+}
 
 set block [ord::get_db_block]
 
@@ -168,6 +170,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+set guards [raise_route_guards]
 global_route -end_incremental -guide_file $run(out)/6_eco.guide
 
 detailed_route -output_drc $run(reports)/6_eco.drc.rpt -verbose 1 {*}[tool_options detailed_route]
@@ -179,6 +182,7 @@ if {$antenna_nets > 0} {
     lassign [count_markers $run(reports)/6_eco.drc.rpt] violations notch_markers
     set antenna_nets [check_antennas -report_file $run(reports)/6_eco.antenna.rpt]
 }
+lower_route_guards $guards
 filler_placement $route(fillers)
 if {[catch {check_placement -verbose -report_file_name $run(reports)/6_eco.legality.rpt} message]} {
     fail "the placement is not legal: $message (see $run(reports)/6_eco.legality.rpt)"

@@ -153,6 +153,16 @@ test-check-floorplan: $(LAYOUT_OUT)/3_place.odb
 	@grep '^FAIL' $(LAYOUT_OUT)/tests/flipped_macro.log
 	@echo "check_floorplan: flipped table bank refused, as it must be"
 
+# The chain check must refuse a chain that ends on a synchronizer's first stage.
+test-chain-check: $(LAYOUT_OUT)/3_2_chains.odb
+	@mkdir -p $(LAYOUT_OUT)/tests
+	@if $(LAYOUT_TOOL) tests/cases/chain_on_first_stage.tcl > $(LAYOUT_OUT)/tests/chain_on_first_stage.log 2>&1; then \
+		echo "the chain check passed a chain ending on a first stage"; exit 1; fi
+	@grep -q 'synchronizer\[0\] reaches scan_out_gate_0' $(LAYOUT_OUT)/tests/chain_on_first_stage.log || \
+		{ echo "the chain check failed for another reason"; tail -5 $(LAYOUT_OUT)/tests/chain_on_first_stage.log; exit 1; }
+	@grep '^chain check:' $(LAYOUT_OUT)/tests/chain_on_first_stage.log
+	@echo "chain check: a chain ending on a first stage refused, as it must be"
+
 # The floorplan stage must stop on a name that matches nothing and on an
 # unconstrained output.
 test-flow-checks: $(LAYOUT_NETLIST) $(PLATFORM_OUT)/platform.tcl

@@ -34,17 +34,21 @@ foreach net {VDD VSS} half {0 1} {
             -offset [expr {$start + $strap * ($strap_width + $strap_gap)}]
     }
 }
-add_pdn_connect -grid core -layers {M1 M5}
+# Rail vias stay three cuts wide under the wide M5 straps, which keeps M2 to
+# M4 free for signals.
+add_pdn_connect -grid core -layers {M1 M5} -max_columns $pdn(rail_via_columns)
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own M6-M7 cut pitch breaks the deck's V6 spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn(m67_cut_pitch)
 
 # macro grids
-# The core's M5 and M6 straps cross the macros, whose M4 supply pins join
-# the M5 straps.
+# Denser M5 straps of their own cross the macros and join their M4 supply
+# pins to the core's M6 straps.
 set macro_cells [lsort -unique [lmap inst [concat [table_banks] [heap_levels]] { [$inst getMaster] getName }]]
 define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE -halo 0
+add_pdn_stripe -grid macros -layer M5 {*}[options $pdn(macro_m5)]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen -failed_via_report $run(reports)/2_2_pdn.failed_vias.rpt
 

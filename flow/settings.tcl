@@ -70,9 +70,16 @@ set scan(clock_gate_test_pin) SE
 # (1.8 um) the drop estimate read 3.6% on VSS, with eight 2.5%. Track shares
 # are held to 30% on M6 and M7.
 set pdn(rail_width) 0.018
-set pdn(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set pdn(m6) {width 0.544 spacing 0.096 pitch 5.4 offset 0.513}
-set pdn(m6_table_keep) 3
+# Sign-off counts each macro at its Liberty power plus the specification's
+# figure, about 60 mW for the nine, most of it in the heap's arm. The drop
+# there is held by wide M5 straps, M6 straps at the 30% share and M5 straps
+# over every macro down to its M4 supply pins; over the table banks only one
+# M6 pair in four stays.
+set pdn(m5) {width 0.408 spacing 0.072 pitch 5.4 offset 0.3}
+set pdn(m6) {width 0.544 spacing 0.096 pitch 3.6 offset 0.513}
+set pdn(m6_table_keep) 4
+set pdn(macro_m5) {width 0.408 spacing 0.2 pitch 1.216 offset 0.5}
+set pdn(rail_via_columns) 3
 set pdn(m7) {width 0.544 count 8 gap 0.096 pitch 40.0 offset 9.0}
 set pdn(m7_feed_y) {pitch 40.0 offset {VDD 10.0 VSS 30.0}}
 set pdn(m67_cut_pitch) 0.078
@@ -99,6 +106,7 @@ set chains(curve_order) 10
 set chains(synchronizers) {{u_core_reset.synchronizer[0] u_core_reset.synchronizer[1]} {u_cfg_reset.synchronizer[0] u_cfg_reset.synchronizer[1]}}
 set chains(enable_fanout) {32 12 12}
 set chains(enable_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set chains(port_buffer) BUFx2_ASAP7_75t_L
 
 # cts
 # BUFx12 clock cells with clock wires priced on M5; the tree's skew is held to
@@ -123,11 +131,15 @@ set cts(setup_margin) 20
 set cts(hold_margin) 5
 
 # route
-# The kit's global-route adjustment; detailed routing starts only when
-# setup misses by less than route(setup_miss_limit) on global routes.
-set route(adjustment) 0.15
+# Global-route capacity kept back for detailed routing, by layer; M2 keeps
+# less, as one gcell beside the bank pairs' gap was one track short.
+# Detailed routing starts only when setup misses by less than
+# route(setup_miss_limit) on global routes.
+set route(adjustment) {M2 0.10 M3-M7 0.15}
+set route(congestion_iterations) 100
 set route(pin_column_out) 0.024
 set route(pin_column_in) 0.096
+set route(v1_guard) 0.030
 set route(setup_margin) 10
 set route(hold_margin) 5
 set route(setup_miss_limit) 30

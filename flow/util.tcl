@@ -65,11 +65,13 @@ proc read_constraints {sdc} {
 
 # The layout times the scan shift paths along with the functional ones:
 # scan_en is left free here, so that hold repair covers the chains too.
-# Sign-off holds it by case analysis in each mode.
+# Sign-off holds it by case analysis in each mode, so its own paths are never
+# timed there and are cut here as well.
 proc read_flow_constraints {sdc} {
     global scan
     read_constraints $sdc
     unset_case_analysis [get_ports $scan(enable)]
+    set_false_path -from [get_ports $scan(enable)]
 }
 
 proc check_constrained {where} {
@@ -240,4 +242,64 @@ proc count_markers {file} {
         }
     }
     list $real $notch
+}
+
+# Router guards
+# Blockages for rules that the router's LEF lacks, put up before routing and
+# taken down after it, so that no DEF carries them:
+# - M5 over each macro's pin column. Pins of one net stand 0.144 um apart on
+#   the edge, and the router likes to join them with an M5 wire down the
+#   column, whose via pads reach the macro's own M4 supply stripes 24 nm
+#   inside the edge. Without M5 there it reaches each pin along M4.
+# - V1 around the supply vias down to the M1 rails. The deck wants 30 nm
+#   corner to corner between V1 cuts without an M2 end cap, the LEF 18 nm,
+#   and the router put signal vias 27 nm off the supply arrays.
+proc raise_route_guards {} {
+    global route
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set guards {}
+    set m5 [$tech findLayer M5]
+    foreach inst [concat [table_banks] [heap_levels]] {
+        set low ""
+        set high ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+            set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+        }
+        set macro_box [$inst getBBox]
+        if {$low == [$macro_box xMin]} {
+            set x1 [expr {$low - [dbu $route(pin_column_out)]}]
+            set x2 [expr {$high + [dbu $route(pin_column_in)]}]
+        } else {
+            set x1 [expr {$low - [dbu $route(pin_column_in)]}]
+            set x2 [expr {$high + [dbu $route(pin_column_out)]}]
+        }
+        lappend guards [odb::dbObstruction_create $block $m5 $x1 [$macro_box yMin] $x2 [$macro_box yMax]]
+    }
+    set v1 [$tech findLayer V1]
+    set reach [dbu $route(v1_guard)]
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+                lappend guards [odb::dbObstruction_create $block $v1 [expr {[$box xMin] - $reach}] \
+                    [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+    }
+    return $guards
+}
+
+proc lower_route_guards {guards} {
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
 }
