@@ -23,7 +23,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 {*}[options $pdn(m5)]
-add_pdn_stripe -grid core -layer M6 {*}[options $pdn(m6)]
+# M6 straps of each net run through its feed points, the two nets
+# interleaved, so that current from a feed point reaches M6 at once.
+set feed_pitch [dict get $pdn(m7_feed_y) pitch]
+set m6_pitch_um [expr {$feed_pitch / [dict get $pdn(m6) per_feed_pitch]}]
+foreach net {VDD VSS} {
+    set m6_offset_um($net) [expr {fmod([dict get [dict get $pdn(m7_feed_y) offset] $net] - $floorplan(margin), $m6_pitch_um)}]
+    add_pdn_stripe -grid core -layer M6 -width [dict get $pdn(m6) width] -pitch $m6_pitch_um \
+        -offset $m6_offset_um($net) -nets $net
+}
 set strap_width [dict get $pdn(m7) width]
 set strap_gap [dict get $pdn(m7) gap]
 set bundle_width [expr {[dict get $pdn(m7) count] * ($strap_width + $strap_gap) - $strap_gap}]
@@ -69,8 +77,7 @@ proc via_joins {box layer} {
 }
 
 set m6 [$tech findLayer M6]
-set m6_pitch [dbu [dict get $pdn(m6) pitch]]
-set m6_offset [dbu [dict get $pdn(m6) offset]]
+set m6_pitch [dbu $m6_pitch_um]
 set core_bottom [dbu $floorplan(margin)]
 set removed 0
 foreach bank [table_banks] {
@@ -82,10 +89,12 @@ foreach bank [table_banks] {
             set cut_spans {}
             foreach box [$wire getWires] {
                 if {[$box isVia] || [$box getTechLayer] ne $m6} continue
-                if {[$box yMax] <= [$bank_box yMin] || [$box yMin] >= [$bank_box yMax]} continue
+                # Straps across a bank's top or bottom edge stay whole.
+                if {[$box yMin] < [$bank_box yMin] || [$box yMax] > [$bank_box yMax]} continue
                 if {[$box xMax] <= $bank_x1 || [$box xMin] >= $bank_x2} continue
-                set pair [expr {([$box yMin] - $core_bottom - $m6_offset + $m6_pitch / 4) / $m6_pitch}]
-                if {$pair % $pdn(m6_table_keep) == 0} continue
+                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                set strap [expr {round(double($middle - $core_bottom - [dbu $m6_offset_um($net)]) / $m6_pitch)}]
+                if {$strap % $pdn(m6_table_keep) == 0} continue
                 set x1 [$box xMin]
                 set x2 [$box xMax]
                 set y1 [$box yMin]

@@ -72,12 +72,12 @@ set scan(clock_gate_test_pin) SE
 set pdn(rail_width) 0.018
 # Sign-off counts each macro at its Liberty power plus the specification's
 # figure, about 60 mW for the nine, most of it in the heap's arm. The drop
-# there is held by wide M5 straps, M6 straps at the 30% share and M5 straps
-# over every macro down to its M4 supply pins; over the table banks only one
-# M6 pair in four stays.
+# is held by wide M5 straps, M5 straps over every macro down to its M4
+# supply pins, and M6 straps of each net through its feed points, nine in
+# every 40 um; over the table banks one M6 strap in three stays.
 set pdn(m5) {width 0.408 spacing 0.072 pitch 5.4 offset 0.3}
-set pdn(m6) {width 0.544 spacing 0.096 pitch 3.6 offset 0.513}
-set pdn(m6_table_keep) 4
+set pdn(m6) {width 0.544 per_feed_pitch 9}
+set pdn(m6_table_keep) 3
 set pdn(macro_m5) {width 0.408 spacing 0.2 pitch 1.216 offset 0.5}
 set pdn(rail_via_columns) 3
 set pdn(m7) {width 0.544 count 8 gap 0.096 pitch 40.0 offset 9.0}

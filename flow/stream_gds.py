@@ -20,6 +20,10 @@ def main():
     lefdef.layer_map = db.LayerMap.from_string("\n".join(
         line.strip() for line in open(layer_map) if line.strip() and not line.startswith("#")))
     lefdef.read_all_layers = False
+    # Placement blockages and regions are no mask shapes; the reader would
+    # put them on a layer of its own numbering.
+    lefdef.produce_placement_blockages = False
+    lefdef.produce_regions = False
     options.lefdef_config = lefdef
 
     layout = db.Layout()
