@@ -45,7 +45,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory platform synth place check-floorplan picture
-	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks
+	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks test-chain-check
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/3_place.v
 	$(MAKE) --no-print-directory early
 

@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that decided something, newest last. Slack is at the
-slow corner (SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty) with global
-routes; hold is the worst hold slack of the same run with ideal clocks, so it
-counts what the clock tree and hold repair still have to do. Area is standard
-cells with taps, macros apart.
+slow corner (SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty). Up to
+placement it is read with global routes, and hold is the worst hold slack
+with ideal clocks, so it counts what the clock tree and hold repair still
+have to do. For routed runs both are sign-off's, on its own extraction, and
+hold is the worst over every corner and mode. DRC counts the deck's markers
+in the windows it drew. Area is standard cells with taps, macros apart.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +39,30 @@ cells with taps, macros apart.
      - 1 edge
      - not run
      - 5273
+   * - `First sign-off of the routed layout <routed-first-signoff.rst>`_
+     - d8665f2
+     - routed, whole sign-off
+     - 87.7
+     - 0
+     - -37.2
+     - 0
+     - 72
+     - 5555
+   * - `Sign-off of the routed layout after its fixes <routed-signoff.rst>`_
+     - dc003f8
+     - routed, whole sign-off
+     - 71.1
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 5454
+   * - `Sign-off from a clean checkout <clean-signoff.rst>`_
+     - 7d1896d
+     - routed, whole sign-off, OPEN
+     - 54.6
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 5459

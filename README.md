@@ -18,22 +18,23 @@ macro chain in the lower arm, M7 straps on the 40 um feed-point pitch.*
 
 ## Targets and results
 
-Nothing here is signed off yet: the layout has reached placement and global
-routing, and the whole sign-off has not run. Each figure names the run that
-made it; the runs are described in [runs/](runs/README.rst).
+Nothing here is signed off yet: the routed layout passes every sign-off
+check but the static IR drop, which stays open on both rails
+(`signoff/pending`), so the verdict is SIGNOFF OPEN. Each figure names the
+run that made it; the runs are described in [runs/](runs/README.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176.47 ps) | setup WNS +77.6 ps at placement, before the clock tree | trial placement, 249e859 |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at sign-off | +77.6 ps with global routes (estimate, not sign-off) | trial placement, 249e859 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 at sign-off | open: -10.9 ps with ideal clocks, no clock tree yet | trial placement, 249e859 |
+| core clock | 850 MHz (1,176.47 ps) | setup WNS +54.6 ps at sign-off | sign-off from a clean checkout, 7d1896d |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at sign-off | +54.6 ps, TNS 0 | sign-off from a clean checkout, 7d1896d |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 at sign-off | +6.0 ps at FF, +19.8 ps at SS | sign-off from a clean checkout, 7d1896d |
 | starting utilization of the L | 48% | 47.65% at the floorplan | trial placement, 249e859 |
-| SLVT share | at most 28% of cells | 4.5% of placed cells | trial placement, 249e859 |
-| static IR drop per rail | within 3% | 1.87% VDD, 2.87% VSS (floorplan estimate, not sign-off) | trial placement, 249e859 |
-| power straps | within 30% of M6 and of M7 tracks | M6 20.2%, M7 12.7% | trial placement, 249e859 |
-| no shape above M7 | none | open: no GDS yet | not run |
+| SLVT share | at most 28% of cells | 3.2% of placed cells | own check, 7d1896d |
+| static IR drop per rail | within 3% | open: 3.24% VDD, 4.43% VSS at sign-off | sign-off from a clean checkout, 7d1896d |
+| power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 13.7% | own check, 7d1896d |
+| no shape above M7 | none | none in the GDS | own check, 7d1896d |
 | departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | sign-off bench, 249e859 |
-| size | about 49,000 cells planned | 29,800 synthesized, 31,885 placed (plan corrected in the specification) | trial placement, 249e859 |
+| size | about 49,000 cells planned | 29,800 synthesized, 34,816 routed (plan corrected in the specification) | sign-off from a clean checkout, 7d1896d |
 
 The ARL is one flat level: nothing is hardened separately, so flat timing
 across a hierarchy does not apply, and one sign-off configuration
@@ -52,13 +53,18 @@ Closed:
   850 MHz, the L floorplan, scan flops, the power grid and placement with
   repair; the equivalence of the placed netlist with the RTL; the early
   sign-off of the placed layout.
+- Eight scan chains stitched by location (`build/pnr/reports/chains.txt`),
+  clock trees with the macro clocks planned ahead of the registers (2 of
+  1,985 hold buffers at macro pins, design review R13), routing on M2 to M7
+  with no overflow and no router violation, the ECO, the final DEF, netlist
+  and GDS. Every sign-off check but the IR drop passes, and so do the own
+  checks, the scan shift among them.
 
 Open:
-- Scan chain stitching, clock trees, hold repair, routing, GDS and the whole
-  sign-off in both modes; the own checks of strap tracks, SLVT share, skew and
-  insertion delay, shapes above M7 and the scan shift.
+- Static IR drop: 3.24% on VDD and 4.43% on VSS against 3%. Sign-off counts
+  each macro at its Liberty power plus the specification's figure, 59.7 mW
+  for the nine, where the grid was planned for 26.5 mW.
 - Coverage (it joins CI at RTL freeze); RTL freeze itself.
-- One global-route gcell edge is one track short under heap macro 10a.
 - One mutant survives: the level-10 heap node write gated by `clear`, which
   differs only if the tree is cleared with an operation in flight, which the
   initialization never does. No test reaches it; it stays listed.
@@ -82,6 +88,13 @@ in about 20 minutes on 8 threads.
 Other targets: `make synth`, `make place`, `make picture`, `make eqcheck`,
 `make bench` (all runs in the simulator), `make xcheck`,
 `make signoff-function`. Results go to `build/`, which starts empty.
+
+The layout goes on from placement with `make chains`, `make cts`,
+`make route`, `make eco` and `make gds`, which writes `build/pnr/6_final.def`,
+`.v` and `.gds`; each stage reruns only when its inputs change. `make signoff`
+builds all of it and runs the whole sign-off and the own checks (22 minutes
+from a clean checkout on 8 threads). The ECO reads the parasitics of the last
+whole sign-off when they were extracted from the routed layout itself.
 
 ## Tools
 
