@@ -22,7 +22,7 @@ LAYOUT_REPORTS := $(LAYOUT_OUT)/reports
 LAYOUT_COMMON := flow/util.tcl $(PLATFORM_OUT)/platform.tcl $(LAYOUT_SDC)
 LAYOUT_LATE := $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 
-.PHONY: floorplan scan pdn place picture early check-floorplan test-check-floorplan test-flow-checks layout-force
+.PHONY: floorplan scan pdn place picture picture-final early check-floorplan test-check-floorplan test-flow-checks layout-force
 .PHONY: chains cts route eco gds test-chain-check
 .DELETE_ON_ERROR:
 
@@ -31,6 +31,7 @@ scan: $(LAYOUT_OUT)/2_1_scan.odb
 pdn: $(LAYOUT_OUT)/2_2_pdn.odb
 place: $(LAYOUT_OUT)/3_place.odb $(LAYOUT_REPORTS)/3_place.check
 picture: $(LAYOUT_REPORTS)/3_place.png
+picture-final: $(LAYOUT_REPORTS)/6_final.png
 early: $(LAYOUT_OUT)/early/report.json
 chains: $(LAYOUT_OUT)/3_2_chains.odb
 cts: $(LAYOUT_OUT)/4_cts.odb
@@ -178,7 +179,14 @@ test-flow-checks: $(LAYOUT_NETLIST) $(PLATFORM_OUT)/platform.tcl
 		grep 'FLOW-ERROR' $(LAYOUT_OUT)/tests/$$name.log; \
 	done
 
-# picture of the placed design
+# pictures of the placed and the final design
+$(LAYOUT_STAMPS)/6_final.picture.sum: $(LAYOUT_OUT)/6_final.def layout-force
+	$(call layout_stamp,$@,run,flow/picture.tcl $(LAYOUT_OUT)/6_final.def)
+
+$(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_STAMPS)/6_final.picture.sum
+	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/6_final.picture.log 2>&1
+	test -s $@
+
 $(LAYOUT_STAMPS)/3_place.picture.sum: $(LAYOUT_OUT)/3_place.odb layout-force
 	$(call layout_stamp,$@,run,flow/picture.tcl $(LAYOUT_OUT)/3_place.def)
 
