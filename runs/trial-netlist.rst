@@ -122,3 +122,5 @@ exceptions and sdc.
 
 Not run: the clock tree, hold repair, routing, extraction and every sign-off
 check that needs them; scan chains are not yet stitched.
+
+The picture of this placement is ``doc/images/arl_placed.png`` (``make picture``).
