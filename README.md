@@ -10,35 +10,47 @@ and aggregate state in four 256x128 table macros. Configuration comes over an
 AXI4-Lite slave on a 425 MHz clock. The block is implemented on ASAP7 cut to
 seven metal layers (M1 to M7) as an L-shaped outline.
 
-![Placed ARL](doc/images/arl_placed.png)
+![Routed ARL](doc/images/arl_routed.png)
 
-*The placed trial layout at commit 249e859 (made by `make picture`,
+*The routed layout of commit 7d1896d (made by `make picture-final`,
 flow/picture.tcl): table banks as two facing pairs on the left, the heap's
-macro chain in the lower arm, M7 straps on the 40 um feed-point pitch.*
+macro chain in the lower arm under the queue manager's notch, M7 straps on the
+40 um feed-point pitch.*
 
 ## Targets and results
 
-Nothing here is signed off yet: the routed layout passes every sign-off
-check but the static IR drop, which stays open on both rails
-(`signoff/pending`), so the verdict is SIGNOFF OPEN. Each figure names the
-run that made it; the runs are described in [runs/](runs/README.rst).
+The block is not signed off. A whole `make signoff` from a clean checkout
+ends SIGNOFF OPEN: every check passes but the static IR drop, which stays
+open on both rails (`signoff/pending`). Each figure names the run that made
+it; the runs are described in [runs/](runs/README.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176.47 ps) | setup WNS +54.6 ps at sign-off | sign-off from a clean checkout, 7d1896d |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at sign-off | +54.6 ps, TNS 0 | sign-off from a clean checkout, 7d1896d |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 at sign-off | +6.0 ps at FF, +19.8 ps at SS | sign-off from a clean checkout, 7d1896d |
-| starting utilization of the L | 48% | 47.65% at the floorplan | trial placement, 249e859 |
-| SLVT share | at most 28% of cells | 3.2% of placed cells | own check, 7d1896d |
-| static IR drop per rail | within 3% | open: 3.24% VDD, 4.43% VSS at sign-off | sign-off from a clean checkout, 7d1896d |
+| core clock | 850 MHz (1,176.47 ps) | met: setup WNS +54.6 ps | sign-off from a clean checkout, 7d1896d |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 | +54.6 ps, TNS 0, both modes | sign-off from a clean checkout, 7d1896d |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +19.8 ps at SS, +6.0 ps at FF | sign-off from a clean checkout, 7d1896d |
+| starting utilization of the L | 48% | 47.65% at the floorplan | own check, 7d1896d |
+| SLVT share | at most 28% of cells | 3.2% of the routed cells | own check, 7d1896d |
+| static IR drop per rail | within 3% | **open**: 3.24% VDD, 4.43% VSS at sign-off; 1.64% and 1.94% by the own estimate with the specification's macro powers | sign-off from a clean checkout, 7d1896d |
 | power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 13.7% | own check, 7d1896d |
-| no shape above M7 | none | none in the GDS | own check, 7d1896d |
-| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | sign-off bench, 249e859 |
-| size | about 49,000 cells planned | 29,800 synthesized, 34,816 routed (plan corrected in the specification) | sign-off from a clean checkout, 7d1896d |
+| no shape above M7 | none in the GDS | none | own check, 7d1896d |
+| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | sign-off from a clean checkout, 7d1896d |
+| size | about 49,000 cells planned | 29,791 synthesized, 34,816 routed (plan corrected in the specification) | sign-off from a clean checkout, 7d1896d |
+
+Other figures of that run: clock skew 41.2 ps and port skew 15.2 ps, 64.1 mW
+on the workload, 0 router violations, 0 DRC markers in the deck's windows,
+LVS pins all on their nets, coverage 100% of lines and branches (one
+exclusion with its reason), mutants 30 of 30 and 19 of 20 in control logic,
+gate-level simulation of the synthesized and final netlists passing.
 
 The ARL is one flat level: nothing is hardened separately, so flat timing
 across a hierarchy does not apply, and one sign-off configuration
 (`signoff/arl.toml`) with one limits file covers the block.
+
+**RTL freeze.** The RTL is frozen at commit 7225888, the last change to
+`rtl/`; the outline follows from its synthesis (die box 221.94 x 147.96 um,
+core L 23,834.4 um2). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## What is closed and what is open
 
@@ -46,25 +58,28 @@ Closed:
 - The specification, the interface and the design review table (`doc/`).
 - The whole RTL at full size (`rtl/`, `FLOP_LEVELS` = 6; 5 also builds) and the
   slot-accurate reference model with the self-checking testbench (`tb/`):
-  eleven runs, BENCH PASS, 29 s together; `signoff --only lock,design,bench`
-  passes; mutants caught: 29 of 30 and 19 of 20 in control logic.
+  eleven runs, BENCH PASS, about 29 s together; coverage, mutants and
+  gate-level simulation pass in sign-off.
 - The four-state reset check (`make xcheck`) and its failing case.
 - The seven-layer platform, the constraints of both modes, synthesis at
-  850 MHz, the L floorplan, scan flops, the power grid and placement with
-  repair; the equivalence of the placed netlist with the RTL; the early
-  sign-off of the placed layout.
-- Eight scan chains stitched by location (`build/pnr/reports/chains.txt`),
-  clock trees with the macro clocks planned ahead of the registers (2 of
-  1,985 hold buffers at macro pins, design review R13), routing on M2 to M7
-  with no overflow and no router violation, the ECO, the final DEF, netlist
-  and GDS. Every sign-off check but the IR drop passes, and so do the own
-  checks, the scan shift among them.
+  850 MHz, the L floorplan, scan flops, the power grid, placement with repair,
+  the equivalence of the placed netlist with the RTL and the early sign-off.
+- Eight scan chains stitched by location, one on `cfg_clk` (120 flops) and
+  seven on `clk` (1,066 or 1,067), clock trees with the macro clocks planned
+  ahead of the registers (2 of 1,985 hold buffers at macro pins, design review
+  R13), routing on M2 to M7 with no overflow and no router violation, the ECO
+  stage, the final DEF, netlist and GDS, and the own checks (utilization,
+  straps, SLVT share, layers above M7, clock skew and insertion delay, scan
+  shift through every chain), each seen to fail on a bad input
+  (`make test-own-checks`).
 
-Open:
+Open and known weaknesses:
 - Static IR drop: 3.24% on VDD and 4.43% on VSS against 3%. Sign-off counts
-  each macro at its Liberty power plus the specification's figure, 59.7 mW
-  for the nine, where the grid was planned for 26.5 mW.
-- Coverage (it joins CI at RTL freeze); RTL freeze itself.
+  each macro at its Liberty power plus the limits' per-macro figure, 59.7 mW
+  for the nine, where the specification gives 26.5 mW as the macros' power.
+  With the specification's figures, the grid stage's own static estimate on
+  the final grid reads 1.64% and 1.94%; it stands in until this is settled,
+  and it is an estimate (cell power spread evenly, typical-only macro views).
 - One mutant survives: the level-10 heap node write gated by `clear`, which
   differs only if the tree is cleared with an operation in flight, which the
   initialization never does. No test reaches it; it stays listed.
@@ -72,6 +87,14 @@ Open:
   `evt_ready` is exact in every cycle), and the event and AXI input registers
   load through enables. The architecture allows a gate between a pin and a
   port register only for `gnt_ready`, `s_axi_rready` and `s_axi_bready`.
+- The router's own check marks the 40 queue-manager pins on the notch's
+  edges against the outside of the L (80 markers); sign-off's routing and DRC
+  checks pass there.
+- The `cfg_clk` tree arrives about 128 ps before the `clk` tree; the paths
+  between them are timed as synchronous and met, but the trees are not
+  balanced.
+- The bench's eleven runs take about 29 s alone and up to about 41 s when
+  sign-off runs them beside the mutants on a loaded machine.
 
 ## Building and testing
 
@@ -79,8 +102,8 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the bench and mutants through the sign-off command, the four-state
-reset check, synthesis, the layout through placement and global route with
+It runs the bench, coverage and mutants through the sign-off command, the
+four-state reset check, synthesis, the layout through placement and global route with
 the floorplan checks (each seen to fail on a bad input), the equivalence of
 the placed netlist with the RTL and the early sign-off of the placed layout,
 in about 20 minutes on 8 threads.
@@ -115,7 +138,7 @@ the kit; `make platform` derives the seven-layer stack from it into `build/`.
 | `tests/` | the four-state reset check and the bad inputs of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | stack set-up script and the layout stages with their settings |
-| `scripts/` | own checks (floorplan, congestion map) |
+| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review |
