@@ -62,7 +62,7 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The sign-off helper measures the mean arrival only once this is set.
+# Sign-off's clock-arrival procedures measure the mean arrival only once this is set.
 set ::clock_tree_built 1
 
 # macro clocks
