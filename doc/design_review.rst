@@ -7,8 +7,8 @@ working concrete cases through it and recomputing its budgets. Each finding
 has a failing case, and the ARL specification describes the plan as fixed.
 
 .. csv-table::
-   :header: "id", "failing case", "severity", "fix", "covered by"
-   :widths: 5, 38, 9, 30, 18
+   :header: "id", "failing case", "severity", "fix", "covered by, result"
+   :widths: 5, 34, 9, 28, 24
 
    "R1","An event in its aggregate's removal slot is merged into the
    write-back, but the event unit sees in-heap set and inserts nothing, so the
@@ -55,8 +55,10 @@ has a failing case, and the ARL specification describes the plan as fixed.
    "R10","The C5 step (wrap compare, select and add) arrives at 1,148 ps
    against 1,132 ps required at the slow corner, before
    wires.","moderate","``now`` is sampled at C0, the floor compares move to C3
-   and C4, and C5 only saturates, selects and adds (748 ps).","placed timing at
-   the slow corner, in the run record of the trial synthesis and placement"
+   and C4, and C5 only saturates, selects and adds (748 ps).","setup at the slow
+   corner met by 77.6 ps at placement (the run record of the trial synthesis
+   and placement) and by 54.6 ps at sign-off (the run record of the sign-off
+   from a clean checkout)"
    "R11","Output registers that cannot see ``gnt_ready`` in the same cycle
    either repeat or drop a grant.","moderate","``gnt_ready``, ``s_axi_rready``
    and ``s_axi_bready`` reach their output load enables through one gate,
@@ -66,11 +68,15 @@ has a failing case, and the ARL specification describes the plan as fixed.
    nets on M6 over the last bank, 116% of its usable tracks.","moderate","The
    banks share one address and write bus and one read bus, stand as two facing
    pairs with shared pin channels, and fewer M6 straps cross
-   them.","global-route congestion map of the trial placement"
+   them.","global-route congestion of the trial placement: M6 over the banks
+   at 10.7% on average and 49.2% in the worst tile, no tile over 100% (the run
+   record of the trial synthesis and placement), and no overflow after
+   routing"
    "R13","The 957 macro inputs need 50 ps of hold each, about five buffers
    each, some 4,800 cells.","note","The clock arrival at the macros is planned
-   with the clock tree.","macro hold inputs counted at the trial placement,
-   buffers after clock tree synthesis in a later run"
+   with the clock tree.","hold repair after the clock trees: 2 of 1,985 hold
+   buffers at macro pins (the run record of the sign-off from a clean
+   checkout)"
 
 Also checked and found sound: heap capacity, the tree stage and its bypass
 (about 200 ps of margin), the calendar, 48.0% utilization at 49,000 cells, pin
@@ -79,4 +85,6 @@ slack), static IR drop (1.6% on average and 2.2% at the table row, with 2 um M7
 straps every 40 um and M6 at about 10% of its tracks) and a count of 42,000 to
 47,000 cells before hold buffers. The trial synthesis and placement later
 replaced the cell count, the outline and the grid with measured figures, which
-the ARL specification gives in section Floorplan and clocking.
+the ARL specification gives in section Floorplan and clocking. The static IR
+drop did not hold at sign-off, which counts far more macro power than this
+estimate (the ARL specification, section Power grid).

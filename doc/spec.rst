@@ -534,61 +534,81 @@ Floorplan and clocking
 Size
 ----
 
+The RTL is frozen at commit 7225888, the last change to ``rtl/``, and the
+outline below is derived from the synthesis of that RTL. The floorplan stage
+solves the outline from the netlist on every run, so a change of the RTL can
+move the die edges. A later RTL change therefore needs a reason from a report,
+a review or a failing test.
+
 The plan started from an estimate of 49,000 standard cells (6,400 um2) at
-FLOP_LEVELS = 6, which gave a core L of 27,770 um2. The trial synthesis and
-placement at FLOP_LEVELS = 6 replaced it with the measured figures below, and
-the outline is derived from them at 48% utilization (standard cells and macros
+FLOP_LEVELS = 6, which gave a core L of 27,770 um2. Synthesis of the frozen
+RTL at FLOP_LEVELS = 6 replaced it with the measured figures below, and the
+outline is derived from them at 48% utilization (standard cells and macros
 over the L's core area).
 
 ==================================  ==========  =============
 item                                count       area (um2)
 ==================================  ==========  =============
-standard cells after synthesis                  4,394
-``fakeram_256x128`` 16.72 x 84 um   4           5,618
-``fakeregfile_64x64`` 8.36 x 28 um  2           468
-``fakeregfile_128x64`` 8.36 x 33.6  3           843
-total                                           11,323
-L core area needed at 48%                       23,589
-core L as built (47.85%)                        23,663.7
-die box 221.184 x 147.420 um                    32,607
+standard cells after synthesis      29,791      4,427.4
+``fakeram_256x128`` 16.72 x 84 um   4           5,617.9
+``fakeregfile_64x64`` 8.36 x 28 um  2           468.2
+``fakeregfile_128x64`` 8.36 x 33.6  3           842.7
+total                                           11,356.2
+L core area needed at 48%                       23,658.8
+core L as built (47.65%)                        23,834.4
+die box 221.94 x 147.96 um                      32,838.2
 ==================================  ==========  =============
 
-Synthesis gave 29,276 cells, 7,580 of them registers. The heap alone took
-21,276 cells at FLOP_LEVELS = 6 and 20,424 at FLOP_LEVELS = 5, so 6 comes
-nearest the planned 49,000 and is kept. At FLOP_LEVELS = 5 the two
-``fakeregfile_32x46`` (6.08 x 16.8 um, 204 um2 in all) would join the macros
-and the 1,024 entry bits of level 6 would leave the flops. Placed with scan
-flops and repair, the design has 31,410 cells (taps left out).
+Synthesis gives 29,800 cells, 7,583 of them registers. Nine of the cells are the
+macros, so sign-off counts 29,791 standard cells. The heap alone took 21,276
+cells at FLOP_LEVELS = 6 and 20,424 at FLOP_LEVELS = 5, so 6 comes nearest the
+planned 49,000 and is kept. At FLOP_LEVELS = 5 the two ``fakeregfile_32x46``
+(6.08 x 16.8 um, 204 um2 in all) would join the macros and the 1,024 entry
+bits of level 6 would leave the flops.
 
-The planned size is therefore about 31,500 cells as placed, before the clock
-tree and hold repair. The architecture's tally of 42,000 to 47,000 cells
-counted more logic per heap level and per register than synthesis needs, and
-nothing was padded or cut to reach the new figure.
+The layout adds scan flops, buffers, the clock trees and hold buffers. The
+standard cells of each stage, taps and fillers left out, are:
+
+==========================================  =======
+stage                                       cells
+==========================================  =======
+synthesis                                   29,791
+placed, with scan flops and repair          31,885
+clock trees and hold repair                 34,371
+routed and final                            34,816
+==========================================  =======
+
+The planned size is therefore about 31,900 cells as placed and 34,800 as
+routed. The architecture's tally of 42,000 to 47,000 cells before hold
+buffers counted more logic per heap level and per register than synthesis
+needs, and nothing was padded or cut to reach the new figure.
 
 The die is a 3:2 box with its top-right quarter cut away, and the core L is the
 die less a 1.08 um margin on every edge, notch edges included. A box of W x H
-then has a core L of (W - 2.16)(H - 2.16) - WH/4. Solving this for 23,589 um2
-gives H = 147.21 um. Rounding H up to a multiple of two rows and W = 1.5 H up
-to a multiple of two sites, so that the notch corner lands on a row boundary
-and a site edge, gives the die box of 221.184 x 147.420 um with the notch
-corner at (110.592, 73.710). The core L has a full-height left half 108.4 um
-wide and a lower-right arm 110.6 um wide and 71.6 um tall.
+then has a core L of (W - 2.16)(H - 2.16) - WH/4. Solving this for
+23,658.8 um2 gives H = 147.423 um. H is rounded up to a multiple of two rows
+and W = 1.5 H up to a multiple of two sites, so that the notch corner lands on
+a row boundary and a site edge. Since 147.423 um is just over 273 pairs of
+rows (147.42 um), the rounding adds a whole pair and gives the die box of
+221.94 x 147.96 um with the notch corner at (110.97, 73.98). The core L then
+holds 23,834.4 um2 and starts at 47.65%. It has a full-height left half
+108.8 um wide and a lower-right arm 111.0 um wide and 71.8 um tall.
 
 Macro placement
 ---------------
 
-The table macros are 84 um tall, more than the arm's 71.6 um, so they stand in
+The table macros are 84 um tall, more than the arm's 71.8 um, so they stand in
 the left half, which has the full height. They form two facing pairs, pin
 edges toward each other, and each pair shares one pin channel of at least
 10 um. With the narrowest channel a pair is 2 x 16.72 + 10 = 43.4 um wide, so
-both pairs need at least 87 um of the left half's 108.4 um. The shared buses
+both pairs need at least 87 um of the left half's 108.8 um. The shared buses
 join the pairs across the banks on M6, where fewer straps leave room for them
 (finding R12).
 
 The heap macros are 28 and 33.6 um tall and fit in the arm under the notch.
 They stand in level order from the inner corner eastward (7, 8, 9, 10a, 10b),
 pin edges toward the corner, with each stage's logic between them. Their five
-widths add up to 42 um of the arm's 110.6 um. The inner corner holds the head
+widths add up to 42 um of the arm's 111.0 um. The inner corner holds the head
 register, the departure loop, the flop levels, the event unit and the grant
 FIFO, close to the QM pins and to both macro groups. The AXI slave and the
 registers sit in the left half near the bottom edge. Macros get halos, and the
@@ -604,15 +624,15 @@ length). Pins on horizontal edges use M5 and those on vertical edges use M4.
 =====================  ============  =====  ====================  ============
 edge                   length (um)   pins   ports                 layer
 =====================  ============  =====  ====================  ============
-notch, horizontal      110.6         27     ``evt_*``             M5
-notch, vertical        73.7          13     ``gnt_*``             M4
-bottom                 221.2         141    clocks, resets,       M5
+notch, horizontal      111.0         27     ``evt_*``             M5
+notch, vertical        74.0          13     ``gnt_*``             M4
+bottom                 221.9         141    clocks, resets,       M5
                                             ``s_axi_*`` (120),
                                             ``scan_*`` (17)
 =====================  ============  =====  ====================  ============
 
 Kept to the left half of the bottom edge, near the AXI slave, the 141 pins
-still have 0.78 um each, about 16 M5 tracks.
+still have 0.79 um each, about 16 M5 tracks.
 
 Clocks and timing budgets
 -------------------------
@@ -647,30 +667,104 @@ registers (finding R11), and the one through which ``evt_valid`` reaches the
 ``evt_ready`` flop. Every macro input has a 50 ps hold requirement, and the 957
 of them would take thousands of hold buffers, so the clock arrival at the
 macros is planned with the clock tree instead of left to hold repair (finding
-R13). The placed slack at the slow corner is given in the run record of the
-trial synthesis and placement, FLOP_LEVELS = 6, and the hold buffers are
-counted after clock tree synthesis.
+R13). The slack at placement and at sign-off is given in the run records of
+the trial synthesis and placement and of the sign-off from a clean checkout.
+
+Clock tree
+----------
+
+Each clock has its own tree from its pin, built of BUFx12 buffers under a
+BUFx16f root, and the tree builder aims at 30 ps of skew. The macros are not
+left to the tree. Each one gets a clock buffer of its own beside its clock pins,
+fed from the ``clk`` tree net whose arrival puts the macro 60 ps ahead of the
+mean register at SS. Data from the registers then reach a macro input well
+after its clock, which covers most of the 50 ps hold, and the read data leave
+earlier. Hold repair after the trees adds 1,985 buffers, and only 2 of them
+drive macro pins.
+
+The project's clock tree check holds the skew of each group of clock pins to
+5% of the core period (58.8 ps) and the latest arrival to 25% (294 ps), so
+that the 5% derates on the unshared part of a tree cost a path less than the
+35 ps setup uncertainty. On the final layout it reads:
+
+==========================  ==============  ==============  ==============
+figure                      ``clk``         ``cfg_clk``     macro clock
+                            registers       registers       pins (``clk``)
+==========================  ==============  ==============  ==============
+clock pins                  7,463           120             14
+arrival at SS (ps)          216.4 to 259.0  104.0 to 109.0  157.3 to 186.8
+mean arrival at SS (ps)     234.5           106.5           171.7
+skew at SS and FF (ps)      42.6 and 27.7   5.0 and 1.7     29.4 and 18.0
+==========================  ==============  ==============  ==============
+
+The macro clock pins therefore lead the mean ``clk`` register by 48 to 77 ps
+at SS. Sign-off reads 41.2 ps of clock skew, 15.2 ps of port skew, 228 ps of
+latency and 25.3 ps of clock slew, all within its limits.
+
+The two trees are not balanced against each other. The ``cfg_clk`` tree
+serves only 120 registers and is much shallower, so its registers see the
+clock 128 ps before the mean ``clk`` register at SS (75 ps at FF). Paths
+between the two clocks are timed as one synchronous pair with this offset,
+and they meet setup and hold at sign-off in every corner and mode.
 
 Power grid
 ----------
 
-The grid has M1 rails, M5 straps (also over the macros, down to their M4 power
-pins), M6 straps and M7 straps as the top supply layer. The chip feeds the
-block only at its M7 straps, which lie where the feed points fall, one VDD and
-one VSS strap in every 40 um, 20 um apart. The technology LEF allows no M6 or
-M7 wire wider than 0.544 um, so each M7 strap is a bundle of 0.544 um wires.
-In the trial layout a bundle holds four wires at a 1.28 um step, 4.4 um in
-all, and the M7 straps take about 12.8% of the M7 tracks over the core,
-against a limit of 30%. The M6 straps are 0.544 um wide at a 5.4 um pitch and
-take about 20% of the M6 tracks. Over the table banks only one pair in three
-is kept, to leave tracks for the shared buses.
+The chip feeds the block only on M7, at one VDD and one VSS feed point in
+every 40 um, the two nets 20 um apart. The grid carries the current from there
+through M6 and M5 to the M1 rails and to the macros' M4 supply pins. The
+technology LEF allows no M6 or M7 wire wider than 0.544 um, so a wide strap on
+those layers is a bundle of 0.544 um wires. Straps may take at most 30% of the
+M6 tracks and of the M7 tracks over the core.
 
-Static IR drop must stay within 3% on each rail. The ARL is one flat level, so
-that share is all its own. The first estimate at the floorplan takes the macro
-powers of 4 mW per ``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64`` and
-1.5 mW per ``fakeregfile_64x64`` (26.5 mW for the nine macros), 21.8 mW of
-cell power spread over the core and feed points every 40 um on M7. Its worst
-drop is 1.81% on VDD and 2.79% on VSS.
+=====  ==========================================================  ======
+layer  straps                                                      tracks
+=====  ==========================================================  ======
+M7     a bundle of eight 0.544 um wires, 5.0 um in all, for each    13.7%
+       net every 40 um
+M6     0.544 um, nine for each net in every 40 um, each net's       27.1%
+       straps through its own feed points, the two nets
+       interleaved; over the table banks a third of them stay
+M5     0.408 um at a 5.4 um pitch over the core, and straps of
+       their own at a 1.216 um pitch over every macro, down to
+       its M4 supply pins and joined to M6
+M1     rails, joined to M5 by via arrays three cuts wide
+=====  ==========================================================  ======
+
+The track shares are those of the project's strap check, which counts each
+strap with the spacing that wide metal demands on either side. The grid
+stage counts only the minimum spacing and reads M6 at 24.4%. Thinning M6 over
+the banks leaves tracks for the shared buses (finding R12), but a strap that
+crosses a bank's top or bottom edge stays whole, because cut pieces left
+non-rectangular metal against the macro grid's vias. A scan flop's SE pin has
+its V1 cut 36 nm from the rail edge, and under a rail's via array the two
+cuts would stand closer than the deck's 30 nm corner spacing. The layout
+takes such arrays out, keeping at least one on every rail piece, and mirrors
+the few flops beside the last array of a short rail instead.
+
+Static IR drop must stay within 3% on each rail. The ARL is one flat level,
+so that share is all its own. The grid was planned for the macro powers given
+here, 4 mW per ``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64`` and
+1.5 mW per ``fakeregfile_64x64``, 26.5 mW for the nine macros. Sign-off adds
+these figures to each macro's Liberty power and counts 59.7 mW for the nine.
+Each register file's two clock pins draw 4.6 mW on their own, and 33 mW of the
+total sits in the heap arm, which is fed only at the 40 um points.
+
+====  ================  ==================================  ===============
+rail  sign-off drop     worst at                            grid estimate
+====  ================  ==================================  ===============
+VDD   3.24% (22.7 mV)   heap arm, top row (189.8, 53.7) um  1.64%
+VSS   4.43% (31.0 mV)   heap level 10b (216.3, 36.0) um     1.94%
+====  ================  ==================================  ===============
+
+The requirement is not met. Both rails exceed 3% at sign-off, which carries
+the static IR drop as an open item. The wide M5 straps, the M5 straps
+over the macros and the M6 straps through the feed points brought the drop
+down from 4.62% (VDD) and 7.55% (VSS), and the rest needs more feed points
+in the heap arm or a lower macro figure. The grid estimate in the table is the
+grid stage's own static estimate on the final grid, with 26.5 mW as the
+macros' whole power and the cell power spread evenly, and it does not stand
+in for sign-off.
 
 Stack
 -----
