@@ -72,7 +72,7 @@ has a failing case, and the ARL specification describes the plan as fixed.
    at 10.7% on average and 49.2% in the worst tile, no tile over 100% (the run
    record of the trial synthesis and placement), and no overflow after
    routing"
-   "R13","The 957 macro inputs need 50 ps of hold each, about five buffers
+   "R13","The 957 macro inputs (1,268 as built) need 50 ps of hold each, about five buffers
    each, some 4,800 cells.","note","The clock arrival at the macros is planned
    with the clock tree.","hold repair after the clock trees: 2 of 1,985 hold
    buffers at macro pins (the run record of the sign-off from a clean

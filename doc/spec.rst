@@ -664,8 +664,8 @@ typical view, so their own delays are derated by 10%, and every figure that
 rests on them is an estimate. The inside budgets cover the one gate through
 which ``gnt_ready``, ``s_axi_rready`` and ``s_axi_bready`` reach their output
 registers (finding R11), and the one through which ``evt_valid`` reaches the
-``evt_ready`` flop. Every macro input has a 50 ps hold requirement, and the 957
-of them would take thousands of hold buffers, so the clock arrival at the
+``evt_ready`` flop. Every macro input has a 50 ps hold requirement, and the 1,268
+data and control inputs of the nine macros (the plan counted 957) would take thousands of hold buffers, so the clock arrival at the
 macros is planned with the clock tree instead of left to hold repair (finding
 R13). The slack at placement and at sign-off is given in the run records of
 the trial synthesis and placement and of the sign-off from a clean checkout.

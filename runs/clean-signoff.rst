@@ -93,7 +93,7 @@ extraction with the kit's rules after routing. The last row is sign-off's.
 
 Clock figures at sign-off: 15.2 ps of port skew, 41.2 ps of clock skew, 228
 ps of latency and 25.3 ps of clock slew. The own clock tree check reads the
-macros 29 to 77 ps ahead of the mean register at SS, and ``cfg_clk`` 128 ps
+macros 48 to 77 ps ahead of the mean register at SS (their own spread is 29 ps), and ``cfg_clk`` 128 ps
 ahead of ``clk``.
 
 Before and after
