@@ -12,6 +12,7 @@ module arl #(
     output logic        evt_ready,
     input  logic [10:0] evt_member,
     input  logic [13:0] evt_length,
+    input  logic        evt_after_grant,
 
     // grants to the queue manager
     output logic        gnt_valid,
@@ -278,8 +279,10 @@ module arl #(
         .evt_ready        (evt_ready),
         .evt_member       (evt_member),
         .evt_length       (evt_length),
+        .evt_after_grant  (evt_after_grant),
         .phase            (phase),
         .now_sample       (now_sample),
+        .floor_sample     (floor_sample),
         .init_busy        (init_busy),
         .init_busy_next   (init_busy_next),
         .loop_active      (loop_active),

@@ -87,11 +87,20 @@ module arl_departure
     end
 
     // now and its prescaler
-    logic       running;
-    logic       tick;
-    logic [6:0] prescaler;
+    // now keeps running while the QM holds grants back, so that shaped rates
+    // do not slow with it. It stops only once the head lags by 2^19 ticks,
+    // which keeps every key inside the quarter window however long a stall is.
+    logic        head_valid;
+    logic [21:0] head_key;
+    logic [21:0] head_lag;
+    logic        held;
+    logic        running;
+    logic        tick;
+    logic [6:0]  prescaler;
 
-    assign running = enable & (grant_count < 3'd4);
+    assign head_lag = now - head_key;
+    assign held = head_valid & ~head_lag[21] & (head_lag[20] | head_lag[19]);
+    assign running = enable & ~held;
     assign tick = &(prescaler | (7'h7f << tick_shift));
 
     always_ff @(posedge clk) begin
@@ -107,8 +116,6 @@ module arl_departure
     end
 
     // head register
-    logic        head_valid;
-    logic [21:0] head_key;
     logic [9:0]  head_aggregate;
 
     assign loop_aggregate = head_aggregate;

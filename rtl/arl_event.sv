@@ -1,9 +1,9 @@
 // Event unit: port registers, a two-entry buffer and the slot event.
 // Each slot takes the oldest buffered event in phase 0. An event whose member
-// had a grant in the FIFO since its handshake is dropped as stale; one for the
-// loop's aggregate is handed to the loop's write-back; any other rewrites its
-// row in phases 1 and 3 and, when the aggregate comes back into the heap,
-// offers the pending insertion to the head logic.
+// had a grant in the FIFO since it was first offered is dropped as stale; one
+// for the loop's aggregate is handed to the loop's write-back; any other
+// rewrites its row in phases 1 and 3 and, when the aggregate comes back into
+// the heap, offers the pending insertion to the head logic.
 module arl_event
     import arl_row_pkg::*;
 (
@@ -17,10 +17,12 @@ module arl_event
     output logic         evt_ready,
     input  logic [10:0]  evt_member,
     input  logic [13:0]  evt_length,
+    input  logic         evt_after_grant,
 
     // time base and initialization
     input  logic [2:0]   phase,
     input  logic [21:0]  now_sample,
+    input  logic [21:0]  floor_sample,
     input  logic         init_busy,
     input  logic         init_busy_next,
 
@@ -65,12 +67,14 @@ module arl_event
     logic        arrival_valid;
     logic [10:0] arrival_member;
     logic [13:0] arrival_length;
+    logic        arrival_after_grant;
     logic        ready_before;
 
     always_ff @(posedge clk) begin
         arrival_valid <= evt_valid;
         arrival_member <= evt_member;
         arrival_length <= evt_length;
+        arrival_after_grant <= evt_after_grant;
     end
 
     always_ff @(posedge clk) begin
@@ -114,15 +118,33 @@ module arl_event
         end
     end
 
+    // stale while offered and not yet taken
+    // The QM formed the event when it first offered it, so a grant that it
+    // takes while the event waits at the port makes the event stale too.
+    logic offer_stale;
+    logic arrival_discard;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            offer_stale <= 1'b0;
+        end else begin
+            offer_stale <= arrival_valid & ~ready_before & (offer_stale | arrival_stale);
+        end
+    end
+
+    assign arrival_discard = arrival_stale | offer_stale;
+
     // buffer
     logic [1:0]  held;
     logic [10:0] held_member [2];
     logic [13:0] held_length [2];
+    logic        held_after_grant [2];
     logic        held_stale [2];
 
     logic        oldest_valid;
     logic [10:0] oldest_member;
     logic [13:0] oldest_length;
+    logic        oldest_after_grant;
     logic        oldest_stale;
     logic        take;
     logic        take_held;
@@ -131,7 +153,8 @@ module arl_event
     assign oldest_valid = (held != 2'd0) | accepted;
     assign oldest_member = (held != 2'd0) ? held_member[0] : arrival_member;
     assign oldest_length = (held != 2'd0) ? held_length[0] : arrival_length;
-    assign oldest_stale = (held != 2'd0) ? held_stale[0] : arrival_stale;
+    assign oldest_after_grant = (held != 2'd0) ? held_after_grant[0] : arrival_after_grant;
+    assign oldest_stale = (held != 2'd0) ? held_stale[0] : arrival_discard;
     assign take = phase0 & ~init_busy & oldest_valid;
     assign take_held = take & (held != 2'd0);
     assign loop_hit = loop_active & (oldest_member[10:1] == loop_aggregate);
@@ -142,6 +165,7 @@ module arl_event
     logic        join_buffer;
     logic [10:0] kept_member [2];
     logic [13:0] kept_length [2];
+    logic        kept_after_grant [2];
     logic        kept_stale [2];
 
     assign kept = held - 2'(take_held);
@@ -151,9 +175,11 @@ module arl_event
     always_comb begin
         kept_member[0] = take_held ? held_member[1] : held_member[0];
         kept_length[0] = take_held ? held_length[1] : held_length[0];
+        kept_after_grant[0] = take_held ? held_after_grant[1] : held_after_grant[0];
         kept_stale[0] = take_held ? held_stale[1] : held_stale[0];
         kept_member[1] = held_member[1];
         kept_length[1] = held_length[1];
+        kept_after_grant[1] = held_after_grant[1];
         kept_stale[1] = held_stale[1];
     end
 
@@ -170,10 +196,12 @@ module arl_event
             if (join_buffer & (kept == 2'(i))) begin
                 held_member[i] <= arrival_member;
                 held_length[i] <= arrival_length;
-                held_stale[i] <= arrival_stale;
+                held_after_grant[i] <= arrival_after_grant;
+                held_stale[i] <= arrival_discard;
             end else begin
                 held_member[i] <= kept_member[i];
                 held_length[i] <= kept_length[i];
+                held_after_grant[i] <= kept_after_grant[i];
                 held_stale[i] <= kept_stale[i] | (grant_push & (grant_member == kept_member[i]));
             end
         end
@@ -208,6 +236,7 @@ module arl_event
     logic        event_rewrite;
     logic        event_stale;
     logic [10:0] event_member;
+    logic        event_after_grant;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -227,6 +256,7 @@ module arl_event
         if (phase0) begin
             event_member <= oldest_member;
             event_length <= oldest_length;
+            event_after_grant <= oldest_after_grant;
         end
     end
 
@@ -235,13 +265,17 @@ module arl_event
     assign event_discard = ((phase == 3'd3) & event_stale) | merge_discard;
 
     // row update, read in phase 1 and written in phase 3
+    // The head that follows a grant keeps the lateness allowance, as a
+    // departure does, because the member never emptied at the QM.
     row_t        row;
     row_t        updated;
     logic        insert;
+    logic [21:0] start_base;
     logic [21:0] start_time;
 
     assign row = table_read_data;
-    assign start_time = not_ahead(row.tat, now_sample) ? now_sample : row.tat;
+    assign start_base = event_after_grant ? floor_sample : now_sample;
+    assign start_time = not_ahead(row.tat, start_base) ? start_base : row.tat;
 
     always_comb begin
         updated = row;
