@@ -19,7 +19,7 @@ include flow/layout.mk
 SIGNOFF_OUT ?= build/signoff/arl
 OWN_CHECKS ?=
 
-signoff: gds
+signoff: handoff
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/arl.toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; grep -E '^(FAIL|OPEN|ERROR)|SIGNOFF' $(SIGNOFF_OUT).log | tail -40; \

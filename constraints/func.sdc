@@ -34,7 +34,7 @@ set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
 # queue manager event port
-set event_inputs [get_ports {evt_valid evt_member* evt_length*}]
+set event_inputs [get_ports {evt_valid evt_member* evt_length* evt_after_grant}]
 set_input_delay {*}$core -max 420 $event_inputs
 set_input_delay {*}$core -min 0 $event_inputs
 set_output_delay {*}$core -max 420 [get_ports evt_ready]

@@ -54,6 +54,9 @@ set site_width [um [$site getWidth]]
 # The notch corner lands on a row boundary and a site edge, so height and
 # width step on two rows and two sites.
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "floorplan: %.1f%% of this netlist needs a die %.3f um high, the frozen outline is %.3f um" \
+    $floorplan(utilization) $height $floorplan(frozen_height)]
+set height $floorplan(frozen_height)
 set width [expr {ceil($aspect * $height / (2 * $site_width)) * 2 * $site_width}]
 set notch_x [expr {$width * $notch}]
 set notch_y [expr {$height * $notch}]

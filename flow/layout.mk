@@ -23,7 +23,7 @@ LAYOUT_COMMON := flow/util.tcl $(PLATFORM_OUT)/platform.tcl $(LAYOUT_SDC)
 LAYOUT_LATE := $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 
 .PHONY: floorplan scan pdn place picture picture-final early check-floorplan test-check-floorplan test-flow-checks layout-force
-.PHONY: chains cts route eco gds test-chain-check
+.PHONY: chains cts route eco gds test-chain-check views handoff
 .DELETE_ON_ERROR:
 
 floorplan: $(LAYOUT_OUT)/1_floorplan.odb
@@ -124,6 +124,43 @@ $(LAYOUT_OUT)/6_final.gds: $(LAYOUT_OUT)/6_final.def flow/stream_gds.py
 		-rd black_boxes='fake(ram|regfile)_.*' > $(LAYOUT_LOGS)/6_final.gds.log 2>&1 || \
 		{ grep -v '^Warning' $(LAYOUT_LOGS)/6_final.gds.log | tail -5; rm -f $@; exit 1; }
 	@grep '^stream_gds:' $(LAYOUT_LOGS)/6_final.gds.log
+
+# hand-off views: the abstract with its M7 supply pins and a timing model for
+# each corner, each corner in a session of its own; then every file that the
+# chip takes, gathered in one folder
+VIEWS_OUT := $(LAYOUT_OUT)/views
+HANDOFF_OUT ?= build/handoff
+
+$(LAYOUT_STAMPS)/views.sum: $(LAYOUT_OUT)/6_final.def layout-force
+	$(call layout_stamp,$@,run|floorplan,flow/views.tcl flow/views_sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_OUT)/6_final.def $(LAYOUT_OUT)/6_final.spef)
+
+$(VIEWS_OUT)/arl_slow.lib $(VIEWS_OUT)/arl_fast.lib: $(VIEWS_OUT)/arl_%.lib: $(LAYOUT_STAMPS)/views.sum
+	@mkdir -p $(LAYOUT_LOGS)
+	VIEW_CORNER=$* $(LAYOUT_TOOL) flow/views.tcl > $(LAYOUT_LOGS)/views_$*.log 2>&1 || \
+		{ grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/views_$*.log | tail -5; exit 1; }
+	@grep -h '^views:' $(LAYOUT_LOGS)/views_$*.log
+
+# The slow session also writes the abstract, so the fast one waits for it.
+$(VIEWS_OUT)/arl_fast.lib: $(VIEWS_OUT)/arl_slow.lib
+
+$(VIEWS_OUT)/arl_func.sdc $(VIEWS_OUT)/arl_shift.sdc: $(VIEWS_OUT)/arl_%.sdc: $(LAYOUT_STAMPS)/views.sum constraints/%.sdc flow/views_sdc.tcl
+	@mkdir -p $(LAYOUT_LOGS)
+	VIEW_MODE=$* $(LAYOUT_TOOL) flow/views_sdc.tcl > $(LAYOUT_LOGS)/views_$*.log 2>&1 || \
+		{ grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/views_$*.log | tail -5; exit 1; }
+	@grep -h '^views:' $(LAYOUT_LOGS)/views_$*.log
+
+views: $(VIEWS_OUT)/arl_slow.lib $(VIEWS_OUT)/arl_fast.lib $(VIEWS_OUT)/arl_func.sdc $(VIEWS_OUT)/arl_shift.sdc
+
+handoff: gds views
+	@mkdir -p $(HANDOFF_OUT)
+	cp $(LAYOUT_OUT)/6_final.gds $(HANDOFF_OUT)/arl.gds
+	cp $(LAYOUT_OUT)/6_final.def $(HANDOFF_OUT)/arl.def
+	cp $(LAYOUT_OUT)/6_final.v $(HANDOFF_OUT)/arl.v
+	cp $(LAYOUT_OUT)/6_final.spef $(HANDOFF_OUT)/arl.spef
+	cp $(VIEWS_OUT)/arl.lef $(VIEWS_OUT)/arl_slow.lib $(VIEWS_OUT)/arl_fast.lib $(HANDOFF_OUT)/
+	cp $(VIEWS_OUT)/arl_func.sdc $(VIEWS_OUT)/arl_shift.sdc $(HANDOFF_OUT)/
+	cp flow/stack/make_platform.py $(HANDOFF_OUT)/
+	@ls $(HANDOFF_OUT)
 
 # floorplan and scan targets
 $(LAYOUT_STAMPS)/1_floorplan.check.sum: $(LAYOUT_OUT)/1_floorplan.odb layout-force

@@ -17,6 +17,9 @@ set run(reports) $run(out)/reports
 # core is the die less a margin on every edge, notch edges included, and is
 # sized so that cells and macros fill 48% of it.
 set floorplan(utilization) 48.0
+# The outline was fixed at RTL freeze by that synthesis at 48%, and later
+# netlists are placed in the same die (147.96 um high, 3:2).
+set floorplan(frozen_height) 147.96
 set floorplan(aspect) 1.5
 set floorplan(notch) 0.5
 set floorplan(margin) 1.08
@@ -46,7 +49,7 @@ set pins(depth) 0.24
 set pins(pitch) 0.96
 set pins(bottom_pitch) 0.384
 set pins(corner_offset) 3.0
-set pins(evt_order) {evt_valid evt_ready evt_member evt_length}
+set pins(evt_order) {evt_valid evt_ready evt_member evt_length evt_after_grant}
 set pins(gnt_order) {gnt_valid gnt_ready gnt_member}
 set pins(bottom_left) {s_axi_*}
 set pins(bottom) {clk cfg_clk rst_n cfg_rst_n scan_*}
