@@ -69,7 +69,8 @@
       "+test=wrap +seed=8",
       "+test=stall +seed=9",
       "+test=workload +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=backpressure,lateness,idle_member,stale_event +seed=12,13,14,15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -198,6 +198,9 @@ module arl_tb;
   int        qm_ready_percent = 100;
   int        qm_burst_left = 0;
   bit        qm_burst_state = 1;
+  int        qm_pace_grants = 6;
+  int        qm_pace_cycles = 85;
+  int        qm_pace_sum = 0;
   int        qm_delay_min = 1;
   int        qm_delay_max = 1;
   int        qm_length_min = 64;
@@ -214,6 +217,16 @@ module arl_tb;
   longint    push_cycles [65536];
   longint    push_ll [AGGS];
   longint    push_be [AGGS];
+  longint    taken_of [MEMBERS];
+
+  // grant handshakes of one member in order, and of every aggregate within a window
+  int        watch_member = -1;
+  int        watch_count = 0;
+  longint    watch_cycles [4096];
+  bit        window_on = 0;
+  int        window_count [AGGS];
+  longint    window_first [AGGS];
+  longint    window_last [AGGS];
 
   // delivery tracking against the virtual-clock rule, in 1/1024 ticks
   bit        track [AGGS];
@@ -232,6 +245,7 @@ module arl_tb;
       q_head[m] = 0;
       q_fixed[m] = 0;
       q_taken[m] = 0;
+      taken_of[m] = 0;
       track_hol[m] = 0;
       track_length[m] = 0;
     end
@@ -243,6 +257,9 @@ module arl_tb;
       track_floor[a] = 0;
       track_count[a] = 0;
       track_increment[a] = 0;
+      window_count[a] = 0;
+      window_first[a] = 0;
+      window_last[a] = 0;
     end
     for (int i = 0; i < RING; i++) begin
       ring_member[i] = 0;
@@ -324,7 +341,18 @@ module arl_tb;
   endtask
 
   task automatic qm_take_grant(input int m, input longint handshake_cycle);
+    int a;
+    a = m / 2;
     grants_taken++;
+    taken_of[m]++;
+    if (m == watch_member && watch_count < 4096)
+      watch_cycles[watch_count++] = handshake_cycle;
+    if (window_on) begin
+      if (window_count[a] == 0)
+        window_first[a] = handshake_cycle;
+      window_last[a] = handshake_cycle;
+      window_count[a]++;
+    end
     if (q_count[m] == 0) begin
       void_grants++;
       if (!qm_allow_void)
@@ -422,6 +450,13 @@ module arl_tb;
       0: gnt_ready = 1;
       1: gnt_ready = chance(1, qm_ready_percent);
       2: gnt_ready = 0;
+      4: begin
+        // a fixed pattern of qm_pace_grants ready cycles in every qm_pace_cycles
+        qm_pace_sum += qm_pace_grants;
+        gnt_ready = qm_pace_sum >= qm_pace_cycles;
+        if (gnt_ready)
+          qm_pace_sum -= qm_pace_cycles;
+      end
       default: begin
         if (qm_burst_left == 0) begin
           qm_burst_state = !qm_burst_state;
@@ -766,34 +801,110 @@ module arl_tb;
   // ---------------------------------------------------------------- run
 
   bit [15:0] final_reads [6] = '{STATUS, NOW, GRANTS, EVENTS, DISCARDS, CTRL};
+  string     run_tests [8];
+  int        run_seeds [8];
+  int        run_count = 0;
+  longint    cycle_base = 0;
+
+  // A run may list several tests and seeds, separated by commas (+test=a,b +seed=1,2); each test starts
+  // from a power-on reset of its own.
+  function automatic int split_list(input string text, output string items [8]);
+    int count, start;
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= text.len() && count < 8; i++)
+      if (i == text.len() || text[i] == ",") begin
+        items[count] = text.substr(start, i - 1);
+        count++;
+        start = i + 1;
+      end
+    return count;
+  endfunction
+
+  task automatic seed_streams(input int value);
+    for (int i = 0; i < 4; i++) begin
+      rng[i] = 64'h9E3779B97F4A7C15 * (i + 1);
+      rng[i] = rng[i] ^ (64'(value) * 64'hD1B54A32D192ED03);
+      void'(random32(i));
+    end
+  endtask
+
+  // queue manager and master back to their starting state, with the ports quiet
+  task automatic bench_defaults();
+    qm_on = 0;
+    tick();
+    ring_head = 0;
+    ring_count = 0;
+    presenting = 0;
+    qm_backlog = 0;
+    armed = 0;
+    armed_drop = 0;
+    armed_phase = 6;
+    qm_ready_mode = 0;
+    qm_ready_percent = 100;
+    qm_burst_left = 0;
+    qm_burst_state = 1;
+    qm_pace_sum = 0;
+    qm_delay_min = 1;
+    qm_delay_max = 1;
+    qm_length_min = 64;
+    qm_length_max = 1518;
+    qm_answer_empty = 0;
+    qm_allow_void = 0;
+    track_slack = 0;
+    watch_member = -1;
+    watch_count = 0;
+    window_on = 0;
+    axi_valid_delay = 0;
+    axi_bready_percent = 100;
+    axi_rready_percent = 100;
+    qm_clear_state();
+  endtask
 
   initial begin
-    for (int i = 0; i < 4; i++)
-      rng[i] = 64'h9E3779B97F4A7C15 * (i + 1);
+    string seed_text;
+    string seed_items [8];
+    int seed_count;
     qm_clear_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "heap";
-    if ($value$plusargs("seed=%d", seed))
-      ;
-    for (int i = 0; i < 4; i++) begin
-      rng[i] = rng[i] ^ (64'(seed) * 64'hD1B54A32D192ED03);
-      void'(random32(i));
+    if ($value$plusargs("seed=%s", seed_text)) begin
+      seed_count = split_list(seed_text, seed_items);
+      seed = seed_items[0].atoi();
+    end else begin
+      seed_count = 0;
     end
-    $display("run %s, seed %0d, clk period %0.5f ns", test_name, seed, period_ns);
-    case (test_name)
-      "heap": test_heap();
-      "member": test_member();
-      "offsets": test_offsets();
-      "axi": test_axi();
-      "resets": test_resets();
-      "empty": test_empty();
-      "delivery": test_delivery();
-      "wrap": test_wrap();
-      "stall": test_stall();
-      "workload": test_workload();
-      "random": test_random();
-      default: tb_error($sformatf("no test named %s", test_name));
-    endcase
+    run_count = split_list(test_name, run_tests);
+    for (int i = 0; i < run_count; i++)
+      run_seeds[i] = i < seed_count ? seed_items[i].atoi() : seed + i;
+    $display("run %s, seed %s, clk period %0.5f ns", test_name, seed_count > 0 ? seed_text : "1", period_ns);
+    for (int i = 0; i < run_count; i++) begin
+      if (i > 0)
+        bench_defaults();
+      seed_streams(run_seeds[i]);
+      cycle_base = model.cyc;
+      case (run_tests[i])
+        "heap": test_heap();
+        "member": test_member();
+        "offsets": test_offsets();
+        "axi": test_axi();
+        "resets": test_resets();
+        "empty": test_empty();
+        "delivery": test_delivery();
+        "wrap": test_wrap();
+        "stall": test_stall();
+        "workload": test_workload();
+        "random": test_random();
+        "backpressure": test_backpressure();
+        "lateness": test_lateness();
+        "idle_member": test_idle_member();
+        "stale_event": test_stale_event();
+        default: tb_error($sformatf("no test named %s", run_tests[i]));
+      endcase
+      if (run_count > 1)
+        $display("test %s, seed %0d: ended at cycle %0d with %0d model mismatches and %0d testbench errors in the run",
+                 run_tests[i], run_seeds[i], model.cyc, model.errors, tb_errors);
+    end
     ticks(32);
     foreach (final_reads[i])
       csr_read_expect(final_reads[i], OKAY);
@@ -819,14 +930,16 @@ module arl_tb;
   endtask
 
   // every falling edge: the end of a failing or hanging run, then the queue manager and the AXI master
+  // +keep_going lets a failing run go on to its end, so that every check reports
   longint failing_since = 0;
+  bit     keep_going = $test$plusargs("keep_going");
 
   task automatic edge_work();
     if (model.errors + tb_errors > 0 && failing_since == 0)
       failing_since = model.cyc;
-    if (failing_since != 0 && model.cyc > failing_since + 32)
+    if (failing_since != 0 && model.cyc > failing_since + 32 && !keep_going)
       finish_run();
-    if (model.cyc > cycle_limit) begin
+    if (model.cyc - cycle_base > cycle_limit) begin
       tb_error($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       finish_run();
     end

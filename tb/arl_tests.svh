@@ -1,5 +1,10 @@
 // Runs of the ARL testbench, included into arl_tb
 
+  // ticks from earlier to later, modulo 2^22
+  function automatic longint wrap_distance(input bit [31:0] later, input bit [31:0] earlier);
+    return longint'(22'(later[21:0] - earlier[21:0]));
+  endfunction
+
   task automatic wait_push_of(input int member, input longint limit);
     longint start;
     start = current_cycle();
@@ -966,4 +971,347 @@
     axi_bready_percent = 100;
     axi_rready_percent = 100;
     drain(200000);
+  endtask
+
+  // ---------------------------------------------------------------- rates under load, idle members and late events
+
+  // All 1,024 aggregates backlogged and due together, with a QM that takes 60 M grants/s (6 ready cycles in
+  // every 85) while they ask for 30 M/s. 1,018-byte packets at increment 29,184 charge exactly 29,013 ticks, and
+  // now advances one tick a cycle, so an aggregate whose lateness stays within W has its keys exactly 29,013
+  // cycles apart and departs at most W after each. Its grant then waits at most QUEUED cycles in the FIFO (four
+  // grants at 85/6 cycles each). In a window of N rounds plus W plus QUEUED cycles it takes N or N + 1 grants.
+  task automatic test_backpressure();
+    localparam int ROUND = 29013;
+    localparam int ROUNDS = 8;
+    localparam int QUEUED = 64;
+    bit [31:0] now_start, now_end;
+    longint start, window, spacing_sum, spacing_max, low, high, total;
+    int spaced, below, above;
+    cycle_limit = 420000;
+    power_on();
+    for (int a = 0; a < AGGS; a++) begin
+      set_config(a, 16'd29184, 0, 0);
+      q_fixed[2 * a + 1] = 14'd1018;
+    end
+    qm_delay_min = 1;
+    qm_delay_max = 3;
+    for (int a = 0; a < AGGS; a++)
+      qm_arrive(2 * a + 1, UNLIMITED);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(64);
+    csr_check(AGG_TAT, {1'b1, 9'd0, 22'd0});
+    csr_check(AGG_TAT + 16'(4 * (AGGS - 1)), {1'b1, 9'd0, 22'd0});
+
+    // The first round loses the lateness past W of the last aggregates in the burst, so counting starts after two.
+    qm_ready_mode = 4;
+    set_control(1, 0);
+    ticks(2 * ROUND);
+    csr_read(NOW, now_start);
+    start = current_cycle();
+    window_on = 1;
+    ticks(ROUNDS * ROUND + 8192 + QUEUED);
+    window_on = 0;
+    window = current_cycle() - start;
+    csr_read(NOW, now_end);
+
+    // grants counted at the port
+    total = 0;
+    below = 0;
+    above = 0;
+    spaced = 0;
+    spacing_sum = 0;
+    spacing_max = 0;
+    low = ROUNDS;
+    high = 0;
+    for (int a = 0; a < AGGS; a++) begin
+      total += window_count[a];
+      if (window_count[a] < low)
+        low = window_count[a];
+      if (window_count[a] > high)
+        high = window_count[a];
+      if (window_count[a] < ROUNDS) begin
+        below++;
+        if (below <= 3)
+          tb_error($sformatf("aggregate %0d took %0d grants in %0d rounds of %0d cycles", a, window_count[a], ROUNDS,
+                             ROUND));
+      end
+      if (window_count[a] > ROUNDS + 1) begin
+        above++;
+        if (above <= 3)
+          tb_error($sformatf("aggregate %0d took %0d grants in %0d rounds of %0d cycles", a, window_count[a], ROUNDS,
+                             ROUND));
+      end
+      if (window_count[a] >= 2) begin
+        longint spacing;
+        spacing = (window_last[a] - window_first[a]) / (window_count[a] - 1);
+        spaced++;
+        spacing_sum += spacing;
+        if (spacing > spacing_max)
+          spacing_max = spacing;
+      end
+    end
+    $display("backpressure: %0d grants in %0d cycles, %0d to %0d per aggregate, expected %0d or %0d", total, window,
+             low, high, ROUNDS, ROUNDS + 1);
+    $display("backpressure: mean spacing %0.0f cycles (largest %0d) against %0d, %0.1f%% of the configured rate",
+             spaced > 0 ? real'(spacing_sum) / real'(spaced) : 0.0, spacing_max, ROUND,
+             spaced > 0 ? 100.0 * real'(ROUND) * real'(spaced) / real'(spacing_sum) : 0.0);
+    $display("backpressure: now advanced %0d ticks in %0d cycles", wrap_distance(now_end, now_start), window);
+    if (below + above > 0)
+      tb_error($sformatf("%0d aggregates below %0d grants and %0d above %0d", below, ROUNDS, above, ROUNDS + 1));
+    // Both reads are served a few cycles after their request, the same way.
+    if (wrap_distance(now_end, now_start) < window - 32)
+      tb_error($sformatf("now advanced %0d ticks in %0d cycles while the grant FIFO backed up",
+                         wrap_distance(now_end, now_start), window));
+  endtask
+
+  // Aggregate 500 has one busy member and charges 400 ticks a packet (64 bytes at increment 6,400). Aggregates
+  // 0 to 99 charge 4,000 ticks a packet and stay due together, so every 4,000 ticks a burst of 100 departures
+  // holds aggregate 500 back by up to 800 cycles. Its lateness stays below W, so it keeps its rate: its k-th
+  // departure comes no later than its first plus k x 400 plus its largest lateness.
+  task automatic test_lateness();
+    localparam int X = 500;
+    localparam int BACKGROUND = 100;
+    localparam int CHARGE = 400;
+    localparam int DEPARTURES = 200;
+    // Up to 100 keys of the burst ahead of it, one slot each, its own slot, three slots for its next-head event to
+    // bring it back into the heap and one slot for a key that falls due within a slot.
+    localparam int LATEST = 8 * (BACKGROUND + 5);
+    longint excess, excess_max, excess_min;
+    int late;
+    cycle_limit = 200000;
+    power_on();
+    for (int a = 0; a < BACKGROUND; a++) begin
+      set_config(a, 16'd64000, 0, 0);
+      q_fixed[2 * a + 1] = 64;
+    end
+    set_config(X, 16'd6400, 0, 0);
+    q_fixed[2 * X + 1] = 64;
+    qm_delay_min = 1;
+    qm_delay_max = 3;
+    for (int a = 0; a < BACKGROUND; a++)
+      qm_arrive(2 * a + 1, UNLIMITED);
+    qm_arrive(2 * X + 1, UNLIMITED);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(64);
+
+    watch_member = 2 * X + 1;
+    watch_count = 0;
+    set_control(1, 0);
+    while (watch_count < DEPARTURES + 1 && current_cycle() - cycle_base < cycle_limit - 1000)
+      tick();
+    if (watch_count < DEPARTURES + 1)
+      tb_error($sformatf("aggregate %0d departed %0d times, expected %0d", X, watch_count, DEPARTURES + 1));
+
+    // grant handshakes at the port, one cycle after each push while gnt_ready stays high
+    excess_max = 0;
+    excess_min = 0;
+    late = 0;
+    for (int k = 1; k < watch_count; k++) begin
+      excess = watch_cycles[k] - watch_cycles[0] - longint'(k) * CHARGE;
+      if (excess > excess_max)
+        excess_max = excess;
+      if (excess < excess_min)
+        excess_min = excess;
+      if (excess > LATEST || excess < -LATEST) begin
+        late++;
+        if (late <= 3)
+          tb_error($sformatf("aggregate %0d departure %0d came %0d cycles after its first, %0d more than k x %0d", X,
+                             k, watch_cycles[k] - watch_cycles[0], excess, CHARGE));
+      end
+    end
+    $display("lateness: %0d departures of aggregate %0d, %0d to %0d cycles from its first plus k x %0d (bound %0d)",
+             watch_count, X, excess_min, excess_max, CHARGE, LATEST);
+    $display("lateness: last departure %0d cycles after the first, %0d behind the rate", watch_cycles[watch_count - 1] -
+             watch_cycles[0], excess);
+    if (late > 0)
+      tb_error($sformatf("%0d departures of aggregate %0d outside %0d cycles of its rate", late, X, LATEST));
+    watch_member = -1;
+  endtask
+
+  // Aggregate 37 sends only BE, 8,000-byte packets at increment 58,880 (460,000 ticks each), so it waits in the
+  // head register ahead of now nearly all the time while its LL member stays idle. The loop's write-back keeps
+  // the idle LL VT at the floor, so when now is well past 2^21 ticks beyond LL's first VT, an LL packet still goes
+  // first at the aggregate's next departure.
+  task automatic test_idle_member();
+    localparam int A = 37;
+    localparam longint SPAN = 64'd2097152 + 64'd100000;
+    bit [31:0] vt_start, vt, now_before, now_after, tat, state;
+    longint lag, lag_max, lag_min, waited, reads, ll_before, be_before, distance, step;
+    cycle_limit = 2600000;
+    power_on();
+    set_config(A, 16'd58880, 0, 0);
+    q_fixed[2 * A + 1] = 14'd8000;
+    q_fixed[2 * A] = 64;
+    csr_read(AGG_VT_LL + 16'(4 * A), vt_start);
+    set_control(1, 0);
+    qm_arrive(2 * A + 1, UNLIMITED);
+
+    // The table window reads the row at phase 4, before the slot's write-back, so LL's VT trails now by W and a
+    // slot. With the head invalid the scrubber takes over, within one pass over 1,024 rows.
+    lag_max = 0;
+    lag_min = 64'd4194304;
+    reads = 0;
+    distance = 0;
+    do begin
+      step = SPAN - distance;
+      if (step > 131072)
+        step = 131072;
+      if (step < 1000)
+        step = 1000;
+      ticks(step);
+      csr_read(NOW, now_before);
+      csr_read(AGG_VT_LL + 16'(4 * A), vt);
+      csr_read(NOW, now_after);
+      reads++;
+      distance = wrap_distance(now_after, vt_start);
+      lag = wrap_distance(now_before, vt);
+      if (lag < lag_min)
+        lag_min = lag;
+      if (wrap_distance(now_after, vt) > lag_max)
+        lag_max = wrap_distance(now_after, vt);
+      if (wrap_distance(now_after, vt) >= 64'd2097152)
+        tb_error($sformatf("LL VT %0d of aggregate %0d is ahead of now %0d", vt[21:0], A, now_after[21:0]));
+      else if (lag > 8192 + 8 * 1024 + 16)
+        tb_error($sformatf("LL VT %0d of aggregate %0d trails now %0d by %0d ticks, more than the floor allows",
+                           vt[21:0], A, now_before[21:0], lag));
+    end while (distance < SPAN && current_cycle() - cycle_base < 64'd2400000);
+    $display("idle_member: %0d reads of LL VT, %0d to %0d ticks behind now, now %0d ticks past its first VT %0d",
+             reads, lag_min, lag_max, distance, vt_start[21:0]);
+    if (distance < SPAN)
+      tb_error("now did not get far enough past LL's first VT");
+
+    // the LL packet arrives shortly before the aggregate is due again
+    csr_read(AGG_TAT + 16'(4 * A), tat);
+    csr_read(NOW, now_before);
+    if (!tat[31])
+      tb_error($sformatf("aggregate %0d is not in the heap", A));
+    waited = wrap_distance(tat, now_before);
+    if (waited < 64'd2097152 && waited > 2000)
+      ticks(waited - 2000);
+    ll_before = taken_of[2 * A];
+    be_before = taken_of[2 * A + 1];
+    qm_arrive(2 * A, 1);
+    waited = 0;
+    while (taken_of[2 * A] == ll_before && taken_of[2 * A + 1] == be_before && waited < 600000) begin
+      ticks(64);
+      waited += 64;
+    end
+    if (taken_of[2 * A + 1] != be_before)
+      tb_error($sformatf("aggregate %0d departed BE with LL backlogged and its LL VT at the floor", A));
+    else if (taken_of[2 * A] == ll_before)
+      tb_error($sformatf("aggregate %0d did not depart after the LL packet arrived", A));
+    csr_read(NOW, now_after);
+    if (taken_of[2 * A] != ll_before && taken_of[2 * A + 1] == be_before)
+      $display("idle_member: LL departed first, within %0d cycles of its arrival, now %0d ticks past its first VT",
+               waited, wrap_distance(now_after, vt_start));
+    csr_read(AGG_STATE + 16'(4 * A), state);
+    if (state[14])
+      tb_error("LL still backlogged after its departure");
+    qm_stop(2 * A + 1);
+  endtask
+
+  // A BE member holds a 64-byte packet and a 9,000-byte one, and its grant waits at the port. The QM drops the
+  // first packet and reports the second, then takes the grant, which now carries the second packet, so the member
+  // is empty and no event follows. As written the event's handshake comes while the grant waits. In the variant
+  // two other events fill the buffer, so the event is offered before the grant's handshake (or in its cycle, the
+  // first cycle of the stale window) and taken after it.
+  // Either way the event is stale: the member is not granted again, its row is not backlogged, its TAT is not
+  // charged for 9,000 bytes and DISCARDS counts the event.
+  task automatic stale_case(input int m, input int variant);
+    int a;
+    bit [31:0] discards_before, discards_after, tat_granted, tat, state;
+    longint taken_before, start;
+    a = m / 2;
+    qm_ready_mode = 2;
+    q_fixed[m] = 64;
+    qm_arrive(m, 2);
+    start = current_cycle();
+    while (!(gnt_valid === 1'b1 && gnt_member == 11'(m)) && current_cycle() - start < 2000)
+      tick();
+    if (gnt_valid !== 1'b1 || gnt_member != 11'(m)) begin
+      tb_error($sformatf("member %0d was not granted", m));
+      return;
+    end
+    taken_before = taken_of[m];
+    csr_read(DISCARDS, discards_before);
+    csr_read(AGG_TAT + 16'(4 * a), tat_granted);
+    q_fixed[m] = 14'd9000;
+
+    // start at phase 0 with the buffer empty, so that the events are offered from phase 1
+    while (model.phase != 0 || ring_count > 0 || presenting || evt_ready !== 1'b1)
+      tick();
+    if (variant) begin
+      qm_arrive(m + 20, 1);
+      qm_arrive(m + 40, 1);
+    end
+    qm_drop(m);
+    tick();
+    if (variant == 0) begin
+      if (!(evt_valid && evt_member == 11'(m) && evt_ready === 1'b1))
+        tb_error("the drop's event was not taken at its first offer");
+      qm_ready_mode = 0;
+      tick();
+    end else begin
+      tick();
+      if (variant == 2)
+        qm_ready_mode = 0;
+      tick();
+      if (!(evt_valid && evt_member == 11'(m) && evt_ready !== 1'b1))
+        tb_error("the drop's event did not wait behind a full buffer");
+      if (variant == 1) begin
+        qm_ready_mode = 0;
+        tick();
+      end
+    end
+    qm_ready_mode = 2;
+    if (taken_of[m] != taken_before + 1)
+      tb_error($sformatf("the grant of member %0d was not taken", m));
+    if (variant != 0 && !(presenting && ring_member[ring_head] == 11'(m)))
+      tb_error("the drop's event was taken before the grant");
+    start = current_cycle();
+    while (presenting && current_cycle() - start < 100)
+      tick();
+
+    // A false backlog would bring the aggregate back into the heap with its key 2,000 ticks ahead, where it
+    // waits, so the row is read in that time. Then the QM takes grants again, and a false grant would follow.
+    ticks(200);
+    csr_read(AGG_STATE + 16'(4 * a), state);
+    qm_ready_mode = 0;
+    ticks(2400);
+    csr_read(DISCARDS, discards_after);
+    csr_read(AGG_TAT + 16'(4 * a), tat);
+    $display("stale_event %s: member %0d granted %0d more times, row BE backlogged %b length %0d in-heap %b",
+             variant == 0 ? "as written" : variant == 1 ? "variant" : "variant, grant in the first offer", m,
+             taken_of[m] - taken_before - 1, state[30], state[29:16], state[31]);
+    $display("stale_event: TAT %0d after %0d, DISCARDS %0d to %0d", tat[21:0], tat_granted[21:0], discards_before,
+             discards_after);
+    if (taken_of[m] != taken_before + 1)
+      tb_error($sformatf("member %0d was granted %0d more times after it emptied", m, taken_of[m] - taken_before - 1));
+    if (state[30] || state[31])
+      tb_error($sformatf("member %0d reads backlogged %b, in-heap %b, after the stale event", m, state[30], state[31]));
+    if (tat[21:0] != tat_granted[21:0])
+      tb_error($sformatf("aggregate %0d TAT went from %0d to %0d after the stale event", a, tat_granted[21:0],
+                         tat[21:0]));
+    if (discards_after != discards_before + 1)
+      tb_error($sformatf("DISCARDS went from %0d to %0d, expected one more", discards_before, discards_after));
+    wait_until_idle(4000);
+  endtask
+
+  task automatic test_stale_event();
+    cycle_limit = 40000;
+    power_on();
+    // 64 bytes charge 2,000 ticks, 9,000 bytes 281,250
+    for (int a = 60; a < 90; a++)
+      set_config(a, 16'd32000, 0, 0);
+    qm_allow_void = 1;
+    qm_delay_min = 1;
+    qm_delay_max = 2;
+    set_control(1, 0);
+    stale_case(121, 0);
+    stale_case(123, 1);
+    stale_case(125, 2);
+    if (void_grants != 0)
+      tb_error($sformatf("%0d grants found their member empty", void_grants));
   endtask
