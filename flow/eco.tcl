@@ -151,12 +151,16 @@ detailed_placement
 foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
+source flow/supply_cuts.tcl
+lassign [clear_supply_cuts 6_eco] removed_arrays mirrored kept_conflicts
+puts "eco: $removed_arrays supply V1 arrays taken out beside flop pins, [llength $mirrored] flops mirrored, $kept_conflicts left"
 
 set touched [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && $inst ni $mirrored} continue
     incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

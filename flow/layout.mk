@@ -94,7 +94,7 @@ $(LAYOUT_OUT)/4_cts.odb: $(LAYOUT_STAMPS)/4_cts.sum
 	$(call layout_run,4_cts,flow/cts.tcl)
 
 $(LAYOUT_STAMPS)/5_route.sum: $(LAYOUT_OUT)/4_cts.odb layout-force
-	$(call layout_stamp,$@,run|scan|cts|route,flow/route.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
+	$(call layout_stamp,$@,run|scan|cts|route,flow/route.tcl flow/supply_cuts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
 
 $(LAYOUT_OUT)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sum
 	$(call layout_run,5_route,flow/route.tcl)
@@ -104,7 +104,7 @@ $(LAYOUT_OUT)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sum
 ECO_PARASITICS ?= build/signoff/arl/parasitics
 
 $(LAYOUT_STAMPS)/6_eco.sum: $(LAYOUT_OUT)/5_route.odb layout-force
-	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef))
+	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl flow/supply_cuts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef))
 
 $(LAYOUT_OUT)/6_eco.odb: $(LAYOUT_STAMPS)/6_eco.sum
 	$(call layout_run,6_eco,flow/eco.tcl)

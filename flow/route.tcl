@@ -19,164 +19,9 @@ dict for {layers share} $route(adjustment) {
 set block [ord::get_db_block]
 
 # supply vias beside flop pins
-# A scan flop has its SE pin's V1 36 nm from its rail edge, and wherever
-# that sits under the V1 array that joins the rail to an M5 strap the two
-# cuts stand closer than the deck's 30 nm corner to corner. The rail keeps
-# its other vias, 5.4 um apart, so those arrays are taken out.
-proc cell_cuts {master layer} {
-    set boxes {}
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
-                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
-    foreach box [$master getObstructions] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $boxes
-}
-
-proc placed_box {inst box} {
-    lassign $box x1 y1 x2 y2
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    switch [$inst getOrient] {
-        MX { lassign [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] x1 y1 x2 y2 }
-        MY { lassign [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] x1 y1 x2 y2 }
-        R180 { lassign [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] x1 y1 x2 y2 }
-    }
-    list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-}
-
-set reach [dbu $route(v1_guard)]
-set bucket [dbu 1.0]
-set supply_cuts [dict create]
-foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia]} continue
-            set via [$box getTechVia]
-            if {$via eq "NULL"} {
-                set via [$box getBlockVia]
-            }
-            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
-            dict lappend supply_cuts [expr {[$box xMin] / $bucket}] $box
-        }
-    }
-}
-set edge_cuts [dict create]
-set removed_vias [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    set name [$master getName]
-    if {![dict exists $edge_cuts $name]} {
-        dict set edge_cuts $name [lmap box [cell_cuts $master V1] {
-            expr {[lindex $box 1] < $reach * 2 || [lindex $box 3] > [$master getHeight] - $reach * 2 ? $box : [continue]}
-        }]
-    }
-    foreach cut [dict get $edge_cuts $name] {
-        lassign [placed_box $inst $cut] x1 y1 x2 y2
-        foreach key [list [expr {$x1 / $bucket - 1}] [expr {$x1 / $bucket}] [expr {$x1 / $bucket + 1}]] {
-            if {![dict exists $supply_cuts $key]} continue
-            foreach box [dict get $supply_cuts $key] {
-                set dx [expr {max(0, [$box xMin] - $x2, $x1 - [$box xMax])}]
-                set dy [expr {max(0, [$box yMin] - $y2, $y1 - [$box yMax])}]
-                if {$dx * $dx + $dy * $dy < $reach * $reach} {
-                    dict lappend removed_vias $box $inst
-                }
-            }
-        }
-    }
-}
-# Each rail piece keeps at least one array; the short ones between macros
-# have only one.
-set rails [dict create]
-set m1 [[ord::get_db_tech] findLayer M1]
-foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m1} {
-                dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] $box
-            }
-        }
-    }
-}
-proc rail_of {rails via} {
-    set x [expr {([$via xMin] + [$via xMax]) / 2}]
-    set y [expr {([$via yMin] + [$via yMax]) / 2}]
-    if {![dict exists $rails $y]} {
-        return ""
-    }
-    foreach rail [dict get $rails $y] {
-        if {$x >= [$rail xMin] && $x <= [$rail xMax]} {
-            return $rail
-        }
-    }
-    return ""
-}
-set arrays_on [dict create]
-dict for {key boxes} $supply_cuts {
-    foreach box $boxes {
-        dict incr arrays_on [rail_of $rails $box]
-    }
-}
-set kept_conflicts 0
-set mirrored_flops 0
-set gone [dict create]
-proc conflicts_at {inst} {
-    global edge_cuts supply_cuts bucket reach gone
-    foreach cut [dict get $edge_cuts [[$inst getMaster] getName]] {
-        lassign [placed_box $inst $cut] x1 y1 x2 y2
-        foreach key [list [expr {$x1 / $bucket - 1}] [expr {$x1 / $bucket}] [expr {$x1 / $bucket + 1}]] {
-            if {![dict exists $supply_cuts $key]} continue
-            foreach box [dict get $supply_cuts $key] {
-                if {[dict exists $gone $box]} continue
-                set dx [expr {max(0, [$box xMin] - $x2, $x1 - [$box xMax])}]
-                set dy [expr {max(0, [$box yMin] - $y2, $y1 - [$box yMax])}]
-                if {$dx * $dx + $dy * $dy < $reach * $reach} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-foreach box [dict keys $removed_vias] {
-    set rail [rail_of $rails $box]
-    if {$rail ne "" && [dict get $arrays_on $rail] >= 2} {
-        dict incr arrays_on $rail -1
-        dict set gone $box 1
-        odb::dbSBox_destroy $box
-        continue
-    }
-    # The last array of a short rail stays; its flops are mirrored instead,
-    # which moves their edge cuts along the row without moving the cell.
-    foreach inst [lsort -unique [dict get $removed_vias $box]] {
-        set orient [$inst getOrient]
-        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
-        if {[conflicts_at $inst]} {
-            $inst setOrient $orient
-            incr kept_conflicts
-        } else {
-            incr mirrored_flops
-        }
-    }
-    dict unset removed_vias $box
-}
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $run(reports)/5_route.$net.grid.rpt} result]} {
-        fail "supply net $net is no longer fully connected after taking out V1 arrays: $result"
-    }
-}
-puts "route: [dict size $removed_vias] supply V1 arrays taken out beside flop pins, $mirrored_flops flops mirrored beside the last array of a rail, $kept_conflicts left"
+source flow/supply_cuts.tcl
+lassign [clear_supply_cuts 5_route] removed_arrays mirrored kept_conflicts
+set mirrored_flops [llength $mirrored]
 
 # guards for rules the router's LEF lacks (util.tcl)
 set guards [raise_route_guards]
@@ -201,6 +46,11 @@ repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) {*}[tool_options repair_hold]
 global_route -start_incremental
 detailed_placement
+# The repair moved cells, which can bring flops beside supply arrays again.
+lassign [clear_supply_cuts 5_route] removed_late mirrored kept_conflicts
+incr removed_arrays $removed_late
+incr mirrored_flops [llength $mirrored]
+puts "route: $removed_arrays supply V1 arrays taken out beside flop pins, $mirrored_flops flops mirrored beside the last array of a rail, $kept_conflicts left"
 global_route -end_incremental -guide_file $run(out)/5_route.guide
 estimate_parasitics -global_routing
 
@@ -246,7 +96,7 @@ write_spef $run(out)/5_route.spef
 read_spef $run(out)/5_route.spef
 set report [open $run(reports)/5_route.rpt w]
 puts $report "# routed design"
-puts $report "supply V1 arrays taken out beside flop pins: [dict size $removed_vias]; flops mirrored beside the last array of a rail: $mirrored_flops; conflicts left: $kept_conflicts"
+puts $report "supply V1 arrays taken out beside flop pins: $removed_arrays; flops mirrored beside the last array of a rail: $mirrored_flops; conflicts left: $kept_conflicts"
 puts $report "global route: overflow $overflow"
 puts $report "on global routes, before repair:"
 foreach line $global_before {
