@@ -27,44 +27,45 @@ logic between a pin and its register is one gate, through which ``gnt_ready``,
 channel's output registers and ``evt_valid`` reaches the ``evt_ready`` flop.
 No input reaches an output in the same cycle.
 
-=================  ===  =====  =======  ==============================================
-port               dir  width  clock    meaning
-=================  ===  =====  =======  ==============================================
-``clk``            in   1               core clock, 850 MHz
-``cfg_clk``        in   1               configuration clock, 425 MHz, rising with clk
-``rst_n``          in   1      async    core reset, active low, synchronized to clk
-``cfg_rst_n``      in   1      async    configuration reset, active low, synchronized
-                                        to cfg_clk
-``evt_valid``      in   1      clk      an event is offered
-``evt_ready``      out  1      clk      the ARL takes an event in this cycle
-``evt_member``     in   11     clk      member ``{aggregate, class}`` (class 0 LL, 1 BE)
-``evt_length``     in   14     clk      new head length in bytes, 0 for no packet
-``gnt_valid``      out  1      clk      a grant is offered
-``gnt_ready``      in   1      clk      the QM takes the grant in this cycle
-``gnt_member``     out  11     clk      member whose head packet may leave
-``s_axi_awvalid``  in   1      cfg_clk  write address valid
-``s_axi_awready``  out  1      cfg_clk  write address ready
-``s_axi_awaddr``   in   16     cfg_clk  write byte address
-``s_axi_awprot``   in   3      cfg_clk  protection type, ignored
-``s_axi_wvalid``   in   1      cfg_clk  write data valid
-``s_axi_wready``   out  1      cfg_clk  write data ready
-``s_axi_wdata``    in   32     cfg_clk  write data
-``s_axi_wstrb``    in   4      cfg_clk  byte strobes, must be 4'hF
-``s_axi_bvalid``   out  1      cfg_clk  write response valid
-``s_axi_bready``   in   1      cfg_clk  write response ready
-``s_axi_bresp``    out  2      cfg_clk  OKAY (0) or SLVERR (2)
-``s_axi_arvalid``  in   1      cfg_clk  read address valid
-``s_axi_arready``  out  1      cfg_clk  read address ready
-``s_axi_araddr``   in   16     cfg_clk  read byte address
-``s_axi_arprot``   in   3      cfg_clk  protection type, ignored
-``s_axi_rvalid``   out  1      cfg_clk  read data valid
-``s_axi_rready``   in   1      cfg_clk  read data ready
-``s_axi_rdata``    out  32     cfg_clk  read data
-``s_axi_rresp``    out  2      cfg_clk  OKAY (0) or SLVERR (2)
-``scan_en``        in   1               scan shift enable and clock gate test enable
-``scan_in``        in   8               one scan chain per bit
-``scan_out``       out  8               chain tails, ANDed with ``scan_en``
-=================  ===  =====  =======  ==============================================
+=====================  ===  =====  =======  ==============================================
+port                   dir  width  clock    meaning
+=====================  ===  =====  =======  ==============================================
+``clk``                in   1               core clock, 850 MHz
+``cfg_clk``            in   1               configuration clock, 425 MHz, rising with clk
+``rst_n``              in   1      async    core reset, active low, synchronized to clk
+``cfg_rst_n``          in   1      async    configuration reset, active low, synchronized
+                                            to cfg_clk
+``evt_valid``          in   1      clk      an event is offered
+``evt_ready``          out  1      clk      the ARL takes an event in this cycle
+``evt_member``         in   11     clk      member ``{aggregate, class}`` (class 0 LL, 1 BE)
+``evt_length``         in   14     clk      new head length in bytes, 0 for no packet
+``evt_after_grant``    in   1      clk      the head follows a grant that the QM took
+``gnt_valid``          out  1      clk      a grant is offered
+``gnt_ready``          in   1      clk      the QM takes the grant in this cycle
+``gnt_member``         out  11     clk      member whose head packet may leave
+``s_axi_awvalid``      in   1      cfg_clk  write address valid
+``s_axi_awready``      out  1      cfg_clk  write address ready
+``s_axi_awaddr``       in   16     cfg_clk  write byte address
+``s_axi_awprot``       in   3      cfg_clk  protection type, ignored
+``s_axi_wvalid``       in   1      cfg_clk  write data valid
+``s_axi_wready``       out  1      cfg_clk  write data ready
+``s_axi_wdata``        in   32     cfg_clk  write data
+``s_axi_wstrb``        in   4      cfg_clk  byte strobes, must be 4'hF
+``s_axi_bvalid``       out  1      cfg_clk  write response valid
+``s_axi_bready``       in   1      cfg_clk  write response ready
+``s_axi_bresp``        out  2      cfg_clk  OKAY (0) or SLVERR (2)
+``s_axi_arvalid``      in   1      cfg_clk  read address valid
+``s_axi_arready``      out  1      cfg_clk  read address ready
+``s_axi_araddr``       in   16     cfg_clk  read byte address
+``s_axi_arprot``       in   3      cfg_clk  protection type, ignored
+``s_axi_rvalid``       out  1      cfg_clk  read data valid
+``s_axi_rready``       in   1      cfg_clk  read data ready
+``s_axi_rdata``        out  32     cfg_clk  read data
+``s_axi_rresp``        out  2      cfg_clk  OKAY (0) or SLVERR (2)
+``scan_en``            in   1               scan shift enable and clock gate test enable
+``scan_in``            in   8               one scan chain per bit
+``scan_out``           out  8               chain tails, ANDed with ``scan_en``
+=====================  ===  =====  =======  ==============================================
 
 The resets are asynchronous at the pins and are synchronized inside. ``rst_n``
 must stay low for at least two rising edges of ``clk``, and ``cfg_rst_n`` for
@@ -78,8 +79,12 @@ Events
 The QM sends one event per head packet. It sends an event when a member gets a
 head packet, either after being empty or after taking a grant, and when a head
 changes without a grant (a drop). ``evt_length`` is the new head's length, or 0
-when the drop leaves the member empty. An event is taken in a cycle in which
-``evt_valid`` and ``evt_ready`` are both high.
+when the drop leaves the member empty. ``evt_after_grant`` is 1 when the event
+reports the head that follows a grant the QM has taken for that member, and 0
+for a packet that reaches an empty member and for a drop. An event is taken in
+a cycle in which ``evt_valid`` and ``evt_ready`` are both high. Once the QM
+offers an event, it keeps ``evt_valid`` high and the event's fields unchanged
+until that cycle.
 
 ``evt_ready`` comes from a flop whose next value takes ``evt_valid`` through
 one gate, so that it counts the handshake of the current cycle. It is high in a
@@ -92,12 +97,24 @@ handled in the first slot whose phase 0 follows its handshake, or one slot
 later when an older event is waiting. It takes effect in that slot, and its
 member can be granted from the next slot on.
 
-An event for member m is discarded if, in its handshake cycle or in any later
-cycle up to phase 0 of its slot, a grant for m was held in the grant FIFO
-(the grant on ``gnt_member`` included) or entered the FIFO at the end of that
-cycle. A discarded event has no effect beyond the DISCARDS counter. The QM
-reports the member again once it takes the grant, so it must send the answer
-to a grant in a cycle after the grant's handshake.
+An event for member m is discarded if, in any cycle from the first cycle in
+which it is offered up to phase 0 of its slot, a grant for m was held in the
+grant FIFO (the grant on ``gnt_member`` included) or entered the FIFO at the
+end of that cycle. A discarded event has no effect beyond the DISCARDS counter.
+The QM reports the member again once it takes the grant, so it must first
+offer the answer to a grant in a cycle after the grant's handshake.
+
+For example, let BE member m hold packets P1 and P2 while m's grant waits on
+``gnt_member``. The QM drops P1 and offers the event (m, length of P2), but
+``evt_ready`` is low. In the next cycle the QM takes the grant and sends P2, so
+m is empty. The event is taken some cycles later and is discarded, because m's
+grant was held in the cycle in which the event was first offered. m stays
+without a backlog, and nothing is charged for P2 twice.
+
+An event that brings an aggregate back into the heap sets its TAT to the later
+of TAT and ``now`` - W when ``evt_after_grant`` is 1, and to the later of TAT
+and ``now`` when it is 0 (the ARL specification, section Virtual-clock rule).
+``evt_after_grant`` has no other effect.
 
 Grants
 ======
@@ -112,8 +129,9 @@ QM.
 four-entry grant FIFO. A grant stays on the port, unchanged, until a cycle in
 which ``gnt_ready`` is high. A grant that enters an empty FIFO at the end of
 phase 6 shows from phase 7 of the same slot. While the FIFO holds four grants
-the ARL does not depart and ``now`` holds, so ``gnt_ready`` may stay low for
-any time without harm. ``gnt_valid`` is 0 while the core is in reset.
+the ARL does not depart. ``now`` keeps running until the head key lags it by
+2^19 ticks and then holds, so ``gnt_ready`` may stay low for any time without
+harm to the order of the keys. ``gnt_valid`` is 0 while the core is in reset.
 
 Configuration port
 ==================
@@ -233,8 +251,13 @@ AGG_CFG write                  written in phase 7 of the slot, used by departure
 =============================  =====================================================
 
 ``now`` advances by one tick in every cycle in which CTRL.enable is 1, the
-grant FIFO holds fewer than four grants and the low tick_shift bits of the
-7-bit prescaler are all ones. The prescaler counts those same cycles. Both are
+head key does not lag ``now`` by 2^19 ticks or more, and the low tick_shift
+bits of the 7-bit prescaler are all ones. The head key lags ``now`` by 2^19 or
+more when the head register is valid and (now - head key) mod 2^22 lies from
+2^19 to 2^21 - 1. The head register takes its new entry at the end of phase 7
+of each slot and is emptied at the end of phase 0 of slot S0+5 of an
+initialization (section Initialization). The prescaler counts the same cycles
+as ``now``. Both are
 0 after a core reset, and an initialization does not stop them.
 
 Meeting requests
@@ -270,6 +293,8 @@ AXI access and scrubber                        The scrubber waits that slot.
 event for a member with a queued grant         Discarded (section Events).
 event and grant handshakes for one member      Discarded, because the grant is still held in
 in one cycle                                   that cycle.
+event offered before a grant's handshake and   Discarded, because the grant was held while the
+taken after it, for one member                 event was offered.
 two events for one member                      Served in order, one per slot. The later length
                                                holds.
 complete write and read waiting together       The write is served first.

@@ -51,15 +51,29 @@ packet departs, which can be a little after that packet was due. The ARL does
 not count that lateness, up to a limit W, so that a busy aggregate keeps its
 configured rate (section Lateness allowance).
 
+A grant consumes the member's head, so the QM reports the next head with a new
+event even when the member's queue never emptied. Such an event comes with
+``evt_after_grant`` set, and when it brings the aggregate back into the heap
+its TAT becomes max(TAT, now - W), as a departure would charge it. Packet k
+then arrived before d(k-1), and equation 4.1 gives d(k) = d(k-1) + T. Starting
+from ``now`` instead would lose the lateness of the previous departure at every
+reinsertion. An event for a packet that reaches an empty member keeps
+max(TAT, now), because that packet's arrival time is ``now``.
+
 Time base
 ---------
 
 ``now`` is a 22-bit count of ticks. A tick is 2^TICK_SHIFT core cycles, where
-TICK_SHIFT is a register field from 0 to 7. ``now`` only advances while the
-shaper is enabled and the grant FIFO has space (fewer than four grants), so a
-stalled QM or a disabled shaper does not age the keys. A 7-bit prescaler counts
-those running cycles and ``now`` steps by one when its low TICK_SHIFT bits are
-all ones. Both reset to 0 with the core. Initialization does not stop ``now``.
+TICK_SHIFT is a register field from 0 to 7. ``now`` advances while the shaper
+is enabled, whether or not the QM takes its grants, so a QM that takes grants
+more slowly than one per slot does not slow the shaped rates. It holds only
+while the shaper is disabled, or while the head key lags ``now`` by 2^19 ticks
+or more, that is when (now - head key) mod 2^22 lies from 2^19 to 2^21 - 1.
+Such a lag needs a QM that has held back its grants for a long time, and the
+hold keeps every key inside the wrap window however long that lasts (section
+Wrap window). A 7-bit prescaler counts the running cycles and ``now`` steps by
+one when its low TICK_SHIFT bits are all ones. Both reset to 0 with the core.
+Initialization does not stop ``now``.
 
 Times wrap, so they are compared by difference. A time a is not ahead of b when
 (a - b) mod 2^22 is 0 or at least 2^21, and a is ahead of b otherwise. This
@@ -143,6 +157,14 @@ place on the reference server's schedule, and lateness beyond W is forgiven.
 The default W is 8,192 ticks, which covers the worst case above. The register
 accepts values up to 65,536.
 
+When the QM takes grants more slowly than one per slot, the grant FIFO sets the
+pace and a departure can be later. At the QM's 60 million grants per second
+(14.17 cycles a grant), 1,024 aggregates that come due together are served in
+14,507 cycles. With the default W the later half of such a burst loses part of
+its lateness in the first round, which spreads the keys, and from the next
+round on every aggregate departs within W of its TAT and keeps its rate. A W
+of 16,384 covers the whole burst at TICK_SHIFT 0.
+
 Wrap window
 -----------
 
@@ -151,16 +173,21 @@ within a quarter window (2^20 ticks) of ``now`` on each side. Two such times
 then differ by less than 2^21 and the wrap compare orders them correctly.
 
 Leads are bounded by the saturating rule, which never sets a value more than
-2^20 - 1 ticks ahead of now_s. An insertion sets the key to max(TAT, now),
-which is never ahead of ``now`` by more than the TAT already was.
+2^20 - 1 ticks ahead of now_s. An insertion sets the key to max(TAT, now) or max(TAT, floor_s), which is
+never ahead of ``now`` by more than the TAT already was.
 
-Lags are bounded by the floor. A departure never sets a key behind floor_s, so
-a key lags ``now`` by at most W when it is set. Once it lags by more than W,
-every other departure is keyed after it, and it is served within one pass over
-a full heap, 1,024 slots or 8,192 cycles, which is at most 8,192 ticks. A key
-therefore lags by at most 65,536 + 8,192 = 73,728 ticks, well below 2^20.
-Because ``now`` holds while the grant FIFO is full or the shaper is disabled,
-these bounds do not depend on how long the QM stalls.
+Lags are bounded by the floor and by the hold of ``now``. A departure never
+sets a key behind floor_s, and an insertion never sets one behind floor_s
+either, so a key lags ``now`` by at most W when it is set. While the QM takes a
+grant every slot, a key that lags by more than W is served within one pass
+over a full heap, 1,024 slots or 8,192 cycles, so it lags by at most
+65,536 + 8,192 = 73,728 ticks. A QM that holds back its grants can make the
+lags grow further, but ``now`` stops once the head, the key that lags most,
+lags by 2^19 ticks. No key in the heap then lags by more than 2^19, and two
+keys differ by less than 2^19 + 2^20 < 2^21 ticks. The hold limit lies above
+the 73,728 ticks of normal operation, so it never acts while the QM keeps
+pace, and below 2^20, so the wrap compare stays right however long the QM
+stalls.
 
 Idle members and idle aggregates are not in the heap, but their VT and TAT are
 read again later. The scrubber (section Scrubber) raises each VT, and the TAT
@@ -426,17 +453,23 @@ per slot.
 
 An event for a member whose grant is still in the grant FIFO is discarded,
 because the QM reports that member's head again once it takes the grant. The
-unit keeps a stale bit per buffered event for this. The bit is set at
-acceptance when a FIFO entry or the grant being pushed in that cycle matches
-the member, and set while the event waits when a push matches it. The exact
-rule is in the ARL interface specification, section Events.
+QM forms an event when it first offers it, so the test runs from that cycle,
+and an event that waits at the port while ``evt_ready`` is low is judged
+against the grants of those cycles too. The unit keeps a stale bit per
+buffered event. The bit is set at acceptance when a FIFO entry or the grant
+being pushed in that cycle matches the member, or when one matched in a cycle
+in which the event was offered and not taken, and it is set while the event
+waits when a push matches it. The exact rule is in the ARL interface
+specification, section Events.
 
 A slot event that is not discarded and whose aggregate is not the loop's reads
 the row in phase 1 and writes it in phase 3 with the member's length and
 backlogged bit (length not zero). If the row was out of the heap and now has a
-backlogged member, it sets in-heap, sets TAT to max(TAT, now_s) and hands the
-entry ``{TAT, aggregate}`` to the head logic of the same slot as the pending
-insertion P. The event unit never requests an insertion for the loop's row.
+backlogged member, it sets in-heap, sets TAT to max(TAT, floor_s) when
+``evt_after_grant`` is set and to max(TAT, now_s) when it is not, and hands
+the entry ``{TAT, aggregate}`` to the head logic of the same slot as the
+pending insertion P. The event unit never requests an insertion for the loop's
+row, and ``evt_after_grant`` has no other effect.
 
 The grant FIFO has four entries including the output register. A push comes at
 the end of C6 of a departing slot, and a grant pushed into an empty FIFO shows
