@@ -57,7 +57,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 29,
+    "seconds": 34,
     "plusargs": [
       "+test=heap +seed=1",
       "+test=member +seed=2",

@@ -10,6 +10,7 @@ module arl_model (
   input logic        evt_ready,
   input logic [10:0] evt_member,
   input logic [13:0] evt_length,
+  input logic        evt_after_grant,
   input logic        gnt_valid,
   input logic        gnt_ready,
   input logic [10:0] gnt_member,
@@ -93,6 +94,7 @@ module arl_model (
   bit        in_evt_valid = 0;
   bit [10:0] in_evt_member = 0;
   bit [13:0] in_evt_length = 0;
+  bit        in_evt_after_grant = 0;
   bit        in_gnt_ready = 0;
   bit        in_rst_n = 0, in_cfg_rst_n = 0;
   bit        in_awvalid = 0, in_wvalid = 0, in_arvalid = 0, in_bready = 0, in_rready = 0;
@@ -145,8 +147,11 @@ module arl_model (
   int        fifo_count = 0;
   bit [10:0] buffer_member [2];
   bit [13:0] buffer_length [2];
+  bit        buffer_after_grant [2];
   bit        buffer_stale [2];
   int        buffer_count = 0;
+  bit        offer_stale = 0;
+  longint    held_cycles = 0;
 
   // pending register writes, applied at the end of the cycle
   bit        write_ctrl = 0, write_lateness = 0, start_init = 0;
@@ -179,6 +184,7 @@ module arl_model (
   bit        event_taken = 0, event_discarded = 0, event_merged = 0;
   bit [10:0] event_member_s = 0;
   bit [13:0] event_length_s = 0;
+  bit        event_after_grant_s = 0;
   bit        pending_valid = 0;
   bit [21:0] pending_key = 0;
   int        pending_aggregate = 0;
@@ -264,6 +270,7 @@ module arl_model (
     for (int i = 0; i < 2; i++) begin
       buffer_member[i] = 0;
       buffer_length[i] = 0;
+      buffer_after_grant[i] = 0;
       buffer_stale[i] = 0;
     end
     for (int i = 0; i < TXNS; i++) begin
@@ -430,6 +437,7 @@ module arl_model (
     scrub_index = 0;
     fifo_count = 0;
     buffer_count = 0;
+    offer_stale = 0;
     write_ctrl = 0;
     write_lateness = 0;
     start_init = 0;
@@ -666,6 +674,7 @@ module arl_model (
       event_taken = 1;
       event_member_s = buffer_member[0];
       event_length_s = buffer_length[0];
+      event_after_grant_s = buffer_after_grant[0];
       event_discarded = buffer_stale[0];
       if (event_discarded) begin
         discards_count++;
@@ -694,9 +703,12 @@ module arl_model (
       model_error($sformatf("event for aggregate %0d whose row is unknown", b));
     r = set_member(table_row[b], event_member_s[0], event_length_s);
     if (!r.in_heap && (r.ll_backlogged || r.be_backlogged)) begin
+      bit [21:0] base;
+      // the head that follows a grant keeps the lateness allowance
+      base = event_after_grant_s ? floor_s : now_s;
       r.in_heap = 1;
-      if (!ahead(r.tat, now_s))
-        r.tat = now_s;
+      if (!ahead(r.tat, base))
+        r.tat = base;
       pending_valid = 1;
       pending_key = r.tat;
       pending_aggregate = b;
@@ -924,9 +936,14 @@ module arl_model (
   task automatic core_cycle(input bit evt_hs, input bit gnt_hs);
     bit push;
     bit [10:0] push_member;
-    bit running;
+    bit running, held;
+    bit [21:0] lag;
     push = 0;
     push_member = 0;
+
+    // now holds while the head lags it by 2^19 ticks or more, taken before phase 7 moves the head
+    lag = now - head_key;
+    held = head_valid && lag >= 22'h080000 && lag < 22'h200000;
 
     // buffered events meet the grants held in the FIFO
     for (int i = 0; i < buffer_count; i++)
@@ -962,23 +979,33 @@ module arl_model (
     if (phase == 0 && event_taken) begin
       buffer_member[0] = buffer_member[1];
       buffer_length[0] = buffer_length[1];
+      buffer_after_grant[0] = buffer_after_grant[1];
       buffer_stale[0] = buffer_stale[1];
       buffer_count--;
     end
+
+    // An event goes stale from the first cycle it is offered, so grants met while it waits for evt_ready count.
+    if (in_evt_valid && (in_fifo(in_evt_member) || (push && push_member == in_evt_member)))
+      offer_stale = 1;
     if (evt_hs) begin
       if (buffer_count >= 2)
         model_error("event accepted into a full buffer");
       else begin
         buffer_member[buffer_count] = in_evt_member;
         buffer_length[buffer_count] = in_evt_length;
-        buffer_stale[buffer_count] = in_fifo(in_evt_member) || (push && push_member == in_evt_member);
+        buffer_after_grant[buffer_count] = in_evt_after_grant;
+        buffer_stale[buffer_count] = offer_stale;
         buffer_count++;
       end
       events_count++;
       events_accepted++;
     end
+    if (evt_hs || !in_evt_valid)
+      offer_stale = 0;
 
-    running = enable && fifo_count < 4;
+    running = enable && !held;
+    if (held)
+      held_cycles++;
     if (running) begin
       bit [6:0] mask;
       mask = 7'((8'd1 << tick_shift) - 8'd1);
@@ -1326,6 +1353,7 @@ module arl_model (
       in_evt_valid = evt_valid === 1'b1;
       in_evt_member = evt_member;
       in_evt_length = evt_length;
+      in_evt_after_grant = evt_after_grant === 1'b1;
       in_gnt_ready = gnt_ready === 1'b1;
       in_rst_n = rst_n === 1'b1;
       in_cfg_rst_n = cfg_rst_n === 1'b1;

@@ -35,6 +35,7 @@ module arl_tb;
   logic        evt_ready;
   logic [10:0] evt_member = 0;
   logic [13:0] evt_length = 0;
+  logic        evt_after_grant = 0;
   logic        gnt_valid;
   logic        gnt_ready = 0;
   logic [10:0] gnt_member;
@@ -72,6 +73,7 @@ module arl_tb;
     .evt_ready     (evt_ready),
     .evt_member    (evt_member),
     .evt_length    (evt_length),
+    .evt_after_grant (evt_after_grant),
     .gnt_valid     (gnt_valid),
     .gnt_ready     (gnt_ready),
     .gnt_member    (gnt_member),
@@ -183,10 +185,16 @@ module arl_tb;
   longint    qm_backlog = 0;
   bit [10:0] ring_member [RING];
   bit [13:0] ring_length [RING];
+  bit        ring_after_grant [RING];
   longint    ring_time [RING];
   int        ring_head = 0;
   int        ring_count = 0;
   bit        presenting = 0;
+  bit        offer_open = 0;
+  bit        offer_withdrawn = 0;
+  bit [10:0] offer_member = 0;
+  bit [13:0] offer_length = 0;
+  bit        offer_after_grant = 0;
   longint    present_cycle = 0;
   longint    blocked_cycle = 0;
   bit        qm_on = 0;
@@ -264,6 +272,7 @@ module arl_tb;
     for (int i = 0; i < RING; i++) begin
       ring_member[i] = 0;
       ring_length[i] = 0;
+      ring_after_grant[i] = 0;
       ring_time[i] = 0;
     end
   endtask
@@ -275,7 +284,7 @@ module arl_tb;
   endfunction
 
   // events wait in time order, equal times in posting order
-  task automatic qm_post(input int m, input bit [13:0] length, input longint at);
+  task automatic qm_post(input int m, input bit [13:0] length, input longint at, input bit after_grant = 0);
     int position;
     if (ring_count >= RING - 1) begin
       tb_error("queue manager event ring overflow");
@@ -288,11 +297,13 @@ module arl_tb;
       to = (ring_head + position) % RING;
       ring_member[to] = ring_member[from];
       ring_length[to] = ring_length[from];
+      ring_after_grant[to] = ring_after_grant[from];
       ring_time[to] = ring_time[from];
       position--;
     end
     ring_member[(ring_head + position) % RING] = 11'(m);
     ring_length[(ring_head + position) % RING] = length;
+    ring_after_grant[(ring_head + position) % RING] = after_grant;
     ring_time[(ring_head + position) % RING] = at;
     ring_count++;
   endtask
@@ -335,6 +346,7 @@ module arl_tb;
   task automatic qm_report_all();
     ring_count = 0;
     presenting = 0;
+    offer_withdrawn = 1;
     for (int m = 0; m < MEMBERS; m++)
       if (q_count[m] > 0)
         qm_post(m, q_head[m], current_cycle());
@@ -364,7 +376,7 @@ module arl_tb;
     q_taken[m]++;
     if (q_count[m] > 0) begin
       q_head[m] = draw_length(m);
-      qm_post(m, q_head[m], handshake_cycle + random_range(1, qm_delay_min, qm_delay_max));
+      qm_post(m, q_head[m], handshake_cycle + random_range(1, qm_delay_min, qm_delay_max), 1);
     end else if (qm_answer_empty) begin
       qm_post(m, 0, handshake_cycle + random_range(1, qm_delay_min, qm_delay_max));
     end
@@ -403,6 +415,7 @@ module arl_tb;
     if (!qm_on) begin
       evt_valid = 0;
       gnt_ready = 0;
+      offer_open = 0;
       return;
     end
 
@@ -445,6 +458,17 @@ module arl_tb;
     evt_valid = presenting;
     evt_member = presenting ? ring_member[ring_head] : 11'(random32(1));
     evt_length = presenting ? ring_length[ring_head] : 14'(random32(1));
+    evt_after_grant = presenting ? ring_after_grant[ring_head] : ^{evt_member, evt_length};
+
+    // an offered event stays on the port unchanged until its handshake
+    if (offer_open && !offer_withdrawn && (!evt_valid || evt_member != offer_member || evt_length != offer_length ||
+                                           evt_after_grant != offer_after_grant))
+      tb_error($sformatf("the QM changed event %0d:%0d before its handshake", offer_member, offer_length));
+    offer_open = presenting;
+    offer_withdrawn = 0;
+    offer_member = evt_member;
+    offer_length = evt_length;
+    offer_after_grant = evt_after_grant;
 
     case (qm_ready_mode)
       0: gnt_ready = 1;
@@ -480,6 +504,7 @@ module arl_tb;
       ring_head = (ring_head + 1) % RING;
       ring_count--;
       presenting = 0;
+      offer_open = 0;
       events_sent++;
     end
     if (gnt_valid === 1'b1 && gnt_ready)

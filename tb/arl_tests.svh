@@ -5,6 +5,13 @@
     return longint'(22'(later[21:0] - earlier[21:0]));
   endfunction
 
+  // how far a key lags now, negative when it is ahead
+  function automatic longint signed_lag(input bit [31:0] now_value, input bit [31:0] key);
+    bit signed [21:0] lag;
+    lag = now_value[21:0] - key[21:0];
+    return longint'(lag);
+  endfunction
+
   task automatic wait_push_of(input int member, input longint limit);
     longint start;
     start = current_cycle();
@@ -834,10 +841,12 @@
       qm_stop(m);
   endtask
 
-  // a stalled grant port: random ready patterns, and gnt_ready low for longer than 2^21 ticks
+  // a stalled grant port: random ready patterns, and gnt_ready low for longer than 2^21 cycles
   task automatic test_stall();
     bit [31:0] now_before, now_after;
-    longint start;
+    bit [21:0] head_key;
+    bit head_found;
+    longint start, room, ran;
     cycle_limit = 2300000;
     power_on();
     configure_all(0, 63, 128, 2048);
@@ -853,20 +862,52 @@
     qm_ready_mode = 3;
     random_traffic(6000, 32, 63, 5, 1);
 
-    // the long stall: the FIFO fills and now holds
+    // The long stall: the FIFO fills, and now runs on until the head key lags it by 2^19 ticks, then holds.
     qm_ready_mode = 2;
     ticks(200);
     if (model.fifo_count != 4)
       tb_error("the grant FIFO did not fill");
     csr_check(STATUS, 32'h42);
-    csr_read(NOW, now_before);
     random_traffic(2000, 32, 63, 10, 0);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(64);
+
+    // With no departure and no event left, the head is the earliest key among the rows in the heap.
+    csr_read(NOW, now_before);
+    head_found = 0;
+    head_key = 0;
+    for (int a = 0; a < 64; a++) begin
+      bit [31:0] tat;
+      csr_read(AGG_TAT + 16'(4 * a), tat);
+      if (tat[31] && (!head_found || signed_lag(now_before, tat) > signed_lag(now_before, {10'd0, head_key}))) begin
+        head_found = 1;
+        head_key = tat[21:0];
+      end
+    end
+    if (!head_found)
+      tb_error("no aggregate in the heap during the stall");
+    csr_read(NOW, now_before);
     start = current_cycle();
+    ticks(2048);
+    csr_read(NOW, now_after);
+    room = 64'd524288 - wrap_distance(now_before, {10'd0, head_key});
+    ran = wrap_distance(now_after, now_before);
+    $display("stall: head key %0d, now %0d, %0d ticks before the hold; now ran %0d ticks in %0d cycles", head_key,
+             now_before[21:0], room, ran, current_cycle() - start);
+    if (ran > room || (ran < room && ran + 32 < current_cycle() - start))
+      tb_error($sformatf("now ran %0d ticks in %0d cycles with the head key %0d ticks from the hold", ran,
+                         current_cycle() - start, room));
     while (current_cycle() - start < 64'd2097152 + 64'd2000)
       ticks(100000);
+    csr_read(NOW, now_before);
+    ticks(4096);
     csr_read(NOW, now_after);
-    if (now_after != now_before)
-      tb_error($sformatf("now moved from %0d to %0d while the grant FIFO was full", now_before, now_after));
+    $display("stall: now held at %0d, %0d ticks past the head key, %0d cycles held so far", now_after[21:0],
+             wrap_distance(now_after, {10'd0, head_key}), model.held_cycles);
+    if (now_after != now_before || wrap_distance(now_after, {10'd0, head_key}) != 64'd524288)
+      tb_error($sformatf("now read %0d then %0d in a stall, head key %0d", now_before[21:0], now_after[21:0],
+                         head_key));
     qm_ready_mode = 0;
     start = pushes_seen;
     ticks(64);

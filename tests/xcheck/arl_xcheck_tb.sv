@@ -11,6 +11,7 @@ module arl_xcheck_tb;
   logic        evt_ready;
   logic [10:0] evt_member = 0;
   logic [13:0] evt_length = 0;
+  logic        evt_after_grant = 0;
   logic        gnt_valid;
   logic        gnt_ready = 1;
   logic [10:0] gnt_member;
