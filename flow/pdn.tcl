@@ -35,8 +35,8 @@ foreach net {VDD VSS} {
 set strap_width [dict get $pdn(m7) width]
 set strap_gap [dict get $pdn(m7) gap]
 set bundle_width [expr {[dict get $pdn(m7) count] * ($strap_width + $strap_gap) - $strap_gap}]
-foreach net {VDD VSS} half {0 1} {
-    set start [expr {[dict get $pdn(m7) offset] + $half * [dict get $pdn(m7) pitch] / 2.0}]
+foreach net {VDD VSS} {
+    set start [dict get [dict get $pdn(m7) offset] $net]
     for {set strap 0} {$strap < [dict get $pdn(m7) count]} {incr strap} {
         add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch [dict get $pdn(m7) pitch] -nets $net \
             -offset [expr {$start + $strap * ($strap_width + $strap_gap)}]
@@ -222,7 +222,9 @@ foreach inst [$block getInsts] {
 }
 
 # feed points
-# A source stands on the strap of each M7 bundle nearest to the point.
+# The chip lands on every wire of a bundle at each feed point. Our own
+# estimate takes one source of the bundle's width there, and sign-off gets
+# one source a wire (the feed list).
 set feeds [open $run(reports)/2_2_pdn.feeds.csv w]
 set die [$block getDieArea]
 set strap_pitch [dict get $pdn(m7) pitch]
@@ -237,23 +239,26 @@ foreach net {VDD VSS} {
         }
     }
     set out [open $run(out)/2_2_pdn.$net.vsrc w]
-    set x0 [expr {[dict get $pdn(m7) offset] + $bundle_width / 2.0 + ($net eq "VSS" ? $strap_pitch / 2.0 : 0.0)}]
+    set x0 [expr {$floorplan(margin) + [dict get [dict get $pdn(m7) offset] $net] + ($bundle_width - $strap_width) / 2.0}]
     set y0 [dict get [dict get $pdn(m7_feed_y) offset] $net]
     set feed_count($net) 0
     for {set x $x0} {$x < [um [$die xMax]]} {set x [expr {$x + $strap_pitch}]} {
         for {set y $y0} {$y < [um [$die yMax]]} {set y [expr {$y + $y_pitch}]} {
-            set best ""
+            set wires {}
             foreach strap $straps {
                 lassign $strap x1 y1 x2 y2
-                set distance [expr {abs(($x1 + $x2) / 2.0 - $x)}]
-                if {$y >= $y1 && $y <= $y2 && $distance <= $bundle_width / 2.0 && ($best eq "" || $distance < [lindex $best 0])} {
-                    set best [list $distance [expr {($x1 + $x2) / 2.0}]]
+                set middle [expr {($x1 + $x2) / 2.0}]
+                if {$y >= $y1 && $y <= $y2 && abs($middle - $x) <= $bundle_width / 2.0} {
+                    lappend wires $middle
                 }
             }
-            if {$best eq ""} continue
-            set feed_x [lindex $best 1]
+            if {![llength $wires]} continue
+            set wires [lsort -real -unique $wires]
+            set feed_x [expr {([lindex $wires 0] + [lindex $wires end]) / 2.0}]
             puts $out [format "%.3f,%.3f,%.3f,%.3f" $feed_x $y $bundle_width [expr {$net eq "VDD" ? $pdn(supply) : 0.0}]]
-            puts $feeds [format "%s,M7,%.3f,%.3f" $net $feed_x $y]
+            foreach wire $wires {
+                puts $feeds [format "%s,M7,%.3f,%.3f" $net $wire $y]
+            }
             incr feed_count($net)
         }
     }

@@ -67,11 +67,13 @@ set scan(clock_gate) {^ICG.*_ASAP7_75t_}
 set scan(clock_gate_test_pin) SE
 
 # pdn
-# M7 straps stand on the chip's feed points, one net every 40 um, the two
-# nets 20 um apart. M6 and M7 take no wire over 0.544 um (the LEF's width
-# table), so each M7 strap is a bundle of eight, 5.0 um in all: with three
-# (1.8 um) the drop estimate read 3.6% on VSS, with eight 2.5%. Track shares
-# are held to 30% on M6 and M7.
+# M7 straps stand on the chip's feed points, every 40 um. M6 and M7 take no
+# wire over 0.544 um (the LEF's width table), so each net's strap is a
+# bundle, of which the spacing rules keep four wires at a 1.28 um pitch, and
+# a feed point lands on every wire of its bundle. The VSS bundle stands
+# beside the VDD bundle, so that both nets reach within 15 um of the die's
+# east and west edges; 20 um apart, VSS left the heap arm's last 30 um to
+# M6 alone. Track shares are held to 30% on M6 and M7.
 set pdn(rail_width) 0.018
 # Sign-off counts each macro at its Liberty power plus the specification's
 # figure, about 60 mW for the nine, most of it in the heap's arm. The drop
@@ -83,7 +85,7 @@ set pdn(m6) {width 0.544 per_feed_pitch 9}
 set pdn(m6_table_keep) 3
 set pdn(macro_m5) {width 0.408 spacing 0.2 pitch 1.216 offset 0.5}
 set pdn(rail_via_columns) 3
-set pdn(m7) {width 0.544 count 8 gap 0.096 pitch 40.0 offset 9.0}
+set pdn(m7) {width 0.544 count 8 gap 0.096 pitch 40.0 offset {VDD 9.0 VSS 14.12}}
 set pdn(m7_feed_y) {pitch 40.0 offset {VDD 10.0 VSS 30.0}}
 set pdn(m67_cut_pitch) 0.078
 set pdn(track_share_max) 30.0

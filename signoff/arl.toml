@@ -14,21 +14,45 @@ gds = "build/pnr/6_final.gds"
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
-# The chip feeds the block only at its M7 straps, one net every 40 um (the
-# feed list of the power grid stage).
+# The chip feeds the block only at its M7 straps, every 40 um, landing on
+# each wire of a net's bundle (the feed list of the power grid stage).
 [power]
 sources.VDD = [
-    ["M7", 11.360, 10.0], ["M7", 11.360, 50.0], ["M7", 11.360, 90.0], ["M7", 11.360, 130.0],
-    ["M7", 51.360, 10.0], ["M7", 51.360, 50.0], ["M7", 51.360, 90.0], ["M7", 51.360, 130.0],
-    ["M7", 91.360, 10.0], ["M7", 91.360, 50.0], ["M7", 91.360, 90.0], ["M7", 91.360, 130.0],
-    ["M7", 131.360, 10.0], ["M7", 131.360, 50.0], ["M7", 171.360, 10.0], ["M7", 171.360, 50.0],
-    ["M7", 211.360, 10.0], ["M7", 211.360, 50.0],
+    ["M7", 10.080, 10.0], ["M7", 11.360, 10.0], ["M7", 12.640, 10.0], ["M7", 13.920, 10.0],
+    ["M7", 10.080, 50.0], ["M7", 11.360, 50.0], ["M7", 12.640, 50.0], ["M7", 13.920, 50.0],
+    ["M7", 10.080, 90.0], ["M7", 11.360, 90.0], ["M7", 12.640, 90.0], ["M7", 13.920, 90.0],
+    ["M7", 10.080, 130.0], ["M7", 11.360, 130.0], ["M7", 12.640, 130.0], ["M7", 13.920, 130.0],
+    ["M7", 50.080, 10.0], ["M7", 51.360, 10.0], ["M7", 52.640, 10.0], ["M7", 53.920, 10.0],
+    ["M7", 50.080, 50.0], ["M7", 51.360, 50.0], ["M7", 52.640, 50.0], ["M7", 53.920, 50.0],
+    ["M7", 50.080, 90.0], ["M7", 51.360, 90.0], ["M7", 52.640, 90.0], ["M7", 53.920, 90.0],
+    ["M7", 50.080, 130.0], ["M7", 51.360, 130.0], ["M7", 52.640, 130.0], ["M7", 53.920, 130.0],
+    ["M7", 90.080, 10.0], ["M7", 91.360, 10.0], ["M7", 92.640, 10.0], ["M7", 93.920, 10.0],
+    ["M7", 90.080, 50.0], ["M7", 91.360, 50.0], ["M7", 92.640, 50.0], ["M7", 93.920, 50.0],
+    ["M7", 90.080, 90.0], ["M7", 91.360, 90.0], ["M7", 92.640, 90.0], ["M7", 93.920, 90.0],
+    ["M7", 90.080, 130.0], ["M7", 91.360, 130.0], ["M7", 92.640, 130.0], ["M7", 93.920, 130.0],
+    ["M7", 130.080, 10.0], ["M7", 131.360, 10.0], ["M7", 132.640, 10.0], ["M7", 133.920, 10.0],
+    ["M7", 130.080, 50.0], ["M7", 131.360, 50.0], ["M7", 132.640, 50.0], ["M7", 133.920, 50.0],
+    ["M7", 170.080, 10.0], ["M7", 171.360, 10.0], ["M7", 172.640, 10.0], ["M7", 173.920, 10.0],
+    ["M7", 170.080, 50.0], ["M7", 171.360, 50.0], ["M7", 172.640, 50.0], ["M7", 173.920, 50.0],
+    ["M7", 210.080, 10.0], ["M7", 211.360, 10.0], ["M7", 212.640, 10.0], ["M7", 213.920, 10.0],
+    ["M7", 210.080, 50.0], ["M7", 211.360, 50.0], ["M7", 212.640, 50.0], ["M7", 213.920, 50.0],
 ]
 sources.VSS = [
-    ["M7", 31.360, 30.0], ["M7", 31.360, 70.0], ["M7", 31.360, 110.0], ["M7", 71.360, 30.0],
-    ["M7", 71.360, 70.0], ["M7", 71.360, 110.0], ["M7", 111.360, 30.0], ["M7", 111.360, 70.0],
-    ["M7", 110.080, 110.0], ["M7", 151.360, 30.0], ["M7", 151.360, 70.0], ["M7", 191.360, 30.0],
-    ["M7", 191.360, 70.0],
+    ["M7", 15.200, 30.0], ["M7", 16.480, 30.0], ["M7", 17.760, 30.0], ["M7", 19.040, 30.0],
+    ["M7", 15.200, 70.0], ["M7", 16.480, 70.0], ["M7", 17.760, 70.0], ["M7", 19.040, 70.0],
+    ["M7", 15.200, 110.0], ["M7", 16.480, 110.0], ["M7", 17.760, 110.0], ["M7", 19.040, 110.0],
+    ["M7", 55.200, 30.0], ["M7", 56.480, 30.0], ["M7", 57.760, 30.0], ["M7", 59.040, 30.0],
+    ["M7", 55.200, 70.0], ["M7", 56.480, 70.0], ["M7", 57.760, 70.0], ["M7", 59.040, 70.0],
+    ["M7", 55.200, 110.0], ["M7", 56.480, 110.0], ["M7", 57.760, 110.0], ["M7", 59.040, 110.0],
+    ["M7", 95.200, 30.0], ["M7", 96.480, 30.0], ["M7", 97.760, 30.0], ["M7", 99.040, 30.0],
+    ["M7", 95.200, 70.0], ["M7", 96.480, 70.0], ["M7", 97.760, 70.0], ["M7", 99.040, 70.0],
+    ["M7", 95.200, 110.0], ["M7", 96.480, 110.0], ["M7", 97.760, 110.0], ["M7", 99.040, 110.0],
+    ["M7", 135.200, 30.0], ["M7", 136.480, 30.0], ["M7", 137.760, 30.0], ["M7", 139.040, 30.0],
+    ["M7", 135.200, 70.0], ["M7", 136.480, 70.0], ["M7", 137.760, 70.0], ["M7", 139.040, 70.0],
+    ["M7", 175.200, 30.0], ["M7", 176.480, 30.0], ["M7", 177.760, 30.0], ["M7", 179.040, 30.0],
+    ["M7", 175.200, 70.0], ["M7", 176.480, 70.0], ["M7", 177.760, 70.0], ["M7", 179.040, 70.0],
+    ["M7", 215.200, 30.0], ["M7", 216.480, 30.0], ["M7", 217.760, 30.0], ["M7", 219.040, 30.0],
+    ["M7", 215.200, 70.0], ["M7", 216.480, 70.0], ["M7", 217.760, 70.0], ["M7", 219.040, 70.0],
 ]
 
 # modes
