@@ -4,7 +4,11 @@ ARL design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each finding
-has a failing case, and the ARL specification describes the plan as fixed.
+has a failing case, and the ARL specification describes the plan as fixed. A
+second review of the plan, after the block was built, worked four more cases
+(R14 to R17). Each held for the plan. Their tests were run on the design as
+it then stood, where R16 passed and the other three failed, and the design was
+fixed at the cause.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by, result"
@@ -23,8 +27,8 @@ has a failing case, and the ARL specification describes the plan as fixed.
    "R3","A saturated charge of 2^21 - 1 behind a late root puts two keys over
    half the window apart. The order inverts and nothing departs for 2.5
    ms.","serious","TAT and VT saturate at ``now`` + 2^20 - 1, ``now`` holds
-   while the loop cannot depart, and the floor keeps every lag below
-   2^20.","wrap and stall runs"
+   while the loop cannot depart (since R14, only once the head lags by 2^19
+   ticks), and the floor keeps every lag below 2^20.","wrap and stall runs"
    "R4","Charging from the departure cycle loses lateness. An aggregate set to
    one 64-byte packet per 43 cycles departs every 48, at 89.6% of its
    rate.","serious","TAT and VT charge from max(time, ``now`` - W), with a
@@ -77,6 +81,37 @@ has a failing case, and the ARL specification describes the plan as fixed.
    with the clock tree.","hold repair after the clock trees: 2 of 1,985 hold
    buffers at macro pins (the run record of the sign-off from a clean
    checkout)"
+   "R14","With all 1,024 aggregates due together at 30 M packets/s and a QM
+   that takes 60 M grants/s, ``now`` held while the grant FIFO was full
+   advances only while a slot can depart, so each round stretches and every
+   subscriber falls below its configured rate at half the QM's
+   capacity.","serious","``now`` runs while grants back up and holds only
+   once the head key lags by 2^19 ticks, which still keeps every key inside
+   the wrap window.","backpressure run: 88.6% of the rate before the fix,
+   100.0% after; stall run for the hold (the run record of the second review's
+   cases)"
+   "R15","An aggregate with one busy member leaves the heap at every grant, and
+   the QM's next-head event reinserts it at max(TAT, ``now``). A departure
+   800 ticks late at a 400-tick charge then loses about 400 ticks a burst, so
+   the aggregate runs below its rate although the lateness is within
+   W.","serious","The event input ``evt_after_grant`` marks the head that
+   follows a grant, and its insertion starts from max(TAT, ``now`` -
+   W).","lateness run: 8,416 cycles behind the rate after 200 departures
+   before the fix, none after"
+   "R16","A head that stays the head for milliseconds is skipped by the
+   scrubber, so its idle LL VT could fall 2^21 behind ``now``, read as ahead
+   and cost LL its priority.","moderate","None needed: the loop's write-back
+   already raises both VTs to the floor in every active slot.","idle_member
+   run: the LL VT stays 8,190 to 8,214 ticks behind ``now`` over 2.2 million
+   ticks, and LL departs first"
+   "R17","A drop event offered while its member's grant is queued and taken
+   only after the grant's handshake (``evt_ready`` low) escapes the discard,
+   leaves a false backlog and charges a packet that was never
+   sent.","serious","An event is stale when its member's grant is held in
+   any cycle from its first offer, not only from its handshake. A drop event
+   taken while the grant was still queued was already discarded.","stale_event
+   run: false grant and a 9,000-byte charge before the fix, three events
+   discarded after"
 
 Also checked and found sound: heap capacity, the tree stage and its bypass
 (about 200 ps of margin), the calendar, 48.0% utilization at 49,000 cells, pin

@@ -817,40 +817,58 @@ interface specification, independently of the RTL, and compares the ports with
 the model. Each run is selected by name and seed (``+test=heap +seed=1``), and
 every run ends by reading the status registers and counters.
 
-========  ====================================================================
-run       coverage
-========  ====================================================================
-heap      every aggregate entered with one key (the lowest number departs
-          first), a full heap, every pair of tree operations in consecutive
-          slots, then mixed traffic with drops, grant stalls and the shaper
-          switched off and on
-member    all four cases of the member choice, the LL share at the largest
-          legal shifts, refused shift writes, and LL alone at shift 15 up to
-          a saturated VT followed by BE traffic
-offsets   an event at every cycle of its aggregate's departure slot, a drop
-          while the member's grant is queued, a drop taken in the grant's own
-          handshake cycle or in any phase of the grant's slot, and a grant
-          that finds its member empty
-axi       the register map, read-only, unmapped and unaligned addresses,
-          strobes, field limits, INIT while busy, a write and a read waiting
-          together, configuration writes that meet the head aggregate under
-          random ``s_axi_bready`` and ``s_axi_rready``, and ``now`` at every
-          tick shift
-resets    each reset alone in mid-traffic with transfers offered at its edge,
-          both resets together, a core reset during an INIT initialization
-          and a configuration reset during the next one, then an INIT in
-          mid-traffic followed by a full heap
-empty     packets that find their members empty, one event and one slot per
-          packet, at most 8.0 cycles per departure
-delivery  one aggregate alone, two contending, one at tick shift 2 and one
-          with idle gaps, each departure held to the expected delivery time of
-          equation 4.3
-wrap      saturated charges, a heap running late by most of W = 65,536,
-          large charges behind a late root, and keys wrapping past 2^22
-stall     random ``gnt_ready`` patterns, then ``gnt_ready`` low for longer
-          than 2^21 ticks with ``now`` held and the FIFO full
-workload  all 1,024 aggregates backlogged, which prints the cycles per
-          departure (at most 8.0) and gives the activity for power
-random    a random mix of traffic, drops, register accesses and ready
-          patterns, with an INIT and a core reset on the way
-========  ====================================================================
+============  ====================================================================
+run           coverage
+============  ====================================================================
+heap          every aggregate entered with one key (the lowest number departs
+              first), a full heap, every pair of tree operations in consecutive
+              slots, then mixed traffic with drops, grant stalls and the shaper
+              switched off and on
+member        all four cases of the member choice, the LL share at the largest
+              legal shifts, refused shift writes, and LL alone at shift 15 up to a
+              saturated VT followed by BE traffic
+offsets       an event at every cycle of its aggregate's departure slot, a drop
+              while the member's grant is queued, a drop taken in the grant's own
+              handshake cycle or in any phase of the grant's slot, and a grant
+              that finds its member empty
+axi           the register map, read-only, unmapped and unaligned addresses,
+              strobes, field limits, INIT while busy, a write and a read waiting
+              together, configuration writes that meet the head aggregate under
+              random ``s_axi_bready`` and ``s_axi_rready``, and ``now`` at every
+              tick shift
+resets        each reset alone in mid-traffic with transfers offered at its edge,
+              both resets together, a core reset during an INIT initialization and
+              a configuration reset during the next one, then an INIT in
+              mid-traffic followed by a full heap
+empty         packets that find their members empty, one event and one slot per
+              packet, at most 8.0 cycles per departure
+delivery      one aggregate alone, two contending, one at tick shift 2 and one
+              with idle gaps, each departure held to the expected delivery time of
+              equation 4.3
+wrap          saturated charges, a heap running late by most of W = 65,536, large
+              charges behind a late root, and keys wrapping past 2^22
+stall         random ``gnt_ready`` patterns, then ``gnt_ready`` low for longer
+              than 2^21 ticks with the FIFO full, in which ``now`` runs until the
+              head lags by 2^19 ticks and then holds
+workload      all 1,024 aggregates backlogged, which prints the cycles per
+              departure (at most 8.0) and gives the activity for power
+random        a random mix of traffic, drops, register accesses and ready
+              patterns, with an INIT and a core reset on the way
+backpressure  all 1,024 aggregates due together at 30 M packets/s behind a QM that
+              takes 60 M grants/s, every aggregate held to its configured rate
+              over eight rounds (design review R14)
+lateness      one aggregate with a deep queue at a 400-tick charge, made several
+              hundred ticks late by bursts of 100 others, its departures held to
+              its configured rate across every reinsertion (R15)
+idle_member   one aggregate with BE traffic at about 460,000 ticks a packet and LL
+              idle for more than 2^21 ticks, its LL VT read against the floor,
+              then an LL packet that must depart first (R16)
+stale_event   a drop event taken while the member's grant is queued, one offered
+              while ``evt_ready`` is low and taken after the grant's handshake,
+              and one whose first offer meets the grant's handshake, each
+              discarded with no backlog and no charge (R17)
+============  ====================================================================
+
+The last four share one entry of the run list (``+test=backpressure,lateness,
+idle_member,stale_event``), each from its own reset and seed, and each can be
+run alone by name.

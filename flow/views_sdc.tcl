@@ -1,6 +1,6 @@
 # Constraints of one mode for the chip, written out by the timer on the final
 # layout, so that the port budgets name their reference pins and need none of
-# the sign-off helpers that the project's SDC sources
+# the sign-off procedures that the project's SDC sources
 
 source flow/util.tcl
 
