@@ -61,8 +61,8 @@ fixed at the cause.
    wires.","moderate","``now`` is sampled at C0, the floor compares move to C3
    and C4, and C5 only saturates, selects and adds (748 ps).","setup at the slow
    corner met by 77.6 ps at placement (the run record of the trial synthesis
-   and placement) and by 54.6 ps at sign-off (the run record of the sign-off
-   from a clean checkout)"
+   and placement) and by 58.0 ps at sign-off (the run record of the sign-off
+   of the revised RTL and grid)"
    "R11","Output registers that cannot see ``gnt_ready`` in the same cycle
    either repeat or drop a grant.","moderate","``gnt_ready``, ``s_axi_rready``
    and ``s_axi_bready`` reach their output load enables through one gate,
@@ -78,9 +78,9 @@ fixed at the cause.
    routing"
    "R13","The 957 macro inputs (1,268 as built) need 50 ps of hold each, about five buffers
    each, some 4,800 cells.","note","The clock arrival at the macros is planned
-   with the clock tree.","hold repair after the clock trees: 2 of 1,985 hold
-   buffers at macro pins (the run record of the sign-off from a clean
-   checkout)"
+   with the clock tree.","hold repair after the clock trees: 15 of 1,651 hold
+   buffers at macro pins (the run record of the sign-off of the revised RTL
+   and grid)"
    "R14","With all 1,024 aggregates due together at 30 M packets/s and a QM
    that takes 60 M grants/s, ``now`` held while the grant FIFO was full
    advances only while a slot can depart, so each round stretches and every
@@ -121,5 +121,7 @@ straps every 40 um and M6 at about 10% of its tracks) and a count of 42,000 to
 47,000 cells before hold buffers. The trial synthesis and placement later
 replaced the cell count, the outline and the grid with measured figures, which
 the ARL specification gives in section Floorplan and clocking. The static IR
-drop did not hold at sign-off, which counts far more macro power than this
-estimate (the ARL specification, section Power grid).
+drop estimate did not hold at the first sign-offs, which count far more macro
+power than it did. The drop was met later with paired VDD and VSS bundles and
+the feed on every wire of a bundle (the ARL specification, section Power
+grid).

@@ -567,11 +567,18 @@ Floorplan and clocking
 Size
 ----
 
-The RTL is frozen at commit 7225888, the last change to ``rtl/``, and the
-outline below is derived from the synthesis of that RTL. The floorplan stage
-solves the outline from the netlist on every run, so a change of the RTL can
-move the die edges. A later RTL change therefore needs a reason from a report,
-a review or a failing test.
+The RTL was frozen at commit 7225888, and the outline below was derived from
+the synthesis of that RTL. Since then the outline is a setting of the flow,
+and every later netlist is placed in the same die. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+The RTL changed once after the freeze, for three cases of the second review
+(design review R14, R15 and R17, commit 9bea4eb). The event unit gained
+``evt_after_grant``, a stale flop for events waiting at the port and the
+choice of insertion base, and the hold of ``now`` moved from the grant FIFO
+to the head key. Synthesis of the current RTL gives 29,135 standard cells
+(4,422.4 um2), 7,588 of them registers, which start at 47.63% in the frozen
+outline.
 
 The plan started from an estimate of 49,000 standard cells (6,400 um2) at
 FLOP_LEVELS = 6, which gave a core L of 27,770 um2. Synthesis of the frozen
@@ -592,26 +599,27 @@ core L as built (47.65%)                        23,834.4
 die box 221.94 x 147.96 um                      32,838.2
 ==================================  ==========  =============
 
-Synthesis gives 29,800 cells, 7,583 of them registers. Nine of the cells are the
-macros, so sign-off counts 29,791 standard cells. The heap alone took 21,276
+Synthesis at the freeze gave 29,800 cells, 7,583 of them registers. Nine of the
+cells are the macros, so sign-off counted 29,791 standard cells. The heap alone took 21,276
 cells at FLOP_LEVELS = 6 and 20,424 at FLOP_LEVELS = 5, so 6 comes nearest the
 planned 49,000 and is kept. At FLOP_LEVELS = 5 the two ``fakeregfile_32x46``
 (6.08 x 16.8 um, 204 um2 in all) would join the macros and the 1,024 entry
 bits of level 6 would leave the flops.
 
 The layout adds scan flops, buffers, the clock trees and hold buffers. The
-standard cells of each stage, taps and fillers left out, are:
+standard cells of each stage of the current layout (commit ed249aa), taps and
+fillers left out, are:
 
 ==========================================  =======
 stage                                       cells
 ==========================================  =======
-synthesis                                   29,791
-placed, with scan flops and repair          31,885
-clock trees and hold repair                 34,371
-routed and final                            34,816
+synthesis                                   29,135
+placed, with scan flops and repair          31,093
+clock trees and hold repair                 33,307
+routed and final                            34,237
 ==========================================  =======
 
-The planned size is therefore about 31,900 cells as placed and 34,800 as
+The planned size is therefore about 31,100 cells as placed and 34,200 as
 routed. The architecture's tally of 42,000 to 47,000 cells before hold
 buffers counted more logic per heap level and per register than synthesis
 needs, and nothing was padded or cut to reach the new figure.
@@ -712,49 +720,51 @@ left to the tree. Each one gets a clock buffer of its own beside its clock pins,
 fed from the ``clk`` tree net whose arrival puts the macro 60 ps ahead of the
 mean register at SS. Data from the registers then reach a macro input well
 after its clock, which covers most of the 50 ps hold, and the read data leave
-earlier. Hold repair after the trees adds 1,985 buffers, and only 2 of them
+earlier. Hold repair after the trees adds 1,651 buffers, and only 15 of them
 drive macro pins.
 
 The project's clock tree check holds the skew of each group of clock pins to
 5% of the core period (58.8 ps) and the latest arrival to 25% (294 ps), so
 that the 5% derates on the unshared part of a tree cost a path less than the
-35 ps setup uncertainty. On the final layout it reads:
+35 ps setup uncertainty. On the final layout of commit ed249aa it reads:
 
 ==========================  ==============  ==============  ==============
 figure                      ``clk``         ``cfg_clk``     macro clock
                             registers       registers       pins (``clk``)
 ==========================  ==============  ==============  ==============
-clock pins                  7,463           120             14
-arrival at SS (ps)          216.4 to 259.0  104.0 to 109.0  157.3 to 186.8
-mean arrival at SS (ps)     234.5           106.5           171.7
-skew at SS and FF (ps)      42.6 and 27.7   5.0 and 1.7     29.4 and 18.0
+clock pins                  7,468           120             14
+arrival at SS (ps)          225.6 to 257.6  106.7 to 111.1  163.1 to 202.2
+mean arrival at SS (ps)     241.4           108.6           181.2
+skew at SS and FF (ps)      32.0 and 20.9   4.3 and 2.5     39.2 and 26.7
 ==========================  ==============  ==============  ==============
 
-The macro clock pins therefore lead the mean ``clk`` register by 48 to 77 ps
-at SS. Sign-off reads 41.2 ps of clock skew, 15.2 ps of port skew, 228 ps of
-latency and 25.3 ps of clock slew, all within its limits.
+The macro clock pins therefore lead the mean ``clk`` register by 39 to 78 ps
+at SS. Sign-off reads 29.6 ps of clock skew, 8.4 ps of port skew, 234 ps of
+latency and 25.0 ps of clock slew, all within its limits.
 
 The two trees are not balanced against each other. The ``cfg_clk`` tree
 serves only 120 registers and is much shallower, so its registers see the
-clock 128 ps before the mean ``clk`` register at SS (75 ps at FF). Paths
+clock 133 ps before the mean ``clk`` register at SS (78 ps at FF). Paths
 between the two clocks are timed as one synchronous pair with this offset,
 and they meet setup and hold at sign-off in every corner and mode.
 
 Power grid
 ----------
 
-The chip feeds the block only on M7, at one VDD and one VSS feed point in
-every 40 um, the two nets 20 um apart. The grid carries the current from there
-through M6 and M5 to the M1 rails and to the macros' M4 supply pins. The
-technology LEF allows no M6 or M7 wire wider than 0.544 um, so a wide strap on
-those layers is a bundle of 0.544 um wires. Straps may take at most 30% of the
-M6 tracks and of the M7 tracks over the core.
+The chip feeds the block only on M7, at feed points every 40 um. The grid
+carries the current from there through M6 and M5 to the M1 rails and to the
+macros' M4 supply pins. The technology LEF allows no M6 or M7 wire wider than
+0.544 um, so a wide strap on those layers is a bundle of 0.544 um wires, and
+the chip's feed lands on every wire of a bundle. Straps may take at most 30%
+of the M6 tracks and of the M7 tracks over the core.
 
 =====  ==========================================================  ======
 layer  straps                                                      tracks
 =====  ==========================================================  ======
-M7     a bundle of eight 0.544 um wires, 5.0 um in all, for each    13.7%
-       net every 40 um
+M7     a bundle of four 0.544 um wires at a 1.28 um pitch for       15.4%
+       each net every 40 um, the VSS bundle beside the VDD
+       bundle, so both nets reach within 15 um of the die's
+       east and west edges
 M6     0.544 um, nine for each net in every 40 um, each net's       27.1%
        straps through its own feed points, the two nets
        interleaved; over the table banks a third of them stay
@@ -766,38 +776,38 @@ M1     rails, joined to M5 by via arrays three cuts wide
 
 The track shares are those of the project's strap check, which counts each
 strap with the spacing that wide metal demands on either side. The grid
-stage counts only the minimum spacing and reads M6 at 24.4%. Thinning M6 over
-the banks leaves tracks for the shared buses (finding R12), but a strap that
-crosses a bank's top or bottom edge stays whole, because cut pieces left
-non-rectangular metal against the macro grid's vias. A scan flop's SE pin has
-its V1 cut 36 nm from the rail edge, and under a rail's via array the two
-cuts would stand closer than the deck's 30 nm corner spacing. The layout
-takes such arrays out, keeping at least one on every rail piece, and mirrors
-the few flops beside the last array of a short rail instead.
+stage counts only the minimum spacing and reads M6 at 24.4% and M7 at 14.1%.
+Thinning M6 over the banks leaves tracks for the shared buses (finding R12),
+but a strap that crosses a bank's top or bottom edge stays whole, because cut
+pieces left non-rectangular metal against the macro grid's vias. A scan
+flop's SE pin has its V1 cut 36 nm from the rail edge, and under a rail's via
+array the two cuts would stand closer than the deck's 30 nm corner spacing.
+The routing stage takes such arrays out, keeping at least one on every rail
+piece, and mirrors the few flops beside the last array of a short rail
+instead. It does so before global routing and again after every repair that
+moves cells, and the ECO does the same.
 
 Static IR drop must stay within 3% on each rail. The ARL is one flat level,
 so that share is all its own. The grid was planned for the macro powers given
 here, 4 mW per ``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64`` and
 1.5 mW per ``fakeregfile_64x64``, 26.5 mW for the nine macros. Sign-off adds
-these figures to each macro's Liberty power and counts 59.7 mW for the nine.
-Each register file's two clock pins draw 4.6 mW on their own, and 33 mW of the
-total sits in the heap arm, which is fed only at the 40 um points.
+these figures to each macro's Liberty power and counts 59.7 mW for the nine,
+33 mW of it in the heap arm, and the grid meets 3% with that larger figure
+too.
 
 ====  ================  ==================================  ===============
 rail  sign-off drop     worst at                            grid estimate
 ====  ================  ==================================  ===============
-VDD   3.24% (22.7 mV)   heap arm, top row (189.8, 53.7) um  1.64%
-VSS   4.43% (31.0 mV)   heap level 10b (216.3, 36.0) um     1.94%
+VDD   2.33% (16.3 mV)   heap arm, top row (190.5, 53.2) um  1.64%
+VSS   2.18% (15.3 mV)   heap arm, top row (150.7, 52.4) um  1.67%
 ====  ================  ==================================  ===============
 
-The requirement is not met. Both rails exceed 3% at sign-off, which carries
-the static IR drop as an open item. The wide M5 straps, the M5 straps
-over the macros and the M6 straps through the feed points brought the drop
-down from 4.62% (VDD) and 7.55% (VSS), and the rest needs more feed points
-in the heap arm or a lower macro figure. The grid estimate in the table is the
-grid stage's own static estimate on the final grid, with 26.5 mW as the
-macros' whole power and the cell power spread evenly, and it does not stand
-in for sign-off.
+With the VSS bundle 20 um after the VDD bundle, VSS left the heap arm's last
+30 um, with level 10b, to M6 alone, and read 4.43% at sign-off. One source
+on a single wire of each bundle gave 3.09% on VDD. The grid estimate in the
+table is the grid stage's own static estimate, with 26.5 mW as the macros'
+whole power and the cell power spread evenly, and it does not stand in for
+sign-off.
 
 Stack
 -----

@@ -66,3 +66,21 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5459
+   * - `Cases of the second review <review-cases.rst>`_
+     - f9ee25a, 9bea4eb
+     - RTL, bench runs before and after the fixes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Sign-off of the revised RTL and grid <revised-signoff.rst>`_
+     - ed249aa
+     - routed, whole sign-off, PASS
+     - 58.0
+     - 0
+     - 5.3
+     - 0
+     - 0
+     - 5466
