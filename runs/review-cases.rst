@@ -108,3 +108,6 @@ Left as they are
 * The stall run still keeps ``gnt_ready`` low for more than 2^21 cycles,
   although the hold starts after about 519,000, so that a hold that released
   itself would be seen.
+* The bench's check that an offered event stays unchanged on the port until
+  its handshake skips the events that the bench's own QM withdraws when it
+  reports its members again after a reset or an INIT.

@@ -119,7 +119,7 @@ It runs the bench, coverage and mutants through the sign-off command, the
 four-state reset check, synthesis, the layout through placement and global route with
 the floorplan checks (each seen to fail on a bad input), the equivalence of
 the placed netlist with the RTL and the early sign-off of the placed layout,
-in about 8 minutes on 8 threads.
+in about 7 minutes on 8 threads.
 
 Other targets: `make synth`, `make place`, `make picture`, `make eqcheck`,
 `make bench` (all runs in the simulator), `make xcheck`,
