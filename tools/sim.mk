@@ -40,7 +40,7 @@ bench:
 SCAN_NETLIST ?= build/pnr/6_final.v
 SCAN_CHAINS ?= build/pnr/reports/chains.txt
 SCAN_OUT ?= build/checks/scan_shift
-# Poppy keeps helper threads of its own: one simulating thread takes about two
+# Poppy runs threads of its own besides the simulating one, which takes about two
 # cores, and ran the shift faster than two.
 SCAN_THREADS ?= 1
 
