@@ -77,3 +77,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_departure"
 max = 8.0
+
+# outline frozen at RTL freeze: the 3:2 box of the L, 221.94 x 147.96 um,
+# sized for 48% starting utilization of the L
+[[goal]]
+figure = "die_area_um2"
+min = 32838.0
+max = 32838.5
