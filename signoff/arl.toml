@@ -6,10 +6,14 @@ patience = 3
 # clk and cfg_clk come from one generator, cfg_clk divided by two and rising with clk
 related_clocks = [["clk", "cfg_clk"]]
 
+# build folder of the layout under judgement (-D build=FOLDER for a trial)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/arl.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+synth = "$build/synth/arl.v"
+def = "$build/pnr/6_final.def"
+gds = "$build/pnr/6_final.gds"
 
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
