@@ -20,7 +20,7 @@ EQ_RUN = $(EQ_OUT)/$(basename $(notdir $(EQ_NETLIST)))
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 3600
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_OUT)/$(TOP).v $(SYNTH_OUT)/$(TOP).sdc
 
@@ -40,8 +40,8 @@ $(SYNTH_OUT)/$(TOP).sdc: $(SYNTH_SDC)
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below.
-eqcheck: $(EQ_NETLIST)
-	@test -n "$(strip $(RTL_FILES))" || { echo "eqcheck: no RTL files" >&2; exit 1; }
+equivalence: $(EQ_NETLIST)
+	@test -n "$(strip $(RTL_FILES))" || { echo "equivalence: no RTL files" >&2; exit 1; }
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
