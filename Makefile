@@ -11,8 +11,8 @@ all: place
 include flow/flow.mk
 include tools/tools.mk
 include flow/layout.mk
--include tools/sim.mk
--include scripts/checks.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 # The whole sign-off of the final layout, then the project's own checks,
 # which are make targets named in OWN_CHECKS; both must pass.
@@ -46,7 +46,7 @@ ci-function:
 ci-layout:
 	$(MAKE) --no-print-directory platform synth place check-floorplan picture
 	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks test-chain-check
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/3_place.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/3_place.v
 	$(MAKE) --no-print-directory early
 
 clean:

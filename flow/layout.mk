@@ -4,7 +4,7 @@
 # stamp holds the checksums of its scripts, its settings, its netlist or the
 # previous stage's database, and is rewritten only when they differ.
 
--include tools/layout.mk
+include tools/layout.mk
 
 LAYOUT_TOOL ?= openroad -exit -no_init
 PICTURE_TOOL ?= openroad -exit -no_init -gui

@@ -121,7 +121,7 @@ the floorplan checks (each seen to fail on a bad input), the equivalence of
 the placed netlist with the RTL and the early sign-off of the placed layout,
 in about 7 minutes on 8 threads.
 
-Other targets: `make synth`, `make place`, `make picture`, `make eqcheck`,
+Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
 `make bench` (all runs in the simulator), `make xcheck`,
 `make signoff-function`. Results go to `build/`, which starts empty.
 
