@@ -197,6 +197,7 @@ module arl #(
     logic         event_merge;
     logic         event_class;
     logic [13:0]  event_length;
+    logic         event_after_grant;
     logic         merge_discard;
     logic         pending_valid;
     logic [31:0]  pending_entry;
@@ -229,6 +230,7 @@ module arl #(
         .event_merge      (event_merge),
         .event_class      (event_class),
         .event_length     (event_length),
+        .event_after_grant (event_after_grant),
         .merge_discard    (merge_discard),
         .pending_valid    (pending_valid),
         .pending_entry    (pending_entry),
@@ -290,6 +292,7 @@ module arl #(
         .event_merge      (event_merge),
         .event_class      (event_class),
         .event_length     (event_length),
+        .event_after_grant (event_after_grant),
         .merge_discard    (merge_discard),
         .pending_valid    (pending_valid),
         .pending_entry    (pending_entry),

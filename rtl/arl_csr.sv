@@ -275,7 +275,7 @@ module arl_csr (
     // row kept for the write-back
     logic        row_load;
     logic        row_clock;
-    logic [74:0] row_upper;
+    logic [81:0] row_upper;
     logic [21:0] row_tat;
 
     assign row_load = table_access & serve_write & (phase == 3'd5);
@@ -288,11 +288,11 @@ module arl_csr (
     );
 
     always_ff @(posedge row_clock) begin
-        row_upper <= table_read_data[120:46];
+        row_upper <= table_read_data[127:46];
         row_tat <= table_read_data[21:0];
     end
 
-    assign win_table_data = {7'd0, row_upper, win_config, row_tat};
+    assign win_table_data = {row_upper, win_config, row_tat};
 
     // window read data
     logic [31:0] window_data;
@@ -300,7 +300,7 @@ module arl_csr (
     always_comb begin
         case (serve_window)
             WINDOW_CONFIG: window_data = {8'd0, table_read_data[45:22]};
-            WINDOW_TAT: window_data = {table_read_data[120], 9'd0, table_read_data[21:0]};
+            WINDOW_TAT: window_data = {table_read_data[120], 2'd0, table_read_data[127:121], table_read_data[21:0]};
             WINDOW_VT_LL: window_data = {10'd0, table_read_data[67:46]};
             WINDOW_VT_BE: window_data = {10'd0, table_read_data[104:83]};
             default: window_data = {table_read_data[120:105], 1'b0, table_read_data[82:68]};

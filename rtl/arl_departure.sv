@@ -38,6 +38,7 @@ module arl_departure
     input  logic         event_merge,
     input  logic         event_class,
     input  logic [13:0]  event_length,
+    input  logic         event_after_grant,
     output logic         merge_discard,
     input  logic         pending_valid,
     input  logic [31:0]  pending_entry,
@@ -228,6 +229,7 @@ module arl_departure
     logic        vt_late;
     logic        ll_vt_behind;
     logic        be_vt_behind;
+    logic        tat_at_floor;
     logic [21:0] tat_offset;
     logic [21:0] vt_offset;
 
@@ -242,13 +244,20 @@ module arl_departure
         vt_late <= not_ahead(member_vt, floor_sample);
         ll_vt_behind <= ahead(floor_sample, row.ll_vt);
         be_vt_behind <= ahead(floor_sample, row.be_vt);
+        tat_at_floor <= (row.tat == floor_sample);
         tat_offset <= row.tat - now_sample;
         vt_offset <= member_vt - now_sample;
     end
 
     // C4: charges, saturation bases
+    // The TAT keeps seven fraction bits of its charges, so that short packets
+    // at a large tick still move it. The old fraction joins the product, whose
+    // integer part is then the charge. A late TAT restarts from the floor with
+    // no fraction.
+    logic [6:0]  base_fraction;
     logic [29:0] tat_product;
     logic [29:0] vt_product;
+    logic [6:0]  fraction_next;
     logic [19:0] tat_charge;
     logic [19:0] vt_charge;
     logic [21:0] tat_base;
@@ -256,10 +265,12 @@ module arl_departure
     logic [22:0] tat_delta;
     logic [22:0] vt_delta;
 
-    assign tat_product = 30'(tat_low) + {tat_high, 8'd0};
+    assign base_fraction = tat_late ? 7'd0 : row.tat_fraction;
+    assign tat_product = 30'(tat_low) + {tat_high, 8'd0} + 30'({base_fraction, 3'd0});
     assign vt_product = 30'(vt_low) + {vt_high, 8'd0};
 
     always_ff @(posedge clk) begin
+        fraction_next <= tat_product[9:3];
         tat_charge <= 20'(tat_product >> 10);
         vt_charge <= 20'(vt_product >> 10);
         tat_base <= tat_late ? floor_sample : row.tat;
@@ -284,18 +295,33 @@ module arl_departure
     assign vt_next = vt_clamp ? clamp_time : vt_base + 22'(vt_charge);
 
     // merged row
+    // An event that keeps a leaving head in the heap rejoins it as an
+    // insertion would, from now_s, or from floor_s after a grant.
     row_t merged;
     logic event_ll;
     logic event_be;
     logic event_backlog;
+    logic loop_backlog;
+    logic head_behind_now;
+    logic head_behind_floor;
+    logic rejoin;
+    logic rejoin_now;
+    logic rejoin_floor;
 
     assign event_ll = event_applied & ~event_class;
     assign event_be = event_applied & event_class;
     assign event_backlog = (event_length != 14'd0);
+    assign loop_backlog = (row.ll_backlogged & ~(depart & ~member_class)) | (row.be_backlogged & ~(depart & member_class));
+    assign rejoin = event_applied & event_backlog & ~loop_backlog;
+    // Both tests reuse the stage registers. The second is exact while the TAT
+    // lies within the quarter window of now, as every key does.
+    assign head_behind_now = tat_offset[21] & (tat_offset[20:0] != 21'd0);
+    assign head_behind_floor = tat_late & ~tat_at_floor;
+    assign rejoin_now = rejoin & ~event_after_grant & (depart ? tat_reach[22] : head_behind_now);
+    assign rejoin_floor = rejoin & event_after_grant & ~depart & head_behind_floor;
 
     always_comb begin
         merged = row;
-        merged.spare = '0;
         if (ll_vt_behind) begin
             merged.ll_vt = floor_sample;
         end
@@ -304,6 +330,15 @@ module arl_departure
         end
         if (depart) begin
             merged.tat = tat_next;
+            merged.tat_fraction = tat_clamp ? 7'd0 : fraction_next;
+        end
+        if (rejoin_now) begin
+            merged.tat = now_sample;
+            merged.tat_fraction = '0;
+        end
+        if (rejoin_floor) begin
+            merged.tat = floor_sample;
+            merged.tat_fraction = '0;
         end
         if (depart & ~member_class) begin
             merged.ll_vt = vt_next;
@@ -332,11 +367,13 @@ module arl_departure
     assign table_write_data = merged;
 
     logic        stay;
+    logic        key_moved;
     logic [21:0] departed_key;
 
     always_ff @(posedge clk) begin
         stay <= merged.in_heap;
-        departed_key <= tat_next;
+        key_moved <= depart | rejoin_now | rejoin_floor;
+        departed_key <= merged.tat;
     end
 
     // C6: grant, new entry against the pending insertion and the tree root
@@ -351,7 +388,7 @@ module arl_departure
     logic        take_root_now;
 
     assign current_valid = head_valid & (~active | stay);
-    assign current_entry = {depart ? departed_key : head_key, head_aggregate};
+    assign current_entry = {key_moved ? departed_key : head_key, head_aggregate};
     assign grant_push = phase6 & depart;
     assign grant_member = {head_aggregate, member_class};
 

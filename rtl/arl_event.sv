@@ -32,6 +32,7 @@ module arl_event
     output logic         event_merge,
     output logic         event_class,
     output logic [13:0]  event_length,
+    output logic         event_after_grant,
     input  logic         merge_discard,
     output logic         pending_valid,
     output logic [31:0]  pending_entry,
@@ -236,7 +237,6 @@ module arl_event
     logic        event_rewrite;
     logic        event_stale;
     logic [10:0] event_member;
-    logic        event_after_grant;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -271,15 +271,16 @@ module arl_event
     row_t        updated;
     logic        insert;
     logic [21:0] start_base;
+    logic        start_late;
     logic [21:0] start_time;
 
     assign row = table_read_data;
     assign start_base = event_after_grant ? floor_sample : now_sample;
-    assign start_time = not_ahead(row.tat, start_base) ? start_base : row.tat;
+    assign start_late = ahead(start_base, row.tat);
+    assign start_time = start_late ? start_base : row.tat;
 
     always_comb begin
         updated = row;
-        updated.spare = '0;
         if (event_class) begin
             updated.be_length = event_length;
             updated.be_backlogged = (event_length != 14'd0);
@@ -291,6 +292,9 @@ module arl_event
         if (insert) begin
             updated.in_heap = 1'b1;
             updated.tat = start_time;
+            if (start_late) begin
+                updated.tat_fraction = '0;
+            end
         end
     end
 

@@ -159,7 +159,6 @@ module arl_init
 
     always_comb begin
         scrubbed = row;
-        scrubbed.spare = '0;
         if (ahead(floor_sample, row.ll_vt)) begin
             scrubbed.ll_vt = floor_sample;
         end
@@ -168,6 +167,7 @@ module arl_init
         end
         if (~row.in_heap & ahead(floor_sample, row.tat)) begin
             scrubbed.tat = floor_sample;
+            scrubbed.tat_fraction = '0;
         end
     end
 

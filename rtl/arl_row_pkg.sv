@@ -2,7 +2,7 @@
 package arl_row_pkg;
 
     typedef struct packed {
-        logic [6:0]  spare;
+        logic [6:0]  tat_fraction;
         logic        in_heap;
         logic        be_backlogged;
         logic [13:0] be_length;
