@@ -16,7 +16,7 @@ CHECK_PARASITICS ?= extract
 KIT_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-OWN_CHECKS := check-utilization check-straps check-vt check-gds-layers check-clock-tree check-scan-shift
+OWN_CHECKS := check-utilization check-straps check-vt check-gds-layers check-clock-tree check-scan-shift check-port-logic
 OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS))
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_CHECK_TESTS)
@@ -71,6 +71,17 @@ check-clock-tree:
 	$(call need_platform,clock_tree)
 	python3 scripts/check_clock_tree.py $(CHECK_DEF) --out $(CHECKS_OUT)/clock_tree \
 		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--parasitics $(CHECK_PARASITICS))
+
+# Handshake inputs may steer their channel's handshake logic; the clocks,
+# scan_en and the gated scan_out are outside the rule (the specification,
+# section Port logic).
+PORT_HANDSHAKE ?= evt_valid gnt_ready s_axi_*valid s_axi_*ready
+PORT_FREE ?= clk cfg_clk scan_en scan_out
+
+check-port-logic:
+	$(call need_platform,port_logic)
+	python3 scripts/check_port_logic.py $(CHECK_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--handshake $(foreach port,$(PORT_HANDSHAKE),'$(port)') --free $(PORT_FREE)
 
 # The simulator's own target runs the shift (tools/sim.mk).
 check-scan-shift:
@@ -129,3 +140,9 @@ test-check-scan-shift:
 	$(call run_bad,check-scan-shift,$(CHECK_TESTS)/stuck_scan_enable.log,CHECK_NETLIST=$(CHECK_TESTS)/stuck_scan_enable.v \
 		CHECKS_OUT=$(CHECK_TESTS))
 	$(call expect_failure,scan_shift,$(CHECK_TESTS)/stuck_scan_enable.log,chain 3 .* gives the pattern back nowhere)
+
+# scan_out without its exemption: the AND gate with scan_en stands before it
+test-check-port-logic:
+	@mkdir -p $(CHECK_TESTS)
+	$(call run_bad,check-port-logic,$(CHECK_TESTS)/port_logic.log,PORT_FREE='clk cfg_clk scan_en')
+	$(call expect_failure,port_logic,$(CHECK_TESTS)/port_logic.log,scan_out out 1)
