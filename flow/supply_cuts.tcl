@@ -149,12 +149,17 @@ proc clear_supply_cuts {stage} {
             continue
         }
         # The last array of a short rail stays; its flops are mirrored instead,
-        # which moves their edge cuts along the row without moving the cell.
+        # which moves their edge cuts along the row. A new orientation keeps
+        # the origin and would shift the cell by its width, so the location is
+        # set again.
         foreach inst [lsort -unique [dict get $removed_vias $box]] {
             set orient [$inst getOrient]
+            lassign [$inst getLocation] x y
             $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+            $inst setLocation $x $y
             if {[conflicts_at $inst]} {
                 $inst setOrient $orient
+                $inst setLocation $x $y
                 incr kept_conflicts
             } else {
                 lappend mirrored_flops $inst
