@@ -241,3 +241,16 @@ $(LAYOUT_OUT)/early/report.json: $(LAYOUT_STAMPS)/early.sum
 	tail -3 $(LAYOUT_LOGS)/early.log
 
 layout-force:
+
+# worst paths of the final layout for the run record, each corner in a session of its own
+PATHS_SPEF_DIR ?= build/signoff/arl/parasitics
+.PHONY: worst-paths
+worst-paths: $(LAYOUT_OUT)/6_final.def
+	@mkdir -p $(LAYOUT_LOGS)
+	for corner in slow fast; do \
+		name=$$([ $$corner = slow ] && echo SS || echo FF); \
+		spef=$(PATHS_SPEF_DIR)/$$name.spef; [ -f $$spef ] || spef=$(LAYOUT_OUT)/6_final.spef; \
+		PATHS_CORNER=$$corner PATHS_SPEF=$$spef $(LAYOUT_TOOL) flow/worst_paths.tcl > $(LAYOUT_LOGS)/worst_paths_$$corner.log 2>&1 || \
+			{ grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/worst_paths_$$corner.log | tail -5; exit 1; }; \
+		grep '^worst_paths:' $(LAYOUT_LOGS)/worst_paths_$$corner.log; \
+	done
