@@ -1,4 +1,4 @@
-# Clock trees, macro clocks on the register tree, port registers at the mean, repair at both corners
+# Clock trees, macro clocks on the register tree, port registers at the mean, the clocks balanced, repair at both corners
 
 source flow/util.tcl
 
@@ -277,6 +277,68 @@ for {set round 0} {$round < $cts(port_rounds)} {incr round} {
     estimate_parasitics -placement
 }
 
+# clock balance
+# Every other clock's tree gets delay buffers between its port and its root
+# buffer, one at a time, while the delay that the last one added, taken again,
+# would bring its mean register arrival closer to its aim, cts(balance_aim)
+# ahead of the reference clock, at the worse of the two corners. The buffers
+# are kept from later repairs.
+proc arrival_gaps {reference_means clock} {
+    global cts
+    lmap corner {slow fast} {
+        expr {[dict get $reference_means $corner] - [mean_clock_arrival $clock $corner] - [dict get $cts(balance_aim) $corner]}
+    }
+}
+
+proc worst_gap {gaps} {
+    tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+
+set reference_means [dict create]
+foreach corner {slow fast} {
+    dict set reference_means $corner [mean_clock_arrival $cts(balance_reference) $corner]
+}
+set balance_buffers [dict create]
+set balance_lines {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name eq $cts(balance_reference)} continue
+    set port [lindex [get_property $clock sources] 0]
+    if {$port eq "" || [$block findBTerm [get_full_name $port]] eq "NULL"} {
+        fail "clock $name has no port to balance its tree from"
+    }
+    set root_net [[$block findBTerm [get_full_name $port]] getNet]
+    set gaps [arrival_gaps $reference_means $name]
+    set before $gaps
+    set steps {}
+    dict set balance_buffers $name {}
+    while {[llength [dict get $balance_buffers $name]] < $cts(balance_max_buffers)} {
+        if {[llength $steps]} {
+            set next [lmap gap $gaps step $steps { expr {$gap - $step} }]
+            if {[worst_gap $next] >= [worst_gap $gaps]} break
+        } elseif {[tcl::mathfunc::min {*}$gaps] <= 0} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $cts(balance_buffer) -net [$root_net getName] \
+            -buffer_name ${name}_balance -net_name ${name}_balance]
+        set_dont_touch $buffer
+        dict lappend balance_buffers $name $buffer
+        estimate_parasitics -placement
+        set last $gaps
+        set gaps [arrival_gaps $reference_means $name]
+        set steps [lmap gap $gaps previous $last { expr {$previous - $gap} }]
+    }
+    set ahead [lmap gap $gaps corner {slow fast} { expr {$gap + [dict get $cts(balance_aim) $corner]} }]
+    set was [lmap gap $before corner {slow fast} { expr {$gap + [dict get $cts(balance_aim) $corner]} }]
+    lappend balance_lines [format "clock balance: %s has %d %s at its root; its mean arrival is %.1f ps at SS and %.1f ps at FF ahead of %s (%.1f and %.1f before)" \
+        $name [llength [dict get $balance_buffers $name]] $cts(balance_buffer) {*}$ahead $cts(balance_reference) {*}$was]
+    if {[worst_gap $gaps] > $cts(balance_limit)} {
+        fail [lindex $balance_lines end]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # constraints behind the tree
 # Port delays now count from the register nearest the mean arrival.
 read_flow_constraints $run(func_sdc)
@@ -348,6 +410,9 @@ foreach clock {clk cfg_clk} {
             [mean_clock_arrival $clock $corner] $low $high]
     }
 }
+foreach line $balance_lines {
+    puts $report $line
+}
 dict for {inst macro_pins} $macro_clock_pins {
     set pin [get_pins [[lindex $macro_pins 0] getName]]
     puts $report [format "macro %-40s clock %.1f ps slow, %.1f ps fast" [$inst getName] \
@@ -368,3 +433,6 @@ puts $report [format "port registers: %d, worst %.1f ps from the mean, %d over %
 close $report
 puts "cts: [join [timing_summary max slow] {; }]"
 puts "cts: hold buffers $hold_buffers, $at_macros at macro pins"
+foreach line $balance_lines {
+    puts "cts: $line"
+}

@@ -43,7 +43,25 @@ estimate_parasitics -global_routing
 set global_before [timing_summary max slow]
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
+set after_setup [dict create]
+foreach inst [$block getInsts] {
+    dict set after_setup [$inst getName] 1
+}
 repair_timing -hold -hold_margin $route(hold_margin) {*}[tool_options repair_hold]
+set hold_buffers 0
+set at_macros 0
+foreach inst [$block getInsts] {
+    if {[dict exists $after_setup [$inst getName]]} continue
+    incr hold_buffers
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    foreach sink [[$output getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            incr at_macros
+            break
+        }
+    }
+}
 global_route -start_incremental
 detailed_placement
 # The repair moved cells, which can bring flops beside supply arrays again.
@@ -98,6 +116,7 @@ set report [open $run(reports)/5_route.rpt w]
 puts $report "# routed design"
 puts $report "supply V1 arrays taken out beside flop pins: $removed_arrays; flops mirrored beside the last array of a rail: $mirrored_flops; conflicts left: $kept_conflicts"
 puts $report "global route: overflow $overflow"
+puts $report "hold buffers on global routes: $hold_buffers, $at_macros of them drive macro pins"
 puts $report "on global routes, before repair:"
 foreach line $global_before {
     puts $report "  $line"
@@ -112,6 +131,11 @@ foreach corner {slow fast} {
         puts $report "  $line"
     }
 }
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $report [format "  %-8s mean register arrival %.1f ps at SS, %.1f ps at FF" $name \
+        [mean_clock_arrival $name slow] [mean_clock_arrival $name fast]]
+}
 puts $report "router violations: $violations, and $notch_markers markers of notch pins against the outside of the L"
 puts $report "antenna nets: $antenna_nets"
 puts $report "cells: [cell_count]"
@@ -121,6 +145,7 @@ close $report
 report_checks -path_delay max -group_path_count 20 -scene slow -fields {slew cap fanout} \
     -format full_clock_expanded > $run(reports)/5_route.paths.rpt
 puts "route: overflow $overflow, router violations $violations (notch pin markers $notch_markers), antenna nets $antenna_nets"
+puts "route: hold buffers $hold_buffers, $at_macros at macro pins"
 puts "route: [join [timing_summary max slow] {; }]"
 
 if {$violations > 0} {

@@ -132,8 +132,23 @@ set cts(port_window) 25
 set cts(port_skip) scan_*
 set cts(port_rounds) 4
 set cts(delay_buffer) BUFx2_ASAP7_75t_L
+# cfg_clk is timed with clk as one synchronous pair, so its tree gets delay
+# buffers at the root until its mean register arrival is as close to clk's as
+# whole buffers allow at both corners; the clock tree check holds the two
+# within cts(balance_limit). Placement estimates read the clk tree's mean 11
+# to 16 ps later at SS, and 7 to 10 ps at FF, than extraction of the routed
+# layout does, and the short cfg_clk tree only 2 or 3 ps later, so cfg_clk
+# is aimed cts(balance_aim) ahead of clk as estimated here.
+set cts(balance_reference) clk
+set cts(balance_buffer) BUFx2_ASAP7_75t_L
+set cts(balance_aim) {slow 12 fast 8}
+set cts(balance_limit) 25
+set cts(balance_max_buffers) 16
 set cts(setup_margin) 20
-set cts(hold_margin) 5
+# Sign-off must read at least 10 ps of hold at FF, and the chip's flat
+# timing reads a block's hold a few ps worse, so the repair keeps 15 ps. The
+# scan chains' QN to SI hops are most of the ends that need it.
+set cts(hold_margin) 15
 
 # route
 # Global-route capacity kept back for detailed routing, by layer; M2 keeps
@@ -146,16 +161,17 @@ set route(pin_column_out) 0.024
 set route(pin_column_in) 0.096
 set route(v1_guard) 0.030
 set route(setup_margin) 10
-set route(hold_margin) 5
+set route(hold_margin) 15
 set route(setup_miss_limit) 30
 set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
 # Sign-off's parasitics are read when they were extracted from the routed
-# layout itself; repair starts below the floors.
-set eco(parasitics) build/signoff/arl/parasitics
+# layout itself; repair starts below the floors. The hold floor is sign-off's
+# 10 ps, so a layout that reads less there is mended here.
+set eco(parasitics) [from_environment ECO_PARASITICS build/signoff/arl/parasitics]
 set eco(spef_corners) {slow SS fast FF}
 set eco(setup_floor) 0
-set eco(hold_floor) 0
+set eco(hold_floor) 10
 set eco(setup_margin) 10
-set eco(hold_margin) 5
+set eco(hold_margin) 15

@@ -9,6 +9,10 @@ distance from the mean that the sign-off allows a port register, here taken
 end to end over all of them. Insertion (the latest arrival) is held to 25%,
 294 ps, so that the 5% early and late derates on the unshared part of the tree
 cost a path at most about 29 ps, less than the 35 ps setup uncertainty.
+
+The two clocks are timed as one synchronous pair, so the mean register arrival
+of the second is held within 25 ps of the first's at both corners (the layout
+delays the shallower tree at its root to meet that).
 """
 import argparse
 import os
@@ -26,6 +30,7 @@ parser.add_argument("--clocks", nargs="+", default=["clk", "cfg_clk"])
 parser.add_argument("--period", type=float, default=1176.47, help="core clock period, ps")
 parser.add_argument("--skew-share", type=float, default=5.0, help="percent of the period")
 parser.add_argument("--insertion-share", type=float, default=25.0, help="percent of the period")
+parser.add_argument("--balance", type=float, default=25.0, help="ps between the clocks' mean register arrivals")
 arguments = parser.parse_args()
 
 
@@ -69,11 +74,11 @@ for corner, (process, table) in runs.items():
 
 skew_limit = arguments.period * arguments.skew_share / 100
 insertion_limit = arguments.period * arguments.insertion_share / 100
-print(f"clock tree: limits skew {skew_limit:.1f} ps, insertion {insertion_limit:.1f} ps; "
-      f"parasitics {source.get('slow', '?')}")
+print(f"clock tree: limits skew {skew_limit:.1f} ps, insertion {insertion_limit:.1f} ps, "
+      f"balance {arguments.balance:.1f} ps; parasitics {source.get('slow', '?')}")
 print(f"{'corner':6} {'clock':8} {'sinks':9} {'count':>5} {'earliest':>9} {'mean':>7} {'latest':>7} {'skew':>6}  latest pin")
 faults = []
-worst = {"skew": (0.0, ""), "insertion": (0.0, "")}
+worst = {"skew": (0.0, ""), "insertion": (0.0, ""), "balance": (0.0, "")}
 for corner in corners:
     for clock in arguments.clocks:
         if (corner, clock, "register") not in arrivals:
@@ -96,13 +101,22 @@ for corner in corners:
                 faults.append(f"skew {skew:.1f} ps at the {where}")
             if latest[0] > insertion_limit:
                 faults.append(f"insertion {latest[0]:.1f} ps at the {where}")
-    # The two clocks are timed as one synchronous pair, so their offset is shown too.
+    # balance of the pair
     if all((corner, clock, "register") in arrivals for clock in arguments.clocks[:2]) and len(arguments.clocks) > 1:
-        offsets = [mean(v for v, _ in arrivals[(corner, clock, "register")]) for clock in arguments.clocks[:2]]
-        print(f"{corner:6} mean arrival {arguments.clocks[1]} less {arguments.clocks[0]}: {offsets[1] - offsets[0]:.1f} ps")
+        means = [mean(v for v, _ in arrivals[(corner, clock, "register")]) for clock in arguments.clocks[:2]]
+        offset = means[1] - means[0]
+        print(f"{corner:6} mean arrival {arguments.clocks[1]} less {arguments.clocks[0]}: {offset:.1f} ps")
+        if abs(offset) > abs(worst["balance"][0]):
+            worst["balance"] = (offset, corner)
+        if abs(offset) > arguments.balance:
+            faults.append(f"{arguments.clocks[1]} registers {offset:.1f} ps from the {arguments.clocks[0]} registers "
+                          f"at the {corner} corner")
 
 figure = (f"worst skew {worst['skew'][0]:.1f} ps ({worst['skew'][1]}, limit {skew_limit:.1f}), "
           f"worst insertion {worst['insertion'][0]:.1f} ps ({worst['insertion'][1]}, limit {insertion_limit:.1f})")
+if len(arguments.clocks) > 1:
+    figure += (f", worst balance {worst['balance'][0]:.1f} ps ({arguments.clocks[1]} less {arguments.clocks[0]} "
+               f"{worst['balance'][1]}, limit {arguments.balance:.1f})")
 if faults:
     verdict(False, f"{'; '.join(faults[:4])}{' and more' if len(faults) > 4 else ''}; {figure}")
 verdict(True, figure)
