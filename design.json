@@ -57,15 +57,15 @@
       "tb"
     ],
     "data": [],
-    "seconds": 34,
+    "seconds": 134,
     "plusargs": [
       "+test=heap +seed=1",
-      "+test=member +seed=2",
-      "+test=offsets +seed=3",
+      "+test=member,tick_fraction +seed=2,16",
+      "+test=offsets,void_grant,merge_key +seed=3,17,18",
       "+test=axi +seed=4",
       "+test=resets +seed=5",
-      "+test=empty +seed=6",
-      "+test=delivery +seed=7",
+      "+test=empty,lateness_ll +seed=6,19",
+      "+test=delivery,delivery_bound +seed=7,20",
       "+test=wrap +seed=8",
       "+test=stall +seed=9",
       "+test=workload +seed=10",

@@ -41,7 +41,7 @@ module arl_model (
   localparam bit [1:0] SLVERR = 2'd2;
 
   typedef struct packed {
-    bit [6:0]  zero;
+    bit [6:0]  tat_fraction;
     bit        in_heap;
     bit        be_backlogged;
     bit [13:0] be_length;
@@ -85,6 +85,31 @@ module arl_model (
     bit [29:0] product;
     product = 30'(length) * 30'(increment);
     return product[29:10];
+  endfunction
+
+  // TAT charge with its fraction in 1/128 tick. The product's bits [9:3] add to the base's fraction and the carry
+  // adds a tick. A late TAT starts from the floor with fraction 0, and a saturated one ends with fraction 0, which
+  // cannot happen at a departure, since the TAT is due then and the largest charge stays below the limit.
+  function automatic bit [28:0] charge_tat(input bit [21:0] tat, input bit [6:0] fraction, input bit [13:0] length,
+                                           input bit [15:0] increment, input bit [21:0] now_s,
+                                           input bit [21:0] floor_s);
+    bit [29:0] product;
+    bit [21:0] base;
+    bit [6:0]  base_fraction;
+    bit [7:0]  sum;
+    bit [19:0] charge;
+    bit signed [21:0] lead;
+    int reach;
+    product = 30'(length) * 30'(increment);
+    base = ahead(tat, floor_s) ? tat : floor_s;
+    base_fraction = ahead(tat, floor_s) ? fraction : 7'd0;
+    sum = {1'b0, base_fraction} + {1'b0, product[9:3]};
+    charge = product[29:10] + 20'(sum[7]);
+    lead = base - now_s;
+    reach = int'(lead) + int'({12'd0, charge});
+    if (reach > 32'sd1048575)
+      return {7'd0, now_s + 22'h0FFFFF};
+    return {sum[6:0], now_s + 22'(reach)};
   endfunction
 
   // The testbench drives the inputs of a cycle at its falling edge, right after this model steps. So at each
@@ -149,6 +174,7 @@ module arl_model (
   bit [13:0] buffer_length [2];
   bit        buffer_after_grant [2];
   bit        buffer_stale [2];
+  int        buffer_tag [2];
   int        buffer_count = 0;
   bit        offer_stale = 0;
   longint    held_cycles = 0;
@@ -181,10 +207,13 @@ module arl_model (
   bit        loop_class = 0;
   row_t      loop_row;
   bit [21:0] new_tat = 0, new_vt = 0;
+  bit [6:0]  new_fraction = 0;
+  bit [21:0] loop_key = 0;
   bit        event_taken = 0, event_discarded = 0, event_merged = 0;
   bit [10:0] event_member_s = 0;
   bit [13:0] event_length_s = 0;
   bit        event_after_grant_s = 0;
+  int        event_tag_s = 0;
   bit        pending_valid = 0;
   bit [21:0] pending_key = 0;
   int        pending_aggregate = 0;
@@ -247,6 +276,17 @@ module arl_model (
   longint    choice_count [4];
   bit        last_push = 0;
   bit [10:0] last_push_member = 0;
+  longint    removal_merges = 0, removal_merges_raised = 0;
+
+  // The testbench numbers its packets and puts the number of the head on the port into offer_tag. The model
+  // keeps the number of the event that last set each member's length, so a grant names the packet it charged.
+  int        offer_tag = 0;
+  int        in_evt_tag = 0;
+  int        member_tag [2048];
+  int        push_tag = 0;
+  bit [13:0] push_length = 0;
+  int        last_push_tag = 0;
+  bit [13:0] last_push_length = 0;
   bit [19:0] last_charge = 0;
 
   task automatic model_error(input string text);
@@ -267,7 +307,10 @@ module arl_model (
     end
     for (int i = 0; i < 4; i++)
       fifo[i] = 0;
+    for (int m = 0; m < 2048; m++)
+      member_tag[m] = 0;
     for (int i = 0; i < 2; i++) begin
+      buffer_tag[i] = 0;
       buffer_member[i] = 0;
       buffer_length[i] = 0;
       buffer_after_grant[i] = 0;
@@ -411,7 +454,7 @@ module arl_model (
   function automatic bit [31:0] window_data(input bit [15:0] addr, input row_t r);
     case (addr[15:12])
       4'h1: return {8'd0, r.be_shift, r.ll_shift, r.increment};
-      4'h2: return {r.in_heap, 9'd0, r.tat};
+      4'h2: return {r.in_heap, 2'd0, r.tat_fraction, r.tat};
       4'h3: return {10'd0, r.ll_vt};
       4'h4: return {10'd0, r.be_vt};
       default: return {r.in_heap, r.be_backlogged, r.be_length, 1'b0, r.ll_backlogged, r.ll_length};
@@ -650,7 +693,8 @@ module arl_model (
         scaled = wide[15:0];
         charge_t = charge_of(length_of(r, loop_class), r.increment);
         charge_v = charge_of(length_of(r, loop_class), scaled);
-        new_tat = saturate(r.tat, charge_t, now_s, floor_s);
+        {new_fraction, new_tat} = charge_tat(r.tat, r.tat_fraction, length_of(r, loop_class), r.increment, now_s,
+                                             floor_s);
         new_vt = saturate(vt_of(r, loop_class), charge_v, now_s, floor_s);
         last_charge = charge_t;
         if (new_vt == now_s + 22'h0FFFFF || new_tat == now_s + 22'h0FFFFF)
@@ -675,6 +719,7 @@ module arl_model (
       event_member_s = buffer_member[0];
       event_length_s = buffer_length[0];
       event_after_grant_s = buffer_after_grant[0];
+      event_tag_s = buffer_tag[0];
       event_discarded = buffer_stale[0];
       if (event_discarded) begin
         discards_count++;
@@ -707,12 +752,15 @@ module arl_model (
       // the head that follows a grant keeps the lateness allowance
       base = event_after_grant_s ? floor_s : now_s;
       r.in_heap = 1;
-      if (!ahead(r.tat, base))
+      if (ahead(base, r.tat)) begin
         r.tat = base;
+        r.tat_fraction = 0;
+      end
       pending_valid = 1;
       pending_key = r.tat;
       pending_aggregate = b;
     end
+    member_tag[event_member_s] = event_tag_s;
     if (!table_row[b].in_heap && in_set[b])
       model_error($sformatf("aggregate %0d in the heap with in-heap clear", b));
     row_write(b, r);
@@ -745,7 +793,7 @@ module arl_model (
       r.ll_backlogged = 0;
       r.be_backlogged = 0;
       r.in_heap = 0;
-      r.zero = 0;
+      r.tat_fraction = 0;
       if (init_clears) begin
         r.increment = 0;
         r.ll_shift = 0;
@@ -775,6 +823,7 @@ module arl_model (
       end
       if (!r.in_heap && ahead(floor_s, r.tat)) begin
         r.tat = floor_s;
+        r.tat_fraction = 0;
         changed = 1;
       end
       if (changed && row_known[scrub_index])
@@ -793,12 +842,45 @@ module arl_model (
     if (!loop_active)
       return;
     m = loop_row;
+    loop_key = head_key;
+    if (loop_depart) begin
+      m.tat = new_tat;
+      m.tat_fraction = new_fraction;
+      loop_key = new_tat;
+      if (loop_class) begin
+        m.be_vt = new_vt;
+        m.be_backlogged = 0;
+      end else begin
+        m.ll_vt = new_vt;
+        m.ll_backlogged = 0;
+      end
+      push = 1;
+      push_member = {10'(loop_aggregate), loop_class};
+      push_tag = member_tag[push_member];
+      push_length = length_of(loop_row, loop_class);
+    end
+
+    // An event that lands in the removal slot keeps the aggregate in the heap, keyed as an insertion would key it.
     if (event_merged) begin
       if (loop_depart && event_member_s[0] == loop_class) begin
         discards_count++;
         events_discarded++;
       end else begin
+        bit removal;
+        removal = !m.ll_backlogged && !m.be_backlogged;
         m = set_member(m, event_member_s[0], event_length_s);
+        member_tag[event_member_s] = event_tag_s;
+        if (removal && event_length_s != 0) begin
+          bit [21:0] base;
+          base = event_after_grant_s ? floor_s : now_s;
+          removal_merges++;
+          if (ahead(base, m.tat)) begin
+            m.tat = base;
+            m.tat_fraction = 0;
+            removal_merges_raised++;
+          end
+          loop_key = m.tat;
+        end
       end
     end
     if (window_active && txn_write[window_txn] && window_aggregate == loop_aggregate) begin
@@ -809,18 +891,6 @@ module arl_model (
       m.be_shift = txn_wdata[window_txn][23:20];
       config_written(window_txn);
       answer(window_txn, OKAY, 0, 0);
-    end
-    if (loop_depart) begin
-      m.tat = new_tat;
-      if (loop_class) begin
-        m.be_vt = new_vt;
-        m.be_backlogged = 0;
-      end else begin
-        m.ll_vt = new_vt;
-        m.ll_backlogged = 0;
-      end
-      push = 1;
-      push_member = {10'(loop_aggregate), loop_class};
     end
     // the write-back floors every member VT that it does not charge, as the scrubber would
     if (!(loop_depart && loop_class == 0) && ahead(floor_s, m.ll_vt))
@@ -864,7 +934,7 @@ module arl_model (
       if (loop_stay) begin
         cur_valid = 1;
         cur_aggregate = loop_aggregate;
-        cur_key = loop_depart ? new_tat : head_key;
+        cur_key = loop_key;
       end
     end else if (head_valid) begin
       cur_valid = 1;
@@ -873,7 +943,7 @@ module arl_model (
     end
 
     // nothing moves, so the head and tree stay as they are
-    if (!pending_valid && (!loop_active || (loop_stay && !loop_depart))) begin
+    if (!pending_valid && (!loop_active || (loop_stay && !loop_depart && loop_key == head_key))) begin
       kind_pairs[last_kind][0]++;
       last_kind = 0;
       return;
@@ -891,8 +961,8 @@ module arl_model (
     if (loop_active) begin
       if (!loop_stay)
         set_remove(loop_aggregate);
-      else if (loop_depart)
-        set_key[loop_aggregate] = new_tat;
+      else
+        set_key[loop_aggregate] = loop_key;
     end
     if (pending_valid) begin
       if (pending_valid && cur_valid && pending_aggregate == cur_aggregate)
@@ -981,6 +1051,7 @@ module arl_model (
       buffer_length[0] = buffer_length[1];
       buffer_after_grant[0] = buffer_after_grant[1];
       buffer_stale[0] = buffer_stale[1];
+      buffer_tag[0] = buffer_tag[1];
       buffer_count--;
     end
 
@@ -995,6 +1066,7 @@ module arl_model (
         buffer_length[buffer_count] = in_evt_length;
         buffer_after_grant[buffer_count] = in_evt_after_grant;
         buffer_stale[buffer_count] = offer_stale;
+        buffer_tag[buffer_count] = in_evt_tag;
         buffer_count++;
       end
       events_count++;
@@ -1021,6 +1093,8 @@ module arl_model (
     end
     last_push = push;
     last_push_member = push_member;
+    last_push_tag = push_tag;
+    last_push_length = push_length;
     if (push) begin
       fifo[fifo_count] = push_member;
       fifo_count++;
@@ -1354,6 +1428,7 @@ module arl_model (
       in_evt_member = evt_member;
       in_evt_length = evt_length;
       in_evt_after_grant = evt_after_grant === 1'b1;
+      in_evt_tag = offer_tag;
       in_gnt_ready = gnt_ready === 1'b1;
       in_rst_n = rst_n === 1'b1;
       in_cfg_rst_n = cfg_rst_n === 1'b1;

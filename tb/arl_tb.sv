@@ -180,12 +180,15 @@ module arl_tb;
 
   int        q_count [MEMBERS];
   bit [13:0] q_head [MEMBERS];
+  int        q_head_tag [MEMBERS];
+  int        packet_tag = 0;
   bit [13:0] q_fixed [MEMBERS];
   longint    q_taken [MEMBERS];
   longint    qm_backlog = 0;
   bit [10:0] ring_member [RING];
   bit [13:0] ring_length [RING];
   bit        ring_after_grant [RING];
+  int        ring_tag [RING];
   longint    ring_time [RING];
   int        ring_head = 0;
   int        ring_count = 0;
@@ -223,12 +226,26 @@ module arl_tb;
   longint    pushes_seen = 0;
   bit [10:0] recent_push_member = 0;
   longint    push_cycles [65536];
+  bit [10:0] push_members [65536];
   longint    push_ll [AGGS];
   longint    push_be [AGGS];
   longint    taken_of [MEMBERS];
 
+  // Every event of an aggregate carries evt_after_grant once the aggregate has held a packet since the handshake
+  // of its last grant.
+  bit        aggregate_held [AGGS];
+
+  // the packet and length that the ARL charged for each member's grant, as the model names them, and the bytes
+  // charged and sent
+  int        charged_tag [MEMBERS];
+  bit [13:0] charged_length [MEMBERS];
+  longint    charged_bytes [AGGS];
+  longint    sent_bytes [AGGS];
+  longint    length_errors = 0;
+
   // grant handshakes of one member in order, and of every aggregate within a window
   int        watch_member = -1;
+  bit        watch_both = 0;
   int        watch_count = 0;
   longint    watch_cycles [4096];
   bit        window_on = 0;
@@ -253,7 +270,10 @@ module arl_tb;
       q_head[m] = 0;
       q_fixed[m] = 0;
       q_taken[m] = 0;
+      q_head_tag[m] = 0;
       taken_of[m] = 0;
+      charged_tag[m] = 0;
+      charged_length[m] = 0;
       track_hol[m] = 0;
       track_length[m] = 0;
     end
@@ -268,11 +288,15 @@ module arl_tb;
       window_count[a] = 0;
       window_first[a] = 0;
       window_last[a] = 0;
+      aggregate_held[a] = 0;
+      charged_bytes[a] = 0;
+      sent_bytes[a] = 0;
     end
     for (int i = 0; i < RING; i++) begin
       ring_member[i] = 0;
       ring_length[i] = 0;
       ring_after_grant[i] = 0;
+      ring_tag[i] = 0;
       ring_time[i] = 0;
     end
   endtask
@@ -283,8 +307,15 @@ module arl_tb;
     return 14'(random_range(1, qm_length_min, qm_length_max));
   endfunction
 
+  // the next packet of a member becomes its head
+  task automatic next_head(input int m);
+    q_head[m] = draw_length(m);
+    packet_tag++;
+    q_head_tag[m] = packet_tag;
+  endtask
+
   // events wait in time order, equal times in posting order
-  task automatic qm_post(input int m, input bit [13:0] length, input longint at, input bit after_grant = 0);
+  task automatic qm_post(input int m, input bit [13:0] length, input longint at, input bit after_grant);
     int position;
     if (ring_count >= RING - 1) begin
       tb_error("queue manager event ring overflow");
@@ -298,26 +329,61 @@ module arl_tb;
       ring_member[to] = ring_member[from];
       ring_length[to] = ring_length[from];
       ring_after_grant[to] = ring_after_grant[from];
+      ring_tag[to] = ring_tag[from];
       ring_time[to] = ring_time[from];
       position--;
     end
     ring_member[(ring_head + position) % RING] = 11'(m);
     ring_length[(ring_head + position) % RING] = length;
     ring_after_grant[(ring_head + position) % RING] = after_grant;
+    ring_tag[(ring_head + position) % RING] = length != 0 ? q_head_tag[m] : 0;
     ring_time[(ring_head + position) % RING] = at;
     ring_count++;
+  endtask
+
+  // A report can be posted for a later cycle (the answer to a grant), so a newer report of the same member first
+  // withdraws those that are not yet offered, which would otherwise follow it with an older head.
+  task automatic qm_withdraw(input int m);
+    int kept;
+    kept = presenting ? 1 : 0;
+    for (int i = kept; i < ring_count; i++) begin
+      int from, to;
+      from = (ring_head + i) % RING;
+      if (ring_member[from] == 11'(m))
+        continue;
+      to = (ring_head + kept) % RING;
+      ring_member[to] = ring_member[from];
+      ring_length[to] = ring_length[from];
+      ring_after_grant[to] = ring_after_grant[from];
+      ring_tag[to] = ring_tag[from];
+      ring_time[to] = ring_time[from];
+      kept++;
+    end
+    ring_count = kept;
   endtask
 
   task automatic qm_arrive(input int m, input int packets);
     if (packets <= 0)
       return;
     if (q_count[m] == 0) begin
-      q_head[m] = draw_length(m);
-      qm_post(m, q_head[m], current_cycle());
+      next_head(m);
+      qm_withdraw(m);
+      qm_post(m, q_head[m], current_cycle(), aggregate_held[m / 2]);
     end
+    aggregate_held[m / 2] = 1;
     q_count[m] += packets;
     qm_backlog += packets;
     packets_arrived += packets;
+  endtask
+
+  // one packet that reaches an empty member and is reported offset cycles later
+  task automatic qm_arrive_after(input int m, input int offset);
+    q_count[m] = 1;
+    qm_backlog++;
+    packets_arrived++;
+    next_head(m);
+    qm_post(m, q_head[m], current_cycle() + offset, aggregate_held[m / 2]);
+    aggregate_held[m / 2] = 1;
   endtask
 
   task automatic qm_drop(input int m);
@@ -326,11 +392,12 @@ module arl_tb;
     q_count[m]--;
     qm_backlog--;
     drops++;
+    qm_withdraw(m);
     if (q_count[m] > 0) begin
-      q_head[m] = draw_length(m);
-      qm_post(m, q_head[m], current_cycle());
+      next_head(m);
+      qm_post(m, q_head[m], current_cycle(), aggregate_held[m / 2]);
     end else begin
-      qm_post(m, 0, current_cycle());
+      qm_post(m, 0, current_cycle(), aggregate_held[m / 2]);
     end
   endtask
 
@@ -349,7 +416,7 @@ module arl_tb;
     offer_withdrawn = 1;
     for (int m = 0; m < MEMBERS; m++)
       if (q_count[m] > 0)
-        qm_post(m, q_head[m], current_cycle());
+        qm_post(m, q_head[m], current_cycle(), aggregate_held[m / 2]);
   endtask
 
   task automatic qm_take_grant(input int m, input longint handshake_cycle);
@@ -357,7 +424,7 @@ module arl_tb;
     a = m / 2;
     grants_taken++;
     taken_of[m]++;
-    if (m == watch_member && watch_count < 4096)
+    if ((m == watch_member || (watch_both && a == watch_member / 2)) && watch_count < 4096)
       watch_cycles[watch_count++] = handshake_cycle;
     if (window_on) begin
       if (window_count[a] == 0)
@@ -365,20 +432,32 @@ module arl_tb;
       window_last[a] = handshake_cycle;
       window_count[a]++;
     end
-    if (q_count[m] == 0) begin
+    // A grant stands for the packet whose length the ARL charged. If the QM dropped it meanwhile, the grant is
+    // void: nothing is sent and the member's current head is reported again.
+    if (q_count[m] == 0 || q_head_tag[m] != charged_tag[m]) begin
       void_grants++;
       if (!qm_allow_void)
-        tb_error($sformatf("grant for member %0d, which has no packet", m));
+        tb_error($sformatf("grant for member %0d, whose charged packet is gone", m));
+      aggregate_held[a] = q_count[2 * a] + q_count[2 * a + 1] > 0;
+      qm_withdraw(m);
+      qm_post(m, q_count[m] > 0 ? q_head[m] : 14'd0, handshake_cycle + random_range(1, qm_delay_min, qm_delay_max),
+              1);
       return;
     end
+    if (q_head[m] != charged_length[m]) begin
+      length_errors++;
+      tb_error($sformatf("member %0d sent %0d bytes on a grant charged for %0d", m, q_head[m], charged_length[m]));
+    end
+    sent_bytes[a] += q_head[m];
     q_count[m]--;
     qm_backlog--;
     q_taken[m]++;
+    aggregate_held[a] = q_count[2 * a] + q_count[2 * a + 1] > 0;
     if (q_count[m] > 0) begin
-      q_head[m] = draw_length(m);
+      next_head(m);
       qm_post(m, q_head[m], handshake_cycle + random_range(1, qm_delay_min, qm_delay_max), 1);
     end else if (qm_answer_empty) begin
-      qm_post(m, 0, handshake_cycle + random_range(1, qm_delay_min, qm_delay_max));
+      qm_post(m, 0, handshake_cycle + random_range(1, qm_delay_min, qm_delay_max), aggregate_held[a]);
     end
   endtask
 
@@ -426,10 +505,14 @@ module arl_tb;
       pushes_seen++;
       recent_push_member = model.last_push_member;
       push_cycles[int'(pushes_seen % 65536)] = c - 1;
+      push_members[int'(pushes_seen % 65536)] = model.last_push_member;
       if (model.last_push_member[0])
         push_be[a]++;
       else
         push_ll[a]++;
+      charged_tag[model.last_push_member] = model.last_push_tag;
+      charged_length[model.last_push_member] = model.last_push_length;
+      charged_bytes[a] += model.last_push_length;
       if (track[a])
         track_departure(model.last_push_member, model.now_s);
     end
@@ -459,6 +542,7 @@ module arl_tb;
     evt_member = presenting ? ring_member[ring_head] : 11'(random32(1));
     evt_length = presenting ? ring_length[ring_head] : 14'(random32(1));
     evt_after_grant = presenting ? ring_after_grant[ring_head] : ^{evt_member, evt_length};
+    model.offer_tag = presenting ? ring_tag[ring_head] : 0;
 
     // an offered event stays on the port unchanged until its handshake
     if (offer_open && !offer_withdrawn && (!evt_valid || evt_member != offer_member || evt_length != offer_length ||
@@ -779,6 +863,12 @@ module arl_tb;
       if (current_cycle() - start > limit) begin
         tb_error($sformatf("traffic did not drain: %0d packets, %0d events, %0d grants, %0d heap entries left",
                            qm_backlog, ring_count, model.fifo_count, model.set_size));
+        for (int m = 0, shown = 0; m < MEMBERS && shown < 4; m++)
+          if (q_count[m] > 0) begin
+            $display("  member %0d holds %0d packets, head %0d bytes numbered %0d, last grant charged packet %0d", m,
+                     q_count[m], q_head[m], q_head_tag[m], charged_tag[m]);
+            shown++;
+          end
         break;
       end
     end
@@ -876,8 +966,12 @@ module arl_tb;
     qm_length_max = 1518;
     qm_answer_empty = 0;
     qm_allow_void = 0;
+    grants_taken = 0;
+    void_grants = 0;
+    length_errors = 0;
     track_slack = 0;
     watch_member = -1;
+    watch_both = 0;
     watch_count = 0;
     window_on = 0;
     axi_valid_delay = 0;
@@ -924,6 +1018,11 @@ module arl_tb;
         "lateness": test_lateness();
         "idle_member": test_idle_member();
         "stale_event": test_stale_event();
+        "tick_fraction": test_tick_fraction();
+        "void_grant": test_void_grant();
+        "lateness_ll": test_lateness_ll();
+        "merge_key": test_merge_key();
+        "delivery_bound": test_delivery_bound();
         default: tb_error($sformatf("no test named %s", run_tests[i]));
       endcase
       if (run_count > 1)

@@ -228,10 +228,7 @@
         qm_delay_min = delay;
         qm_delay_max = delay;
         wait_push_of(24, 2000);
-        q_count[25] = 1;
-        q_head[25] = 64;
-        qm_backlog++;
-        qm_post(25, 64, current_cycle() + offset);
+        qm_arrive_after(25, offset);
         start = current_cycle();
         while (q_count[25] != 0 && current_cycle() - start < 2000)
           tick();
@@ -249,10 +246,7 @@
       qm_delay_min = 10 + offset % 20;
       qm_delay_max = qm_delay_min;
       wait_push_of(24, 2000);
-      q_count[25] = 1;
-      q_head[25] = 64;
-      qm_backlog++;
-      qm_post(25, 64, current_cycle() + offset);
+      qm_arrive_after(25, offset);
       start = current_cycle();
       while (q_count[25] != 0 && current_cycle() - start < 2000)
         tick();
@@ -1110,7 +1104,10 @@
   // 0 to 99 charge 4,000 ticks a packet and stay due together, so every 4,000 ticks a burst of 100 departures
   // holds aggregate 500 back by up to 800 cycles. Its lateness stays below W, so it keeps its rate: its k-th
   // departure comes no later than its first plus k x 400 plus its largest lateness.
-  task automatic test_lateness();
+  // With with_ll set, an LL packet reaches the idle LL member right after each BE grant, ahead of the BE answer.
+  // BE is still queued, so that packet's event carries evt_after_grant and the aggregate, alternating LL and
+  // BE, is held to the same rate across both members.
+  task automatic lateness_run(input string name, input bit with_ll);
     localparam int X = 500;
     localparam int BACKGROUND = 100;
     localparam int CHARGE = 400;
@@ -1118,8 +1115,9 @@
     // Up to 100 keys of the burst ahead of it, one slot each, its own slot, three slots for its next-head event to
     // bring it back into the heap and one slot for a key that falls due within a slot.
     localparam int LATEST = 8 * (BACKGROUND + 5);
-    longint excess, excess_max, excess_min;
-    int late;
+    longint excess, excess_max, excess_min, be_taken, start, departures, lost;
+    int late, ll_arrivals, ll_unflagged;
+    bit [31:0] tat, state;
     cycle_limit = 200000;
     power_on();
     for (int a = 0; a < BACKGROUND; a++) begin
@@ -1127,8 +1125,9 @@
       q_fixed[2 * a + 1] = 64;
     end
     set_config(X, 16'd6400, 0, 0);
+    q_fixed[2 * X] = 64;
     q_fixed[2 * X + 1] = 64;
-    qm_delay_min = 1;
+    qm_delay_min = with_ll ? 2 : 1;
     qm_delay_max = 3;
     for (int a = 0; a < BACKGROUND; a++)
       qm_arrive(2 * a + 1, UNLIMITED);
@@ -1138,12 +1137,32 @@
     ticks(64);
 
     watch_member = 2 * X + 1;
+    watch_both = with_ll;
     watch_count = 0;
+    be_taken = taken_of[2 * X + 1];
+    ll_arrivals = 0;
+    ll_unflagged = 0;
     set_control(1, 0);
-    while (watch_count < DEPARTURES + 1 && current_cycle() - cycle_base < cycle_limit - 1000)
+    while (watch_count < DEPARTURES + 1 && current_cycle() - cycle_base < cycle_limit - 1000) begin
       tick();
+      if (with_ll && taken_of[2 * X + 1] != be_taken) begin
+        be_taken = taken_of[2 * X + 1];
+        if (!aggregate_held[X])
+          ll_unflagged++;
+        qm_arrive(2 * X, 1);
+        ll_arrivals++;
+      end
+    end
     if (watch_count < DEPARTURES + 1)
       tb_error($sformatf("aggregate %0d departed %0d times, expected %0d", X, watch_count, DEPARTURES + 1));
+    if (with_ll) begin
+      $display("%s: %0d LL packets reached the idle LL member, %0d of them without evt_after_grant, LL took %0d grants",
+               name, ll_arrivals, ll_unflagged, taken_of[2 * X]);
+      if (ll_unflagged != 0)
+        tb_error($sformatf("%0d LL packets reported without evt_after_grant while BE was queued", ll_unflagged));
+      if (taken_of[2 * X] * 3 < longint'(watch_count))
+        tb_error($sformatf("LL took only %0d of %0d departures", taken_of[2 * X], watch_count));
+    end
 
     // grant handshakes at the port, one cycle after each push while gnt_ready stays high
     excess_max = 0;
@@ -1162,13 +1181,39 @@
                              k, watch_cycles[k] - watch_cycles[0], excess, CHARGE));
       end
     end
-    $display("lateness: %0d departures of aggregate %0d, %0d to %0d cycles from its first plus k x %0d (bound %0d)",
+    $display("%s: %0d departures of aggregate %0d, %0d to %0d cycles from its first plus k x %0d (bound %0d)", name,
              watch_count, X, excess_min, excess_max, CHARGE, LATEST);
-    $display("lateness: last departure %0d cycles after the first, %0d behind the rate", watch_cycles[watch_count - 1] -
-             watch_cycles[0], excess);
+    $display("%s: last departure %0d cycles after the first, %0d behind the rate, heads up to %0d ticks late", name,
+             watch_cycles[watch_count - 1] - watch_cycles[0], excess, model.max_lateness);
     if (late > 0)
       tb_error($sformatf("%0d departures of aggregate %0d outside %0d cycles of its rate", late, X, LATEST));
     watch_member = -1;
+    watch_both = 0;
+
+    // The first key was 0, since now was held at 0, and while no lateness is lost every key is the one before
+    // plus one charge. So once the aggregate is idle its TAT reads exactly 400 ticks per departure.
+    qm_stop(2 * X + 1);
+    start = current_cycle();
+    while ((q_count[2 * X] > 0 || q_count[2 * X + 1] > 0) && current_cycle() - start < 20000)
+      tick();
+    ticks(64);
+    csr_read(AGG_TAT + 16'(4 * X), tat);
+    csr_read(AGG_STATE + 16'(4 * X), state);
+    departures = taken_of[2 * X] + taken_of[2 * X + 1];
+    lost = signed_lag(tat, {10'd0, 22'(departures * CHARGE)});
+    $display("%s: TAT %0d after %0d departures of %0d ticks, %0d ticks of lateness lost", name, tat[21:0], departures,
+             CHARGE, lost);
+    if (lost != 0 || state[31])
+      tb_error($sformatf("aggregate %0d TAT %0d after %0d departures (in-heap %b), %0d ticks from %0d x %0d", X,
+                         tat[21:0], departures, state[31], lost, departures, CHARGE));
+  endtask
+
+  task automatic test_lateness();
+    lateness_run("lateness", 0);
+  endtask
+
+  task automatic test_lateness_ll();
+    lateness_run("lateness_ll", 1);
   endtask
 
   // Aggregate 37 sends only BE, 8,000-byte packets at increment 58,880 (460,000 ticks each), so it waits in the
@@ -1254,16 +1299,18 @@
   endtask
 
   // A BE member holds a 64-byte packet and a 9,000-byte one, and its grant waits at the port. The QM drops the
-  // first packet and reports the second, then takes the grant, which now carries the second packet, so the member
-  // is empty and no event follows. As written the event's handshake comes while the grant waits. In the variant
-  // two other events fill the buffer, so the event is offered before the grant's handshake (or in its cycle, the
-  // first cycle of the stale window) and taken after it.
-  // Either way the event is stale: the member is not granted again, its row is not backlogged, its TAT is not
-  // charged for 9,000 bytes and DISCARDS counts the event.
+  // first packet and reports the second, then takes the grant. As written the event's handshake comes while the
+  // grant waits. In the variant two other events fill the buffer, so the event is offered before the grant's
+  // handshake (or in its cycle, the first cycle of the stale window) and taken after it.
+  // Either way the event is stale and DISCARDS counts it. The grant was charged for the dropped packet, so it is
+  // void at the QM, which sends nothing and reports the second packet again. That report brings the member back,
+  // and the second packet leaves on a grant charged for 9,000 bytes, which moves the TAT by exactly 281,250
+  // ticks.
   task automatic stale_case(input int m, input int variant);
     int a;
     bit [31:0] discards_before, discards_after, tat_granted, tat, state;
-    longint taken_before, start;
+    longint taken_before, voids_before, sent_before, charged_before, start;
+    string label;
     a = m / 2;
     qm_ready_mode = 2;
     q_fixed[m] = 64;
@@ -1276,6 +1323,9 @@
       return;
     end
     taken_before = taken_of[m];
+    voids_before = void_grants;
+    sent_before = sent_bytes[a];
+    charged_before = charged_bytes[a];
     csr_read(DISCARDS, discards_before);
     csr_read(AGG_TAT + 16'(4 * a), tat_granted);
     q_fixed[m] = 14'd9000;
@@ -1309,39 +1359,46 @@
     qm_ready_mode = 2;
     if (taken_of[m] != taken_before + 1)
       tb_error($sformatf("the grant of member %0d was not taken", m));
+    if (void_grants != voids_before + 1 || sent_bytes[a] != sent_before)
+      tb_error($sformatf("the grant of member %0d, charged for the dropped packet, was not void", m));
     if (variant != 0 && !(presenting && ring_member[ring_head] == 11'(m)))
       tb_error("the drop's event was taken before the grant");
-    start = current_cycle();
-    while (presenting && current_cycle() - start < 100)
-      tick();
 
-    // A false backlog would bring the aggregate back into the heap with its key 2,000 ticks ahead, where it
-    // waits, so the row is read in that time. Then the QM takes grants again, and a false grant would follow.
-    ticks(200);
-    csr_read(AGG_STATE + 16'(4 * a), state);
+    // the second packet goes on the grant that follows its new report
     qm_ready_mode = 0;
-    ticks(2400);
+    start = current_cycle();
+    while (taken_of[m] < taken_before + 2 && current_cycle() - start < 8000)
+      tick();
+    ticks(200);
     csr_read(DISCARDS, discards_after);
     csr_read(AGG_TAT + 16'(4 * a), tat);
-    $display("stale_event %s: member %0d granted %0d more times, row BE backlogged %b length %0d in-heap %b",
-             variant == 0 ? "as written" : variant == 1 ? "variant" : "variant, grant in the first offer", m,
-             taken_of[m] - taken_before - 1, state[30], state[29:16], state[31]);
-    $display("stale_event: TAT %0d after %0d, DISCARDS %0d to %0d", tat[21:0], tat_granted[21:0], discards_before,
-             discards_after);
-    if (taken_of[m] != taken_before + 1)
-      tb_error($sformatf("member %0d was granted %0d more times after it emptied", m, taken_of[m] - taken_before - 1));
+    csr_read(AGG_STATE + 16'(4 * a), state);
+    case (variant)
+      0: label = "as written";
+      1: label = "variant";
+      default: label = "variant, grant in the first offer";
+    endcase
+    $display("stale_event %s: member %0d granted %0d more times, %0d bytes sent on %0d charged, TAT %0d after %0d",
+             label, m,
+             taken_of[m] - taken_before - 1, sent_bytes[a] - sent_before, charged_bytes[a] - charged_before + 64,
+             tat[21:0], tat_granted[21:0]);
+    $display("stale_event: DISCARDS %0d to %0d, row BE backlogged %b in-heap %b", discards_before, discards_after,
+             state[30], state[31]);
+    if (taken_of[m] != taken_before + 2 || sent_bytes[a] != sent_before + 9000)
+      tb_error($sformatf("member %0d took %0d grants and sent %0d bytes after the void grant, expected one of 9000",
+                         m, taken_of[m] - taken_before - 1, sent_bytes[a] - sent_before));
     if (state[30] || state[31])
-      tb_error($sformatf("member %0d reads backlogged %b, in-heap %b, after the stale event", m, state[30], state[31]));
-    if (tat[21:0] != tat_granted[21:0])
-      tb_error($sformatf("aggregate %0d TAT went from %0d to %0d after the stale event", a, tat_granted[21:0],
-                         tat[21:0]));
+      tb_error($sformatf("member %0d reads backlogged %b, in-heap %b, after its last packet", m, state[30], state[31]));
+    if (wrap_distance(tat, tat_granted) != 281250)
+      tb_error($sformatf("aggregate %0d TAT went from %0d to %0d, expected one charge of 9,000 bytes", a,
+                         tat_granted[21:0], tat[21:0]));
     if (discards_after != discards_before + 1)
       tb_error($sformatf("DISCARDS went from %0d to %0d, expected one more", discards_before, discards_after));
     wait_until_idle(4000);
   endtask
 
   task automatic test_stale_event();
-    cycle_limit = 40000;
+    cycle_limit = 60000;
     power_on();
     // 64 bytes charge 2,000 ticks, 9,000 bytes 281,250
     for (int a = 60; a < 90; a++)
@@ -1353,6 +1410,399 @@
     stale_case(121, 0);
     stale_case(123, 1);
     stale_case(125, 2);
-    if (void_grants != 0)
-      tb_error($sformatf("%0d grants found their member empty", void_grants));
+    if (void_grants != 3)
+      tb_error($sformatf("%0d void grants, expected one for each case", void_grants));
+  endtask
+
+  // ---------------------------------------------------------------- TAT fraction, void grants, merge keys, bound
+
+  // One aggregate with a deep BE queue of 64-byte packets and a QM that answers every grant at once, counted over
+  // exactly 10,000 ticks (10,000 x 2^TICK_SHIFT cycles with the shaper running). Both settings charge an exact
+  // multiple of 1/128 tick, so the TAT fraction keeps the whole charge and the count can differ from
+  // 10,000 x 1,024 / (64 x increment) only by the packets in flight at either end of the window, well under one
+  // packet time each. The check allows one packet and 0.5% of the count. Without the fraction the charge is
+  // truncated to whole ticks, 0 instead of 0.6875 and 5 instead of 5.4375.
+  task automatic fraction_rate(input int a, input int shift, input bit [15:0] increment);
+    longint window, end_cycle, taken_before, grants;
+    real expected, tolerance;
+    bit [31:0] now_start, now_end, tat;
+    set_config(a, increment, 0, 0);
+    q_fixed[2 * a + 1] = 64;
+    set_control(1, shift);
+    qm_arrive(2 * a + 1, UNLIMITED);
+    ticks(longint'(64) << shift);
+
+    window = longint'(10000) << shift;
+    end_cycle = current_cycle() + window;
+    taken_before = taken_of[2 * a + 1];
+    csr_read(NOW, now_start);
+    ticks(window / 2);
+    csr_read(AGG_TAT + 16'(4 * a), tat);
+    ticks(end_cycle - current_cycle());
+    while (current_cycle() < end_cycle)
+      tick();
+    grants = taken_of[2 * a + 1] - taken_before;
+    csr_read(NOW, now_end);
+
+    expected = 10000.0 * 1024.0 / (64.0 * real'(increment));
+    tolerance = expected * 0.005 + 1.0;
+    $display("tick_fraction: TICK_SHIFT %0d, increment %0d: %0d grants in %0d ticks, expected %0.1f +- %0.1f", shift,
+             increment, grants, wrap_distance(now_end, now_start), expected, tolerance);
+    $display("tick_fraction: TAT read %0d + %0d/128 in the window", tat[21:0], tat[28:22]);
+    if (wrap_distance(now_end, now_start) < 9999 || wrap_distance(now_end, now_start) > 10001)
+      tb_error($sformatf("now advanced %0d ticks in the window of 10,000", wrap_distance(now_end, now_start)));
+    if (real'(grants) < expected - tolerance || real'(grants) > expected + tolerance)
+      tb_error($sformatf("%0d grants in 10,000 ticks at increment %0d and TICK_SHIFT %0d, expected %0.1f", grants,
+                         increment, shift, expected));
+    qm_stop(2 * a + 1);
+    drain(longint'(4096) << shift);
+  endtask
+
+  task automatic test_tick_fraction();
+    cycle_limit = 1600000;
+    power_on();
+    qm_delay_min = 1;
+    qm_delay_max = 1;
+    fraction_rate(5, 7, 16'd11);
+    fraction_rate(6, 4, 16'd87);
+  endtask
+
+  // The example of the interface specification, and a drop to empty while the grant waits. A void grant sends
+  // nothing and is answered with a report of the member's current head, so the aggregate stays charged once for
+  // the dropped packet.
+  task automatic test_void_grant();
+    localparam int M = 123;
+    localparam int A = M / 2;
+    bit [31:0] discards_before, discards_after, tat_granted, tat, state;
+    longint taken_before, voids_before, start, over;
+    cycle_limit = 60000;
+    power_on();
+    for (int a = 60; a < 64; a++)
+      set_config(a, 16'd32000, 0, 0);
+    qm_allow_void = 1;
+    qm_delay_min = 1;
+    qm_delay_max = 2;
+    set_control(1, 0);
+
+    // P1 of 64 bytes dropped while its grant waits, P2 of 9,000 bytes charged and sent on the next grant
+    stale_case(121, 0);
+    over = charged_bytes[60] - sent_bytes[60];
+    $display("void_grant: aggregate 60 charged for %0d bytes and sent %0d, overcharge %0d bytes or %0d ticks",
+             charged_bytes[60], sent_bytes[60], over, over * 32000 / 1024);
+    if (over != 64)
+      tb_error($sformatf("aggregate 60 overcharged by %0d bytes, expected the 64 of the dropped packet", over));
+
+    // the only packet dropped while its grant waits
+    qm_ready_mode = 2;
+    q_fixed[M] = 64;
+    qm_arrive(M, 1);
+    start = current_cycle();
+    while (!(gnt_valid === 1'b1 && gnt_member == 11'(M)) && current_cycle() - start < 2000)
+      tick();
+    taken_before = taken_of[M];
+    voids_before = void_grants;
+    csr_read(DISCARDS, discards_before);
+    csr_read(AGG_TAT + 16'(4 * A), tat_granted);
+    while (model.phase != 0 || ring_count > 0 || presenting || evt_ready !== 1'b1)
+      tick();
+    qm_drop(M);
+    tick();
+    qm_ready_mode = 0;
+    tick();
+    if (taken_of[M] != taken_before + 1 || void_grants != voids_before + 1)
+      tb_error($sformatf("the grant of member %0d was not taken as void", M));
+    ticks(2400);
+    csr_read(DISCARDS, discards_after);
+    csr_read(AGG_TAT + 16'(4 * A), tat);
+    csr_read(AGG_STATE + 16'(4 * A), state);
+    over = charged_bytes[A] - sent_bytes[A];
+    $display("void_grant: member %0d emptied by a drop, %0d more grants, %0d bytes sent, overcharge %0d bytes",
+             M, taken_of[M] - taken_before - 1, sent_bytes[A], over);
+    $display("void_grant: TAT %0d after %0d, DISCARDS %0d to %0d, BE backlogged %b in-heap %b", tat[21:0],
+             tat_granted[21:0], discards_before, discards_after, state[30], state[31]);
+    if (taken_of[M] != taken_before + 1 || sent_bytes[A] != 0)
+      tb_error($sformatf("member %0d was granted or sent a packet after it emptied", M));
+    if (ring_count != 0 || presenting)
+      tb_error("the report after the void grant was not taken");
+    if (state[30] || state[31] || tat[21:0] != tat_granted[21:0])
+      tb_error($sformatf("aggregate %0d changed after the void grant: TAT %0d to %0d, backlogged %b, in-heap %b", A,
+                         tat_granted[21:0], tat[21:0], state[30], state[31]));
+    if (discards_after != discards_before + 1)
+      tb_error($sformatf("DISCARDS went from %0d to %0d, expected one more", discards_before, discards_after));
+    if (over != 64)
+      tb_error($sformatf("aggregate %0d overcharged by %0d bytes, expected 64", A, over));
+    if (length_errors != 0)
+      tb_error($sformatf("%0d packets sent on grants charged for another length", length_errors));
+    $display("void_grant: %0d packets sent, each on a grant charged for its own length, %0d void grants",
+             grants_taken - void_grants, void_grants);
+  endtask
+
+  // An event merged into the head's removal slot. Aggregate H (base + 1) departs its LL packet and stays for its
+  // BE packet; three others fill the grant FIFO behind H's grant and G (base + 5) waits as the head while the QM
+  // holds its grants and now runs 20,000 ticks past both keys. H's BE packet is dropped and its LL grant taken,
+  // so G departs and H becomes the head with nothing backlogged. In that slot an LL packet reaches H. With
+  // after_packet clear the drop comes before the grant's handshake, so H has been empty since the handshake, the
+  // event carries evt_after_grant 0 and the key must become now_s. With after_packet set the drop follows the
+  // handshake, the event carries 1 and the key must become floor_s. Either way the old key K is far behind.
+  task automatic merge_case(input int base, input bit after_packet);
+    int h, g;
+    bit [31:0] tat;
+    bit [21:0] now_post, expected;
+    bit [21:0] key_before;
+    bit flag;
+    string base_name;
+    longint start, merges_before, distance;
+    h = base + 1;
+    g = base + 5;
+    set_config(h, 16'd6400, 0, 0);
+    for (int a = base + 2; a <= g; a++) begin
+      set_config(a, 16'd256, 0, 0);
+      q_fixed[2 * a] = 64;
+    end
+    q_fixed[2 * h] = 64;
+    q_fixed[2 * h + 1] = 64;
+    qm_ready_mode = 2;
+    qm_arrive(2 * h, 1);
+    qm_arrive(2 * h + 1, 1);
+    for (int a = base + 2; a <= g; a++)
+      qm_arrive(2 * a, 1);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(64);
+    if (model.fifo_count != 4 || model.p_gnt_member != 11'(2 * h) || !model.head_valid ||
+        model.head_aggregate != g || !model.in_set[h]) begin
+      tb_error($sformatf("merge_key: FIFO %0d, port %0d, head %0d, expected G %0d at the head and H's LL grant first",
+                         model.fifo_count, model.p_gnt_member, model.head_aggregate, g));
+      return;
+    end
+    ticks(20000);
+    if (!after_packet) begin
+      qm_drop(2 * h + 1);
+      ticks(40);
+    end
+
+    // H's LL grant alone, taken in phase 2, so that a drop after it is handled in the next slot
+    while (model.phase != 1)
+      tick();
+    qm_ready_mode = 0;
+    tick();
+    qm_ready_mode = 2;
+    if (taken_of[2 * h] != 1)
+      tb_error($sformatf("the LL grant of aggregate %0d was not taken", h));
+    if (after_packet)
+      qm_drop(2 * h + 1);
+
+    // the LL packet arrives in the slot that departs G, so its event is handled in H's first slot as the head
+    start = current_cycle();
+    while (!(model.phase == 1 && model.loop_active && model.loop_depart && model.loop_aggregate == g) &&
+           current_cycle() - start < 64)
+      tick();
+    if (current_cycle() - start >= 64) begin
+      tb_error($sformatf("aggregate %0d did not depart after the LL grant of %0d", g, h));
+      return;
+    end
+    flag = aggregate_held[h];
+    key_before = model.set_key[h];
+    now_post = model.now;
+    merges_before = model.removal_merges;
+    qm_arrive(2 * h, 1);
+    ticks(24);
+    csr_read(AGG_TAT + 16'(4 * h), tat);
+
+    // now_s of the merge slot is now_post + 7, and W is 8,192
+    if (after_packet) begin
+      expected = now_post - 22'd8192;
+      base_name = "floor_s";
+    end else begin
+      expected = now_post;
+      base_name = "now_s";
+    end
+    distance = wrap_distance(tat, {10'd0, expected});
+    $display("merge_key: evt_after_grant %b in the removal slot of aggregate %0d: TAT %0d, %s %0d, old key %0d",
+             flag, h, tat[21:0], base_name, 22'(expected + 22'd7), key_before);
+    if (flag != after_packet)
+      tb_error($sformatf("the LL packet of aggregate %0d was reported with evt_after_grant %b", h, flag));
+    if (model.removal_merges != merges_before + 1)
+      tb_error("the LL event did not land in the removal slot");
+    if (!tat[31] || distance > 16)
+      tb_error($sformatf("aggregate %0d keyed %0d after the merge, expected %s (%0d) of its slot", h, tat[21:0],
+                         base_name, 22'(expected + 22'd7)));
+    qm_ready_mode = 0;
+    wait_until_idle(4000);
+  endtask
+
+  // The same rule in a slot that departs the head's last packet. H (base + 1) waits as the head with its LL
+  // packet behind four queued grants until it lags by 20,000 ticks, so its charge of 400 from the floor still
+  // leaves the new key K behind now. One grant is taken and a BE packet reaches H in the slot that departs LL.
+  // The QM rule would mark that event with evt_after_grant, since H holds its LL packet, so the flag is forced
+  // to 0 here to reach the branch in which the key after a departure gives way to now_s.
+  task automatic merge_departing(input int base);
+    int h;
+    bit [31:0] tat;
+    bit [21:0] now_post, key_before;
+    longint start, merges_before, distance;
+    h = base + 1;
+    set_config(h, 16'd6400, 0, 0);
+    q_fixed[2 * h] = 64;
+    q_fixed[2 * h + 1] = 64;
+    qm_ready_mode = 2;
+    for (int a = base + 2; a <= base + 5; a++) begin
+      set_config(a, 16'd256, 0, 0);
+      q_fixed[2 * a] = 64;
+      qm_arrive(2 * a, 1);
+    end
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(48);
+    qm_arrive(2 * h, 1);
+    ticks(48);
+    if (model.fifo_count != 4 || !model.head_valid || model.head_aggregate != h) begin
+      tb_error($sformatf("merge_key: FIFO %0d, head %0d, expected aggregate %0d waiting behind a full FIFO",
+                         model.fifo_count, model.head_aggregate, h));
+      return;
+    end
+    ticks(20000);
+
+    while (model.phase != 1)
+      tick();
+    qm_ready_mode = 0;
+    tick();
+    qm_ready_mode = 2;
+    key_before = model.set_key[h];
+    now_post = model.now;
+    merges_before = model.removal_merges;
+    aggregate_held[h] = 0;
+    qm_arrive(2 * h + 1, 1);
+    ticks(24);
+    if (taken_of[2 * h] != 0 || model.fifo_count != 4)
+      tb_error($sformatf("aggregate %0d did not depart LL into the freed FIFO entry", h));
+    csr_read(AGG_TAT + 16'(4 * h), tat);
+
+    // now_s of the departing slot is now_post + 6
+    distance = wrap_distance(tat, {10'd0, now_post});
+    $display("merge_key: evt_after_grant 0 merged into the departing removal slot of aggregate %0d: TAT %0d, now_s %0d",
+             h, tat[21:0], 22'(now_post + 22'd6));
+    $display("merge_key: key %0d before the charge of 400", key_before);
+    if (model.removal_merges != merges_before + 1)
+      tb_error("the BE event did not land in the departing removal slot");
+    if (!tat[31] || distance > 16)
+      tb_error($sformatf("aggregate %0d keyed %0d after the departure and merge, expected now_s (%0d)", h, tat[21:0],
+                         22'(now_post + 22'd6)));
+    qm_ready_mode = 0;
+    wait_until_idle(4000);
+  endtask
+
+  task automatic test_merge_key();
+    cycle_limit = 100000;
+    power_on();
+    qm_delay_min = 1;
+    qm_delay_max = 1;
+    set_control(1, 0);
+    merge_case(300, 0);
+    merge_case(310, 1);
+    merge_departing(320);
+    $display("merge_key: %0d events merged into a removal slot, %0d of them raised the key", model.removal_merges,
+             model.removal_merges_raised);
+  endtask
+
+  // Slow aggregates 0 to slow - 1 (1,500 bytes at increment 65,535) and one fast aggregate numbered slow (64 bytes
+  // at increment 696) reported while now is held, so every key is the same K. Once the shaper runs they leave in
+  // aggregate order, one a slot, and with the QM taking every grant at once none may depart later than
+  // 7 + 1,023 x 8 = 8,191 cycles after now reached K. A departure is timed by the phase 0 of its slot, 6 cycles
+  // before its push.
+  task automatic delivery_burst(input int slow);
+    localparam longint BOUND = 8191;
+    longint first, enabled, delay, delay_max, fast_delay, fast_index, start;
+    int order_errors, late, fifo_max;
+    bit [31:0] now_held;
+    set_control(0, 0);
+    for (int a = 0; a < slow; a++) begin
+      set_config(a, 16'hFFFF, 0, 0);
+      q_fixed[2 * a + 1] = 14'd1500;
+    end
+    set_config(slow, 16'd696, 0, 0);
+    q_fixed[2 * slow + 1] = 64;
+    for (int a = 0; a <= slow; a++)
+      qm_arrive(2 * a + 1, 1);
+    while (ring_count > 0 || presenting)
+      tick();
+    ticks(32);
+    csr_read(NOW, now_held);
+    if (model.set_size != slow + 1)
+      tb_error($sformatf("the heap holds %0d aggregates, expected %0d", model.set_size, slow + 1));
+    csr_check(AGG_TAT, {1'b1, 9'd0, now_held[21:0]});
+    csr_check(AGG_TAT + 16'(4 * slow), {1'b1, 9'd0, now_held[21:0]});
+
+    first = pushes_seen;
+    enabled = 0;
+    fork
+      set_control(1, 0);
+      begin
+        while (!model.enable)
+          tick();
+        enabled = current_cycle();
+      end
+    join
+    fifo_max = 0;
+    start = current_cycle();
+    while (pushes_seen < first + slow + 1 && current_cycle() - start < 2 * BOUND) begin
+      tick();
+      if (model.fifo_count > fifo_max)
+        fifo_max = model.fifo_count;
+    end
+    if (pushes_seen < first + slow + 1)
+      tb_error($sformatf("only %0d of %0d aggregates departed", pushes_seen - first, slow + 1));
+
+    delay_max = 0;
+    fast_delay = -1;
+    fast_index = -1;
+    order_errors = 0;
+    late = 0;
+    for (longint n = 0; n < pushes_seen - first; n++) begin
+      int index;
+      index = int'((first + n + 1) % 65536);
+      delay = push_cycles[index] - 6 - enabled;
+      if (delay > delay_max)
+        delay_max = delay;
+      if (push_members[index][10:1] == 10'(slow)) begin
+        fast_delay = delay;
+        fast_index = n;
+      end
+      if (longint'(push_members[index][10:1]) != n) begin
+        order_errors++;
+        if (order_errors <= 3)
+          tb_error($sformatf("departure %0d of the burst was aggregate %0d", n, push_members[index][10:1]));
+      end
+      if (delay > BOUND) begin
+        late++;
+        if (late <= 3)
+          tb_error($sformatf("aggregate %0d departed %0d cycles after now reached its key", push_members[index][10:1],
+                             delay));
+      end
+    end
+    $display("delivery_bound: %0d slow aggregates and aggregate %0d, all keyed %0d", slow, slow, now_held[21:0]);
+    $display("delivery_bound: aggregate %0d left in slot %0d after the enable, %0d cycles after now reached its key",
+             slow, fast_index, fast_delay);
+    $display("delivery_bound: latest departure %0d cycles (bound %0d), grant FIFO at most %0d", delay_max, BOUND,
+             fifo_max);
+    if (fifo_max >= 4)
+      tb_error("the grant FIFO filled, so the QM did not keep pace");
+    if (late > 0)
+      tb_error($sformatf("%0d departures later than %0d cycles", late, BOUND));
+    wait_until_idle(4000);
+  endtask
+
+  task automatic test_delivery_bound();
+    cycle_limit = 200000;
+    power_on();
+    qm_delay_min = 1;
+    qm_delay_max = 1;
+    delivery_burst(64);
+
+    // A core reset brings now back to 0 and keeps the configuration, so every key is K again.
+    rst_n = 0;
+    ticks(10);
+    rst_n = 1;
+    wait_init_done();
+    delivery_burst(AGGS - 1);
   endtask
