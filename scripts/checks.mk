@@ -122,7 +122,8 @@ test-check-gds-layers:
 	$(call expect_failure,gds_layers,$(CHECK_TESTS)/unnamed_box.log,unnamed layer 150/0)
 
 # The bad case takes the final parasitics, the layout's own or else those that
-# the check extracts, with one clock net made slow.
+# the check extracts, with one clock net made slow: the busiest clk leaf net
+# for skew, and the cfg_clk port net for the balance of the two trees.
 CLOCK_TEST_SPEF = $(or $(CHECK_SPEF),$(CHECKS_OUT)/clock_tree/arrivals.slow.spef)
 
 test-check-clock-tree:
@@ -133,6 +134,10 @@ test-check-clock-tree:
 	$(call run_bad,check-clock-tree,$(CHECK_TESTS)/slow_clock_net.log,CHECK_SPEF=$(CHECK_TESTS)/slow_clock_net.spef \
 		CHECKS_OUT=$(CHECK_TESTS))
 	$(call expect_failure,clock_tree,$(CHECK_TESTS)/slow_clock_net.log,skew [0-9.]* ps at the clk registers)
+	python3 tests/cases/slow_clock_net.py $(CLOCK_TEST_SPEF) $(CHECK_TESTS)/late_cfg_clk.spef 100 cfg_clk
+	$(call run_bad,check-clock-tree,$(CHECK_TESTS)/late_cfg_clk.log,CHECK_SPEF=$(CHECK_TESTS)/late_cfg_clk.spef \
+		CHECKS_OUT=$(CHECK_TESTS))
+	$(call expect_failure,clock_tree,$(CHECK_TESTS)/late_cfg_clk.log,cfg_clk registers [0-9.]* ps from the clk registers)
 
 test-check-scan-shift:
 	@mkdir -p $(CHECK_TESTS)

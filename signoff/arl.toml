@@ -107,6 +107,11 @@ module = "arl_grant"
 text = ["move_member[2] = move_fill[2] ? push_member : queue_member[2];"]
 reason = "a push into the third queue entry needs a full FIFO, but the loop departs only when it finds fewer than four grants at phase 0 and nothing else pushes before phase 6"
 
+[[coverage.exclude]]
+module = "arl_departure"
+text = ["merged.tat_fraction = tat_clamp ? 7'd0 : fraction_next;"]
+reason = "a departing TAT is due, so its base is at most now_s and its charge, at most 1,048,497 ticks, stays below the limit of 2^20 - 1: the limit never acts on the TAT"
+
 # AXI4-Lite answers OKAY or SLVERR only, so the low bit of each response is 0.
 [[allow]]
 what = "constant_output"
