@@ -496,7 +496,7 @@
     csr_read_expect(EVENTS, OKAY);
   endtask
 
-  // each reset alone in mid-traffic, INIT in mid-traffic, then a full heap
+  // each reset alone and both overlapping in mid-traffic, INIT in mid-traffic, then a full heap
   task automatic test_resets();
     bit [1:0] resp;
     bit [31:0] data;
@@ -577,6 +577,50 @@
         csr_read_expect(NOW, OKAY);
       set_config(950, 16'h0040, 0, 0);
       random_traffic(2000, 0, 63, 10, 0);
+    end
+
+    // a shortest configuration reset over a waiting table write, with a core reset starting near its end
+    // The core reset is swept over the last cycles of the configuration logic reset, after its early reset has
+    // fallen. An answer stranded there must not reach the bus, and bready is held low so that one would stay in view.
+    for (int offset = 2; offset < 10; offset++) begin
+      bit answered;
+      answered = 0;
+      axi_bready_percent = 0;
+      fork
+        axi_write(AGG_CFG + 16'(4 * 960), 32'h0000_0080, 4'hF, resp);
+        begin
+          do
+            tick();
+          while (write_state != 2);
+          ticks(2);
+          fork
+            begin
+              cfg_rst_n = 0;
+              ticks(4);
+              cfg_rst_n = 1;
+            end
+            begin
+              ticks(offset);
+              rst_n = 0;
+              ticks(4);
+              rst_n = 1;
+            end
+            for (int i = 0; i < 48 && !answered; i++) begin
+              tick();
+              if (s_axi_bvalid === 1'b1) begin
+                tb_error($sformatf("write response after a short configuration reset, core reset %0d cycles later",
+                                   offset));
+                answered = 1;
+              end
+            end
+          join
+        end
+      join
+      if (resp != ABORTED)
+        tb_error($sformatf("table write before the short configuration reset answered %0d", resp));
+      axi_bready_percent = 100;
+      csr_write(LATENESS, 32'(1000 + offset));
+      csr_check(LATENESS, 32'(1000 + offset));
     end
 
     // both resets together
