@@ -8,7 +8,10 @@ has a failing case, and the ARL specification describes the plan as fixed. A
 second review of the plan, after the block was built, worked four more cases
 (R14 to R17). Each held for the plan. Their tests were run on the design as
 it then stood, where R16 passed and the other three failed, and the design was
-fixed at the cause.
+fixed at the cause. A third review read revision 3 of the specification and
+worked four more cases (R18 to R21) without running anything. Their tests
+failed on the design for R18 and R20, which were fixed in the RTL, and passed
+for R19 and R21, whose rules were settled in the specification.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by, result"
@@ -65,9 +68,10 @@ fixed at the cause.
    of the revised RTL and grid)"
    "R11","Output registers that cannot see ``gnt_ready`` in the same cycle
    either repeat or drop a grant.","moderate","``gnt_ready``, ``s_axi_rready``
-   and ``s_axi_bready`` reach their output load enables through one gate,
-   within the 721 ps (QM) and 1,218 ps (AXI) inside budgets.","heap, stall,
-   axi and random runs"
+   and ``s_axi_bready`` reach their output load enables in the cycle they
+   arrive, within the 721 ps (QM) and 1,218 ps (AXI) inside budgets. The
+   specification's section Port logic gives the rule for every port.","heap,
+   stall, axi and random runs; the port logic check"
    "R12","Per-bank buses from banks facing each other's backs put about 800
    nets on M6 over the last bank, 116% of its usable tracks.","moderate","The
    banks share one address and write bus and one read bus, stand as two facing
@@ -78,9 +82,9 @@ fixed at the cause.
    routing"
    "R13","The 957 macro inputs (1,268 as built) need 50 ps of hold each, about five buffers
    each, some 4,800 cells.","note","The clock arrival at the macros is planned
-   with the clock tree.","hold repair after the clock trees: 15 of 1,651 hold
-   buffers at macro pins (the run record of the sign-off of the revised RTL
-   and grid)"
+   with the clock tree.","hold repair after the clock trees: none of the
+   3,936 hold buffers, repaired to 15 ps, at macro pins (the run record of the
+   closure sign-off)"
    "R14","With all 1,024 aggregates due together at 30 M packets/s and a QM
    that takes 60 M grants/s, ``now`` held while the grant FIFO was full
    advances only while a slot can depart, so each round stretches and every
@@ -112,6 +116,45 @@ fixed at the cause.
    taken while the grant was still queued was already discarded.","stale_event
    run: false grant and a 9,000-byte charge before the fix, three events
    discarded after"
+   "R18","The charge (L x increment) >> 10 truncates to whole ticks, and
+   TICK_SHIFT is global, so slow tiers force a large one on every aggregate.
+   At TICK_SHIFT 7 a 5 Gb/s aggregate (increment 11) is charged 0 ticks for a
+   64-byte packet against 0.6875, and runs at the speed of its port.","high","The TAT keeps a
+   7-bit fraction in the row's spare bits, added into the product, so each
+   packet loses less than 1/128 tick. The VTs stay in whole ticks for lack of
+   row bits, which can only raise the LL share.","tick_fraction run: 53,333
+   grants in 10,000 ticks before the fix, 14,545 after (rate 14,545.5); 2,000
+   against 1,839 at TICK_SHIFT 4 and increment 87"
+   "R19","A grant whose packet was dropped: the interface's Events example let
+   the QM send P2 (9,000 bytes) on a grant charged for P1 (64 bytes), while
+   its Grants section called such a grant void and left P2
+   stranded.","medium","One rule in the interface: a grant stands only for the
+   charged packet, a void grant sends nothing, and the QM reports the current
+   head with ``evt_after_grant`` = 1 after its handshake. The void grant's
+   charge stays. No RTL change.","void_grant and stale_event runs, with the
+   bench's QM checking every packet sent against the length charged: P2 leaves
+   on a 9,000-byte charge, 64 bytes (2,000 ticks) overcharged, on the design
+   before and after"
+   "R20","The insertion base followed whichever event reinserted the aggregate,
+   so an LL arrival that came before BE's answer restarted a busy aggregate
+   from ``now``. A flag-0 event merged into the head's removal slot kept the
+   old key, which after a stall gives credit an insertion would
+   not.","medium","The QM sets ``evt_after_grant`` per aggregate (held a packet
+   since its last grant's handshake), and the removal-slot merge re-keys the
+   head to max(K, ``now_s``), or max(K, floor_s) with the flag.","merge_key
+   run: three wrong keys before the fix (495 for 20,239, 20,791 for 32,303,
+   52,959 for 60,751), right after; lateness_ll run: no ticks lost with the
+   per-aggregate flag, 427 lost with a per-member flag"
+   "R21","Due aggregates leave in TAT order, not by expected delivery time, so
+   the bound of the thesis's Theorem 4.4 is not what the design gives. With
+   ``now`` held, a fast aggregate keyed with 64 slow ones leaves about 470
+   cycles after its delivery time, and about 8,140 behind 1,023.","medium","The
+   specification states the bound of the TAT-keyed heap (departure within
+   7 + 1,023 x 8 cycles of ``now`` reaching the key while the QM keeps pace)
+   and how it relates to Theorems 4.4 and 4.5 (section Delivery bound). No RTL
+   change.","delivery_bound run: aggregate 64 in the 65th slot, 513 cycles
+   after its key; aggregate 1,023 in the 1,024th, 8,185 cycles after (bound
+   8,191), on the design before and after"
 
 Also checked and found sound: heap capacity, the tree stage and its bypass
 (about 200 ps of margin), the calendar, 48.0% utilization at 49,000 cells, pin

@@ -73,9 +73,11 @@ Clocks, resets and scan
 
 ``cfg_clk`` must be ``clk`` divided by two and rise with it at the pins. The
 block times the two as one synchronous pair, with no false path between
-them. At SS the ``clk`` registers see their clock about 241 ps after the pin
-and the ``cfg_clk`` registers about 109 ps after theirs (the ARL
-specification, section Clock tree).
+them. The two trees are balanced: at SS the ``clk`` registers see their clock
+268 ps after the pin on average and the ``cfg_clk`` registers 281 ps, and at
+FF 162 ps and 158 ps (the ARL specification, section Clock tree). The block's
+hold slack is at least 10 ps at FF and SS, which leaves room for the few ps
+that flat timing of several blocks reads worse.
 
 Both resets are asynchronous at the pins and synchronized inside. After a
 core reset the block runs an initialization of 8,232 cycles before it takes
@@ -83,7 +85,7 @@ events. Software writes every AGG_CFG, or issues INIT, before it enables the
 shaper.
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, seven on
-``clk`` (1,066 or 1,067 flops) and one on ``cfg_clk`` (120 flops). Shift
+``clk`` (1,071 or 1,072 flops) and one on ``cfg_clk`` (120 flops). Shift
 runs both clocks at 100 MHz with ``scan_en`` at 1, and ``scan_out`` is 0
 while ``scan_en`` is 0. The layout writes the order of each chain to
 ``build/pnr/reports/chains.txt``.

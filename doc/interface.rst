@@ -39,7 +39,7 @@ port                   dir  width  clock    meaning
 ``evt_ready``          out  1      clk      the ARL takes an event in this cycle
 ``evt_member``         in   11     clk      member ``{aggregate, class}`` (class 0 LL, 1 BE)
 ``evt_length``         in   14     clk      new head length in bytes, 0 for no packet
-``evt_after_grant``    in   1      clk      the head follows a grant that the QM took
+``evt_after_grant``    in   1      clk      the aggregate held a packet since its last grant
 ``gnt_valid``          out  1      clk      a grant is offered
 ``gnt_ready``          in   1      clk      the QM takes the grant in this cycle
 ``gnt_member``         out  11     clk      member whose head packet may leave
@@ -79,9 +79,12 @@ Events
 The QM sends one event per head packet. It sends an event when a member gets a
 head packet, either after being empty or after taking a grant, and when a head
 changes without a grant (a drop). ``evt_length`` is the new head's length, or 0
-when the drop leaves the member empty. ``evt_after_grant`` is 1 when the event
-reports the head that follows a grant the QM has taken for that member, and 0
-for a packet that reaches an empty member and for a drop. An event is taken in
+when the drop leaves the member empty. ``evt_after_grant`` is set per
+aggregate: it is 1 on every event of an aggregate that has held a packet in
+either member at any time since the handshake of the aggregate's last grant
+(since reset, for an aggregate that never had a grant), and 0 otherwise. It is
+therefore 0 only for a packet that reaches an aggregate whose two members
+stayed empty since that handshake. An event is taken in
 a cycle in which ``evt_valid`` and ``evt_ready`` are both high. Once the QM
 offers an event, it keeps ``evt_valid`` high and the event's fields unchanged
 until that cycle.
@@ -104,16 +107,21 @@ end of that cycle. A discarded event has no effect beyond the DISCARDS counter.
 The QM reports the member again once it takes the grant, so it must first
 offer the answer to a grant in a cycle after the grant's handshake.
 
-For example, let BE member m hold packets P1 and P2 while m's grant waits on
-``gnt_member``. The QM drops P1 and offers the event (m, length of P2), but
-``evt_ready`` is low. In the next cycle the QM takes the grant and sends P2, so
-m is empty. The event is taken some cycles later and is discarded, because m's
-grant was held in the cycle in which the event was first offered. m stays
-without a backlog, and nothing is charged for P2 twice.
+For example, let BE member m hold packets P1 (64 bytes) and P2 (9,000 bytes)
+while m's grant, charged for P1, waits on ``gnt_member``. The QM drops P1 and
+offers the event (m, 9,000), but ``evt_ready`` is low. In the next cycle the
+QM takes the grant. The grant stood for P1, which is gone, so it is void and
+nothing is sent (section Grants). The event is taken some cycles later and is
+discarded, because m's grant was held in the cycle in which the event was first
+offered. After the handshake the QM offers (m, 9,000) again with
+``evt_after_grant`` = 1, and P2 is granted and charged for 9,000 bytes. The
+aggregate stays charged for the 64 bytes of P1.
 
 An event that brings an aggregate back into the heap sets its TAT to the later
 of TAT and ``now`` - W when ``evt_after_grant`` is 1, and to the later of TAT
 and ``now`` when it is 0 (the ARL specification, section Virtual-clock rule).
+The same holds for an event that keeps the aggregate in the heap in the slot in
+which it would have left it (the ARL specification, section Merges).
 ``evt_after_grant`` has no other effect.
 
 Grants
@@ -121,9 +129,15 @@ Grants
 
 A grant names the member whose head packet may leave. The ARL grants a member
 only while it is backlogged, and the grant clears the backlog, so the member
-gets no further grant until an event reports its next head. A grant that
-reaches the QM for a member whose packet was dropped meanwhile is void at the
-QM.
+gets no further grant until an event reports its next head.
+
+A grant stands only for the packet whose length was charged, which is the head
+that the last event taken for the member reported. If the QM has dropped that
+packet meanwhile, the grant is void at the QM and nothing is sent, and after
+the grant's handshake the QM reports the member's current head (length 0 if
+the member is empty) with ``evt_after_grant`` = 1. A void grant leaves the
+aggregate charged for the dropped packet, at most one charge of the largest
+length, since the ARL cannot take back a charge.
 
 ``gnt_valid`` and ``gnt_member`` come from the output register of a
 four-entry grant FIFO. A grant stays on the port, unchanged, until a cycle in
@@ -197,7 +211,8 @@ address        name          acc  fields                                        
 0x0020         DISCARDS      RO   events discarded, wrapping                     0
 0x1000 + 4a    AGG_CFG       RW   [15:0] increment, [19:16] LL shift,            see below
                                   [23:20] BE shift
-0x2000 + 4a    AGG_TAT       RO   [21:0] TAT, [31] in-heap                       see below
+0x2000 + 4a    AGG_TAT       RO   [21:0] TAT, [28:22] TAT fraction,              see below
+                                  [31] in-heap
 0x3000 + 4a    AGG_VT_LL     RO   [21:0] LL VT                                   see below
 0x4000 + 4a    AGG_VT_BE     RO   [21:0] BE VT                                   see below
 0x5000 + 4a    AGG_STATE     RO   [13:0] LL length, [14] LL backlogged,          see below
@@ -371,4 +386,6 @@ configuration reset        Every ``s_axi_*ready`` is 0 and the transaction in fl
 
 Every ``s_axi_*ready`` stays low while either domain is in reset. After a core
 reset the first AXI access is served as soon as the readies rise, with the
-initialization already running.
+initialization already running. When the two resets overlap, the configuration
+reset wins: a transaction in flight is dropped with no response, even where the
+core reset alone would have answered it with SLVERR.

@@ -52,13 +52,25 @@ not count that lateness, up to a limit W, so that a busy aggregate keeps its
 configured rate (section Lateness allowance).
 
 A grant consumes the member's head, so the QM reports the next head with a new
-event even when the member's queue never emptied. Such an event comes with
-``evt_after_grant`` set, and when it brings the aggregate back into the heap
-its TAT becomes max(TAT, now - W), as a departure would charge it. Packet k
-then arrived before d(k-1), and equation 4.1 gives d(k) = d(k-1) + T. Starting
-from ``now`` instead would lose the lateness of the previous departure at every
-reinsertion. An event for a packet that reaches an empty member keeps
+event even when the member's queue never emptied. The stream of the rule is the
+aggregate, not the member, so what matters is whether the aggregate stayed
+busy. The QM sets ``evt_after_grant`` on every event of an aggregate that has
+held a packet in either member at any time since the handshake of its last
+grant, and when such an event brings the aggregate back into the heap its TAT
+becomes max(TAT, now - W), as a departure would charge it. Packet k then
+arrived before d(k-1), and equation 4.1 gives d(k) = d(k-1) + T. Starting from
+``now`` instead would lose the lateness of the previous departure at every
+reinsertion. Only a packet that reaches an aggregate whose two members stayed
+empty since its last grant's handshake comes with the flag clear and keeps
 max(TAT, now), because that packet's arrival time is ``now``.
+
+Take aggregate A with a deep BE queue at a 400-tick charge, an idle LL member,
+and 800 ticks of lateness. BE departs, and A leaves the heap until the QM
+reports BE's next head. If an LL packet arrives first, its event is the one
+that brings A back. A still holds BE packets, so that event carries the flag,
+and A keeps its place on the reference server's schedule. With a flag per
+member, the LL event would have restarted A from ``now`` and lost about 400
+ticks.
 
 Time base
 ---------
@@ -93,8 +105,18 @@ aggregate's cost in ticks per byte, times 1,024. A departure of L bytes charges
 
 ticks. The product of a 14-bit length and a 16-bit increment has 30 bits, so the
 charge is at most (16,383 x 65,535) >> 10 = 1,048,496 ticks, below 2^20 - 1.
-The member's VT is charged the same way with ``increment << shift`` in place of
-the increment. A register write whose scaled increment would not fit 16 bits is
+
+The TAT also keeps a fraction f of seven bits, in units of 1/128 tick, so that
+what a short packet costs below one tick is not lost. The TAT is charged
+
+    P = L x increment + 8 f,  charge = P >> 10,  new f = P[9:3]
+
+where f is taken as 0 when the saturating rule below starts from the floor.
+Each packet then loses less than 1/128 tick (the three low bits of P), and
+nothing accumulates. The heap key is the integer TAT.
+
+The member's VT is charged in whole ticks, with ``increment << shift`` in place
+of the increment and no fraction. A register write whose scaled increment would not fit 16 bits is
 refused, so the scaled increment is always exact and the member shares stay as
 configured.
 
@@ -105,6 +127,8 @@ computed by the saturating rule sat(x, q):
 2. d = base - now_s, read as a signed 22-bit number.
 3. e = d + q, limited to 2^20 - 1.
 4. The result is (now_s + e) mod 2^22.
+
+When the limit of step 3 acts, the TAT's fraction becomes 0.
 
 The floor keeps lateness up to W (section Lateness allowance), and the limit
 keeps every lead within a quarter window (section Wrap window).
@@ -135,11 +159,21 @@ A small TICK_SHIFT gives fine steps at high rates, and a large one reaches slow
 rates. At TICK_SHIFT 0 every rate from 106 Mb/s to 10 Gb/s can be set with a
 step of at most 0.15%, and slower tiers need a larger setting.
 
-The shift right truncates the charge, so every packet is charged less than one
-tick too little and an aggregate never runs slower than configured because of
-it. The error is largest for short packets at high rates. At TICK_SHIFT 0 and
-10 Gb/s, a 64-byte packet costs 43.5 ticks and is charged 43, which is 1.2%
-fast, while a 1,500-byte packet is charged 1,019 of 1,019.5 ticks.
+The TAT's charge drops the three low bits of P, so every packet is charged
+less than 1/128 tick too little and an aggregate never runs slower than
+configured because of it. A packet whose length is a multiple of 8 bytes is
+charged exactly. The fraction matters most at a large TICK_SHIFT, which slow
+tiers force on every aggregate. At TICK_SHIFT 7 a 5 Gb/s aggregate has
+increment 11, and a 64-byte packet costs 704 / 1,024 = 0.6875 ticks. A whole-tick
+charge would be 0, and the aggregate would run at the speed of its port. With
+the fraction it departs 14,545 times in 10,000 ticks, its configured rate. At
+TICK_SHIFT 4 and increment 87 a whole-tick charge would run 9% fast.
+
+The VTs have no room for a fraction in the row, so an LL packet is charged up
+to one tick too little on its VT. This can only raise the LL member's share
+above 1/2^shift of the aggregate's rate, never the aggregate's rate, which the
+TAT bounds. The share is off where L x (increment << shift) is small against
+1,024, for example at TICK_SHIFT 7.
 
 Lateness allowance
 ------------------
@@ -164,6 +198,36 @@ pace and a departure can be later. At the QM's 60 million grants per second
 its lateness in the first round, which spreads the keys, and from the next
 round on every aggregate departs within W of its TAT and keeps its rate. A W
 of 16,384 covers the whole burst at TICK_SHIFT 0.
+
+Delivery bound
+--------------
+
+The heap is keyed by TAT, which is the time at which the aggregate's head may
+start on its reference server, d(k) - T. Due aggregates therefore leave in
+order of that start time (lower aggregate first on equal keys), not in order
+of d(k). This is the gated release of the thesis's Theorem 4.5 (Section 4.3)
+with a shaper's service on top: a packet is not released before d(k) - T, and
+once released it waits only behind other released packets.
+
+While the QM takes a grant in every slot, so that the grant FIFO never fills,
+an aggregate whose key K is due departs at most 7 + 1,023 x 8 = 8,191 cycles
+after ``now`` reaches K. At most 1,023 other due aggregates stand ahead of it,
+each takes one slot, and the loop looks at the head only at phase 0. The bound
+does not depend on the rates of the aggregates ahead.
+
+Theorem 4.4 (Section 4.2) promises delivery by d(k) itself, on a server that
+serves in order of d(k) and whose rate covers the sum of the streams' rates.
+One heap keyed by arrival time cannot order by d(k), so the ARL gives the bound
+above in its place. A packet meets its d(k) when its charge T is at least the
+bound, and is at most 8,191 cycles - T late otherwise. For example, with
+``now`` held at K, let aggregates 0 to 63 have 1,500-byte heads at increment
+65,535 (charge 95,998 ticks) and aggregate 64 a 64-byte head at increment 696
+(charge 43). All are keyed K, and aggregate 64 leaves in the 65th slot, about
+470 cycles after its d(k) = K + 43 at TICK_SHIFT 0. Behind 1,023 such
+aggregates it would leave about 8,140 cycles after d(k). The lateness
+allowance W is at least the bound, so such a late departure does not push the
+aggregate's later packets back, and its rate over many packets holds
+(Theorem 4.3).
 
 Wrap window
 -----------
@@ -206,8 +270,7 @@ Row
 
 The table holds one 128-bit row per aggregate in four ``fakeram_256x128``
 banks. The bank is ``aggregate[1:0]`` and the row is ``aggregate[9:2]``. The
-macro has no write mask, so every write is a whole-row write, and the seven
-unused bits are written as 0.
+macro has no write mask, so every write is a whole-row write.
 
 =========  ======================================================
 bits       field
@@ -223,7 +286,7 @@ bits       field
 [118:105]  BE head length
 [119]      BE backlogged
 [120]      in-heap
-[127:121]  zero
+[127:121]  TAT fraction (1/128 tick)
 =========  ======================================================
 
 Access calendar
@@ -312,7 +375,12 @@ writing the row themselves:
 Whether the aggregate stays in the heap is decided on the merged row. If no
 member is backlogged it leaves the heap (in-heap written 0), with a grant only
 if it departed. Otherwise it stays, with the new key TAT' after a departure and
-with its old key when it did not depart. The loop always writes the merged row
+with its old key when it did not depart. When it stays only because of the
+merged event, the event brings it back as an insertion would. Its key, and the
+row's TAT, become max(K, now_s), or max(K, floor_s) when ``evt_after_grant`` is
+set, where K is TAT' after a departure and the old TAT otherwise. A head that
+rejoins this way after ``now`` ran far ahead of it then gets no credit that an
+insertion would not give. The loop always writes the merged row
 back in C6 when it is active, and in that write-back it raises every VT that is
 behind floor_s to floor_s, as the scrubber would. The VT it has just charged
 keeps its charge. A head can stay the head for many slots, and this keeps its
@@ -466,7 +534,8 @@ A slot event that is not discarded and whose aggregate is not the loop's reads
 the row in phase 1 and writes it in phase 3 with the member's length and
 backlogged bit (length not zero). If the row was out of the heap and now has a
 backlogged member, it sets in-heap, sets TAT to max(TAT, floor_s) when
-``evt_after_grant`` is set and to max(TAT, now_s) when it is not, and hands
+``evt_after_grant`` is set and to max(TAT, now_s) when it is not (with fraction
+0 when the floor or ``now_s`` is the later), and hands
 the entry ``{TAT, aggregate}`` to the head logic of the same slot as the
 pending insertion P. The event unit never requests an insertion for the loop's
 row, and ``evt_after_grant`` has no other effect.
@@ -481,7 +550,8 @@ Scrubber
 The scrubber keeps idle times within the wrap window. Its index s starts at 0
 after a core reset and is kept across initialization. In each slot it reads row
 s in phase 2 and writes it in phase 5, setting each VT that is behind floor_s,
-and the TAT of an aggregate out of the heap that is behind floor_s, to floor_s.
+and the TAT of an aggregate out of the heap that is behind floor_s, to floor_s
+(the TAT with fraction 0).
 Then s steps to the next aggregate, modulo 1,024.
 
 The scrubber waits a slot (no access, s unchanged) when s is the aggregate of
@@ -572,13 +642,15 @@ the synthesis of that RTL. Since then the outline is a setting of the flow,
 and every later netlist is placed in the same die. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The RTL changed once after the freeze, for three cases of the second review
-(design review R14, R15 and R17, commit 9bea4eb). The event unit gained
+The RTL changed twice after the freeze. For three cases of the second review
+(design review R14, R15 and R17, commit 9bea4eb) the event unit gained
 ``evt_after_grant``, a stale flop for events waiting at the port and the
 choice of insertion base, and the hold of ``now`` moved from the grant FIFO
-to the head key. Synthesis of the current RTL gives 29,135 standard cells
-(4,422.4 um2), 7,588 of them registers, which start at 47.63% in the frozen
-outline.
+to the head key. For two cases of the third review (R18 and R20, commit
+b114d8a) the TAT gained its fraction and the removal-slot merge its new key.
+Synthesis of the current RTL gives 29,873 standard cells, 7,623 of them
+registers, which start at 47.76% in the frozen outline (4,454.9 um2 at the
+floorplan).
 
 The plan started from an estimate of 49,000 standard cells (6,400 um2) at
 FLOP_LEVELS = 6, which gave a core L of 27,770 um2. Synthesis of the frozen
@@ -607,20 +679,20 @@ planned 49,000 and is kept. At FLOP_LEVELS = 5 the two ``fakeregfile_32x46``
 bits of level 6 would leave the flops.
 
 The layout adds scan flops, buffers, the clock trees and hold buffers. The
-standard cells of each stage of the current layout (commit ed249aa), taps and
-fillers left out, are:
+standard cells of each stage of the current layout (the closure sign-off),
+taps and fillers left out, are:
 
 ==========================================  =======
 stage                                       cells
 ==========================================  =======
-synthesis                                   29,135
-placed, with scan flops and repair          31,093
-clock trees and hold repair                 33,307
-routed and final                            34,237
+synthesis                                   29,873
+placed, with scan flops and repair          31,935
+clock trees, balance and hold repair        36,379
+routed, hold repair and ECO                 36,677
 ==========================================  =======
 
-The planned size is therefore about 31,100 cells as placed and 34,200 as
-routed. The architecture's tally of 42,000 to 47,000 cells before hold
+The planned size is therefore about 32,000 cells as placed and 36,700 as
+routed. Hold repair to 15 ps (section Clock tree) takes about 4,200 of them. The architecture's tally of 42,000 to 47,000 cells before hold
 buffers counted more logic per heap level and per register than synthesis
 needs, and nothing was padded or cut to reach the new figure.
 
@@ -702,14 +774,51 @@ scan shift                         10 ns, 3 ns outside each way
 
 Setup is checked at SS, 0.63 V and 100 C with 5% OCV. The macros have only a
 typical view, so their own delays are derated by 10%, and every figure that
-rests on them is an estimate. The inside budgets cover the one gate through
-which ``gnt_ready``, ``s_axi_rready`` and ``s_axi_bready`` reach their output
-registers (finding R11), and the one through which ``evt_valid`` reaches the
-``evt_ready`` flop. Every macro input has a 50 ps hold requirement, and the 1,268
+rests on them is an estimate. Every macro input has a 50 ps hold requirement, and the 1,268
 data and control inputs of the nine macros (the plan counted 957) would take thousands of hold buffers, so the clock arrival at the
 macros is planned with the clock tree instead of left to hold repair (finding
 R13). The slack at placement and at sign-off is given in the run records of
 the trial synthesis and placement and of the sign-off from a clean checkout.
+
+Port logic
+----------
+
+A data input (``evt_member``, ``evt_length``, ``evt_after_grant``, the AXI
+address, data, strobe and protection inputs, and ``scan_in``) goes to the D pin
+of its port register through buffers and inverters only. A handshake input
+(``evt_valid``, ``gnt_ready`` and the AXI valid and ready inputs) may steer the
+handshake logic of its own channel in the cycle in which it arrives: the ready
+flop, the FIFO pointers and the load enables of that channel's registers. That
+logic and the wire across the block must fit the inside budget of its port,
+721 ps on the QM port and 1,218 ps on the AXI port at SS, which sign-off's port
+timing checks. Every output comes from a register through buffers only, except
+``scan_out``, which is ANDed with ``scan_en`` and timed in shift. The resets go
+to their synchronizers.
+
+The plan allowed logic only behind ``gnt_ready``, ``s_axi_rready`` and
+``s_axi_bready`` (finding R11). The handshake inputs drive more than that,
+because ``evt_ready`` counts the handshake of the current cycle and the AXI
+channels accept a transfer in the cycle it is offered, and the budget covers
+it. The table gives the most logic cells (buffers and inverters not counted)
+between each handshake input and a register in the final netlist of the
+closure sign-off.
+
+===================  ===========  ================================================
+handshake input      logic cells  what it steers
+===================  ===========  ================================================
+``evt_valid``        3            ``evt_ready`` flop and the event buffer
+``gnt_ready``        3            grant FIFO pop and its output register
+``s_axi_awvalid``    7            write address and data acceptance, request start
+``s_axi_wvalid``     7            the same
+``s_axi_arvalid``    6            read acceptance, request start
+``s_axi_bready``     1            ``s_axi_bvalid``
+``s_axi_rready``     1            ``s_axi_rvalid`` and the read data's clock gate
+===================  ===========  ================================================
+
+The project's port logic check (``make check-port-logic``) counts these on the
+final netlist and fails when a data input or an output other than
+``scan_out`` has a logic cell before its register. Every data input and output
+of the closure sign-off's netlist has none.
 
 Clock tree
 ----------
@@ -720,33 +829,46 @@ left to the tree. Each one gets a clock buffer of its own beside its clock pins,
 fed from the ``clk`` tree net whose arrival puts the macro 60 ps ahead of the
 mean register at SS. Data from the registers then reach a macro input well
 after its clock, which covers most of the 50 ps hold, and the read data leave
-earlier. Hold repair after the trees adds 1,651 buffers, and only 15 of them
-drive macro pins.
+earlier.
+
+The two clocks are promised in phase at the pins and timed as one synchronous
+pair, so their trees are balanced at the registers. The ``cfg_clk`` tree
+serves only 120 registers and is much shallower, so it gets delay buffers
+(BUFx2) between its pin and its root, one at a time while each brings the mean
+register arrival closer to that of ``clk`` at the worse of SS and FF. Nine
+buffers take the offset from 166 ps at SS (104 ps at FF) to a few ps. The
+paths between the clocks then do not lean on skew, and the timing model gives
+the chip one latency for both pins.
+
+Hold is repaired to 15 ps at the tree and routing stages, and the ECO mends
+any end that reads less than 10 ps with sign-off's parasitics. The chip times
+four of these blocks flat, where hold inside a block reads a few ps worse than
+in the block alone. The repair adds 3,936 buffers after the trees and 221 after
+global routing, none at a macro pin. Most of them sit on scan chain hops, where
+a flop's output goes straight to the next flop's scan input and the two can
+hang on different branches of the tree.
 
 The project's clock tree check holds the skew of each group of clock pins to
-5% of the core period (58.8 ps) and the latest arrival to 25% (294 ps), so
-that the 5% derates on the unshared part of a tree cost a path less than the
-35 ps setup uncertainty. On the final layout of commit ed249aa it reads:
+5% of the core period (58.8 ps), the latest arrival to 25% (294 ps), so that
+the 5% derates on the unshared part of a tree cost a path less than the 35 ps
+setup uncertainty, and the two clocks' mean register arrivals to 25 ps of each
+other. On the final layout of the closure sign-off it reads:
 
 ==========================  ==============  ==============  ==============
 figure                      ``clk``         ``cfg_clk``     macro clock
                             registers       registers       pins (``clk``)
 ==========================  ==============  ==============  ==============
-clock pins                  7,468           120             14
-arrival at SS (ps)          225.6 to 257.6  106.7 to 111.1  163.1 to 202.2
-mean arrival at SS (ps)     241.4           108.6           181.2
-skew at SS and FF (ps)      32.0 and 20.9   4.3 and 2.5     39.2 and 26.7
+clock pins                  7,503           120             14
+arrival at SS (ps)          252.0 to 281.5  277.9 to 282.4  188.2 to 202.4
+mean arrival at SS (ps)     268.3           280.5           194.2
+mean arrival at FF (ps)     162.0           158.1           118.4
+skew at SS and FF (ps)      29.6 and 23.7   4.5 and 2.7     14.2 and 7.7
 ==========================  ==============  ==============  ==============
 
-The macro clock pins therefore lead the mean ``clk`` register by 39 to 78 ps
-at SS. Sign-off reads 29.6 ps of clock skew, 8.4 ps of port skew, 234 ps of
-latency and 25.0 ps of clock slew, all within its limits.
-
-The two trees are not balanced against each other. The ``cfg_clk`` tree
-serves only 120 registers and is much shallower, so its registers see the
-clock 133 ps before the mean ``clk`` register at SS (78 ps at FF). Paths
-between the two clocks are timed as one synchronous pair with this offset,
-and they meet setup and hold at sign-off in every corner and mode.
+The macro clock pins therefore lead the mean ``clk`` register by 66 to 80 ps
+at SS, and the ``cfg_clk`` registers lie 12.3 ps after the ``clk`` registers
+at SS and 3.9 ps before them at FF. The latest arrival, 282.4 ps, is 12 ps
+under the check's limit.
 
 Power grid
 ----------
@@ -827,58 +949,73 @@ interface specification, independently of the RTL, and compares the ports with
 the model. Each run is selected by name and seed (``+test=heap +seed=1``), and
 every run ends by reading the status registers and counters.
 
-============  ====================================================================
-run           coverage
-============  ====================================================================
-heap          every aggregate entered with one key (the lowest number departs
-              first), a full heap, every pair of tree operations in consecutive
-              slots, then mixed traffic with drops, grant stalls and the shaper
-              switched off and on
-member        all four cases of the member choice, the LL share at the largest
-              legal shifts, refused shift writes, and LL alone at shift 15 up to a
-              saturated VT followed by BE traffic
-offsets       an event at every cycle of its aggregate's departure slot, a drop
-              while the member's grant is queued, a drop taken in the grant's own
-              handshake cycle or in any phase of the grant's slot, and a grant
-              that finds its member empty
-axi           the register map, read-only, unmapped and unaligned addresses,
-              strobes, field limits, INIT while busy, a write and a read waiting
-              together, configuration writes that meet the head aggregate under
-              random ``s_axi_bready`` and ``s_axi_rready``, and ``now`` at every
-              tick shift
-resets        each reset alone in mid-traffic with transfers offered at its edge,
-              both resets together, a core reset during an INIT initialization and
-              a configuration reset during the next one, then an INIT in
-              mid-traffic followed by a full heap
-empty         packets that find their members empty, one event and one slot per
-              packet, at most 8.0 cycles per departure
-delivery      one aggregate alone, two contending, one at tick shift 2 and one
-              with idle gaps, each departure held to the expected delivery time of
-              equation 4.3
-wrap          saturated charges, a heap running late by most of W = 65,536, large
-              charges behind a late root, and keys wrapping past 2^22
-stall         random ``gnt_ready`` patterns, then ``gnt_ready`` low for longer
-              than 2^21 ticks with the FIFO full, in which ``now`` runs until the
-              head lags by 2^19 ticks and then holds
-workload      all 1,024 aggregates backlogged, which prints the cycles per
-              departure (at most 8.0) and gives the activity for power
-random        a random mix of traffic, drops, register accesses and ready
-              patterns, with an INIT and a core reset on the way
-backpressure  all 1,024 aggregates due together at 30 M packets/s behind a QM that
-              takes 60 M grants/s, every aggregate held to its configured rate
-              over eight rounds (design review R14)
-lateness      one aggregate with a deep queue at a 400-tick charge, made several
-              hundred ticks late by bursts of 100 others, its departures held to
-              its configured rate across every reinsertion (R15)
-idle_member   one aggregate with BE traffic at about 460,000 ticks a packet and LL
-              idle for more than 2^21 ticks, its LL VT read against the floor,
-              then an LL packet that must depart first (R16)
-stale_event   a drop event taken while the member's grant is queued, one offered
-              while ``evt_ready`` is low and taken after the grant's handshake,
-              and one whose first offer meets the grant's handshake, each
-              discarded with no backlog and no charge (R17)
-============  ====================================================================
+==============  ====================================================================
+run             coverage
+==============  ====================================================================
+heap            every aggregate entered with one key (the lowest number departs
+                first), a full heap, every pair of tree operations in consecutive
+                slots, then mixed traffic with drops, grant stalls and the shaper
+                switched off and on
+member          all four cases of the member choice, the LL share at the largest
+                legal shifts, refused shift writes, and LL alone at shift 15 up to a
+                saturated VT followed by BE traffic
+offsets         an event at every cycle of its aggregate's departure slot, a drop
+                while the member's grant is queued, a drop taken in the grant's own
+                handshake cycle or in any phase of the grant's slot, and a grant
+                that finds its member empty
+axi             the register map, read-only, unmapped and unaligned addresses,
+                strobes, field limits, INIT while busy, a write and a read waiting
+                together, configuration writes that meet the head aggregate under
+                random ``s_axi_bready`` and ``s_axi_rready``, and ``now`` at every
+                tick shift
+resets          each reset alone in mid-traffic with transfers offered at its edge,
+                both resets together, a core reset during an INIT initialization and
+                a configuration reset during the next one, then an INIT in
+                mid-traffic followed by a full heap
+empty           packets that find their members empty, one event and one slot per
+                packet, at most 8.0 cycles per departure
+delivery        one aggregate alone, two contending, one at tick shift 2 and one
+                with idle gaps, each departure held to the expected delivery time of
+                equation 4.3
+wrap            saturated charges, a heap running late by most of W = 65,536, large
+                charges behind a late root, and keys wrapping past 2^22
+stall           random ``gnt_ready`` patterns, then ``gnt_ready`` low for longer
+                than 2^21 ticks with the FIFO full, in which ``now`` runs until the
+                head lags by 2^19 ticks and then holds
+workload        all 1,024 aggregates backlogged, which prints the cycles per
+                departure (at most 8.0) and gives the activity for power
+random          a random mix of traffic, drops, register accesses and ready
+                patterns, with an INIT and a core reset on the way
+backpressure    all 1,024 aggregates due together at 30 M packets/s behind a QM that
+                takes 60 M grants/s, every aggregate held to its configured rate
+                over eight rounds (design review R14)
+lateness        one aggregate with a deep queue at a 400-tick charge, made several
+                hundred ticks late by bursts of 100 others, its departures held to
+                its configured rate across every reinsertion (R15)
+idle_member     one aggregate with BE traffic at about 460,000 ticks a packet and LL
+                idle for more than 2^21 ticks, its LL VT read against the floor,
+                then an LL packet that must depart first (R16)
+stale_event     a drop event taken while the member's grant is queued, one offered
+                while ``evt_ready`` is low and taken after the grant's handshake,
+                and one whose first offer meets the grant's handshake, each
+                discarded with no backlog, and the void grant that follows (R17,
+                R19)
+tick_fraction   one aggregate of 64-byte packets at TICK_SHIFT 7 and increment 11,
+                then at TICK_SHIFT 4 and increment 87, its grants in 10,000 ticks
+                held to the configured rate within 0.5% and one packet (R18)
+void_grant      the interface's example of a dropped P1 (64 bytes) with the grant
+                queued and P2 (9,000 bytes) behind it, then a drop to empty, with
+                every packet sent checked against the length charged (R19)
+merge_key       events that keep a leaving head in the heap after a 20,000-tick
+                stall, with the flag clear and set and in a departing slot, each new
+                key read back (R20)
+lateness_ll     the lateness run with an LL packet arriving before each BE answer,
+                no tick of lateness lost (R20)
+delivery_bound  with ``now`` held, 64 and then 1,023 slow aggregates keyed with one
+                fast one, every departure within 8,191 cycles of its key (R21)
+==============  ====================================================================
 
-The last four share one entry of the run list (``+test=backpressure,lateness,
-idle_member,stale_event``), each from its own reset and seed, and each can be
-run alone by name.
+Runs share entries of the run list (``+test=backpressure,lateness,
+idle_member,stale_event``, ``+test=member,tick_fraction`` and so on), each
+from its own reset and seed, and each can be run alone by name. The whole list
+takes about 134 s in sign-off's simulator.
