@@ -65,8 +65,8 @@ by side: VDD on 10.08 to 13.92 um and VSS on 15.20 to 19.04 um, plus every
 multiple of 40 um. The chip's grid must land on every wire of a bundle at the
 feed points, VDD at y = 10 um and VSS at y = 30 um plus every multiple of
 40 um, wherever the strap exists there. Sign-off judged the static drop with
-ideal supplies at exactly these points: 2.33% on VDD and 2.18% on VSS at
-63.9 mW. The chip's own drop up to the feed points comes on top of that.
+ideal supplies at exactly these points: 2.34% on VDD and 1.81% on VSS at
+64.1 mW (the closure sign-off). The chip's own drop up to the feed points comes on top of that.
 
 Clocks, resets and scan
 =======================

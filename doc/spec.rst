@@ -920,8 +920,8 @@ too.
 ====  ================  ==================================  ===============
 rail  sign-off drop     worst at                            grid estimate
 ====  ================  ==================================  ===============
-VDD   2.33% (16.3 mV)   heap arm, top row (190.5, 53.2) um  1.64%
-VSS   2.18% (15.3 mV)   heap arm, top row (150.7, 52.4) um  1.67%
+VDD   2.34% (16.4 mV)   heap arm, top row (190.1, 53.2) um  1.66%
+VSS   1.81% (12.7 mV)   heap arm, top row (209.7, 53.5) um  1.69%
 ====  ================  ==================================  ===============
 
 With the VSS bundle 20 um after the VDD bundle, VSS left the heap arm's last

@@ -23,7 +23,7 @@ over a memory, which the deck sees as a black box with only its pins.
 The coverage grew by one window a seed over the last twenty seeds.
 
 The seeds that add the most windows were then run in full on the final
-layout, each with its own ``--out``, two cores each, four at a time.
+layout, each with its own ``--out``, two cores each, up to four at a time.
 
 ==========  ========  =================  ================  ===========
 seed        windows   new windows        markers judged    run time
@@ -35,16 +35,18 @@ seed        windows   new windows        markers judged    run time
 28          69        12                 0                 2,083 s
 2           69        7                  0                 2,017 s
 5           69        5                  0                 1,990 s
+33          69        4                  0                 1,642 s
+14          69        5                  0                 1,497 s
 ==========  ========  =================  ================  ===========
 
-With the default draw of the whole sign-off, the seven draws cover 161
-windows of the 268 in the L (60%), and no draw found a marker that sign-off
+With the default draw of the whole sign-off, the nine draws cover 170
+windows of the 268 in the L (63%), and no draw found a marker that sign-off
 judges. Each draw also counts 76,000 to 88,000
 markers in the 10 to 13 rules that stock blocks break too, which sign-off
 does not judge. The windows never drawn, over the table banks and the heap's
 memories, carry the M5 to M7 straps and the signals routed over the macros;
-the router's own check passed there with no violation. Draws with seeds 33,
-14 and 13 would add 6, 4 and 3 more windows; they were not run, for time.
+the router's own check passed there with no violation. Of the probed seeds,
+those left would add three windows or fewer each, and were not run.
 
 Mutants
 -------
