@@ -1018,4 +1018,4 @@ delivery_bound  with ``now`` held, 64 and then 1,023 slow aggregates keyed with 
 Runs share entries of the run list (``+test=backpressure,lateness,
 idle_member,stale_event``, ``+test=member,tick_fraction`` and so on), each
 from its own reset and seed, and each can be run alone by name. The whole list
-takes about 134 s in sign-off's simulator.
+takes about 126 s in sign-off's simulator.

@@ -85,5 +85,7 @@ The four survivors of seed 2 cannot be told apart from the RTL by any input:
   cycle late, which no read sees because the bypass serves the last record
   and two records of one level are at least four cycles apart.
 
-These join survivor 106 of the default draw (the level-10 write when the tree
-is cleared with an operation in flight), which no input reaches either.
+These join the survivor of the default draw, the level-10 write with
+``clear`` stuck at 0 (number 107 in the closure sign-off, 106 in earlier
+ones), which differs only when the tree is cleared with an operation in
+flight; no input reaches that either.
