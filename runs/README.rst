@@ -84,3 +84,39 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5466
+   * - `Cases of the third review <third-review-cases.rst>`_
+     - c2e77a4, b114d8a
+     - RTL, bench runs before and after the fixes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Closure sign-off <closure-signoff.rst>`_
+     - 2bdc276, d6ef209
+     - routed, whole sign-off, PASS, and the release bars
+     - 55.4
+     - 0
+     - 14.3
+     - 0
+     - 0
+     - 5669
+   * - `Further draws of the sampled checks <review-draws.rst>`_
+     - 2bdc276
+     - DRC in eight more draws, mutants in two
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - `Worst paths of the closure layout <worst-paths.rst>`_
+     - 2bdc276
+     - routed, paths at SS and FF
+     - 53.8
+     - 0
+     - 12.3
+     - 
+     - 
+     - 

@@ -12,38 +12,44 @@ seven metal layers (M1 to M7) as an L-shaped outline.
 
 ![Routed ARL](doc/images/arl_routed.png)
 
-*The routed layout of commit ed249aa (made by `make picture-final`,
+*The routed layout of the closure sign-off (made by `make picture-final`,
 flow/picture.tcl): table banks as two facing pairs on the left, the heap's
 macro chain in the lower arm under the queue manager's notch, paired VDD and
 VSS M7 bundles on the 40 um feed-point pitch.*
 
 ## Targets and results
 
-A whole `make signoff` from a clean checkout of commit ed249aa ends with
-SIGNOFF PASS, and the project's own checks pass. The lock check, which
-compares the limits file with its locked copy, has no such copy in a clean
-checkout and reads N/A there; in the working tree it passes. Each figure
-names the run that made it; the runs are described in [runs/](runs/README.rst), and
-`runs/signoff/revised.txt` holds the report's lines.
+A whole `make signoff` from a clean checkout of commit d6ef209 ends with
+SIGNOFF PASS (29 checks pass, lock and record included), and the project's own checks
+pass. `signoff run --release` on the same build passes as well. Each figure
+names the run that made it; the runs are described in
+[runs/](runs/README.rst), and `runs/signoff/closure.txt` holds the report's
+lines.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176.47 ps) | met: setup WNS +58.0 ps | sign-off from a clean checkout, ed249aa |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 | +58.0 ps, TNS 0, both modes | sign-off from a clean checkout, ed249aa |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +21.2 ps at SS, +5.3 ps at FF | sign-off from a clean checkout, ed249aa |
-| starting utilization of the L | 48% | 47.63% at the floorplan (outline frozen at RTL freeze) | own check, ed249aa |
-| SLVT share | at most 28% of cells | 4.6% of the routed cells | own check, ed249aa |
-| static IR drop per rail, with 4 / 2.5 / 1.5 mW per macro | within 3% | VDD 2.33%, VSS 2.18% (sign-off adds the macro figures to Liberty's power) | sign-off from a clean checkout, ed249aa |
-| power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 15.4% | own check, ed249aa |
-| no shape above M7 | none in the GDS | none | own check, ed249aa |
-| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | sign-off from a clean checkout, ed249aa |
-| size | about 49,000 cells planned | 29,135 synthesized, 34,237 routed (plan corrected in the specification) | sign-off from a clean checkout, ed249aa |
+| core clock | 850 MHz (1,176.47 ps) | met: setup WNS +55.4 ps | closure sign-off, d6ef209 |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0, and +30 ps kept for integration | +55.4 ps, TNS 0, both modes | closure sign-off, d6ef209 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 10 ps for integration | +27.5 ps at SS, +14.3 ps at FF, both modes | closure sign-off, d6ef209 |
+| clock trees in phase | mean register arrivals of `clk` and `cfg_clk` within 25 ps | 10.5 ps at SS, 4.8 ps at FF | closure sign-off and own check, d6ef209 |
+| outline | die 221.94 x 147.96 um (32,838.2 um2), frozen | 32,838.2 um2 | closure sign-off, d6ef209 |
+| starting utilization of the L | 48% | 47.76% at the floorplan | own check, d6ef209 |
+| SLVT share | at most 28% of cells | 3.2% of the routed cells | own check, d6ef209 |
+| static IR drop per rail, with 4 / 2.5 / 1.5 mW per macro | within 3% | VDD 2.34%, VSS 1.81% (sign-off adds the macro figures to Liberty's power) | closure sign-off, d6ef209 |
+| power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 15.4% | own check, d6ef209 |
+| no shape above M7 | none in the GDS | none | own check, d6ef209 |
+| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | closure sign-off, d6ef209 |
+| size | about 49,000 cells planned | 29,873 synthesized, 36,677 routed (plan corrected in the specification) | closure sign-off, d6ef209 |
 
-Other figures of that run: clock skew 29.6 ps and port skew 8.4 ps, 63.9 mW
-on the workload, 0 router violations, 0 DRC markers in the deck's windows,
-LVS pins all on their nets, coverage 100% of lines and branches (one
-exclusion with its reason), mutants 30 of 30 and 19 of 20 in control logic,
-gate-level simulation of the synthesized and final netlists passing.
+Other figures of that run: clock skew 30.4 ps, port skew 13.2 ps and
+latency 272 ps, 64.1 mW on the workload, 0 router violations, 0 DRC markers
+in the deck's windows, LVS pins all on their nets, coverage 100% of lines
+and branches (two exclusions with their reasons), mutants 30 of 30 and 19 of
+20 in control logic, gate-level simulation of the synthesized and final
+netlists passing. Eight further DRC draws found no marker either, and the
+nine cover 170 of the 268 windows of the L. Two further mutant draws caught
+29 of 30 and 20 of 20, and 27 of 30 and 19 of 20
+([runs/review-draws.rst](runs/review-draws.rst)).
 
 The ARL is one flat level: nothing is hardened separately, so flat timing
 across a hierarchy does not apply, and one sign-off configuration
@@ -51,63 +57,79 @@ across a hierarchy does not apply, and one sign-off configuration
 
 **RTL freeze.** The RTL was frozen at commit 7225888, which fixed the outline
 (die box 221.94 x 147.96 um, core L 23,834.4 um2); the outline is a setting
-of the flow since then. The RTL changed once after the freeze, at commit
-9bea4eb, for three cases of a second review of the plan (design review R14,
-R15 and R17): `now` keeps running while the queue manager holds grants back,
-a new event input `evt_after_grant` keeps the lateness allowance across a
-reinsertion, and an event is judged stale from its first offer.
+of the flow since then. The RTL changed twice after the freeze. Commit
+9bea4eb took in three cases of a second review of the plan (design review
+R14, R15 and R17): `now` keeps running while the queue manager holds grants
+back, a new event input `evt_after_grant` keeps the lateness allowance across
+a reinsertion, and an event is judged stale from its first offer. Commit
+b114d8a took in two cases of a third review (R18 and R20): the TAT keeps a
+7-bit fraction of its charges, and an event that keeps a leaving head in the
+heap re-keys it as an insertion would.
 
 ## What is closed and what is open
 
 Closed:
-- The specification, the interface, the integration notes and the design
-  review table (`doc/`), with the second review's four cases.
+- The specification (revision 4), the interface, the integration notes and
+  the design review table (`doc/`), with the second and third reviews' cases
+  (R14 to R21), each with its run.
 - The whole RTL at full size (`rtl/`, `FLOP_LEVELS` = 6; 5 also builds) and the
   slot-accurate reference model with the self-checking testbench (`tb/`):
-  fifteen runs in twelve entries of the run list, BENCH PASS; coverage,
+  twenty runs in twelve entries of the run list, BENCH PASS, with the queue
+  manager checking every packet it sends against the length charged; coverage,
   mutants and gate-level simulation pass in sign-off.
 - The four-state reset check (`make xcheck`) and its failing case.
 - The seven-layer platform, the constraints of both modes, synthesis at
   850 MHz, the L floorplan, scan flops, the power grid, placement with repair,
   the equivalence of the placed netlist with the RTL and the early sign-off.
 - Eight scan chains stitched by location, one on `cfg_clk` (120 flops) and
-  seven on `clk` (1,066 or 1,067), clock trees with the macro clocks planned
-  ahead of the registers (15 of 1,651 hold buffers at macro pins, design
+  seven on `clk` (1,071 or 1,072), clock trees with the macro clocks planned
+  ahead of the registers and the `cfg_clk` tree balanced to the `clk` tree,
+  hold repaired to 15 ps (4,157 hold buffers, none at a macro pin, design
   review R13), routing on M2 to M7 with no overflow and no router violation,
   the ECO stage, the final DEF, netlist and GDS, and the own checks
-  (utilization, straps, SLVT share, layers above M7, clock skew and insertion
-  delay, scan shift through every chain), each seen to fail on a bad input
-  (`make test-own-checks`).
+  (utilization, straps, SLVT share, layers above M7, clock skew, insertion
+  delay and balance, scan shift through every chain, logic between pins and
+  port registers), each seen to fail on a bad input (`make test-own-checks`).
 - The static IR drop, within 3% on both rails with the macro power that
-  sign-off counts (59.7 mW for the nine macros), after the VSS bundle moved
-  beside the VDD bundle and the feed was modelled on every wire of a bundle.
+  sign-off counts (59.7 mW for the nine macros).
+- The worst paths of the final layout (`make worst-paths`,
+  [runs/worst-paths.rst](runs/worst-paths.rst)).
 - The hand-off views (`make handoff`): GDS, DEF, abstract with M7 supply pins,
   timing models at SS and FF, netlist, SPEF, the constraints of both modes and
-  the stack set-up script (`doc/integration.rst`).
+  the stack set-up script (`doc/integration.rst`). They are built, not yet
+  read back as the chip would read them.
 
 Open and known weaknesses:
-- One mutant survives: the level-10 heap node write gated by `clear`, which
-  differs only if the tree is cleared with an operation in flight, which the
-  initialization never does. No test reaches it; it stays listed.
-- `evt_valid` reaches the `evt_ready` flop through one gate (so that
-  `evt_ready` is exact in every cycle), and the AXI input registers load
-  through enables. The architecture allows a gate between a pin and a port
-  register only for `gnt_ready`, `s_axi_rready` and `s_axi_bready`.
+- Five mutants survive, and no input reaches any of them: the level-10 heap
+  write gated by `clear` (default draw), and four of the second further draw
+  (a due-test threshold that only a lag beyond 2^20 ticks would show, an
+  early write clock on heap memory 10a that the bypass hides, a scrubber
+  compare bit that only matters where the write changes nothing, and level 8
+  rewriting its last record). The reasons are in the run record of the
+  further draws.
+- The VTs stay in whole ticks (no row bits left), so at a large TICK_SHIFT
+  the LL member can take more than 1/2^shift of its aggregate's rate; the
+  aggregate's rate itself holds. No run measures that share.
+- The bench's run list takes 126 s in sign-off's simulator against
+  sign-off's guidance of 40 s; gate-level simulation and the mutants repeat
+  it, so a whole sign-off takes 60 to 90 minutes, most of it in gate-level
+  simulation of the wrap, stall and backpressure runs.
+- The DRC deck has been run on 170 of the 268 windows of the L in nine
+  draws; the windows over the memories were never drawn by any of 41 seeds.
+- The bench's queue manager decides whether a grant is void from the packet
+  numbers that the reference model records; a real one keeps its own.
+- Most hold buffers serve scan chain hops, since the chains are ordered by
+  location only; the latest clock arrival is 282 ps, 12 ps under the own
+  check's limit.
 - The router's own check marks the 41 queue-manager pins on the notch's
   edges against the outside of the L (82 markers); sign-off's routing and DRC
   checks pass there.
-- The `cfg_clk` tree arrives about 133 ps before the `clk` tree; the paths
-  between them are timed as synchronous and met, but the trees are not
-  balanced.
-- Hold at FF is met by 5.3 ps, the smallest margin of the block.
-- The new backpressure run expects 8 or 9 grants per aggregate in eight
+- The backpressure run expects 8 or 9 grants per aggregate in eight
   rounds, which assumes that no aggregate runs more than W late after the
   first round; the specification allows the tail of a burst to run later with
-  the default W (the run record of the second review's cases lists this and
-  the other limits of the new runs).
-- The bench's runs take about 34 s in sign-off's simulator alone and up to
-  about 41 s when sign-off runs them beside the mutants on a loaded machine.
-- The deck's DRC ran on 69 of the die's 345 windows, as sign-off samples them.
+  the default W (the run record of the second review's cases).
+- The memories have typical views only, so macro paths, power and drop are
+  estimates.
 
 ## Building and testing
 
@@ -119,7 +141,7 @@ It runs the bench, coverage and mutants through the sign-off command, the
 four-state reset check, synthesis, the layout through placement and global route with
 the floorplan checks (each seen to fail on a bad input), the equivalence of
 the placed netlist with the RTL and the early sign-off of the placed layout,
-in about 7 minutes on 8 threads.
+in about 25 minutes on 8 threads on a loaded machine.
 
 Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
 `make bench` (all runs in the simulator), `make xcheck`,
@@ -131,7 +153,7 @@ The layout goes on from placement with `make chains`, `make cts`,
 writes the abstract, the timing models and the constraints of the final
 layout, and `make handoff` gathers every view that the chip takes in
 `build/handoff` (`doc/integration.rst`). `make signoff` builds all of it and
-runs the whole sign-off and the own checks (24 minutes from a clean
+runs the whole sign-off and the own checks (70 minutes from a clean
 checkout on 8 threads). The ECO reads the parasitics of the last whole
 sign-off when they were extracted from the routed layout itself.
 
@@ -154,7 +176,7 @@ the kit; `make platform` derives the seven-layer stack from it into `build/`.
 | `tests/` | the four-state reset check and the bad inputs of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | stack set-up script and the layout stages with their settings |
-| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift) |
+| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic) and the DRC window map |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
