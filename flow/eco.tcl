@@ -53,7 +53,7 @@ set source "extraction with the kit's rules"
 set found {}
 foreach {corner name} $eco(spef_corners) {
     set file $eco(parasitics)/$name.spef
-    if {[file exists $file]} {
+    if {$eco(parasitics) ne "" && [file exists $file]} {
         lappend found $corner $file
     }
 }

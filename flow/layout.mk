@@ -99,12 +99,15 @@ $(LAYOUT_STAMPS)/5_route.sum: $(LAYOUT_OUT)/4_cts.odb layout-force
 $(LAYOUT_OUT)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sum
 	$(call layout_run,5_route,flow/route.tcl)
 
-# The ECO reads sign-off's parasitics where a whole sign-off left them, so
-# their checksums join its stamp.
-ECO_PARASITICS ?= build/signoff/arl/parasitics
+# The ECO extracts its own parasitics. A round on sign-off's parasitics names
+# their folder (ECO_PARASITICS=build/signoff/arl/parasitics), whose checksums
+# then join the stamp; a sign-off left in the build never changes the layout
+# by itself.
+ECO_PARASITICS ?=
+export ECO_PARASITICS
 
 $(LAYOUT_STAMPS)/6_eco.sum: $(LAYOUT_OUT)/5_route.odb layout-force
-	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl flow/supply_cuts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(wildcard $(ECO_PARASITICS)/*.spef))
+	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl flow/supply_cuts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef)))
 
 $(LAYOUT_OUT)/6_eco.odb: $(LAYOUT_STAMPS)/6_eco.sum
 	$(call layout_run,6_eco,flow/eco.tcl)

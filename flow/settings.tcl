@@ -166,10 +166,10 @@ set route(setup_miss_limit) 30
 set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
-# Sign-off's parasitics are read when they were extracted from the routed
-# layout itself; repair starts below the floors. The hold floor is sign-off's
+# Sign-off's parasitics are read only when their folder is named and they
+# were extracted from the routed layout itself; repair starts below the floors. The hold floor is sign-off's
 # 10 ps, so a layout that reads less there is mended here.
-set eco(parasitics) [from_environment ECO_PARASITICS build/signoff/arl/parasitics]
+set eco(parasitics) [from_environment ECO_PARASITICS ""]
 set eco(spef_corners) {slow SS fast FF}
 set eco(setup_floor) 0
 set eco(hold_floor) 10
