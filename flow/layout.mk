@@ -134,8 +134,19 @@ $(LAYOUT_OUT)/6_final.gds: $(LAYOUT_OUT)/6_final.def flow/stream_gds.py
 VIEWS_OUT := $(LAYOUT_OUT)/views
 HANDOFF_OUT ?= build/handoff
 
-$(LAYOUT_STAMPS)/views.sum: $(LAYOUT_OUT)/6_final.def layout-force
-	$(call layout_stamp,$@,run|floorplan,flow/views.tcl flow/views_sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_OUT)/6_final.def $(LAYOUT_OUT)/6_final.spef)
+# The router's own extraction reads about 15% more wire capacitance than
+# sign-off's on this layout, so the views take OpenROAD's, which sign-off uses.
+$(LAYOUT_STAMPS)/6_final.extract.sum: $(LAYOUT_OUT)/6_final.def layout-force
+	$(call layout_stamp,$@,run,flow/extract.tcl $(LAYOUT_OUT)/6_final.def $(PLATFORM_OUT)/setRC.tcl)
+
+$(LAYOUT_OUT)/6_final.handoff.spef: $(LAYOUT_STAMPS)/6_final.extract.sum
+	@mkdir -p $(LAYOUT_LOGS)
+	openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LAYOUT_LOGS)/6_final.extract.log 2>&1 || \
+		{ grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/6_final.extract.log | tail -5; rm -f $@; exit 1; }
+	@grep -h '^final:' $(LAYOUT_LOGS)/6_final.extract.log
+
+$(LAYOUT_STAMPS)/views.sum: $(LAYOUT_OUT)/6_final.def $(LAYOUT_OUT)/6_final.handoff.spef layout-force
+	$(call layout_stamp,$@,run|floorplan,flow/views.tcl flow/views_sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_OUT)/6_final.def $(LAYOUT_OUT)/6_final.handoff.spef)
 
 $(VIEWS_OUT)/arl_slow.lib $(VIEWS_OUT)/arl_fast.lib: $(VIEWS_OUT)/arl_%.lib: $(LAYOUT_STAMPS)/views.sum
 	@mkdir -p $(LAYOUT_LOGS)
@@ -159,11 +170,50 @@ handoff: gds views
 	cp $(LAYOUT_OUT)/6_final.gds $(HANDOFF_OUT)/arl.gds
 	cp $(LAYOUT_OUT)/6_final.def $(HANDOFF_OUT)/arl.def
 	cp $(LAYOUT_OUT)/6_final.v $(HANDOFF_OUT)/arl.v
-	cp $(LAYOUT_OUT)/6_final.spef $(HANDOFF_OUT)/arl.spef
+	cp $(LAYOUT_OUT)/6_final.handoff.spef $(HANDOFF_OUT)/arl.spef
 	cp $(VIEWS_OUT)/arl.lef $(VIEWS_OUT)/arl_slow.lib $(VIEWS_OUT)/arl_fast.lib $(HANDOFF_OUT)/
 	cp $(VIEWS_OUT)/arl_func.sdc $(VIEWS_OUT)/arl_shift.sdc $(HANDOFF_OUT)/
 	cp flow/stack/make_platform.py $(HANDOFF_OUT)/
 	@ls $(HANDOFF_OUT)
+
+# Read-back of the hand-off views as the chip reads them, once a release:
+# port timing of each model in a wrapper against the block's own, with
+# sign-off's parasitics where a whole sign-off left them.
+READBACK_OUT ?= build/readback
+READBACK_PARASITICS ?= build/signoff/arl/parasitics
+.PHONY: readback-timing test-readback-timing
+
+readback-timing: handoff
+	@mkdir -p $(READBACK_OUT)
+	for corner in slow fast; do \
+		spef=$(READBACK_PARASITICS)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+		[ -f $$spef ] || spef=$(HANDOFF_OUT)/arl.spef; \
+		for side in model block; do \
+			READBACK_SIDE=$$side READBACK_CORNER=$$corner READBACK_SPEF=$$spef HANDOFF_OUT=$(HANDOFF_OUT) \
+				READBACK_OUT=$(READBACK_OUT) $(LAYOUT_TOOL) flow/readback_timing.tcl > $(READBACK_OUT)/timing_$${side}_$$corner.log 2>&1 || \
+				{ grep -E 'FLOW-ERROR|ERROR|Error' $(READBACK_OUT)/timing_$${side}_$$corner.log | tail -5; exit 1; }; \
+			grep -h '^readback_timing:' $(READBACK_OUT)/timing_$${side}_$$corner.log; \
+		done; \
+	done
+	python3 scripts/readback_timing.py --tables $(READBACK_OUT) --models $(HANDOFF_OUT) > $(READBACK_OUT)/timing.txt; \
+		status=$$?; cat $(READBACK_OUT)/timing.txt; exit $$status
+
+# The comparison must refuse a model whose evt_valid setup is 20 ps late.
+test-readback-timing: readback-timing
+	@mkdir -p $(READBACK_OUT)/bad/handoff
+	python3 tests/cases/shifted_model.py $(HANDOFF_OUT)/arl_slow.lib $(READBACK_OUT)/bad/handoff/arl_slow.lib
+	cp $(HANDOFF_OUT)/arl_fast.lib $(READBACK_OUT)/bad/handoff/
+	ln -sf $(abspath $(HANDOFF_OUT)/arl.v) $(READBACK_OUT)/bad/handoff/arl.v
+	cp $(READBACK_OUT)/ports_*_fast.tsv $(READBACK_OUT)/ports_block_slow.tsv $(READBACK_OUT)/clocks_block_*.tsv \
+		$(READBACK_OUT)/warnings_fast.txt $(READBACK_OUT)/bad/
+	READBACK_SIDE=model READBACK_CORNER=slow HANDOFF_OUT=$(READBACK_OUT)/bad/handoff READBACK_OUT=$(READBACK_OUT)/bad \
+		$(LAYOUT_TOOL) flow/readback_timing.tcl > $(READBACK_OUT)/bad/timing_model_slow.log 2>&1
+	@if python3 scripts/readback_timing.py --tables $(READBACK_OUT)/bad --models $(READBACK_OUT)/bad/handoff \
+		> $(READBACK_OUT)/bad/timing.txt; then echo "the timing read-back passed a shifted model"; exit 1; fi
+	@grep -q 'slow: evt_valid setup model' $(READBACK_OUT)/bad/timing.txt || \
+		{ echo "the timing read-back failed for another reason"; tail -3 $(READBACK_OUT)/bad/timing.txt; exit 1; }
+	@grep 'evt_valid setup model\|FAIL' $(READBACK_OUT)/bad/timing.txt
+	@echo "timing read-back: shifted model refused, as it must be"
 
 # floorplan and scan targets
 $(LAYOUT_STAMPS)/1_floorplan.check.sum: $(LAYOUT_OUT)/1_floorplan.odb layout-force
@@ -226,6 +276,17 @@ $(LAYOUT_STAMPS)/6_final.picture.sum: $(LAYOUT_OUT)/6_final.def layout-force
 $(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_STAMPS)/6_final.picture.sum
 	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/6_final.picture.log 2>&1
 	test -s $@
+
+# the final placement coloured by unit, the README's picture
+.PHONY: picture-units
+picture-units: $(LAYOUT_REPORTS)/6_final.units.png
+
+$(LAYOUT_STAMPS)/6_final.units.sum: $(LAYOUT_OUT)/6_final.def layout-force
+	$(call layout_stamp,$@,run,scripts/unit_picture.py $(LAYOUT_OUT)/6_final.def $(LAYOUT_OUT)/6_final.v)
+
+$(LAYOUT_REPORTS)/6_final.units.png: $(LAYOUT_STAMPS)/6_final.units.sum
+	python3 scripts/unit_picture.py --def $(LAYOUT_OUT)/6_final.def --netlist $(LAYOUT_OUT)/6_final.v \
+		--lef $(TECH_LEF) --lef $(CELL_LEFS) --lef $(MACRO_LEFS) --out $@
 
 $(LAYOUT_STAMPS)/3_place.picture.sum: $(LAYOUT_OUT)/3_place.odb layout-force
 	$(call layout_stamp,$@,run,flow/picture.tcl $(LAYOUT_OUT)/3_place.def)

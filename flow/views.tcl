@@ -30,9 +30,52 @@ close $target
 set ::clock_tree_built 1
 read_flow_constraints $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $run(out)/6_final.spef
+read_spef $run(out)/6_final.handoff.spef
 
 write_timing_model -library_name arl_$corner -cell_name arl $views/arl_$corner.lib
+
+# area and leakage
+# The model's area becomes the L's, the footprint the chip must leave, and
+# its leakage is this corner's. The memories are stand-ins with typical views
+# only, so their share of either is an estimate, which the model says.
+tee -quiet -variable power_text {report_power -format json}
+foreach group {Total Macro} {
+    if {![regexp "\"$group\"\\s*:\\s*\\{\[^\\}\]*\"leakage\"\\s*:\\s*(\[0-9.eE+-\]+)" $power_text -> leakage($group)]} {
+        fail "no $group leakage in the power report"
+    }
+}
+set die [[ord::get_db_block] getDieArea]
+set width [um [$die xMax]]
+set height [um [$die yMax]]
+set footprint [expr {$width * $height * (1 - (1 - $floorplan(notch)) ** 2)}]
+set memory_area 0.0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set memory_area [expr {$memory_area + $area}]
+    } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP" && ![string match ENDCAP* [$master getType]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set source [open $views/arl_$corner.lib]
+set model [read $source]
+close $source
+set note [format {/* Footprint of the L %.1f um2; cells %.1f um2 and memories %.1f um2 (estimate, stand-in views). */} \
+    $footprint $cell_area $memory_area]
+set leakage_note [format {/* Leakage %.4f mW at this corner, of which memories %.4f mW (estimate, typical views only). */} \
+    [expr {$leakage(Total) * 1e3}] [expr {$leakage(Macro) * 1e3}]]
+set edited [regsub {\n    area : [0-9.]+;} $model [format "\n    %s\n    area : %.3f;\n    %s\n    cell_leakage_power : %.1f;" \
+    $note $footprint $leakage_note [expr {$leakage(Total) * 1e12}]] model]
+if {$edited != 1} {
+    fail "no area line in the timing model"
+}
+set target [open $views/arl_$corner.lib w]
+puts -nonewline $target $model
+close $target
+puts [format "views: arl_%s.lib area %.1f um2, leakage %.4f mW (memories %.4f mW)" $corner $footprint \
+    [expr {$leakage(Total) * 1e3}] [expr {$leakage(Macro) * 1e3}]]
 
 # abstract with the M7 supply pins, once
 # The abstract writer obstructs the whole die box, so its boxes are cut back
