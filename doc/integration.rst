@@ -3,28 +3,35 @@ ARL integration notes
 =====================
 
 The ARL is handed to the chip as one routed block on the seven-layer ASAP7
-stack (M1 to M7). ``make handoff`` rebuilds every view from the repository
-and gathers them in ``build/handoff``. The ports and their behaviour are
-given in the ARL interface specification, and the floorplan and clocking in
-the ARL specification, section Floorplan and clocking.
+stack (M1 to M7). Its ports and their behaviour are given in the ARL
+interface specification, and its floorplan, clocking and power grid in the
+ARL specification, section Floorplan and clocking. These notes give what a
+chip team needs to place, feed, clock and time the block. The figures come
+from the sign-off of the final layout and from the read-back of its views
+(section Read-back of the views).
 
 Views
 =====
+
+``make handoff`` rebuilds every view from the repository and gathers them in
+``build/handoff``.
 
 =====================  ========================================================
 file                   contents
 =====================  ========================================================
 ``arl.gds``            routed layout with the kit's cells merged in; the nine
-                       memories stay black boxes, since the kit has no layout
-                       for them, and the chip's merge must supply them
+                       memories stay empty cells, which the chip's merge must
+                       fill with the memories' layouts
 ``arl.def``            routed design, with the power grid
-``arl.lef``            abstract: signal pins, the M7 supply pins and
+``arl.lef``            abstract: the signal pins, the M7 supply pins, and
                        obstructions over the L only, so the notch stays free
-``arl_slow.lib``       timing model at SS, 0.63 V, 100 C, functional mode
-``arl_fast.lib``       timing model at FF, 0.77 V, 0 C, functional mode
-``arl.v``              final netlist, with the scan flops and chains
-``arl.spef``           parasitics of the final layout, extracted with the
-                       kit's rules (one set of RC rules for both corners)
+``arl_slow.lib``       timing model at SS, 0.63 V, 100 C
+``arl_fast.lib``       timing model at FF, 0.77 V, 0 C
+``arl.v``              final netlist, with the scan flops, the chains and the
+                       physical cells (taps, end caps and fillers)
+``arl.spef``           parasitics of the final layout, extracted by OpenROAD
+                       with the kit's rules, as sign-off extracts them (one set
+                       of RC rules for both corners)
 ``arl_func.sdc``,      constraints of the functional and scan shift modes,
 ``arl_shift.sdc``      written out by the timer on the final layout
 ``make_platform.py``   the script that derives the seven-layer stack from the
@@ -33,28 +40,53 @@ file                   contents
 =====================  ========================================================
 
 Each timing model is written in a session that loads only its own corner, so
-the fast model carries the fast clock-to-output times. The models leave out
-the ports' driving cells, which the chip's own timing adds. Paths through the
-memories rest on their typical-only timing views and are estimates.
+the fast model carries the fast clock-to-output times. The models are written
+without the ports' driving cells, which the chip's own timing adds, and with
+``scan_en`` free, so they hold the shift paths to ``scan_out`` as well as the
+functional ones. Their arcs carry no on-chip variation: the chip applies its
+own derates to them, as it does to its cells, while the setup and hold
+constraints at the inputs already hold the block's 5% derates inside. The
+area of each model is the L's footprint, and its leakage is that corner's.
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant 0 and have no arc.
 
 Outline and pins
 ================
 
-The die is an L: a box of 221.94 x 147.96 um with its top-right quarter, from
-(110.97, 73.98) um to the box corner, left free for the queue manager's
-descriptor memory. The abstract obstructs the L alone, on every layer.
+The die is an L: a box of 221.94 x 147.96 um (32,838.2 um2) with its
+top-right quarter, from (110.97, 73.98) um to the box corner, left free for
+the queue manager's descriptor memory. The L covers 24,628.7 um2. The
+abstract's size is the whole box, and its obstructions cover the L on every
+layer from M1 to M7 and nothing of the notch, so the neighbour's memory and
+its wiring can use the notch on every layer.
 
-=============================  ======  ======================================
-edge                           layer   pins, in order from the inner corner
-=============================  ======  ======================================
-notch, horizontal (y = 73.98)  M5      ``evt_valid``, ``evt_ready``,
-                                       ``evt_member``, ``evt_length``,
-                                       ``evt_after_grant``, at a 0.96 um pitch
-notch, vertical (x = 110.97)   M4      ``gnt_valid``, ``gnt_ready``,
-                                       ``gnt_member``, at a 0.96 um pitch
-bottom (y = 0)                 M5      clocks, resets, ``s_axi_*`` and
-                                       ``scan_*``, at a 0.384 um pitch
-=============================  ======  ======================================
+The queue manager's pins stand on the two notch edges in its order, from the
+inner corner (110.97, 73.98) outward, ``evt_valid`` at x = 113.96 um to
+``evt_after_grant`` at x = 163.88 um, and ``gnt_valid`` at y = 76.96 um to
+``gnt_member[10]`` at y = 99.04 um. The flow's pin step takes each bus bit
+twice in its list, so the bus pins stand at twice the 0.96 um pitch of the
+settings. The other pins were placed on the bottom edge next to their logic.
+
+==============================  =====  ====  ================================================
+edge                            layer  pins  ports, in order
+==============================  =====  ====  ================================================
+notch, horizontal (y = 73.98)   M5     28    ``evt_valid``, ``evt_ready``,
+                                             ``evt_member[0:10]``, ``evt_length[0:13]``,
+                                             ``evt_after_grant``, 1.92 um apart
+                                             along the buses
+notch, vertical (x = 110.97)    M4     13    ``gnt_valid``, ``gnt_ready``,
+                                             ``gnt_member[0:10]``, 1.92 um apart
+bottom (y = 0)                  M5     141   clocks, resets, ``s_axi_*`` and ``scan_*``,
+                                             from 3.0 to 218.8 um, at least 0.384 um
+                                             apart (groups below)
+==============================  =====  ====  ================================================
+
+The bottom edge, from west to east, holds ``scan_in[0:4]`` (3.0 to 4.6 um),
+``clk`` (24.92 um), ``s_axi_wdata`` (25.3 to 37.2 um), the AXI handshakes,
+strobes, read data, addresses and ``cfg_rst_n`` and ``rst_n`` (42.2 to
+73.3 um), ``cfg_clk`` (73.69 um), ``scan_out`` with the constant response
+bits (93.7 to 97.1 um), the protection inputs and ``scan_en`` (97.5 to
+107.9 um) and ``scan_in[5:7]`` (216.9 to 218.8 um). The exact place of every
+pin is in ``arl.def`` and ``arl.lef``, which agree.
 
 Supply
 ======
@@ -62,30 +94,203 @@ Supply
 VDD and VSS come in only on M7. Each net's M7 strap is a bundle of four
 0.544 um wires at a 1.28 um pitch, one bundle of each net every 40 um, side
 by side: VDD on 10.08 to 13.92 um and VSS on 15.20 to 19.04 um, plus every
-multiple of 40 um. The chip's grid must land on every wire of a bundle at the
-feed points, VDD at y = 10 um and VSS at y = 30 um plus every multiple of
-40 um, wherever the strap exists there. Sign-off judged the static drop with
-ideal supplies at exactly these points: 2.34% on VDD and 1.81% on VSS at
-64.1 mW (the closure sign-off). The chip's own drop up to the feed points comes on top of that.
+multiple of 40 um, six bundles of each net. The abstract gives each bundle
+wire as a pin shape, 24 for each net. The chip's grid must land on every wire
+of a bundle at the feed points, VDD at y = 10 um and VSS at y = 30 um plus
+every multiple of 40 um, wherever the strap exists there (the feed list of
+the sign-off configuration, ``signoff/arl.toml``).
 
-Clocks, resets and scan
-=======================
+The block draws 64.1 mW from VDD on sign-off's workload at TT, 91.5 mA at
+0.7 V, and the same current returns on VSS. Of that, 59.7 mW is counted for
+the nine memories: their stand-in views' own power plus the figures that the
+specification's limits add for each memory (4 mW per 256x128, 2.5 mW per
+128x64 and 1.5 mW per 64x64). The memories' share is an estimate, since
+their views are stand-ins with a typical corner only. The standard cells take
+4.4 mW. Leakage is 1.50 mW at SS and 1.18 mW at FF, of which the memories
+are 1.16 mW and 0.92 mW (estimates as well).
 
-``cfg_clk`` must be ``clk`` divided by two and rise with it at the pins. The
-block times the two as one synchronous pair, with no false path between
-them. The two trees are balanced: at SS the ``clk`` registers see their clock
-268 ps after the pin on average and the ``cfg_clk`` registers 281 ps, and at
-FF 162 ps and 158 ps (the ARL specification, section Clock tree). The block's
-hold slack is at least 10 ps at FF and SS, which leaves room for the few ps
-that flat timing of several blocks reads worse.
+Static IR drop must stay within 3% of the supply on each rail. The block's
+own drop from ideal feed points is 2.34% on VDD and 1.81% on VSS at sign-off.
+The chip must therefore leave the block its 3% on each rail: the drop of the
+chip's grid up to the feed points is added on top and must come out of the
+chip's own budget, so that the block's share and the chip's together stay
+within the chip's limit.
 
-Both resets are asynchronous at the pins and synchronized inside. After a
-core reset the block runs an initialization of 8,232 cycles before it takes
-events. Software writes every AGG_CFG, or issues INIT, before it enables the
-shaper.
+Clocks
+======
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, seven on
-``clk`` (1,071 or 1,072 flops) and one on ``cfg_clk`` (120 flops). Shift
-runs both clocks at 100 MHz with ``scan_en`` at 1, and ``scan_out`` is 0
-while ``scan_en`` is 0. The layout writes the order of each chain to
-``build/pnr/reports/chains.txt``.
+``cfg_clk`` must be ``clk`` divided by two and rise with it at the block's
+pins, within the chip's clock uncertainty. The block times the two as one
+synchronous pair, with no false path between them, and both trees are
+balanced so that the chip can clock both pins from one point of its tree.
+
+The timing models carry each tree's latency as clock tree arcs (earliest and
+latest arrival at a clock pin inside the block, from an ideal edge at the
+block's pin). They equal the trees as built:
+
+==========  =========================  ==========================  ===============
+corner      ``clk`` earliest / latest  ``cfg_clk`` earliest /      mean register
+            (ps)                       latest (ps)                 arrival ``clk``
+                                                                   / ``cfg_clk``
+==========  =========================  ==========================  ===============
+SS          176.7 / 273.2              258.8 / 275.7               261.3 / 271.8
+FF          108.6 / 174.1              147.1 / 156.7               159.1 / 154.3
+==========  =========================  ==========================  ===============
+
+The earliest ``clk`` arrival is at the memories' clock pins, which the tree
+clocks about 70 ps ahead of the registers on purpose (ARL specification,
+section Clock tree). The chip should balance its registers against the
+block's mean register arrival (about 265 ps at SS and 157 ps at FF), so its
+tree must reach the block's clock pins that much earlier than its own
+registers. The port budgets of the block's constraints count from that mean
+arrival.
+
+The block's hold slack is at least 14 ps at FF and 27 ps at SS, which leaves
+room for the few ps that flat timing of a chip reads worse than the block
+alone.
+
+Port timing
+===========
+
+The table gives the ranges of the models' constraints, with the clock ideal at
+the block's pin and no uncertainty. A negative setup means that data may
+arrive after the clock edge at the pin, because the registers see the clock
+later. The large hold figures are the mirror image of that. With the chip's
+clock balanced to the mean register arrival, each figure moves by that
+arrival (about 265 ps at SS).
+
+=======================  =====  =================  =================  ==================
+ports                    clock  SS setup / hold    FF setup / hold    SS / FF clock to
+                                (ps)               (ps)               output (ps)
+=======================  =====  =================  =================  ==================
+``evt_*`` inputs         clk    -108 to -12 /      -77 to -31 /
+                                158 to 181         111 to 120
+``gnt_ready``            clk    230 / 171          93 / 117
+``evt_ready``            clk                                          435 to 516 /
+                                                                      241 to 280
+``gnt_valid``,           clk                                          370 to 557 /
+``gnt_member``                                                        213 to 296
+AXI inputs               cfg    -114 to 212 /      -77 to 88 /
+                                153 to 194         102 to 120
+AXI outputs              cfg                                          349 to 457 /
+                                                                      195 to 244
+``scan_in[1:7]``         clk    -103 to -34 /      -76 to -31 /
+                                133 to 194         96 to 121
+``scan_out``             clk                                          359 to 554 /
+                                                                      206 to 306
+=======================  =====  =================  =================  ==================
+
+``scan_in[0]`` and ``scan_out[0]`` belong to the ``cfg_clk`` chain.
+``rst_n`` and ``cfg_rst_n`` need their edge 190 ps before the clock edge at
+SS; they are asynchronous at the pins and enter synchronizers, so they have no
+hold constraint. The constraints of both modes (``arl_func.sdc``,
+``arl_shift.sdc``) budget the ports against the outside as the block was
+signed off: 420 ps on the queue manager port, 1,100 ps on the AXI port.
+
+Resets and initialization
+=========================
+
+Both resets are asynchronous at the pins and synchronized inside, ``rst_n``
+to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``, each through two flops. Each
+can be asserted alone (ARL interface specification, section Resets). Each
+domain leaves reset a fixed number of its own clock cycles after its pin
+rises (five for the core, three for the configuration logic), so its clock
+must run then. After a core reset the block runs an initialization of 8,232
+cycles before it takes events. Software writes every AGG_CFG, or issues INIT,
+before it enables the shaper.
+
+Scan
+====
+
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on
+``cfg_clk`` (120 flops) and chains 1 to 7 on ``clk`` (1,071 or 1,072 flops
+each). The scan flops have only an inverted output, so the data invert at
+every stage of a chain, and the layout writes the order of each chain to
+``build/pnr/reports/chains.txt``. Shift runs both clocks at 100 MHz with
+``scan_en`` at 1, and ``scan_out`` is 0 while ``scan_en`` is 0. ``arl_shift.sdc`` constrains shift.
+The project's scan shift check flushes a pattern through every chain of the
+final netlist.
+
+Typical-only memory views
+=========================
+
+The nine memories are stand-ins (``fakeram_256x128``, ``fakeregfile_128x64``
+and ``fakeregfile_64x64``) with one typical timing view and no layout. The
+following rest on them and are estimates: every path into or out of a memory
+(derated by 10% in place of 5%), the memories' share of power and leakage, the
+static drop, and the memories' area. The real memories must keep the
+stand-ins' outline, pins and supply pins, or the block must be placed and
+routed again.
+
+Known limits
+============
+
+* Delivery bound (ARL specification, section Delivery bound). The heap is
+  keyed by each aggregate's TAT, so due aggregates leave in TAT order. While
+  the queue manager takes a grant every slot, an aggregate departs at most
+  7 + 1,023 x 8 = 8,191 cycles after ``now`` reaches its key.
+* The low-latency and best-effort virtual times count whole ticks, so at a
+  large TICK_SHIFT the low-latency member can take more than 1/2^shift of its
+  aggregate's rate. The aggregate's rate itself holds.
+* A void grant charges the aggregate for the dropped packet (ARL interface
+  specification, section Grants).
+* Hold at FF is 14.3 ps, most of it on scan chain hops, since the chains are
+  ordered by location only. The latest clock arrival is 282 ps.
+* The DRC deck of sign-off ran on 170 of the 268 windows of the L in nine
+  draws, and never on the windows over the memories.
+* The router's own check marks the 41 queue manager pins against the outside
+  of the L (82 markers); sign-off's routing and DRC checks pass there.
+* The abstract's pin shapes lie under its obstructions, as the abstract writer
+  draws them; a chip route to them through this abstract was not tried.
+
+Read-back of the views
+======================
+
+Each view was read back once, as the chip reads it, by ``make readback`` on
+the views of the final layout (run record: hand-off read-back). The flow's
+``make test-readback`` shows each read-back failing on a spoilt copy of its
+view.
+
+==================  =============================================================
+view                what was read and what it showed
+==================  =============================================================
+abstract            Size 221.94 x 147.96 um, the die's box. All 184 pins (182
+                    signal, VDD and VSS) have the DEF's layer and rectangle.
+                    The notch edges hold 28 and 13 pins in the queue manager's
+                    order. VDD and VSS have 24 pin shapes each, on M7 only,
+                    every one over a strap of its own net. The obstructions
+                    cover 100% of the L on M1 to M7 and nothing of the notch.
+timing models       Each model loads with one warning, on the two constant
+                    response bits, which have no arc. In a wrapper with the
+                    chip's 5% derates, every port's setup, hold and clock to
+                    output lies within 4.3 ps of the routed block's own timing
+                    with sign-off's parasitics at SS (``s_axi_rready`` setup,
+                    the model the more pessimistic) and within 0.8 ps at FF.
+                    The clock tree arcs equal the trees' earliest and latest
+                    arrivals within 0.1 ps. Area 24,628.7 um2, leakage 1.50 mW
+                    at SS and 1.18 mW at FF, the memories' share marked as an
+                    estimate.
+netlist and SPEF    The netlist links with the kit's cells and the memories'
+                    abstracts: 267,026 instances (36,677 standard cells, 9
+                    memories, 230,340 taps and fillers), none unresolved. Every
+                    net with a load has parasitics at both corners. The 19 nets
+                    with no load (13 driven nets that nothing reads, and the 6
+                    unused protection inputs) and 5 unconnected full-adder
+                    outputs have none, since they have no wire. The SPEF is
+                    sign-off's extraction but for its date line.
+GDS                 Top cell ``arl`` with 224 cells, 38 layers, none above M7
+                    (no M8, M9, V7 or V8), and the die outline of the DEF. The
+                    nine memories are instances of empty cells
+                    (``fakeram_256x128`` 4, ``fakeregfile_128x64`` 3,
+                    ``fakeregfile_64x64`` 2) at the DEF's places, for the
+                    chip's merge to fill.
+constraints         Both modes load on the final netlist with its SPEF. The
+                    timer's ``check_setup`` names six endpoints as
+                    unconstrained, the unused protection inputs, which drive
+                    nothing. No other endpoint is unconstrained. Worst slack
+                    in this timer: setup +53.8 ps and hold +27.5 ps at SS, hold
+                    +14.2 ps at FF, in the functional mode.
+stack script        ``make_platform.py`` from the hand-off folder rebuilds the
+                    flow's platform, the same but for the folder names in the
+                    layer properties.
+==================  =============================================================

@@ -727,6 +727,13 @@ FIFO, close to the QM pins and to both macro groups. The AXI slave and the
 registers sit in the left half near the bottom edge. Macros get halos, and the
 channels between them get partial blockages.
 
+.. figure:: images/arl_routed.png
+   :width: 100%
+
+   The routed layout (``make picture-final``): table banks as two facing pairs
+   on the left, the heap's memories in the lower arm under the notch, and the
+   paired VDD and VSS M7 bundles every 40 um.
+
 Pins
 ----
 
@@ -737,15 +744,19 @@ length). Pins on horizontal edges use M5 and those on vertical edges use M4.
 =====================  ============  =====  ====================  ============
 edge                   length (um)   pins   ports                 layer
 =====================  ============  =====  ====================  ============
-notch, horizontal      111.0         27     ``evt_*``             M5
+notch, horizontal      111.0         28     ``evt_*``             M5
 notch, vertical        74.0          13     ``gnt_*``             M4
 bottom                 221.9         141    clocks, resets,       M5
                                             ``s_axi_*`` (120),
                                             ``scan_*`` (17)
 =====================  ============  =====  ====================  ============
 
-Kept to the left half of the bottom edge, near the AXI slave, the 141 pins
-still have 0.79 um each, about 16 M5 tracks.
+The pin placer puts the 141 bottom pins near their logic, the AXI pins in the
+left half near the AXI slave and the clock, reset and scan pins along the whole
+edge (``scan_in[5:7]`` at its east end). In the left half alone they would still
+have 0.79 um each, about 16 M5 tracks. On the notch edges the flow takes each
+bus bit twice, so the QM pins stand 1.92 um apart, twice the set pitch, and
+use about half of each notch edge.
 
 Clocks and timing budgets
 -------------------------

@@ -215,6 +215,70 @@ test-readback-timing: readback-timing
 	@grep 'evt_valid setup model\|FAIL' $(READBACK_OUT)/bad/timing.txt
 	@echo "timing read-back: shifted model refused, as it must be"
 
+# Read-back of the rest of the hand-off folder: the abstract and the GDS
+# against the DEF, the stack set-up script, and the netlist with its
+# parasitics at each corner and the constraints of each mode
+READBACK_RUNS := slow:func slow:shift fast:func
+READBACK_BAD := $(READBACK_OUT)/bad
+.PHONY: readback test-readback
+
+readback: readback-timing
+	$(call need_platform,readback)
+	@mkdir -p $(READBACK_OUT)
+	@failed=""; \
+	$(KLAYOUT_PYTHON) scripts/readback_abstract.py --handoff $(HANDOFF_OUT) > $(READBACK_OUT)/abstract.txt 2>&1 || \
+		failed="$$failed abstract"; \
+	cat $(READBACK_OUT)/abstract.txt; \
+	$(KLAYOUT_PYTHON) scripts/readback_gds.py --handoff $(HANDOFF_OUT) --map $(KLAYOUT_LAYER_MAP) --kit-layers $(KIT_LAYERS) \
+		--macro-lefs $(MACRO_LEFS) > $(READBACK_OUT)/gds.txt 2>&1 || failed="$$failed gds"; \
+	cat $(READBACK_OUT)/gds.txt; \
+	rm -rf $(READBACK_OUT)/platform; \
+	{ $(PYTHON) $(HANDOFF_OUT)/make_platform.py --kit $(KIT_DIR) --out $(READBACK_OUT)/platform && \
+		diff -r -I '<base-path>\|<lef-files>' $(READBACK_OUT)/platform $(PLATFORM_OUT) && \
+		echo "readback_platform: make_platform.py of the hand-off gives the flow's platform"; } \
+		> $(READBACK_OUT)/platform.txt 2>&1 || { echo "readback_platform: FAIL" >> $(READBACK_OUT)/platform.txt; \
+		failed="$$failed platform"; }; \
+	cat $(READBACK_OUT)/platform.txt; \
+	rm -f $(READBACK_OUT)/netlist.txt; \
+	for run in $(READBACK_RUNS); do \
+		corner=$${run%%:*}; mode=$${run#*:}; log=$(READBACK_OUT)/netlist_$$corner$${mode:+_$$mode}.log; \
+		HANDOFF_OUT=$(HANDOFF_OUT) READBACK_OUT=$(READBACK_OUT) READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+			$(LAYOUT_TOOL) flow/readback_netlist.tcl > $$log 2>&1 || failed="$$failed netlist($$run)"; \
+		grep -h '^readback_netlist:\|FLOW-ERROR\|^Error' $$log >> $(READBACK_OUT)/netlist.txt || \
+			echo "readback_netlist: $$run: FAIL no verdict, see $$log" >> $(READBACK_OUT)/netlist.txt; \
+	done; \
+	cat $(READBACK_OUT)/netlist.txt; \
+	if [ -n "$$failed" ]; then echo "readback failed:$$failed"; exit 1; fi
+
+# readback_bad NAME LOG TEXT COMMAND: the command must fail, for the reason given
+define readback_bad
+	@if $(4) > $(2) 2>&1; then cat $(2); echo "$(1) passed a bad input"; exit 1; fi
+	@grep '$(3)' $(2) || { echo "$(1) failed for another reason"; tail -3 $(2); exit 1; }
+	@echo "$(1): bad input refused, as it must be"
+endef
+
+# Each read-back must refuse a bad copy: a pin of the abstract moved by one
+# M5 track, a box on M8 in the GDS, a net with loads left out of the
+# parasitics and a cell that no library defines.
+test-readback: test-readback-timing
+	$(call need_platform,readback)
+	@mkdir -p $(READBACK_BAD)
+	python3 tests/cases/moved_pin.py $(HANDOFF_OUT)/arl.lef $(READBACK_BAD)/moved_pin.lef
+	$(call readback_bad,readback_abstract,$(READBACK_BAD)/moved_pin.log,FAIL pin evt_valid: abstract M5,\
+		$(KLAYOUT_PYTHON) scripts/readback_abstract.py --handoff $(HANDOFF_OUT) --lef $(READBACK_BAD)/moved_pin.lef)
+	$(KLAYOUT_PYTHON) tests/cases/gds_extra_layer.py $(HANDOFF_OUT)/arl.gds arl 80/0 $(READBACK_BAD)/m8_box.gds
+	$(call readback_bad,readback_gds,$(READBACK_BAD)/m8_box.log,FAIL 1 shapes on M8,\
+		$(KLAYOUT_PYTHON) scripts/readback_gds.py --handoff $(HANDOFF_OUT) --gds $(READBACK_BAD)/m8_box.gds \
+		--map $(KLAYOUT_LAYER_MAP) --kit-layers $(KIT_LAYERS) --macro-lefs $(MACRO_LEFS))
+	python3 tests/cases/missing_spef_net.py $(HANDOFF_OUT)/arl.spef $(READBACK_BAD)/missing_net.spef
+	$(call readback_bad,readback_netlist,$(READBACK_BAD)/missing_net.log,FAIL 1 nets with loads lack parasitics,\
+		HANDOFF_OUT=$(HANDOFF_OUT) READBACK_OUT=$(READBACK_BAD) READBACK_SPEF=$(READBACK_BAD)/missing_net.spef \
+		$(LAYOUT_TOOL) flow/readback_netlist.tcl)
+	sed '0,/ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_NONE /' $(HANDOFF_OUT)/arl.v > $(READBACK_BAD)/unknown_cell.v
+	$(call readback_bad,readback_netlist,$(READBACK_BAD)/unknown_cell.log,FAIL link of arl .* 1 unresolved cells,\
+		HANDOFF_OUT=$(HANDOFF_OUT) READBACK_OUT=$(READBACK_BAD) READBACK_NETLIST=$(READBACK_BAD)/unknown_cell.v \
+		$(LAYOUT_TOOL) flow/readback_netlist.tcl)
+
 # floorplan and scan targets
 $(LAYOUT_STAMPS)/1_floorplan.check.sum: $(LAYOUT_OUT)/1_floorplan.odb layout-force
 	$(call layout_stamp,$@,run|floorplan|macros|pins|scan,scripts/check_floorplan.tcl $(LAYOUT_OUT)/1_floorplan.def)

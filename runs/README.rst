@@ -120,3 +120,12 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 
      - 
      - 
+   * - `Hand-off read-back <handoff-readback.rst>`_
+     - d8ac0dc and later
+     - views read back as the chip reads them
+     - 53.8
+     - 0
+     - 14.2
+     - 
+     - 
+     - 

@@ -10,12 +10,16 @@ and aggregate state in four 256x128 table macros. Configuration comes over an
 AXI4-Lite slave on a 425 MHz clock. The block is implemented on ASAP7 cut to
 seven metal layers (M1 to M7) as an L-shaped outline.
 
-![Routed ARL](doc/images/arl_routed.png)
+![ARL placement by unit](doc/images/arl_units.png)
 
-*The routed layout of the closure sign-off (made by `make picture-final`,
-flow/picture.tcl): table banks as two facing pairs on the left, the heap's
-macro chain in the lower arm under the queue manager's notch, paired VDD and
-VSS M7 bundles on the 40 um feed-point pitch.*
+*The final placement coloured by unit (`make picture-units`, drawn by
+scripts/unit_picture.py from the final DEF and netlist of the closure layout):
+the four table banks stand as two facing pairs in the left half, the departure
+loop, event and grant units and the AXI slave along the bottom beside the
+inner corner, and the heap runs from level 1 at the inner corner up beside the
+banks and back along the lower arm to its memories, levels 7 to 10, under the
+queue manager's notch. The routed layout is in the specification's section
+Floorplan and clocking.*
 
 ## Targets and results
 
@@ -95,9 +99,13 @@ Closed:
 - The worst paths of the final layout (`make worst-paths`,
   [runs/worst-paths.rst](runs/worst-paths.rst)).
 - The hand-off views (`make handoff`): GDS, DEF, abstract with M7 supply pins,
-  timing models at SS and FF, netlist, SPEF, the constraints of both modes and
-  the stack set-up script (`doc/integration.rst`). They are built, not yet
-  read back as the chip would read them.
+  timing models at SS and FF with the L's area and each corner's leakage,
+  netlist, SPEF, the constraints of both modes and the stack set-up script,
+  each read back once as the chip reads it (`make readback`); the timing
+  models agree with the block's own port timing within 4.3 ps at SS and
+  0.8 ps at FF. The integration notes (`doc/integration.rst`) give the
+  outline, pins, feed points, power, clock latencies, port timing, resets,
+  scan and the known limits.
 
 Open and known weaknesses:
 - Five mutants survive, and no input reaches any of them: the level-10 heap
@@ -130,6 +138,17 @@ Open and known weaknesses:
   the default W (the run record of the second review's cases).
 - The memories have typical views only, so macro paths, power and drop are
   estimates.
+- The timing models' reader warns once, on the two constant response bits
+  (`s_axi_bresp[0]`, `s_axi_rresp[0]`), which have no arc.
+- The router's own parasitic extraction reads 15% more wire capacitance than
+  sign-off's. The hand-off views take OpenROAD's extraction, which matches
+  sign-off's, while the layout stages still repair on the router's.
+- The flow's pin step takes each queue manager bus bit twice, so those pins
+  stand 1.92 um apart, twice the set pitch; the order is right.
+- The abstract's pin shapes lie under its own obstructions, as the abstract
+  writer draws them; no chip-level route to them was tried.
+- Level 7 of the heap is placed in two parts: its count registers sit above
+  the table banks, about 150 um from its memory (the picture by unit).
 
 ## Building and testing
 
@@ -154,8 +173,11 @@ writes the abstract, the timing models and the constraints of the final
 layout, and `make handoff` gathers every view that the chip takes in
 `build/handoff` (`doc/integration.rst`). `make signoff` builds all of it and
 runs the whole sign-off and the own checks (70 minutes from a clean
-checkout on 8 threads). The ECO reads the parasitics of the last whole
-sign-off when they were extracted from the routed layout itself.
+checkout on 8 threads). `make readback` then reads every hand-off view back
+as the chip would (`make test-readback` shows each read-back failing on a bad
+view), and `make picture-units` and `make picture-final` draw the final
+layout. The ECO repairs on its own extraction; a round on sign-off's
+parasitics names their folder (`make eco ECO_PARASITICS=build/signoff/arl/parasitics`).
 
 ## Tools
 
@@ -163,8 +185,9 @@ The project needs the installed `signoff` command, which is its sign-off;
 only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
 equivalence use the team's tools, which `tools/README.rst` lists with their
 versions and the step each one runs. OpenROAD draws the pictures, Verilator
-runs the bench under sign-off, and Python 3 and Tcl run the project's own
-scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
+runs the bench under sign-off, OpenROAD extracts the hand-off parasitics,
+Python 3 with NumPy and ImageMagick draw the picture by unit, and Python 3 and
+Tcl run the project's own scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
 the kit; `make platform` derives the seven-layer stack from it into `build/`.
 
 ## Layout of the repository
