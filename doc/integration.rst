@@ -107,7 +107,8 @@ specification's limits add for each memory (4 mW per 256x128, 2.5 mW per
 128x64 and 1.5 mW per 64x64). The memories' share is an estimate, since
 their views are stand-ins with a typical corner only. The standard cells take
 4.4 mW. Leakage is 1.50 mW at SS and 1.18 mW at FF, of which the memories
-are 1.16 mW and 0.92 mW (estimates as well).
+are 1.16 mW at both corners, since their views give one figure (an estimate
+as well).
 
 Static IR drop must stay within 3% of the supply on each rail. The block's
 own drop from ideal feed points is 2.34% on VDD and 1.81% on VSS at sign-off.
@@ -159,26 +160,26 @@ later. The large hold figures are the mirror image of that. With the chip's
 clock balanced to the mean register arrival, each figure moves by that
 arrival (about 265 ps at SS).
 
-=======================  =====  =================  =================  ==================
-ports                    clock  SS setup / hold    FF setup / hold    SS / FF clock to
-                                (ps)               (ps)               output (ps)
-=======================  =====  =================  =================  ==================
-``evt_*`` inputs         clk    -108 to -12 /      -77 to -31 /
-                                158 to 181         111 to 120
-``gnt_ready``            clk    230 / 171          93 / 117
-``evt_ready``            clk                                          435 to 516 /
-                                                                      241 to 280
-``gnt_valid``,           clk                                          370 to 557 /
-``gnt_member``                                                        213 to 296
-AXI inputs               cfg    -114 to 212 /      -77 to 88 /
-                                153 to 194         102 to 120
-AXI outputs              cfg                                          349 to 457 /
-                                                                      195 to 244
-``scan_in[1:7]``         clk    -103 to -34 /      -76 to -31 /
-                                133 to 194         96 to 121
-``scan_out``             clk                                          359 to 554 /
-                                                                      206 to 306
-=======================  =====  =================  =================  ==================
+=======================  =========  =================  =================  ==================
+ports                    clock      SS setup / hold    FF setup / hold    SS / FF clock to
+                                    (ps)               (ps)               output (ps)
+=======================  =========  =================  =================  ==================
+``evt_*`` inputs         clk        -108 to -12 /      -77 to -31 /
+                                    158 to 181         111 to 120
+``gnt_ready``            clk        230 / 171          93 / 117
+``evt_ready``            clk                                              435 to 516 /
+                                                                          241 to 280
+``gnt_valid``,           clk                                              370 to 557 /
+``gnt_member``                                                            213 to 296
+AXI inputs               cfg_clk    -114 to 212 /      -77 to 88 /
+                                    153 to 194         102 to 120
+AXI outputs              cfg_clk                                          349 to 457 /
+                                                                          195 to 244
+``scan_in[1:7]``         clk        -103 to -38 /      -76 to -42 /
+                                    138 to 190         96 to 121
+``scan_out``             clk,                                             359 to 554 /
+                         cfg_clk                                          206 to 306
+=======================  =========  =================  =================  ==================
 
 ``scan_in[0]`` and ``scan_out[0]`` belong to the ``cfg_clk`` chain.
 ``rst_n`` and ``cfg_rst_n`` need their edge 190 ps before the clock edge at
@@ -207,9 +208,9 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on
 each). The scan flops have only an inverted output, so the data invert at
 every stage of a chain, and the layout writes the order of each chain to
 ``build/pnr/reports/chains.txt``. Shift runs both clocks at 100 MHz with
-``scan_en`` at 1, and ``scan_out`` is 0 while ``scan_en`` is 0. ``arl_shift.sdc`` constrains shift.
-The project's scan shift check flushes a pattern through every chain of the
-final netlist.
+``scan_en`` at 1, and ``scan_out`` is 0 while ``scan_en`` is 0.
+``arl_shift.sdc`` constrains shift. The project's scan shift check flushes a
+pattern through every chain of the final netlist.
 
 Typical-only memory views
 =========================
@@ -234,6 +235,9 @@ Known limits
   aggregate's rate. The aggregate's rate itself holds.
 * A void grant charges the aggregate for the dropped packet (ARL interface
   specification, section Grants).
+* A departure more than the lateness allowance W late restarts its
+  aggregate's schedule from ``now`` - W, so the excess is lost to the
+  aggregate's rate (ARL specification, section Lateness allowance).
 * Hold at FF is 14.3 ps, most of it on scan chain hops, since the chains are
   ordered by location only. The latest clock arrival is 282 ps.
 * The DRC deck of sign-off ran on 170 of the 268 windows of the L in nine

@@ -31,8 +31,8 @@ def main():
     top = layout.top_cell()
 
     # The cells' LEF views give way to the kit's layouts. Macros without a
-    # layout keep their LEF pins and stay black boxes. Cells that the reader
-    # made for vias stay as they are.
+    # layout stay empty cells, black boxes for the chip's merge to fill. Cells
+    # that the reader made for vias stay as they are.
     macros = set()
     for path in lef_files.split():
         macros.update(re.findall(r"^\s*MACRO\s+(\S+)", open(path).read(), re.MULTILINE))
