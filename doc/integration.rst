@@ -7,8 +7,9 @@ stack (M1 to M7). Its ports and their behaviour are given in the ARL
 interface specification, and its floorplan, clocking and power grid in the
 ARL specification, section Floorplan and clocking. These notes give what a
 chip team needs to place, feed, clock and time the block. The figures come
-from the sign-off of the final layout and from the read-back of its views
-(section Read-back of the views).
+from the release run of release 1.0 (commit 5bf9bbe, tag ``v1.0``): its
+sign-off of the final layout and the read-back of its views (section
+Read-back of the views).
 
 Views
 =====
@@ -251,7 +252,9 @@ Read-back of the views
 ======================
 
 Each view was read back once, as the chip reads it, by ``make readback`` on
-the views of the final layout (run record: hand-off read-back). The flow's
+the views of the final layout (run record: hand-off read-back), and again in
+the release run from a clean checkout, with the same results (run record:
+release 1.0 sign-off). The flow's
 ``make test-readback`` shows each read-back failing on a spoilt copy of its
 view.
 

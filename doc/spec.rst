@@ -679,7 +679,7 @@ planned 49,000 and is kept. At FLOP_LEVELS = 5 the two ``fakeregfile_32x46``
 bits of level 6 would leave the flops.
 
 The layout adds scan flops, buffers, the clock trees and hold buffers. The
-standard cells of each stage of the current layout (the closure sign-off),
+standard cells of each stage of the layout of release 1.0 (its release run),
 taps and fillers left out, are:
 
 ==========================================  =======
@@ -730,7 +730,7 @@ channels between them get partial blockages.
 .. figure:: images/arl_routed.png
    :width: 100%
 
-   The routed layout (``make picture-final``): table banks as two facing pairs
+   The routed layout of release 1.0 (``make picture-final``): table banks as two facing pairs
    on the left, the heap's memories in the lower arm under the notch, and the
    paired VDD and VSS M7 bundles every 40 um.
 
@@ -812,7 +812,7 @@ because ``evt_ready`` counts the handshake of the current cycle and the AXI
 channels accept a transfer in the cycle it is offered, and the budget covers
 it. The table gives the most logic cells (buffers and inverters not counted)
 between each handshake input and a register in the final netlist of the
-closure sign-off.
+release run of release 1.0.
 
 ===================  ===========  ================================================
 handshake input      logic cells  what it steers
@@ -829,7 +829,7 @@ handshake input      logic cells  what it steers
 The project's port logic check (``make check-port-logic``) counts these on the
 final netlist and fails when a data input or an output other than
 ``scan_out`` has a logic cell before its register. Every data input and output
-of the closure sign-off's netlist has none.
+of the release run's netlist has none.
 
 Clock tree
 ----------
@@ -863,7 +863,7 @@ The project's clock tree check holds the skew of each group of clock pins to
 5% of the core period (58.8 ps), the latest arrival to 25% (294 ps), so that
 the 5% derates on the unshared part of a tree cost a path less than the 35 ps
 setup uncertainty, and the two clocks' mean register arrivals to 25 ps of each
-other. On the final layout of the closure sign-off it reads:
+other. On the final layout of release 1.0 (its release run) it reads:
 
 ==========================  ==============  ==============  ==============
 figure                      ``clk``         ``cfg_clk``     macro clock
@@ -926,7 +926,7 @@ here, 4 mW per ``fakeram_256x128``, 2.5 mW per ``fakeregfile_128x64`` and
 1.5 mW per ``fakeregfile_64x64``, 26.5 mW for the nine macros. Sign-off adds
 these figures to each macro's Liberty power and counts 59.7 mW for the nine,
 33 mW of it in the heap arm, and the grid meets 3% with that larger figure
-too.
+too. The release run of release 1.0 reads:
 
 ====  ================  ==================================  ===============
 rail  sign-off drop     worst at                            grid estimate

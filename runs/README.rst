@@ -129,3 +129,12 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 
      - 
      - 
+   * - `Release 1.0 sign-off <release-signoff.rst>`_
+     - 5bf9bbe
+     - routed, whole sign-off from a clean checkout, release bars, views read back
+     - 55.4
+     - 0
+     - 14.3
+     - 0
+     - 0
+     - 5669

@@ -13,7 +13,7 @@ seven metal layers (M1 to M7) as an L-shaped outline.
 ![ARL placement by unit](doc/images/arl_units.png)
 
 *The final placement coloured by unit (`make picture-units`, drawn by
-scripts/unit_picture.py from the final DEF and netlist of the closure layout):
+scripts/unit_picture.py from the final DEF and netlist of release 1.0):
 the four table banks stand as two facing pairs in the left half, the departure
 loop, event and grant units and the AXI slave along the bottom beside the
 inner corner, and the heap runs from level 1 at the inner corner up beside the
@@ -21,33 +21,40 @@ banks and back along the lower arm to its memories, levels 7 to 10, under the
 queue manager's notch. The routed layout is in the specification's section
 Floorplan and clocking.*
 
-## Targets and results
+## Release 1.0: targets and results
 
-A whole `make signoff` from a clean checkout of commit d6ef209 ends with
-SIGNOFF PASS (29 checks pass, lock and record included), and the project's own checks
-pass. `signoff run --release` on the same build passes as well. Each figure
-names the run that made it; the runs are described in
-[runs/](runs/README.rst), and `runs/signoff/closure.txt` holds the report's
-lines.
+Release 1.0 is commit 5bf9bbe, tagged `v1.0`. From a clean checkout of that
+commit, with an empty `build/` and an empty HOME, a whole
+`make signoff THREADS=8` ended with SIGNOFF PASS (29 checks pass, lock and
+record included) and every own check passing, in 54 minutes;
+`signoff run --release` on the same build passed with the same 29 checks;
+`make handoff` built every view, `make readback` read each one back and
+passed, and `make test-readback` saw each read-back refuse a spoilt view. Commits after the tag change
+only documents and run records. Each figure below names the run that made it;
+the runs are described in [runs/](runs/README.rst), the release run in the
+run record [Release 1.0 sign-off](runs/release-signoff.rst), and
+`runs/signoff/release.txt` and `runs/signoff/release-own-checks.txt` hold the
+reports' lines.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176.47 ps) | met: setup WNS +55.4 ps | closure sign-off, d6ef209 |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0, and +30 ps kept for integration | +55.4 ps, TNS 0, both modes | closure sign-off, d6ef209 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 10 ps for integration | +27.5 ps at SS, +14.3 ps at FF, both modes | closure sign-off, d6ef209 |
-| clock trees in phase | mean register arrivals of `clk` and `cfg_clk` within 25 ps | 10.5 ps at SS, 4.8 ps at FF | closure sign-off and own check, d6ef209 |
-| outline | die 221.94 x 147.96 um (32,838.2 um2), frozen | 32,838.2 um2 | closure sign-off, d6ef209 |
-| starting utilization of the L | 48% | 47.76% at the floorplan | own check, d6ef209 |
-| SLVT share | at most 28% of cells | 3.2% of the routed cells | own check, d6ef209 |
-| static IR drop per rail, with 4 / 2.5 / 1.5 mW per macro | within 3% | VDD 2.34%, VSS 1.81% (sign-off adds the macro figures to Liberty's power) | closure sign-off, d6ef209 |
-| power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 15.4% | own check, d6ef209 |
-| no shape above M7 | none in the GDS | none | own check, d6ef209 |
-| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | closure sign-off, d6ef209 |
-| size | about 49,000 cells planned | 29,873 synthesized, 36,677 routed (plan corrected in the specification) | closure sign-off, d6ef209 |
+| core clock | 850 MHz (1,176.47 ps) | met: setup WNS +55.4 ps | release sign-off, 5bf9bbe |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0, and +30 ps kept for integration | +55.4 ps, TNS 0, both modes | release sign-off, 5bf9bbe |
+| hold at SS and FF, 8 ps uncertainty | slack >= 10 ps for integration | +27.5 ps at SS, +14.3 ps at FF, both modes | release sign-off, 5bf9bbe |
+| clock trees in phase | mean register arrivals of `clk` and `cfg_clk` within 25 ps | 10.5 ps at SS, 4.8 ps at FF (own check: 12.3 and 3.9 ps) | release sign-off and own check, 5bf9bbe |
+| outline | die 221.94 x 147.96 um (32,838.2 um2), frozen | 32,838.2 um2 | release sign-off, 5bf9bbe |
+| starting utilization of the L | 48% | 47.76% at the floorplan | own check, 5bf9bbe |
+| SLVT share | at most 28% of cells | 3.2% of the routed cells | own check, 5bf9bbe |
+| static IR drop per rail, with 4 / 2.5 / 1.5 mW per macro | within 3% | VDD 2.34%, VSS 1.81% (sign-off adds the macro figures to Liberty's power) | release sign-off, 5bf9bbe |
+| power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 15.4% | own check, 5bf9bbe |
+| no shape above M7 | none in the GDS | none | own check, 5bf9bbe |
+| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | release sign-off, 5bf9bbe |
+| size | about 49,000 cells planned | 29,873 synthesized, 36,677 routed (plan corrected in the specification) | release sign-off, 5bf9bbe |
+| hand-off timing models | within a few ps of the block's port timing | within 4.3 ps at SS and 0.8 ps at FF, clock tree arcs within 0.1 ps | read-back, 5bf9bbe |
 
-Other figures of that run: clock skew 30.4 ps, port skew 13.2 ps and
+Other figures of the release run: clock skew 30.4 ps, port skew 13.2 ps and
 latency 272 ps, 64.1 mW on the workload, 0 router violations, 0 DRC markers
-in the deck's windows, LVS pins all on their nets, coverage 100% of lines
+in the 69 windows of the deck's draw, LVS pins all on their nets, coverage 100% of lines
 and branches (two exclusions with their reasons), mutants 30 of 30 and 19 of
 20 in control logic, gate-level simulation of the synthesized and final
 netlists passing. Eight further DRC draws found no marker either, and the
@@ -73,6 +80,9 @@ heap re-keys it as an insertion would.
 ## What is closed and what is open
 
 Closed:
+- Release 1.0 (commit 5bf9bbe, tag `v1.0`): SIGNOFF PASS and every own check
+  from a clean checkout, the release bars, every hand-off view built and read
+  back (section Release 1.0 above).
 - The specification (revision 4), the interface, the integration notes and
   the design review table (`doc/`), with the second and third reviews' cases
   (R14 to R21), each with its run.
@@ -118,10 +128,10 @@ Open and known weaknesses:
 - The VTs stay in whole ticks (no row bits left), so at a large TICK_SHIFT
   the LL member can take more than 1/2^shift of its aggregate's rate; the
   aggregate's rate itself holds. No run measures that share.
-- The bench's run list takes 126 s in sign-off's simulator against
-  sign-off's guidance of 40 s; gate-level simulation and the mutants repeat
-  it, so a whole sign-off takes 60 to 90 minutes, most of it in gate-level
-  simulation of the wrap, stall and backpressure runs.
+- The bench's run list takes 118 s in sign-off's simulator (release run)
+  against sign-off's guidance of 40 s; gate-level simulation and the mutants
+  repeat it, so a whole sign-off takes 45 to 90 minutes, most of it in
+  gate-level simulation of the wrap, stall and backpressure runs.
 - The DRC deck has been run on 170 of the 268 windows of the L in nine
   draws; the windows over the memories were never drawn by any of 41 seeds.
 - The bench's queue manager decides whether a grant is void from the packet
@@ -150,6 +160,16 @@ Open and known weaknesses:
 - Level 7 of the heap is placed in two parts: its count registers sit above
   the table banks, about 150 um from its memory (the picture by unit).
 
+Estimates, each with its reason:
+- Paths through the nine memories: their timing views are typical only, so
+  the constraints derate their own delays by 10% at every corner.
+- Power, 64.1 mW on the workload at TT: the activity comes from a run
+  without cell delays (no glitch power), and the memories' 59.7 mW is what
+  their Liberty views give plus the specification's macro figures.
+- Static IR drop: it rests on that memory power.
+- The memories' leakage in the timing models (1.16 mW at both corners): their
+  views are typical only.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run` on a clean checkout:
@@ -172,7 +192,7 @@ The layout goes on from placement with `make chains`, `make cts`,
 writes the abstract, the timing models and the constraints of the final
 layout, and `make handoff` gathers every view that the chip takes in
 `build/handoff` (`doc/integration.rst`). `make signoff` builds all of it and
-runs the whole sign-off and the own checks (70 minutes from a clean
+runs the whole sign-off and the own checks (54 minutes from a clean
 checkout on 8 threads). `make readback` then reads every hand-off view back
 as the chip would (`make test-readback` shows each read-back failing on a bad
 view), and `make picture-units` and `make picture-final` draw the final
