@@ -57,12 +57,12 @@
       "tb"
     ],
     "data": [],
-    "seconds": 134,
+    "seconds": 154,
     "plusargs": [
       "+test=heap +seed=1",
-      "+test=member,tick_fraction +seed=2,16",
+      "+test=member,tick_fraction,member_share +seed=2,16,21",
       "+test=offsets,void_grant,merge_key +seed=3,17,18",
-      "+test=axi +seed=4",
+      "+test=axi,charge_carry +seed=4,22",
       "+test=resets +seed=5",
       "+test=empty,lateness_ll +seed=6,19",
       "+test=delivery,delivery_bound +seed=7,20",

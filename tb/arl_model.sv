@@ -87,6 +87,21 @@ module arl_model (
     return product[29:10];
   endfunction
 
+  // VT dither: ten steps of x^17 + x^14 + 1 at the end of every slot, from 1 at the core reset. A zero state
+  // goes back to 1. The slot's low ten bits are added to the product's dropped bits, and their carry rounds the
+  // VT charge up.
+  function automatic bit [16:0] dither_next(input bit [16:0] state);
+    return state == 17'd0 ? 17'd1 : {state[6:0], state[16:7] ^ state[13:4]};
+  endfunction
+
+  function automatic bit dither_carry(input bit [13:0] length, input bit [15:0] scaled, input bit [9:0] random);
+    bit [29:0] product;
+    bit [10:0] sum;
+    product = 30'(length) * 30'(scaled);
+    sum = {1'b0, product[9:0]} + {1'b0, random};
+    return sum[10];
+  endfunction
+
   // TAT charge with its fraction in 1/128 tick. The product's bits [9:3] add to the base's fraction and the carry
   // adds a tick. A late TAT starts from the floor with fraction 0, and a saturated one ends with fraction 0, which
   // cannot happen at a departure, since the TAT is due then and the largest charge stays below the limit.
@@ -170,6 +185,7 @@ module arl_model (
   int        scrub_index = 0;
   bit [10:0] fifo [4];
   int        fifo_count = 0;
+  bit [16:0] dither = 17'd1;
   bit [10:0] buffer_member [2];
   bit [13:0] buffer_length [2];
   bit        buffer_after_grant [2];
@@ -208,6 +224,8 @@ module arl_model (
   row_t      loop_row;
   bit [21:0] new_tat = 0, new_vt = 0;
   bit [6:0]  new_fraction = 0;
+  bit [9:0]  loop_dither = 0;
+  bit        loop_carry = 0;
   bit [21:0] loop_key = 0;
   bit        event_taken = 0, event_discarded = 0, event_merged = 0;
   bit [10:0] event_member_s = 0;
@@ -270,6 +288,7 @@ module arl_model (
   longint    max_lateness = 0;
   longint    late_root_charges = 0;
   longint    vt_meets_now = 0;
+  longint    vt_carries = 0, vt_charges = 0;
   int        max_set_size = 0;
   int        last_kind = 0;
   longint    kind_pairs [5][5];
@@ -465,6 +484,7 @@ module arl_model (
   task automatic core_reset_state();
     phase = 0;
     slot = 0;
+    dither = 17'd1;
     now = 0;
     prescaler = 0;
     enable = 0;
@@ -692,7 +712,12 @@ module arl_model (
           model_error("scaled increment past 16 bits in the table");
         scaled = wide[15:0];
         charge_t = charge_of(length_of(r, loop_class), r.increment);
-        charge_v = charge_of(length_of(r, loop_class), scaled);
+        loop_dither = dither[9:0];
+        loop_carry = dither_carry(length_of(r, loop_class), scaled, loop_dither);
+        charge_v = charge_of(length_of(r, loop_class), scaled) + 20'(loop_carry);
+        vt_charges++;
+        if (loop_carry)
+          vt_carries++;
         {new_fraction, new_tat} = charge_tat(r.tat, r.tat_fraction, length_of(r, loop_class), r.increment, now_s,
                                              floor_s);
         new_vt = saturate(vt_of(r, loop_class), charge_v, now_s, floor_s);
@@ -1128,8 +1153,10 @@ module arl_model (
       buffer_count = 0;
     end
 
-    if (phase == 7)
+    if (phase == 7) begin
       slot++;
+      dither = dither_next(dither);
+    end
     phase = (phase + 1) % 8;
   endtask
 

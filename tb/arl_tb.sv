@@ -1027,6 +1027,7 @@ module arl_tb;
         "merge_key": test_merge_key();
         "delivery_bound": test_delivery_bound();
         "member_share": test_member_share();
+        "charge_carry": test_charge_carry();
         default: tb_error($sformatf("no test named %s", run_tests[i]));
       endcase
       if (run_count > 1)
