@@ -8,6 +8,7 @@ read_libraries slow
 read_db $run(out)/3_place.odb
 read_flow_constraints $run(func_sdc)
 source $SET_RC_TCL
+source flow/layer_rc.tcl
 set_dont_use $DONT_USE_CELLS
 
 set db [ord::get_db]

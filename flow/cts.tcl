@@ -1,15 +1,17 @@
 # Clock trees, macro clocks on the register tree, port registers at the mean, the clocks balanced, repair at both corners
 
 source flow/util.tcl
+source flow/chain_check.tcl
+source flow/scan_order.tcl
 
 read_physical
 read_libraries {slow fast}
 read_db $run(out)/3_2_chains.odb
 read_flow_constraints $run(func_sdc)
 source $SET_RC_TCL
+source flow/layer_rc.tcl
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_wire_rc -clock -layer $cts(wire_layer)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -277,16 +279,16 @@ for {set round 0} {$round < $cts(port_rounds)} {incr round} {
     estimate_parasitics -placement
 }
 
-# clock balance
-# Every other clock's tree gets delay buffers between its port and its root
-# buffer, one at a time, while the delay that the last one added, taken again,
-# would bring its mean register arrival closer to its aim, cts(balance_aim)
-# ahead of the reference clock, at the worse of the two corners. The buffers
-# are kept from later repairs.
-proc arrival_gaps {reference_means clock} {
-    global cts
+# clock aim and balance
+# The chip balances its own registers against the block's mean register
+# arrivals, so each clock is aimed at release 1.1's. Each tree is built
+# early and gets delay buffers between its port and its root buffer, one at
+# a time, while the delay that the last one added, taken again, would bring
+# its mean arrival closer to its aim at the worse of the two corners. The
+# buffers are kept from later repairs.
+proc arrival_gaps {aims clock} {
     lmap corner {slow fast} {
-        expr {[dict get $reference_means $corner] - [mean_clock_arrival $clock $corner] - [dict get $cts(balance_aim) $corner]}
+        expr {[dict get $aims $corner] - [mean_clock_arrival $clock $corner]}
     }
 }
 
@@ -294,25 +296,20 @@ proc worst_gap {gaps} {
     tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
 }
 
-set reference_means [dict create]
-foreach corner {slow fast} {
-    dict set reference_means $corner [mean_clock_arrival $cts(balance_reference) $corner]
-}
-set balance_buffers [dict create]
-set balance_lines {}
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    if {$name eq $cts(balance_reference)} continue
+proc pad_clock_root {name aims} {
+    global cts
+    set block [ord::get_db_block]
+    set clock [get_clocks $name]
     set port [lindex [get_property $clock sources] 0]
     if {$port eq "" || [$block findBTerm [get_full_name $port]] eq "NULL"} {
-        fail "clock $name has no port to balance its tree from"
+        fail "clock $name has no port to pad its tree from"
     }
     set root_net [[$block findBTerm [get_full_name $port]] getNet]
-    set gaps [arrival_gaps $reference_means $name]
-    set before $gaps
+    set gaps [arrival_gaps $aims $name]
+    set before [lmap corner {slow fast} { mean_clock_arrival $name $corner }]
     set steps {}
-    dict set balance_buffers $name {}
-    while {[llength [dict get $balance_buffers $name]] < $cts(balance_max_buffers)} {
+    set buffers {}
+    while {[llength $buffers] < $cts(balance_max_buffers)} {
         if {[llength $steps]} {
             set next [lmap gap $gaps step $steps { expr {$gap - $step} }]
             if {[worst_gap $next] >= [worst_gap $gaps]} break
@@ -322,22 +319,42 @@ foreach clock [all_clocks] {
         set buffer [insert_buffer -buffer_cell $cts(balance_buffer) -net [$root_net getName] \
             -buffer_name ${name}_balance -net_name ${name}_balance]
         set_dont_touch $buffer
-        dict lappend balance_buffers $name $buffer
+        lappend buffers $buffer
         estimate_parasitics -placement
         set last $gaps
-        set gaps [arrival_gaps $reference_means $name]
+        set gaps [arrival_gaps $aims $name]
         set steps [lmap gap $gaps previous $last { expr {$previous - $gap} }]
     }
-    set ahead [lmap gap $gaps corner {slow fast} { expr {$gap + [dict get $cts(balance_aim) $corner]} }]
-    set was [lmap gap $before corner {slow fast} { expr {$gap + [dict get $cts(balance_aim) $corner]} }]
-    lappend balance_lines [format "clock balance: %s has %d %s at its root; its mean arrival is %.1f ps at SS and %.1f ps at FF ahead of %s (%.1f and %.1f before)" \
-        $name [llength [dict get $balance_buffers $name]] $cts(balance_buffer) {*}$ahead $cts(balance_reference) {*}$was]
-    if {[worst_gap $gaps] > $cts(balance_limit)} {
-        fail [lindex $balance_lines end]
+    set after [lmap corner {slow fast} { mean_clock_arrival $name $corner }]
+    set line [format "clock aim: %s has %d %s at its root; its mean arrival is %.1f ps at SS and %.1f ps at FF against aims of %.1f and %.1f (%.1f and %.1f before)" \
+        $name [llength $buffers] $cts(balance_buffer) {*}$after [dict get $aims slow] [dict get $aims fast] {*}$before]
+    if {[worst_gap $gaps] > $cts(aim_limit)} {
+        fail $line
     }
+    return $line
+}
+
+set balance_lines {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set aims [dict create]
+    foreach corner {slow fast} {
+        dict set aims $corner [expr {[dict get $cts(aim) $name $corner] + [dict get $cts(aim_estimate) $name $corner]}]
+    }
+    lappend balance_lines [pad_clock_root $name $aims]
 }
 detailed_placement
 estimate_parasitics -placement
+
+# scan order
+# The chains are ordered again by the leaves of the finished trees, before
+# hold repair sees them.
+foreach line [order_scan_chains] {
+    lappend balance_lines $line
+}
+detailed_placement
+estimate_parasitics -placement
+write_chain_order $run(reports)/chains.txt 4_cts
 
 # constraints behind the tree
 # Port delays now count from the register nearest the mean arrival.

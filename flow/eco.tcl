@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_flow_constraints $run(func_sdc)
 set_propagated_clock [all_clocks]
 source $SET_RC_TCL
+source flow/layer_rc.tcl
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 dict for {layers share} $route(adjustment) {
@@ -20,7 +21,7 @@ set block [ord::get_db_block]
 # parasitics
 # Sign-off's own files are read when they were extracted from this very
 # layout, that is when they name exactly its signal nets; otherwise the
-# layout is extracted here with the kit's rules.
+# routing stage's extraction, made as sign-off makes it, is read.
 proc spef_nets {file} {
     set names [dict create]
     set channel [open $file]
@@ -49,7 +50,7 @@ proc layout_nets {} {
     return $names
 }
 
-set source "extraction with the kit's rules"
+set source "the routing stage's parasitics, extracted as sign-off extracts"
 set found {}
 foreach {corner name} $eco(spef_corners) {
     set file $eco(parasitics)/$name.spef
@@ -80,10 +81,8 @@ if {[llength $found] == [llength $eco(spef_corners)]} {
         set source "sign-off's parasitics ([join [dict values $found] {, }])"
     }
 }
-if {[string match extraction* $source]} {
-    extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
-    write_spef $run(out)/6_eco.start.spef
-    read_spef $run(out)/6_eco.start.spef
+if {[string match "the routing stage's*" $source]} {
+    read_spef $run(out)/5_route.spef
 }
 
 # what fails
@@ -195,11 +194,9 @@ connect_supplies
 write_stage 6_eco
 
 # after
-extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
-write_spef $run(out)/6_eco.spef
-read_spef $run(out)/6_eco.spef
+read_signoff_parasitics 6_eco
 puts $report "changed: $changed_cells cells, [dict size $touched] nets routed again"
-puts $report "after (extracted here):"
+puts $report "after (extracted as sign-off extracts):"
 foreach corner {slow fast} {
     foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {
         puts $report "  $line"

@@ -1,5 +1,6 @@
-# Parasitics of the final layout for the hand-off views, extracted from the
-# DEF by OpenROAD in the way sign-off extracts them
+# Parasitics of a routed stage's DEF, extracted by OpenROAD in the way
+# sign-off extracts them: the hand-off views' (6_final by default), and the
+# routed stages' own, which they read back to time as sign-off does
 
 source flow/settings.tcl
 source $run(platform)
@@ -8,7 +9,9 @@ read_lef $TECH_LEF
 foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
     read_lef $lef
 }
-read_def $run(out)/6_final.def
+set stage [from_environment EXTRACT_STAGE 6_final]
+set output [from_environment EXTRACT_SPEF $run(out)/$stage.handoff.spef]
+read_def $run(out)/$stage.def
 
 # via resistance of the kit's RC settings, in kohm there and in ohm on the layers
 set source [open $SET_RC_TCL]
@@ -27,5 +30,5 @@ if {$vias != 6} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
-write_spef $run(out)/6_final.handoff.spef
-puts "final: hand-off parasitics of [llength [[ord::get_db_block] getNets]] nets written"
+write_spef $output
+puts "final: parasitics of $stage, [llength [[ord::get_db_block] getNets]] nets, written to $output"

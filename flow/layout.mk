@@ -19,7 +19,7 @@ export LAYOUT_NETLIST THREADS LAYOUT_HOOKS
 LAYOUT_STAMPS := $(LAYOUT_OUT)/stamps
 LAYOUT_LOGS := $(LAYOUT_OUT)/logs
 LAYOUT_REPORTS := $(LAYOUT_OUT)/reports
-LAYOUT_COMMON := flow/util.tcl $(PLATFORM_OUT)/platform.tcl $(LAYOUT_SDC)
+LAYOUT_COMMON := flow/util.tcl flow/layer_rc.tcl $(PLATFORM_OUT)/platform.tcl $(LAYOUT_SDC)
 LAYOUT_LATE := $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 
 .PHONY: floorplan scan pdn place picture picture-final early check-floorplan test-check-floorplan test-flow-checks layout-force
@@ -40,10 +40,12 @@ eco: $(LAYOUT_OUT)/6_eco.odb
 gds: $(LAYOUT_OUT)/6_final.gds
 check-floorplan: $(LAYOUT_REPORTS)/1_floorplan.check $(LAYOUT_REPORTS)/3_place.check
 
-# stamp FILE GROUPS INPUTS: checksums of the inputs and of the settings groups
+# stamp FILE GROUPS INPUTS: checksums of the inputs and of the settings groups,
+# each setting with all its lines
 define layout_stamp
 	@mkdir -p $(LAYOUT_STAMPS)
-	@{ sha256sum $(3) && grep -E '^set ($(2))\(' flow/settings.tcl | grep -v '(threads)'; } > $(1).new
+	@{ sha256sum $(3) && awk -v groups='^set ($(2))\\(' '$$0 ~ groups && $$0 !~ /\(threads\)/ { keep = 1 } \
+		keep { print; depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) { keep = 0; depth = 0 } }' flow/settings.tcl; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
@@ -74,7 +76,7 @@ $(LAYOUT_OUT)/2_2_pdn.odb: $(LAYOUT_STAMPS)/2_2_pdn.sum
 	$(call layout_run,2_2_pdn,flow/pdn.tcl)
 
 $(LAYOUT_STAMPS)/3_place.sum: $(LAYOUT_OUT)/2_2_pdn.odb layout-force
-	$(call layout_stamp,$@,run|floorplan|macros|place,flow/place.tcl scripts/congestion_map.py $(LAYOUT_COMMON) $(LAYOUT_OUT)/2_2_pdn.odb)
+	$(call layout_stamp,$@,run|floorplan|macros|place|spares,flow/place.tcl scripts/congestion_map.py $(LAYOUT_COMMON) $(LAYOUT_OUT)/2_2_pdn.odb)
 
 $(LAYOUT_OUT)/3_place.odb: $(LAYOUT_STAMPS)/3_place.sum
 	$(call layout_run,3_place,flow/place.tcl)
@@ -88,13 +90,13 @@ $(LAYOUT_OUT)/3_2_chains.odb: $(LAYOUT_STAMPS)/3_2_chains.sum
 	$(call layout_run,3_2_chains,flow/chains.tcl)
 
 $(LAYOUT_STAMPS)/4_cts.sum: $(LAYOUT_OUT)/3_2_chains.odb layout-force
-	$(call layout_stamp,$@,run|scan|macros|cts,flow/cts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/3_2_chains.odb)
+	$(call layout_stamp,$@,run|scan|chains|macros|cts|scan_order,flow/cts.tcl flow/scan_order.tcl flow/chain_check.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/3_2_chains.odb)
 
 $(LAYOUT_OUT)/4_cts.odb: $(LAYOUT_STAMPS)/4_cts.sum
 	$(call layout_run,4_cts,flow/cts.tcl)
 
 $(LAYOUT_STAMPS)/5_route.sum: $(LAYOUT_OUT)/4_cts.odb layout-force
-	$(call layout_stamp,$@,run|scan|cts|route,flow/route.tcl flow/supply_cuts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
+	$(call layout_stamp,$@,run|scan|cts|route,flow/route.tcl flow/supply_cuts.tcl flow/extract.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
 
 $(LAYOUT_OUT)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sum
 	$(call layout_run,5_route,flow/route.tcl)
@@ -107,7 +109,7 @@ ECO_PARASITICS ?=
 export ECO_PARASITICS
 
 $(LAYOUT_STAMPS)/6_eco.sum: $(LAYOUT_OUT)/5_route.odb layout-force
-	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl flow/supply_cuts.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef)))
+	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl flow/supply_cuts.tcl flow/extract.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef)))
 
 $(LAYOUT_OUT)/6_eco.odb: $(LAYOUT_STAMPS)/6_eco.sum
 	$(call layout_run,6_eco,flow/eco.tcl)
@@ -419,3 +421,54 @@ worst-paths: $(LAYOUT_OUT)/6_final.def
 			{ grep -E 'FLOW-ERROR|ERROR' $(LAYOUT_LOGS)/worst_paths_$$corner.log | tail -5; exit 1; }; \
 		grep '^worst_paths:' $(LAYOUT_LOGS)/worst_paths_$$corner.log; \
 	done
+
+# Layer RC for the stages before routing, fitted to OpenROAD's extraction of
+# a routed layout (flow/layer_rc.tcl; the platform's setRC.tcl keeps the vias)
+LAYER_RC_DEF ?= $(LAYOUT_OUT)/6_final.def
+LAYER_RC_SPEF ?= $(LAYOUT_OUT)/6_final.handoff.spef
+LAYER_RC_SOURCE ?= the final layout in $(LAYOUT_OUT)
+LAYER_RC_BAD ?= build/layer_rc/bad
+LAYER_RC_FIT = python3 scripts/fit_layer_rc.py --platform-rc $(PLATFORM_OUT)/setRC.tcl \
+	--tech-lef $(PLATFORM_OUT)/asap7_tech_7m.lef --source-name "$(LAYER_RC_SOURCE)"
+.PHONY: layer-rc test-layer-rc
+
+layer-rc:
+	$(LAYER_RC_FIT) --def $(LAYER_RC_DEF) --spef $(LAYER_RC_SPEF) --out flow/layer_rc.tcl
+
+# The fit must refuse parasitics without a single net and a DEF without
+# wiring, and write nothing from either.
+test-layer-rc:
+	@mkdir -p $(LAYER_RC_BAD)
+	@rm -f $(LAYER_RC_BAD)/*.tcl
+	sed '/^\*D_NET/,$$d' $(LAYER_RC_SPEF) > $(LAYER_RC_BAD)/no_nets.spef
+	$(call readback_bad,fit_layer_rc,$(LAYER_RC_BAD)/no_nets.log,FAIL .*no \*D_NET,\
+		$(LAYER_RC_FIT) --def $(LAYER_RC_DEF) --spef $(LAYER_RC_BAD)/no_nets.spef --out $(LAYER_RC_BAD)/no_nets.tcl)
+	sed -E '/^ *(\+ ROUTED|NEW) /{/;\s*$$/!d;s/.*/      ;/}' $(LAYER_RC_DEF) > $(LAYER_RC_BAD)/no_wiring.def
+	$(call readback_bad,fit_layer_rc,$(LAYER_RC_BAD)/no_wiring.log,FAIL .*no net has routed wiring,\
+		$(LAYER_RC_FIT) --def $(LAYER_RC_BAD)/no_wiring.def --spef $(LAYER_RC_SPEF) --out $(LAYER_RC_BAD)/no_wiring.tcl)
+	@if ls $(LAYER_RC_BAD)/*.tcl 2> /dev/null; then echo "fit_layer_rc wrote a file from a bad input"; exit 1; fi
+
+# Drop-in check of the hand-off abstract against the release that the chip
+# holds: macro header, and every pin's direction, use and shapes. Obstructions
+# follow the cells, so their changes are reported and never fail the check.
+COMPARE_LEF ?= $(HANDOFF_OUT)/arl.lef
+COMPARE_REFERENCE_LEF ?= build/release-1.1/src/build/eco1/handoff/arl.lef
+COMPARE_PINS ?= all
+DROPIN_OUT ?= build/dropin
+.PHONY: compare-abstracts test-compare-abstracts
+
+compare-abstracts:
+	@mkdir -p $(DROPIN_OUT)
+	python3 scripts/compare_abstracts.py $(COMPARE_REFERENCE_LEF) $(COMPARE_LEF) --pins $(COMPARE_PINS) \
+		> $(DROPIN_OUT)/abstracts.txt; status=$$?; cat $(DROPIN_OUT)/abstracts.txt; exit $$status
+
+# The check must refuse a VDD strap moved by 0.08 um and a signal pin moved
+# by one M5 track.
+test-compare-abstracts:
+	@mkdir -p $(DROPIN_OUT)/bad
+	python3 tests/cases/moved_pin.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_vdd.lef VDD 0.08
+	$(call readback_bad,compare_abstracts,$(DROPIN_OUT)/bad/moved_vdd.log,FAIL pin VDD: M7 shape moved by .0.08,\
+		python3 scripts/compare_abstracts.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_vdd.lef --pins supply)
+	python3 tests/cases/moved_pin.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_pin.lef
+	$(call readback_bad,compare_abstracts,$(DROPIN_OUT)/bad/moved_pin.log,FAIL pin evt_valid: M5 shape moved by .0.048,\
+		python3 scripts/compare_abstracts.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_pin.lef --pins signal)

@@ -7,14 +7,96 @@ read_libraries {slow fast}
 read_db $run(out)/2_2_pdn.odb
 read_constraints $run(func_sdc)
 source $SET_RC_TCL
+source flow/layer_rc.tcl
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 set block [ord::get_db_block]
 check_constrained 3_place
 
+# placement groups
+set grouped 0
+foreach {name patterns box} $place(groups) {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set inst_name [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                incr grouped
+                break
+            }
+        }
+    }
+}
+
 # placement
 global_placement -timing_driven -routability_driven -density $place(density)
+
+# spare groups
+# Lattice points of the L that stand clear of every memory are taken in
+# equal steps along the rows; each group starts at its point, and the
+# legalizer makes room for it.
+set db [ord::get_db]
+set core [$block getCoreArea]
+set pitch [dbu $spares(pitch)]
+set clearance [dbu $spares(clearance)]
+lassign [lmap value [notch_corner] { dbu $value }] notch_x notch_y
+set points {}
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+        if {$x > $notch_x - $clearance && $y > $notch_y - $clearance} continue
+        set clear 1
+        foreach inst [concat [table_banks] [heap_levels]] {
+            set macro [$inst getBBox]
+            if {$x > [$macro xMin] - $clearance && $x < [$macro xMax] + $clearance &&
+                $y > [$macro yMin] - $clearance && $y < [$macro yMax] + $clearance} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend points [list $x $y]
+        }
+    }
+}
+if {[llength $points] < $spares(groups)} {
+    fail "only [llength $points] lattice points for $spares(groups) spare groups"
+}
+set spare_cells {}
+for {set group 0} {$group < $spares(groups)} {incr group} {
+    lassign [lindex $points [expr {int(($group + 0.5) * [llength $points] / $spares(groups))}]] x y
+    set tie [odb::dbInst_create $block [$db findMaster $spares(tie)] "spare_${group}_tie"]
+    set low [odb::dbNet_create $block "spare_${group}_low"]
+    [$tie findITerm L] connect $low
+    lappend spare_cells $tie
+    set index 0
+    foreach kind $spares(kinds) {
+        set inst [odb::dbInst_create $block [$db findMaster $kind] "spare_${group}_[incr index]_[lindex [split $kind _] 0]"]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $low
+            }
+        }
+        lappend spare_cells $inst
+    }
+    foreach inst [lrange $spare_cells end-[llength $spares(kinds)] end] {
+        $inst setLocation $x $y
+        $inst setOrient R0
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $spare_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
+for {set group 0} {$group < $spares(groups)} {incr group} {
+    set_dont_touch [get_nets "spare_${group}_low"]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -121,6 +203,8 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [core_l_area]
+puts $report "placement groups: $grouped cells in [expr {[llength $place(groups)] / 3}] regions"
+puts $report "spare cells: [llength $spare_cells] in $spares(groups) groups"
 puts $report [format "utilization of the L: %.2f%% (cells %.1f um2 with taps, macros %.1f um2, core %.1f um2)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 puts $report "cells by threshold voltage (taps left out), $cells in all:"

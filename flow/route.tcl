@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_flow_constraints $run(func_sdc)
 set_propagated_clock [all_clocks]
 source $SET_RC_TCL
-set_wire_rc -clock -layer $cts(wire_layer)
+source flow/layer_rc.tcl
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 dict for {layers share} $route(adjustment) {
@@ -109,9 +109,7 @@ connect_supplies
 write_stage 5_route
 
 # report
-extract_parasitics -ext_model_file $KIT_DIR/rcx_patterns.rules
-write_spef $run(out)/5_route.spef
-read_spef $run(out)/5_route.spef
+read_signoff_parasitics 5_route
 set report [open $run(reports)/5_route.rpt w]
 puts $report "# routed design"
 puts $report "supply V1 arrays taken out beside flop pins: $removed_arrays; flops mirrored beside the last array of a rail: $mirrored_flops; conflicts left: $kept_conflicts"
@@ -125,7 +123,7 @@ puts $report "on global routes, after repair:"
 foreach line $global_lines {
     puts $report "  $line"
 }
-puts $report "extracted:"
+puts $report "extracted as sign-off extracts:"
 foreach corner {slow fast} {
     foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {
         puts $report "  $line"

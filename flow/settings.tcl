@@ -100,6 +100,30 @@ set pdn(ir_limit_pct) 3.0
 set place(density) 0.55
 set place(setup_margin) 0
 set place(report_paths) 20
+# Level 7's registers are held beside its memory's pins, west of the macro.
+# Left free, its count registers went to the north end of the table banks,
+# 150 um from their memory. The placer keeps every other cell out of a
+# region, so the box is only as large as the level needs at about a quarter
+# of its area; a ? stands for each bracket of a name. Boxes in um.
+set place(groups) {
+    level7 {u_heap.stage?7?.* u_heap.u_level7.*} {119.0 12.0 131.0 64.0}
+}
+
+# spares
+# Groups of common gates with their inputs on a tie-low cell, on a lattice
+# over the L clear of the memories, about 1% of the cells, placed with the
+# design after global placement. The kit has no two-input multiplexer, so
+# AO22 with an inverter stands in for one. These are release 1.1's kinds.
+set spares(kinds) {
+    INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+    XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+}
+set spares(tie) TIELOx1_ASAP7_75t_L
+set spares(groups) 23
+set spares(pitch) 16.0
+set spares(clearance) 4.0
 
 # chains
 # Eight chains, shared out by the clocks' flop counts. A synchronizer's first
@@ -114,11 +138,11 @@ set chains(enable_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set chains(port_buffer) BUFx2_ASAP7_75t_L
 
 # cts
-# BUFx12 clock cells with clock wires priced on M5; the tree's skew is held to
-# cts(max_skew) so that the port registers stay near the mean arrival.
+# BUFx12 clock cells, with clock wires priced by the clock line of the
+# fitted layer RC; the tree's skew is held to cts(max_skew) so that the port
+# registers stay near the mean arrival.
 set cts(buffers) {BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
-set cts(wire_layer) M5
 set cts(cluster_size) 32
 set cts(cluster_diameter) 40
 set cts(max_skew) 30
@@ -132,23 +156,31 @@ set cts(port_window) 25
 set cts(port_skip) scan_*
 set cts(port_rounds) 4
 set cts(delay_buffer) BUFx2_ASAP7_75t_L
-# cfg_clk is timed with clk as one synchronous pair, so its tree gets delay
-# buffers at the root until its mean register arrival is as close to clk's as
-# whole buffers allow at both corners; the clock tree check holds the two
-# within cts(balance_limit). Placement estimates read the clk tree's mean 11
-# to 16 ps later at SS, and 7 to 10 ps at FF, than extraction of the routed
-# layout does, and the short cfg_clk tree only 2 or 3 ps later, so cfg_clk
-# is aimed cts(balance_aim) ahead of clk as estimated here.
-set cts(balance_reference) clk
+# The chip balances its registers against the block's mean register
+# arrivals, so both trees are aimed at release 1.1's by sign-off (cts(aim),
+# ps), and cfg_clk, timed with clk as one synchronous pair, stays within
+# the clock tree check's 25 ps of clk. Each tree gets whole delay buffers at
+# its root until it is as close to its aim as they allow at both corners.
+# The stage's estimates read the trees later than extraction of the routed
+# layout does, by cts(aim_estimate), measured on this layout.
+set cts(aim) {clk {slow 261.3 fast 159.1} cfg_clk {slow 271.8 fast 154.3}}
+set cts(aim_estimate) {clk {slow 4 fast 2} cfg_clk {slow 2 fast 1}}
+set cts(aim_limit) 25
 set cts(balance_buffer) BUFx2_ASAP7_75t_L
-set cts(balance_aim) {slow 12 fast 8}
-set cts(balance_limit) 25
 set cts(balance_max_buffers) 16
-set cts(setup_margin) 20
+# Setup is repaired to the release's 30 ps plus 5 ps for what the stage's
+# estimates may still miss against sign-off (design review R28).
+set cts(setup_margin) 35
 # Sign-off must read at least 10 ps of hold at FF, and the chip's flat
-# timing reads a block's hold a few ps worse, so the repair keeps 15 ps. The
-# scan chains' QN to SI hops are most of the ends that need it.
+# timing reads a block's hold a few ps worse, so the repair keeps 15 ps.
 set cts(hold_margin) 15
+
+# scan order
+# Leaves whose mean arrivals at FF fall in one step are taken along the
+# curve; a hop between them may go up to one step later, well inside the
+# 27 ps that a hop within a leaf has.
+set scan_order(step) 5.0
+set scan_order(curve_order) 10
 
 # route
 # Global-route capacity kept back for detailed routing, by layer; M2 keeps
@@ -160,7 +192,9 @@ set route(congestion_iterations) 100
 set route(pin_column_out) 0.024
 set route(pin_column_in) 0.096
 set route(v1_guard) 0.030
-set route(setup_margin) 10
+# The routed stages time as sign-off does, so their repair keeps the
+# release's margins plus the correlation allowance (design review R28).
+set route(setup_margin) 35
 set route(hold_margin) 15
 set route(setup_miss_limit) 30
 set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -171,7 +205,9 @@ set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
 # 10 ps, so a layout that reads less there is mended here.
 set eco(parasitics) [from_environment ECO_PARASITICS ""]
 set eco(spef_corners) {slow SS fast FF}
-set eco(setup_floor) 0
-set eco(hold_floor) 10
-set eco(setup_margin) 10
+# The ECO repairs a layout that reads under the release's margins plus the
+# correlation allowance (design review R28).
+set eco(setup_floor) 35
+set eco(hold_floor) 12
+set eco(setup_margin) 40
 set eco(hold_margin) 15

@@ -303,3 +303,20 @@ proc lower_route_guards {guards} {
         odb::dbObstruction_destroy $guard
     }
 }
+
+# A routed stage's parasitics as sign-off extracts them: OpenROAD's
+# extraction of the stage's DEF, in a session of its own, read back here.
+# The router's own extraction reads about 15% more wire capacitance.
+proc read_signoff_parasitics {stage} {
+    global run
+    set spef $run(out)/$stage.spef
+    file delete $spef
+    set ::env(EXTRACT_STAGE) $stage
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec openroad -exit -no_init -threads $run(threads) flow/extract.tcl \
+        > $run(out)/logs/$stage.extract.log 2>@1} message] || ![file exists $spef]} {
+        fail "extraction of $stage failed (see $run(out)/logs/$stage.extract.log)"
+    }
+    read_spef $spef
+    return $spef
+}
