@@ -16,7 +16,7 @@ CHECK_PARASITICS ?= extract
 KIT_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-OWN_CHECKS := check-utilization check-straps check-vt check-gds-layers check-clock-tree check-scan-shift check-port-logic
+OWN_CHECKS := check-utilization check-straps check-vt check-gds-layers check-clock-tree check-scan-shift check-port-logic check-hold-buffers
 OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS))
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS) $(OWN_CHECK_TESTS)
@@ -88,6 +88,19 @@ check-scan-shift:
 	@$(MAKE) --no-print-directory -s scan-shift SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) \
 		SCAN_OUT=$(CHECKS_OUT)/scan_shift
 
+# Hold buffers by the path that they delay, with a bound on their total. The
+# cell and macro LEFs give the pin directions.
+HOLD_BUFFER_MAX ?= 1385
+.PHONY: check-hold-buffers test-check-hold-buffers
+
+check-hold-buffers:
+	$(call need_platform,hold_buffers)
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/hold_buffers.py $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		$(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST)) $(if $(HOLD_BUFFER_MAX),--max $(HOLD_BUFFER_MAX)) \
+		--tsv $(CHECKS_OUT)/hold_buffers.tsv > $(CHECKS_OUT)/hold_buffers.txt; \
+		status=$$?; cat $(CHECKS_OUT)/hold_buffers.txt; exit $$status
+
 # bad inputs
 CHECK_TESTS := $(CHECKS_OUT)/tests
 
@@ -151,3 +164,26 @@ test-check-port-logic:
 	@mkdir -p $(CHECK_TESTS)
 	$(call run_bad,check-port-logic,$(CHECK_TESTS)/port_logic.log,PORT_FREE='clk cfg_clk scan_en')
 	$(call expect_failure,port_logic,$(CHECK_TESTS)/port_logic.log,scan_out out 1)
+
+# Extra hold buffers on a scan hop within a leaf, bounded by the good layout's
+# own total, must overrun it by exactly their number and land in that class.
+# The netlist, left as it was, must disagree with them, and a DEF without its
+# NETS section must be refused rather than counted.
+test-check-hold-buffers:
+	$(call need_platform,hold_buffers)
+	@mkdir -p $(CHECK_TESTS)
+	python3 scripts/hold_buffers.py $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) > $(CHECK_TESTS)/hold_buffers_good.txt
+	python3 tests/cases/extra_hold_buffers.py $(CHECK_DEF) $(CHECK_TESTS)/extra_hold_buffers.def 25
+	$(call run_bad,check-hold-buffers,$(CHECK_TESTS)/extra_hold_buffers.log,CHECK_DEF=$(CHECK_TESTS)/extra_hold_buffers.def \
+		CHECK_NETLIST= CHECKS_OUT=$(CHECK_TESTS) \
+		HOLD_BUFFER_MAX=$$(awk '$$1 == "total" {print $$2}' $(CHECK_TESTS)/hold_buffers_good.txt))
+	$(call expect_failure,hold_buffers,$(CHECK_TESTS)/extra_hold_buffers.log,[0-9]* hold buffers .25 over the bound)
+	@test "$$(awk -F'\t' '$$1 ~ /^hold9000/ && $$3 == "scan hop within a leaf"' $(CHECK_TESTS)/hold_buffers.tsv | wc -l)" -eq 25 || \
+		{ echo "hold_buffers: the extra buffers are not all scan hops within a leaf"; exit 1; }
+	$(call run_bad,check-hold-buffers,$(CHECK_TESTS)/extra_hold_buffers_netlist.log,CHECK_DEF=$(CHECK_TESTS)/extra_hold_buffers.def \
+		CHECKS_OUT=$(CHECK_TESTS) HOLD_BUFFER_MAX=)
+	$(call expect_failure,hold_buffers,$(CHECK_TESTS)/extra_hold_buffers_netlist.log,25 hold buffers of the DEF missing from the netlist)
+	sed '/^NETS [0-9]* ;/,/^END NETS/d' $(CHECK_DEF) > $(CHECK_TESTS)/no_nets.def
+	$(call run_bad,check-hold-buffers,$(CHECK_TESTS)/no_nets.log,CHECK_DEF=$(CHECK_TESTS)/no_nets.def CHECK_NETLIST= \
+		CHECKS_OUT=$(CHECK_TESTS) HOLD_BUFFER_MAX=)
+	$(call expect_failure,hold_buffers,$(CHECK_TESTS)/no_nets.log,no NETS)
