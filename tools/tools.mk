@@ -53,11 +53,3 @@ equivalence: $(EQ_NETLIST)
 		$(addprefix --lib ,$(SLOW_LIB_FILES)) --budget $(EQ_BUDGET_S) --threads $(EQ_THREADS)
 	cd $$(realpath $(EQ_RUN)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -3 eqcheck.out; exit $$status
-
-# cells that the first ECO adds (eco/logic.sv), synthesized on their own
-ECO_LOGIC_OUT ?= build/eco1/logic
-
-$(ECO_LOGIC_OUT)/arl_eco1_logic.v: eco/logic.sv eco/logic.sdc tools/synth_eco.tcl $(PLATFORM_OUT)/platform.tcl
-	mkdir -p $(ECO_LOGIC_OUT)
-	$(GATESYN) tools/synth_eco.tcl $(PLATFORM_OUT)/platform.tcl eco/logic.sdc $(ECO_LOGIC_OUT) $(SYNTH_THREADS) \
-		eco/logic.sv > $(ECO_LOGIC_OUT)/synth.log 2>&1 || { tail -20 $(ECO_LOGIC_OUT)/synth.log; rm -f $@; exit 1; }
