@@ -120,10 +120,6 @@ dict for {inst macro_pins} $macro_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# Each macro is first fed from the nearest tree net, which measures what its
-# buffer and wires add; it then moves to the nearby net whose own arrival is
-# closest to the target less that, and is corrected once more from what its
-# pins see.
 proc nearest_candidate {buffer} {
     global candidates
     lassign [center $buffer] x y
@@ -138,29 +134,6 @@ proc nearest_candidate {buffer} {
     lindex $best 1
 }
 
-proc feed_macro {inst buffer wanted} {
-    global candidates cts
-    lassign [center $buffer] x y
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net place arrival
-        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > [dbu $cts(macro_reach)]} continue
-        set miss [expr {abs($arrival - $wanted)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss $candidate]
-        }
-    }
-    if {$best eq ""} {
-        fail "no clock tree net within $cts(macro_reach) um of [$inst getName]"
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    $input connect [lindex $best 1 0]
-    return [lindex $best 1 2]
-}
-
 proc macro_latency {inst corner} {
     global macro_clock_pins
     latency [get_pins [[lindex [dict get $macro_clock_pins $inst] 0] getName]] $corner
@@ -170,19 +143,44 @@ set source_arrival [dict create]
 dict for {inst buffer} $macro_buffers {
     set candidate [nearest_candidate $buffer]
     [$buffer findITerm A] connect [lindex $candidate 0]
-    dict set source_arrival $inst [lindex $candidate 2]
+    dict set source_arrival $inst $candidate
 }
 estimate_parasitics -placement
+
+# The nearest net gives what the buffer and a short wire add. The nets
+# within reach whose arrivals, plus that, come closest to the target are
+# then tried in turn, and the macro keeps the one whose pins come closest.
+set macro_lines {}
 dict for {inst buffer} $macro_buffers {
-    set added [expr {[macro_latency $inst slow] - [dict get $source_arrival $inst]}]
-    dict set source_arrival $inst [feed_macro $inst $buffer [expr {$target - $added}]]
-}
-estimate_parasitics -placement
-dict for {inst buffer} $macro_buffers {
-    set error [expr {[macro_latency $inst slow] - $target}]
-    if {abs($error) > $cts(macro_tolerance)} {
-        feed_macro $inst $buffer [expr {[dict get $source_arrival $inst] - $error}]
+    lassign [dict get $source_arrival $inst] nearest_net nearest_spot nearest_arrival
+    set added [expr {[macro_latency $inst slow] - $nearest_arrival}]
+    lassign [center $buffer] x y
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net spot arrival
+        set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+        if {$distance > [dbu $cts(macro_reach)]} continue
+        lappend ranked [list [expr {abs($arrival + $added - $target)}] $net]
     }
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$cts(macro_trials) - 1}]] {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $entry 1]
+        estimate_parasitics -placement
+        set miss [expr {abs([macro_latency $inst slow] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss [lindex $entry 1]]
+        }
+    }
+    if {$best eq ""} {
+        fail "no clock tree net within $cts(macro_reach) um of [$inst getName]"
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $best 1]
+    lappend macro_lines [format "macro clock: %s fed from %s, %.1f ps from its aim" [$inst getName] \
+        [[lindex $best 1] getName] [lindex $best 0]]
 }
 estimate_parasitics -placement
 
@@ -283,9 +281,9 @@ for {set round 0} {$round < $cts(port_rounds)} {incr round} {
 # The chip balances its own registers against the block's mean register
 # arrivals, so each clock is aimed at release 1.1's. Each tree is built
 # early and gets delay buffers between its port and its root buffer, one at
-# a time, while the delay that the last one added, taken again, would bring
-# its mean arrival closer to its aim at the worse of the two corners. The
-# buffers are kept from later repairs.
+# a time, each of the size that brings its mean arrival closest to its aim at
+# the worse of the two corners, while one does. The buffers are kept from
+# later repairs.
 proc arrival_gaps {aims clock} {
     lmap corner {slow fast} {
         expr {[dict get $aims $corner] - [mean_clock_arrival $clock $corner]}
@@ -305,33 +303,100 @@ proc pad_clock_root {name aims} {
         fail "clock $name has no port to pad its tree from"
     }
     set root_net [[$block findBTerm [get_full_name $port]] getNet]
+    set root ""
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set root [get_cells [[$iterm getInst] getName]]
+        }
+    }
+    if {$root eq ""} {
+        fail "clock $name has no root buffer on its port's net"
+    }
     set gaps [arrival_gaps $aims $name]
     set before [lmap corner {slow fast} { mean_clock_arrival $name $corner }]
-    set steps {}
+    set masters {}
     set buffers {}
-    while {[llength $buffers] < $cts(balance_max_buffers)} {
-        if {[llength $steps]} {
-            set next [lmap gap $gaps step $steps { expr {$gap - $step} }]
-            if {[worst_gap $next] >= [worst_gap $gaps]} break
-        } elseif {[tcl::mathfunc::min {*}$gaps] <= 0} {
+    while {[llength $masters] < $cts(balance_max_buffers) && [tcl::mathfunc::min {*}$gaps] > 0} {
+        set buffer [insert_buffer -buffer_cell [lindex $cts(balance_buffers) 0] -net [$root_net getName] \
+            -buffer_name ${name}_balance -net_name ${name}_balance]
+        set best ""
+        foreach master $cts(balance_buffers) {
+            replace_cell $buffer $master
+            estimate_parasitics -placement
+            set trial [arrival_gaps $aims $name]
+            if {$best eq "" || [worst_gap $trial] < [worst_gap [lindex $best 1]]} {
+                set best [list $master $trial]
+            }
+        }
+        if {[worst_gap [lindex $best 1]] >= [worst_gap $gaps]} {
+            remove_root_buffer [get_full_name $buffer]
+            estimate_parasitics -placement
             break
         }
-        set buffer [insert_buffer -buffer_cell $cts(balance_buffer) -net [$root_net getName] \
-            -buffer_name ${name}_balance -net_name ${name}_balance]
-        set_dont_touch $buffer
+        replace_cell $buffer [lindex $best 0]
         lappend buffers $buffer
+        lappend masters [lindex $best 0]
         estimate_parasitics -placement
-        set last $gaps
         set gaps [arrival_gaps $aims $name]
-        set steps [lmap gap $gaps previous $last { expr {$previous - $gap} }]
+    }
+
+    # Buffer sizes mix SS and FF delays differently, so each buffer in turn,
+    # and the tree's root buffer, takes the other sizes while one brings the
+    # two corners closer to aim.
+    set root_master [get_property [get_lib_cells -of_objects $root] name]
+    set choices [lmap buffer $buffers master $masters { list $buffer $master $cts(balance_buffers) }]
+    lappend choices [list $root $root_master $cts(root_buffers)]
+    for {set round 0} {$round < $cts(aim_rounds)} {incr round} {
+        set improved 0
+        for {set index 0} {$index < [llength $choices]} {incr index} {
+            lassign [lindex $choices $index] buffer current options
+            foreach master $options {
+                if {$master eq $current} continue
+                replace_cell $buffer $master
+                estimate_parasitics -placement
+                set trial [arrival_gaps $aims $name]
+                if {[worst_gap $trial] < [worst_gap $gaps]} {
+                    set gaps $trial
+                    set current $master
+                    lset choices $index 1 $master
+                    set improved 1
+                } else {
+                    replace_cell $buffer $current
+                }
+            }
+        }
+        estimate_parasitics -placement
+        if {!$improved} break
+    }
+    set masters [lmap choice [lrange $choices 0 end-1] { lindex $choice 1 }]
+    set root_master [lindex $choices end 1]
+    foreach buffer $buffers {
+        set_dont_touch $buffer
     }
     set after [lmap corner {slow fast} { mean_clock_arrival $name $corner }]
-    set line [format "clock aim: %s has %d %s at its root; its mean arrival is %.1f ps at SS and %.1f ps at FF against aims of %.1f and %.1f (%.1f and %.1f before)" \
-        $name [llength $buffers] $cts(balance_buffer) {*}$after [dict get $aims slow] [dict get $aims fast] {*}$before]
+    set line [format "clock aim: %s has %s ahead of its %s root; its mean arrival is %.1f ps at SS and %.1f ps at FF against aims of %.1f and %.1f (%.1f and %.1f before)" \
+        $name [expr {[llength $masters] ? [join $masters {, }] : "no buffer"}] $root_master {*}$after \
+        [dict get $aims slow] [dict get $aims fast] {*}$before]
     if {[worst_gap $gaps] > $cts(aim_limit)} {
         fail $line
     }
     return $line
+}
+
+# A trial buffer at a clock's root goes again, its loads back on its input net.
+proc remove_root_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
 }
 
 set balance_lines {}
@@ -427,7 +492,7 @@ foreach clock {clk cfg_clk} {
             [mean_clock_arrival $clock $corner] $low $high]
     }
 }
-foreach line $balance_lines {
+foreach line [concat $balance_lines $macro_lines] {
     puts $report $line
 }
 dict for {inst macro_pins} $macro_clock_pins {

@@ -452,7 +452,8 @@ test-layer-rc:
 # holds: macro header, and every pin's direction, use and shapes. Obstructions
 # follow the cells, so their changes are reported and never fail the check.
 COMPARE_LEF ?= $(HANDOFF_OUT)/arl.lef
-COMPARE_REFERENCE_LEF ?= build/release-1.1/src/build/eco1/handoff/arl.lef
+RELEASE11_BUILD ?= build/release-1.1/src/build
+COMPARE_REFERENCE_LEF ?= $(RELEASE11_BUILD)/eco1/handoff/arl.lef
 COMPARE_PINS ?= all
 DROPIN_OUT ?= build/dropin
 .PHONY: compare-abstracts test-compare-abstracts
@@ -472,3 +473,49 @@ test-compare-abstracts:
 	python3 tests/cases/moved_pin.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_pin.lef
 	$(call readback_bad,compare_abstracts,$(DROPIN_OUT)/bad/moved_pin.log,FAIL pin evt_valid: M5 shape moved by .0.048,\
 		python3 scripts/compare_abstracts.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_pin.lef --pins signal)
+
+# Drop-in checks of release 2.0 against release 1.1 as make release-1.1
+# rebuilds it (its read-back made there by make eco-readback): sign-off's
+# frozen check of the ports, pins, pin order and outline, the two abstracts
+# pin by pin, and every functional port arc of the timing models within
+# DROPIN_PORT_PS of release 1.1's. The pin-access trial runs on its own.
+DROPIN_PORT_PS ?= 5
+.PHONY: dropin compare-port-timing test-compare-port-timing
+
+dropin:
+	@mkdir -p $(DROPIN_OUT)
+	@failed=""; \
+	signoff run signoff/arl_dropin.toml --only frozen -D release11=$(RELEASE11_BUILD)/eco1/pnr/6_final.def \
+		--out $(DROPIN_OUT)/frozen -j $(THREADS) > $(DROPIN_OUT)/frozen.log 2>&1 || failed="$$failed frozen"; \
+	grep -E '^(PASS|FAIL|N/A) +frozen|SIGNOFF' $(DROPIN_OUT)/frozen.log; \
+	$(MAKE) --no-print-directory -s compare-abstracts || failed="$$failed abstracts"; \
+	$(MAKE) --no-print-directory -s compare-port-timing || failed="$$failed port-timing"; \
+	if [ -n "$$failed" ]; then echo "dropin failed:$$failed"; exit 1; fi
+
+compare-port-timing:
+	@mkdir -p $(DROPIN_OUT)
+	python3 scripts/compare_port_timing.py $(RELEASE11_BUILD)/eco1/readback $(READBACK_OUT) --max $(DROPIN_PORT_PS) \
+		> $(DROPIN_OUT)/port_timing.txt; status=$$?; cat $(DROPIN_OUT)/port_timing.txt; exit $$status
+
+# The comparison must refuse a model whose evt_valid setup moved by 10 ps.
+test-compare-port-timing:
+	@mkdir -p $(DROPIN_OUT)/bad/readback
+	cp $(READBACK_OUT)/ports_model_fast.tsv $(DROPIN_OUT)/bad/readback/
+	awk -F'\t' -v OFS='\t' '$$1 == "evt_valid" && $$4 != "-" { $$4 = $$4 + 10 } { print }' \
+		$(READBACK_OUT)/ports_model_slow.tsv > $(DROPIN_OUT)/bad/readback/ports_model_slow.tsv
+	$(call readback_bad,compare_port_timing,$(DROPIN_OUT)/bad/port_timing.log,FAIL slow: evt_valid,\
+		python3 scripts/compare_port_timing.py $(READBACK_OUT) $(DROPIN_OUT)/bad/readback --max $(DROPIN_PORT_PS))
+
+# Spare groups of the final layout by place and kind, the integration notes'
+# table; a layout without spare cells must be refused.
+.PHONY: spares test-spares
+
+spares: $(LAYOUT_OUT)/6_final.def
+	python3 scripts/spare_cells.py $(LAYOUT_OUT)/6_final.def > $(LAYOUT_REPORTS)/spares.rst; \
+		status=$$?; cat $(LAYOUT_REPORTS)/spares.rst; exit $$status
+
+test-spares: $(LAYOUT_OUT)/6_final.def
+	@mkdir -p $(LAYOUT_OUT)/tests
+	grep -v '^ *- spare_' $(LAYOUT_OUT)/6_final.def > $(LAYOUT_OUT)/tests/no_spares.def
+	$(call readback_bad,spare_cells,$(LAYOUT_OUT)/tests/no_spares.log,no spare cell,\
+		python3 scripts/spare_cells.py $(LAYOUT_OUT)/tests/no_spares.def)

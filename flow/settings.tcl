@@ -148,10 +148,12 @@ set cts(cluster_diameter) 40
 set cts(max_skew) 30
 # The macros' clock arrives this far ahead of the mean register at the slow
 # corner, which covers most of their 50 ps input hold (design review R13).
+# Each macro's buffer tries the tree nets within reach whose arrivals come
+# nearest; the end banks and level 10b have only late leaves within 60 um.
 set cts(macro_buffer) BUFx12_ASAP7_75t_L
 set cts(macro_lead) 60
-set cts(macro_reach) 60
-set cts(macro_tolerance) 10
+set cts(macro_reach) 120
+set cts(macro_trials) 8
 set cts(port_window) 25
 set cts(port_skip) scan_*
 set cts(port_rounds) 4
@@ -164,9 +166,14 @@ set cts(delay_buffer) BUFx2_ASAP7_75t_L
 # The stage's estimates read the trees later than extraction of the routed
 # layout does, by cts(aim_estimate), measured on this layout.
 set cts(aim) {clk {slow 261.3 fast 159.1} cfg_clk {slow 271.8 fast 154.3}}
-set cts(aim_estimate) {clk {slow 4 fast 2} cfg_clk {slow 2 fast 1}}
+set cts(aim_estimate) {clk {slow 7 fast 4} cfg_clk {slow 1 fast 1}}
 set cts(aim_limit) 25
-set cts(balance_buffer) BUFx2_ASAP7_75t_L
+set cts(balance_buffers) {
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+}
+set cts(root_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(aim_rounds) 2
 set cts(balance_max_buffers) 16
 # Setup is repaired to the release's 30 ps plus 5 ps for what the stage's
 # estimates may still miss against sign-off (design review R28).

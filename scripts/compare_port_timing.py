@@ -12,7 +12,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("old", help="read-back folder of the earlier release")
 parser.add_argument("new", help="read-back folder of the later release")
 parser.add_argument("--step", type=float, default=1.0, help="ps")
+parser.add_argument("--max", type=float, help="largest move allowed on a functional port, ps")
+parser.add_argument("--test-ports", default="scan_", help="prefix of the ports that only test uses")
 args = parser.parse_args()
+over = []
 
 
 def load(folder, corner):
@@ -44,3 +47,15 @@ for corner in ("slow", "fast"):
           f"largest {moves[0][0]:.1f} ps" if moves else f"{corner}: no figures")
     for size, (port, clock), field, before, after in large:
         print(f"  {port} ({clock}) {field}: {before} -> {after} ps")
+    if args.max is not None:
+        over += [(corner, move) for move in moves if move[0] > args.max and not move[1][0].startswith(args.test_ports)]
+        if set(old) != set(new):
+            over.append((corner, (float("inf"), ("port list", ""), "", "", "")))
+
+if args.max is not None:
+    if over:
+        for corner, (size, (port, clock), field, before, after) in over:
+            print(f"compare_port_timing: FAIL {corner}: {port} ({clock}) {field} moved {before} -> {after} ps, "
+                  f"more than {args.max} ps")
+        sys.exit(1)
+    print(f"compare_port_timing: PASS every functional port arc within {args.max} ps at both corners")
