@@ -170,16 +170,28 @@ foreach entry $chain_list {
 }
 set best_cost ""
 set best_order {}
+# A clock named in chains(clock_ports) keeps its scan ports, and the others
+# share the rest.
+proc port_allowed {clock port} {
+    global chains
+    if {[dict exists $chains(clock_ports) $clock]} {
+        return [expr {$port in [dict get $chains(clock_ports) $clock]}]
+    }
+    expr {$port ni [concat {*}[dict values $chains(clock_ports)]]}
+}
+
 proc assign {chain used order cost} {
-    global costs best_cost best_order chains
+    global costs best_cost best_order chains chain_list
     if {$best_cost ne "" && $cost >= $best_cost} return
     if {$chain == $chains(count)} {
         set best_cost $cost
         set best_order $order
         return
     }
+    set clock [lindex $chain_list $chain 0]
     for {set port 0} {$port < $chains(count)} {incr port} {
         if {$port in $used} continue
+        if {![port_allowed $clock $port]} continue
         assign [expr {$chain + 1}] [concat $used $port] [concat $order $port] \
             [expr {$cost + [lindex $costs $chain $port]}]
     }

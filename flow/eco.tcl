@@ -75,14 +75,12 @@ if {[llength $found] == [llength $eco(spef_corners)]} {
         }
     }
     if {$matches} {
-        foreach {corner file} $found {
-            read_spef -corner $corner $file
-        }
+        read_parasitics_and_constraints {*}[lmap {corner file} $found { list -corner $corner $file }]
         set source "sign-off's parasitics ([join [dict values $found] {, }])"
     }
 }
 if {[string match "the routing stage's*" $source]} {
-    read_spef $run(out)/5_route.spef
+    read_parasitics_and_constraints $run(out)/5_route.spef
 }
 
 # what fails

@@ -129,6 +129,9 @@ set spares(clearance) 4.0
 # Eight chains, shared out by the clocks' flop counts. A synchronizer's first
 # stage is always followed by its second stage.
 set chains(count) 8
+# The cfg_clk chain keeps scan port 0, as in releases 1.0 and 1.1, so that
+# the chip's test set-up holds.
+set chains(clock_ports) {cfg_clk 0}
 set chains(flop) {^SDFH}
 set chains(gate) AND2x2_ASAP7_75t_L
 set chains(curve_order) 10
@@ -199,6 +202,7 @@ set route(congestion_iterations) 100
 set route(pin_column_out) 0.024
 set route(pin_column_in) 0.096
 set route(v1_guard) 0.030
+set route(rail_array_gap) 16.3
 # The routed stages time as sign-off does, so their repair keeps the
 # release's margins plus the correlation allowance (design review R28).
 set route(setup_margin) 35

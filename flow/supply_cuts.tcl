@@ -118,8 +118,6 @@ proc clear_supply_cuts {stage} {
             }
         }
     }
-    # Each rail piece keeps at least one array; the short ones between macros
-    # have only one.
     set rails [dict create]
     set m1 [[ord::get_db_tech] findLayer M1]
     foreach net {VDD VSS} {
@@ -131,33 +129,82 @@ proc clear_supply_cuts {stage} {
             }
         }
     }
-    set arrays_on [dict create]
+    # An array may go only where no stretch of its rail is then left further
+    # than half of route(rail_array_gap) from an array: the arrays that stay on
+    # either side of it stand at most that gap apart, and the rail's end at
+    # most half of it from the nearest one. Taking both arrays at a rail's
+    # end left a clock buffer 15 um from the nearest one, and VSS read 4.0% of
+    # drop there.
+    set on_rail [dict create]
     dict for {key boxes} $supply_cuts {
         foreach box $boxes {
-            dict incr arrays_on [rail_of $rails $box]
+            dict lappend on_rail [rail_of $rails $box] [list [expr {([$box xMin] + [$box xMax]) / 2}] $box]
         }
     }
+    set gap [dbu $route(rail_array_gap)]
     set kept_conflicts 0
+    set removed_beyond 0
     set mirrored_flops {}
     set gone [dict create]
-    foreach box [dict keys $removed_vias] {
+    set candidates [lsort -integer -index 0 [lmap box [dict keys $removed_vias] {
+        list [expr {([$box xMin] + [$box xMax]) / 2}] $box
+    }]]
+    foreach candidate $candidates {
+        lassign $candidate x box
         set rail [rail_of $rails $box]
-        if {$rail ne "" && [dict get $arrays_on $rail] >= 2} {
-            dict incr arrays_on $rail -1
+        set left ""
+        set right ""
+        if {$rail ne ""} {
+            foreach entry [dict get $on_rail $rail] {
+                lassign $entry other_x other
+                if {$other eq $box || [dict exists $gone $other]} continue
+                if {$other_x < $x && ($left eq "" || $other_x > $left)} {
+                    set left $other_x
+                }
+                if {$other_x > $x && ($right eq "" || $other_x < $right)} {
+                    set right $other_x
+                }
+            }
+        }
+        if {$rail ne "" && ($left eq "" ? $right ne "" && $right - [$rail xMin] <= $gap / 2 :
+            $right eq "" ? [$rail xMax] - $left <= $gap / 2 : $right - $left <= $gap)} {
             dict set gone $box 1
             odb::dbSBox_destroy $box
             continue
         }
-        # The last array of a short rail stays; its flops are mirrored instead,
-        # which moves their edge cuts along the row. A new orientation keeps
-        # the origin and would shift the cell by its width, so the location is
+        # An array that must stay keeps its flops mirrored instead, which
+        # moves their edge cuts along the row. A new orientation keeps the
+        # origin and would shift the cell by its width, so the location is
         # set again.
+        # Where a mirrored flop meets another array, this one goes after all
+        # if its rail keeps another; only a rail's last array stays beside a
+        # flop's cut.
+        set turned {}
+        set blocked 0
         foreach inst [lsort -unique [dict get $removed_vias $box]] {
             set orient [$inst getOrient]
             lassign [$inst getLocation] x y
             $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
             $inst setLocation $x $y
+            lappend turned [list $inst $orient $x $y]
             if {[conflicts_at $inst]} {
+                set blocked 1
+            }
+        }
+        if {$blocked && ($left ne "" || $right ne "")} {
+            foreach entry $turned {
+                lassign $entry inst orient x y
+                $inst setOrient $orient
+                $inst setLocation $x $y
+            }
+            dict set gone $box 1
+            odb::dbSBox_destroy $box
+            incr removed_beyond
+            continue
+        }
+        foreach entry $turned {
+            lassign $entry inst orient x y
+            if {$blocked} {
                 $inst setOrient $orient
                 $inst setLocation $x $y
                 incr kept_conflicts
@@ -172,5 +219,6 @@ proc clear_supply_cuts {stage} {
             fail "supply net $net is no longer fully connected after taking out V1 arrays: $result"
         }
     }
+    puts "$stage: $removed_beyond V1 arrays taken out where mirrored flops met other arrays"
     return [list [dict size $removed_vias] $mirrored_flops $kept_conflicts]
 }

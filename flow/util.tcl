@@ -317,6 +317,24 @@ proc read_signoff_parasitics {stage} {
         > $run(out)/logs/$stage.extract.log 2>@1} message] || ![file exists $spef]} {
         fail "extraction of $stage failed (see $run(out)/logs/$stage.extract.log)"
     }
-    read_spef $spef
+    read_parasitics_and_constraints $spef
     return $spef
+}
+
+# Sign-off's port budgets count from the register nearest the mean arrival,
+# which depends on the parasitics, so the constraints are read again once the
+# extracted parasitics stand, and those are read once more after them, in
+# sign-off's order. Read before the parasitics, the budgets counted from
+# another register, and the ECO stage read hold at FF 7 ps better than
+# sign-off on an input port path.
+proc read_parasitics_and_constraints {args} {
+    global run
+    foreach spef $args {
+        read_spef {*}$spef
+    }
+    read_flow_constraints $run(func_sdc)
+    set_propagated_clock [all_clocks]
+    foreach spef $args {
+        read_spef {*}$spef
+    }
 }
