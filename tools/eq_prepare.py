@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--golden-netlist", help="a netlist proved equal to the RTL, compared in the reference's place")
     args = parser.parse_args()
 
     inputs = os.path.join(args.run, "in")
@@ -75,9 +76,20 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w", encoding="utf-8") as handle:
         handle.write(drop_ports(netlist, args.top, args.remove_port))
 
+    golden = "in/ref.v"
+    if args.golden_netlist:
+        with open(args.golden_netlist, encoding="utf-8") as handle:
+            reference = handle.read()
+        if not reference.strip():
+            fail(f"{args.golden_netlist} is empty")
+        with open(os.path.join(inputs, "golden.v"), "w", encoding="utf-8") as handle:
+            handle.write(drop_ports(reference, args.top, args.remove_port))
+        golden = "in/golden.v"
+        print(f"eq_prepare: the golden is {args.golden_netlist}, in the RTL reference's place")
+
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
@@ -94,7 +106,7 @@ def main():
     if "stop" in kinds:
         fail("the reference was not written (finding 'stop')")
     found_x = sorted(kinds & X_FINDINGS)
-    if found_x:
+    if found_x and not args.golden_netlist:
         print(f"eq_prepare: the RTL leaves values open ({', '.join(found_x)}), so x is a don't-care")
         job.append("golden_x: dont_care")
     else:
@@ -110,7 +122,7 @@ def main():
         print(f"eq_prepare: physical cells left out: {' '.join(present)}")
         job.append(f"ignored_cells: {quoted(present)}")
 
-    if args.hints:
+    if args.hints and not args.golden_netlist:
         shutil.copytree(args.hints, os.path.join(inputs, "stages"))
         job.append("hints: ['in/stages']")
 

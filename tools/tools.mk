@@ -16,9 +16,12 @@ SYNTH_THREADS ?= 4
 
 EQ_OUT ?= build/eq
 EQ_NETLIST ?= $(SYNTH_OUT)/$(TOP).v
-EQ_RUN = $(EQ_OUT)/$(basename $(notdir $(EQ_NETLIST)))
+EQ_RUN = $(EQ_OUT)/$(basename $(notdir $(EQ_NETLIST)))$(if $(EQ_GOLDEN_NETLIST),_vs_$(basename $(notdir $(EQ_GOLDEN_NETLIST))))
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 3600
+# A netlist already proved against the RTL may stand as the golden
+# (make equivalence EQ_GOLDEN_NETLIST=build/synth/arl.v EQ_NETLIST=...).
+EQ_GOLDEN_NETLIST ?=
 
 .PHONY: synth equivalence
 
@@ -40,7 +43,7 @@ $(SYNTH_OUT)/$(TOP).sdc: $(SYNTH_SDC)
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below.
-equivalence: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST) $(EQ_GOLDEN_NETLIST)
 	@test -n "$(strip $(RTL_FILES))" || { echo "equivalence: no RTL files" >&2; exit 1; }
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in
@@ -50,6 +53,7 @@ equivalence: $(EQ_NETLIST)
 	$(PYTHON) tools/eq_prepare.py --top $(TOP) --netlist $(EQ_NETLIST) --run $(EQ_RUN) \
 		--findings $(EQ_RUN)/in/ref.findings $(if $(wildcard $(SYNTH_OUT)/stages/hints.lec),--hints $(SYNTH_OUT)/stages) \
 		--remove-port scan_out --clock clk --clock cfg_clk --constant scan_en=0 \
-		$(addprefix --lib ,$(SLOW_LIB_FILES)) --budget $(EQ_BUDGET_S) --threads $(EQ_THREADS)
+		$(addprefix --lib ,$(SLOW_LIB_FILES)) --budget $(EQ_BUDGET_S) --threads $(EQ_THREADS) \
+		$(if $(EQ_GOLDEN_NETLIST),--golden-netlist $(EQ_GOLDEN_NETLIST))
 	cd $$(realpath $(EQ_RUN)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -3 eqcheck.out; exit $$status
