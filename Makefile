@@ -57,8 +57,11 @@ release-1.0 release-1.1: release-%:
 
 # The checks of every landing: the bench, coverage and mutants on the RTL, the
 # four-state reset check, and the flow through placement with its own checks,
-# the equivalence of the placed netlist and the early sign-off of the placed
-# layout.
+# the equivalence of the synthesized netlist with the RTL and of the placed
+# netlist with the synthesized one, and the early sign-off of the placed
+# layout. Against the RTL directly, the checker could not relate the scan
+# netlist's registers (no answer after about 20 minutes), while the two
+# steps each prove in about a minute.
 ci: ci-function ci-layout
 
 ci-function:
@@ -68,7 +71,8 @@ ci-function:
 ci-layout:
 	$(MAKE) --no-print-directory platform synth place check-floorplan picture
 	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks test-chain-check
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/3_place.v
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/3_place.v EQ_GOLDEN_NETLIST=build/synth/arl.v
 	$(MAKE) --no-print-directory early
 
 clean:

@@ -519,3 +519,25 @@ test-spares: $(LAYOUT_OUT)/6_final.def
 	grep -v '^ *- spare_' $(LAYOUT_OUT)/6_final.def > $(LAYOUT_OUT)/tests/no_spares.def
 	$(call readback_bad,spare_cells,$(LAYOUT_OUT)/tests/no_spares.log,no spare cell,\
 		python3 scripts/spare_cells.py $(LAYOUT_OUT)/tests/no_spares.def)
+
+# The ECO stage must repair a routed layout that reads under its setup
+# floor: here the floor is raised above the layout's own slack, and the
+# stage must change cells and end with more setup slack than it started.
+ECO_TRIAL_OUT ?= $(LAYOUT_OUT)/eco_trial
+ECO_TRIAL_SETUP_FLOOR ?= 100
+.PHONY: eco-floor-trial
+
+eco-floor-trial: $(LAYOUT_OUT)/5_route.odb
+	rm -rf $(ECO_TRIAL_OUT)
+	mkdir -p $(ECO_TRIAL_OUT)/logs $(ECO_TRIAL_OUT)/reports
+	cp $(LAYOUT_OUT)/5_route.odb $(LAYOUT_OUT)/5_route.spef $(ECO_TRIAL_OUT)/
+	LAYOUT_OUT=$(ECO_TRIAL_OUT) LAYOUT_HOOKS=tests/cases/eco_floor.tcl ECO_TRIAL_BASE_HOOKS=$(LAYOUT_HOOKS) \
+		ECO_TRIAL_SETUP_FLOOR=$(ECO_TRIAL_SETUP_FLOOR) $(LAYOUT_TOOL) flow/eco.tcl > $(ECO_TRIAL_OUT)/logs/6_eco.log 2>&1 || \
+		{ grep -E 'FLOW-ERROR|ERROR' $(ECO_TRIAL_OUT)/logs/6_eco.log | tail -5; exit 1; }
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		before, after = text.split("\nafter", 1); \
+		slack = lambda part: float(re.search(r"clk +setup slow +WNS +(-?[0-9.]+)", part).group(1)); \
+		changed = int(re.search(r"changed: ([0-9]+) cells", text).group(1)); \
+		print(f"eco trial: floor $(ECO_TRIAL_SETUP_FLOOR) ps, clk setup {slack(before)} -> {slack(after)} ps, {changed} cells changed"); \
+		sys.exit(0 if "failing: setup slow" in before and changed > 0 and slack(after) > slack(before) else 1)' \
+		$(ECO_TRIAL_OUT)/reports/6_eco.rpt || { echo "eco trial: the stage did not repair below its floor"; exit 1; }
