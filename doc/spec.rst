@@ -29,9 +29,12 @@ and LL goes only when BE has nothing to send.
 
 The ports and registers are specified in the ARL interface specification. This
 document describes how the block does its job and how it is built. It is
-revision 5, which describes release 1.1, the first engineering change order on
-release 1.0. Release 1.0 implements revision 4, which differs only in the
-charge of the members' VTs (section Increment and charge).
+revision 6, which describes release 2.0, release 1.1's design laid out anew
+for the chip's next base-layer revision. Release 1.1 was the first engineering
+change order on release 1.0, and its RTL and bench are release 2.0's
+(section Engineering change order of release 1.1). Release 1.0 implements
+revision 4, which differs only in the charge of the members' VTs (section
+Increment and charge).
 
 Virtual-clock rule
 ==================
@@ -657,15 +660,21 @@ on its test enable. They sit on register groups that share one load enable
 includes its reset, so the synchronous reset still acts.
 
 The design uses full scan with eight chains, one for each bit of ``scan_in``
-and ``scan_out``. The layout flow swaps every flop for its scan version and
-stitches the chains by location. Every chain holds flops of one clock domain
-only, and the chains are balanced in length within their domain. No chain ends
-on the first flop of a reset synchronizer, so that flop drives only the second
-one and no port. Every chain's tail is ANDed with ``scan_en`` before
-``scan_out``, so the outputs are constant in functional mode. In the RTL,
-before stitching, ``scan_out`` is tied to 0. Release 1.1 adds 25 registers at
-the head of chain 1, which then holds 1,097 flops (section Engineering change
-order of release 1.1).
+and ``scan_out``, seven on ``clk`` and one on ``cfg_clk``. The layout flow
+swaps every flop for its scan version and stitches the chains by location
+after placement. Once the clock trees are built, it orders them again by
+clock leaf (section Clock tree). Every chain holds flops of one clock domain
+only, and the chains of a domain differ in length by one flop at most. No
+chain ends on the first flop of a reset synchronizer, so that flop drives only
+the second one and no port. Every chain's tail is ANDed with ``scan_en``
+before ``scan_out``, so the outputs are constant in functional mode. In the
+RTL, before stitching, ``scan_out`` is tied to 0.
+
+The order and lengths of the chains belong to a layout. Release 1.1 added 25
+registers at the head of release 1.0's chain 1, which then held 1,097 flops,
+and release 2.0 has new chains of 1,075 or 1,076 flops on ``clk`` and one of
+120 on ``cfg_clk``, so the chip's test patterns are generated again for each
+release.
 
 Floorplan and clocking
 ======================
@@ -715,22 +724,25 @@ planned 49,000 and is kept. At FLOP_LEVELS = 5 the two ``fakeregfile_32x46``
 bits of level 6 would leave the flops.
 
 The layout adds scan flops, buffers, the clock trees and hold buffers. The
-standard cells of each stage of the layout of release 1.0 (its release run),
-taps and fillers left out, are:
+standard cells of each stage, taps and fillers left out, are given below for
+release 1.0 (its release run) and release 2.0. Release 2.0's netlist holds
+release 1.1's dither logic, and its placement adds 368 spare cells.
 
-==========================================  =======
-stage                                       cells
-==========================================  =======
-synthesis                                   29,873
-placed, with scan flops and repair          31,935
-clock trees, balance and hold repair        36,379
-routed, hold repair and ECO                 36,677
-==========================================  =======
+==========================================  ===========  ===========
+stage                                       release 1.0  release 2.0
+==========================================  ===========  ===========
+synthesis                                   29,873       30,053
+placed, with scan flops and repair          31,935       31,883
+clock trees, balance and hold repair        36,379       33,779
+routed, hold repair and ECO stage           36,677       34,111
+==========================================  ===========  ===========
 
-The planned size is therefore about 32,000 cells as placed and 36,700 as
-routed. Hold repair to 15 ps (section Clock tree) takes about 4,200 of them. The architecture's tally of 42,000 to 47,000 cells before hold
-buffers counted more logic per heap level and per register than synthesis
-needs, and nothing was padded or cut to reach the new figure.
+Release 1.1 added 672 cells to release 1.0's layout (37,349). Release 2.0's
+hold buffers are under a third of release 1.1's (section Clock tree), so it ends
+with 3,238 cells fewer than release 1.1 with the same logic and spares. The
+architecture's tally of 42,000 to 47,000 cells before hold buffers counted
+more logic per heap level and per register than synthesis needs, and nothing
+was padded or cut to reach these figures.
 
 The die is a 3:2 box with its top-right quarter cut away, and the core L is the
 die less a 1.08 um margin on every edge, notch edges included. A box of W x H
@@ -763,12 +775,21 @@ FIFO, close to the QM pins and to both macro groups. The AXI slave and the
 registers sit in the left half near the bottom edge. Macros get halos, and the
 channels between them get partial blockages.
 
+Level 7's registers are held in a placement region of 12 x 52 um west of its
+memory, on its pin edge. Left free, as in releases 1.0 and 1.1, its 256 count
+registers went to the north end of the table banks, about 150 um from their
+memory, because their other loads pulled them there. The placer keeps every
+other cell out of a region, so the region is only as large as the level
+needs at about a quarter of its area. The other levels keep to their memory
+or their flop level without one.
+
 .. figure:: images/arl_routed.png
    :width: 100%
 
-   The routed layout of release 1.0 (``make picture-final``): table banks as two facing pairs
-   on the left, the heap's memories in the lower arm under the notch, and the
-   paired VDD and VSS M7 bundles every 40 um.
+   The routed layout of release 2.0 (``make picture-final`` in its release
+   run): table banks as two facing pairs on the left, the heap's memories in
+   the lower arm under the notch, and the paired VDD and VSS M7 bundles every
+   40 um.
 
 Pins
 ----
@@ -870,52 +891,159 @@ of the release run's netlist has none.
 Clock tree
 ----------
 
-Each clock has its own tree from its pin, built of BUFx12 buffers under a
-BUFx16f root, and the tree builder aims at 30 ps of skew. The macros are not
-left to the tree. Each one gets a clock buffer of its own beside its clock pins,
-fed from the ``clk`` tree net whose arrival puts the macro 60 ps ahead of the
-mean register at SS. Data from the registers then reach a macro input well
-after its clock, which covers most of the 50 ps hold, and the read data leave
-earlier.
+Each clock has its own tree from its pin, built of BUFx12 buffers, and the
+tree builder aims at 30 ps of skew. The macros are not left to the tree. Each
+one gets a clock buffer of its own beside its clock pins, fed from a ``clk``
+tree net whose arrival puts the macro 60 ps ahead of the mean register at SS.
+Data from the registers then reach a macro input well after its clock, which
+covers most of the 50 ps hold, and the read data leave earlier. The flow tries
+the eight tree nets within 120 um whose arrivals come nearest to that aim and
+keeps the one that the macro's pins see closest to it. With only the nearest
+net, the end table banks and level 10b found nothing but late leaves within
+reach, and level 10b's clock came 125 ps late.
 
-The two clocks are promised in phase at the pins and timed as one synchronous
-pair, so their trees are balanced at the registers. The ``cfg_clk`` tree
-serves only 120 registers and is much shallower, so it gets delay buffers
-(BUFx2) between its pin and its root, one at a time while each brings the mean
-register arrival closer to that of ``clk`` at the worse of SS and FF. Nine
-buffers take the offset from 166 ps at SS (104 ps at FF) to a few ps. The
-paths between the clocks then do not lean on skew, and the timing model gives
-the chip one latency for both pins.
+The chip balances its own registers against the block's mean register
+arrival, so a new tree must not move it (design review R27). Each tree is
+therefore built early and aimed at release 1.1's mean arrivals, 261.3 ps at
+SS and 159.1 ps at FF for ``clk``, 271.8 and 154.3 ps for ``cfg_clk``. Delay
+buffers are added between the pin and the root buffer, one at a time, each of
+the size (BUFx2 to BUFx12, LVT or RVT) that brings the mean closer to its aim
+at the worse of SS and FF. Then each of them, and the root buffer itself,
+tries the other sizes. A buffer's delay at SS is about 1.7 times its delay at
+FF, and the trees' own ratio is about 1.62, so whole buffers leave each clock
+a few ps from its aim at both corners. The stage's estimates read ``clk``
+about 7 ps later at SS and 4 ps later at FF than extraction of the routed
+layout, and ``cfg_clk`` about 1 ps later, so the aims are set that much
+later. The two clocks are promised in phase at the pins and timed as one
+synchronous pair, so their paths do not lean on skew, and the timing models
+give the chip one latency for both pins.
 
-Hold is repaired to 15 ps at the tree and routing stages, and the ECO mends
-any end that reads less than 10 ps with sign-off's parasitics. The chip times
-four of these blocks flat, where hold inside a block reads a few ps worse than
-in the block alone. The repair adds 3,936 buffers after the trees and 221 after
-global routing, none at a macro pin. Most of them sit on scan chain hops, where
-a flop's output goes straight to the next flop's scan input and the two can
-hang on different branches of the tree.
+Once the trees stand, the scan chains are ordered again by clock leaf
+(design review R29). A hop's hold slack at FF is the launch flop's clock
+arrival plus SDFH's clock-to-QN (29 to 37 ps), less the capture flop's
+arrival and its scan input hold (-3 to -8 ps), so a hop within one leaf has
+about 27 ps and needs no buffer, while a hop to a later capture clock needs
+buffers. The flow takes each clock's flops leaf by leaf, from the latest mean
+arrival at FF to the earliest, so that a hop across leaves goes to an earlier
+or equal clock. Leaves whose arrivals fall in one step of 5 ps are taken
+along a Hilbert curve over the die, turning back at every step, which keeps
+the hops short and puts leaves under one parent buffer next to each other.
+Such a hop may go at most 5 ps later. The flops of a leaf follow each other
+by distance, a synchronizer's first stage is always followed by its second,
+and each chain then takes the scan ports of its clock that give the shortest
+way in and out.
+
+Hold is repaired to 15 ps at the tree and routing stages, and the ECO stage
+mends any end that reads less than 12 ps. The chip times four of these blocks
+flat, where hold inside a block reads a few ps worse than in the block alone.
+Counted by name in each stage's layout, release 2.0 takes 920 hold buffers
+after the trees, 264 on global routes and 63 in the ECO stage, 1,247 in all,
+where releases 1.0 and 1.1 took 3,972, 254 and 44, 4,270 in all. The stages'
+own reports count a few per cent fewer (902 and 241, against 3,936 and 221).
+Section Layout stages and margins gives them by class.
 
 The project's clock tree check holds the skew of each group of clock pins to
 5% of the core period (58.8 ps), the latest arrival to 25% (294 ps), so that
 the 5% derates on the unshared part of a tree cost a path less than the 35 ps
 setup uncertainty, and the two clocks' mean register arrivals to 25 ps of each
-other. On the final layout of release 1.0 (its release run) it reads:
+other. On the final layouts of release 1.0 (its release run) and release
+2.0 it reads:
 
 ==========================  ==============  ==============  ==============
 figure                      ``clk``         ``cfg_clk``     macro clock
                             registers       registers       pins (``clk``)
 ==========================  ==============  ==============  ==============
-clock pins                  7,503           120             14
-arrival at SS (ps)          252.0 to 281.5  277.9 to 282.4  188.2 to 202.4
-mean arrival at SS (ps)     268.3           280.5           194.2
-mean arrival at FF (ps)     162.0           158.1           118.4
-skew at SS and FF (ps)      29.6 and 23.7   4.5 and 2.7     14.2 and 7.7
+clock pins                  7,503 / 7,528   120 / 120       14 / 14
+arrival at SS (ps), 1.0     252.0 to 281.5  277.9 to 282.4  188.2 to 202.4
+arrival at SS (ps), 2.0     245.4 to 290.6  279.9 to 283.5  188.0 to 202.1
+mean at SS (ps), 1.0 / 2.0  268.3 / 272.3   280.5 / 281.2   194.2 / 197.6
+mean at FF (ps), 1.0 / 2.0  162.0 / 165.1   158.1 / 154.7   118.4 / 122.6
+skew at SS and FF (ps),     29.6 and 23.7   4.5 and 2.7     14.2 and 7.7
+1.0
+skew at SS and FF (ps),     45.1 and 29.7   3.6 and 2.9     14.1 and 10.6
+2.0
 ==========================  ==============  ==============  ==============
 
-The macro clock pins therefore lead the mean ``clk`` register by 66 to 80 ps
-at SS, and the ``cfg_clk`` registers lie 12.3 ps after the ``clk`` registers
-at SS and 3.9 ps before them at FF. The latest arrival, 282.4 ps, is 12 ps
-under the check's limit.
+The check takes each pin's late arrival, so its means stand about 8 ps above
+sign-off's, which takes the midpoint of the early and late arrivals (264.2
+and 274.4 ps at SS, 161.3 and 151.7 ps at FF on release 2.0). In release 2.0
+the macro clock pins lead the mean ``clk`` register by 70 to 84 ps at SS.
+Its ``clk`` tree spreads wider than release 1.0's, 45.1 ps against 29.6 ps
+at SS, although the tree builder was held to the same 30 ps; the cause was
+not traced. Its latest arrival, 290.6 ps, is 3.5 ps under the check's limit
+of 294.1 ps.
+
+Layout stages and margins
+-------------------------
+
+The flow runs in these stages, each from the database that the one before
+it wrote: floorplan, scan flops, power grid, placement (with the level 7
+region and the spare groups), scan chains by location, clock trees (with the
+macro clocks, the aim of each tree, the chains ordered by leaf and repair),
+routing (global route, repair, detailed route) and an ECO stage that repairs
+what the routed layout still misses.
+
+The routed stages time the layout as sign-off does (design review R30). The
+routing and ECO stages extract their parasitics with OpenROAD and the kit's
+rules, as sign-off and the hand-off views do, in a session of their own, and
+read the constraints again once those parasitics stand, since the port
+budgets count from the register nearest the mean clock arrival. The router's
+own extraction, which the stages of releases 1.0 and 1.1 used, reads about
+15% more wire capacitance, and their routed stages read setup at +36.0 ps
+where sign-off read +53.4 ps. The stages before routing estimate wires from
+layer RC that a script fits to OpenROAD's extraction of release 1.1's final
+layout (``flow/layer_rc.tcl``, written by ``scripts/fit_layer_rc.py``). Over
+its 38,364 nets the fitted values give 37.35 pF of wire capacitance against
+36.88 pF extracted, where the platform's values give 44.18 pF. The placement
+and tree stages still read their own estimates, which miss detours and the
+final routes, so the aims of the clock trees carry a measured offset (section
+Clock tree).
+
+Once the stages read what sign-off reads, their pessimism no longer guards
+the release's margins (design review R28), so each stage repairs to the
+margin plus an allowance for what is still to come. The trees and routing
+repair setup to +35 ps and hold to 15 ps, and the ECO stage repairs a layout
+that reads less than +35 ps of setup or 12 ps of hold, to +40 ps and 15 ps.
+On release 2.0's final layout the ECO stage reads setup at SS 0.5 ps under
+sign-off's and hold at FF 1.0 ps over it:
+
+==========================  ============  ============  ============
+figure (ps)                 flow's ECO    sign-off      difference
+                            stage
+==========================  ============  ============  ============
+setup at SS                 +86.4         +86.9         -0.5
+hold at SS                  +15.3         +15.3         0.0
+hold at FF                  +15.0         +14.0         +1.0
+==========================  ============  ============  ============
+
+The hold buffers fall into these classes, counted on the final layouts of
+release 1.1 and release 2.0 by ``make check-hold-buffers``, which also holds
+the total to 1,385, a third of release 1.1's 4,157 as its stages counted them
+(design review R31):
+
+===========================  ===========  ===========
+class                        release 1.1  release 2.0
+===========================  ===========  ===========
+scan hop within a leaf       52           265
+scan hop across leaves       3,149        328
+port path                    281          269
+macro pin                    9            8
+functional                   779          377
+total                        4,270        1,247
+===========================  ===========  ===========
+
+Spare cells
+-----------
+
+23 groups of 16 spare cells stand on a lattice over the L, placed with the
+design after global placement, for later changes in metal only. Lattice
+points 16 um apart that stand 4 um clear of every memory are taken in equal
+steps along the rows, each group starts at its point, and the legalizer makes
+room for it. Each group has release 1.1's kinds: two INVx1, INVx2, BUFx2,
+BUFx4, two NAND2x1, two NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x1 and
+AO22x1 (the kit has no two-input multiplexer), all inputs on the group's own
+TIELOx1, named ``spare_GROUP_INDEX_KIND``, with no flop. The 368 cells are
+about 1% of the cells. The integration notes list the groups' places.
 
 Power grid
 ----------
@@ -951,10 +1079,12 @@ but a strap that crosses a bank's top or bottom edge stays whole, because cut
 pieces left non-rectangular metal against the macro grid's vias. A scan
 flop's SE pin has its V1 cut 36 nm from the rail edge, and under a rail's via
 array the two cuts would stand closer than the deck's 30 nm corner spacing.
-The routing stage takes such arrays out, keeping at least one on every rail
-piece, and mirrors the few flops beside the last array of a short rail
-instead. It does so before global routing and again after every repair that
-moves cells, and the ECO does the same.
+The routing stage takes such arrays out where the rail keeps an array within
+8.15 um of every point (arrays at most 16.3 um apart, three strap pitches),
+and mirrors the flops beside any other array instead (releases 1.0 and 1.1
+kept only one array on every rail piece). It does so before global routing
+and again after every repair that moves cells, and the ECO stage does the
+same.
 
 Static IR drop must stay within 3% on each rail. The ARL is one flat level,
 so that share is all its own. The grid was planned for the macro powers given
@@ -970,6 +1100,15 @@ rail  sign-off drop     worst at                            grid estimate
 VDD   2.34% (16.4 mV)   heap arm, top row (190.1, 53.2) um  1.66%
 VSS   1.81% (12.7 mV)   heap arm, top row (209.7, 53.5) um  1.69%
 ====  ================  ==================================  ===============
+
+Release 2.0's layout reads 2.45% on VDD, in the heap arm at (190.2, 54.3) um,
+and 2.26% on VSS, at (26.6, 27.5) um in the left half. A first layout of
+release 2.0 read 4.02% on VSS beside a clock buffer at the end of a rail from
+which the supply-cut pass had taken both arrays, so the pass now takes an
+array out only where no stretch of the rail is then more than 8.15 um from
+an array. It mirrors the flop instead, and takes the array out after all
+only where the mirrored flop would meet another one (11 arrays on release
+2.0's layout).
 
 With the VSS bundle 20 um after the VDD bundle, VSS left the heap arm's last
 30 um, with level 10b, to M6 alone, and read 4.43% at sign-off. One source
@@ -989,12 +1128,17 @@ Signals and the power grid share M1 to M7.
 Engineering change order of release 1.1
 =======================================
 
+This section is the history of release 1.1. Release 2.0 carries the same
+change in ``rtl/`` and ``tb/``, where the patches below were applied exactly,
+and lays the design out anew (section Floorplan and clocking).
+
 Release 1.1 changes release 1.0's routed layout in place, as a chip team
 changes a block whose layout is closed. The start is release 1.0's final
 database as make rebuilds it, so release 1.0's RTL, bench and scripts stay as
-they are. The RTL and bench changes are patches in ``eco/`` that make applies
-to a copy (``make eco-source``), and the patched RTL is synthesized only to
-serve as the reference for equivalence. The ECO script works on the database
+they are. The RTL and bench changes are patches in ``eco/`` of release 1.1's
+commit (59ed052) that its make applies to a copy (``make eco-source``), and
+the patched RTL is synthesized only to serve as the reference for
+equivalence. ``make release-1.1`` rebuilds release 1.1 from that commit. The ECO script works on the database
 in these steps.
 
 1. The added logic (the dither LFSR, the eight low bits of the VT product that
@@ -1119,6 +1263,6 @@ Runs share entries of the run list (``+test=backpressure,lateness,
 idle_member,stale_event``, ``+test=member,tick_fraction,member_share`` and so
 on), each from its own reset and seed, and each can be run alone by name. The
 whole list takes 105 to 154 s in sign-off's simulator. Release 1.0's bench
-holds member_share too, outside its run list, since it fails there
-(``make bench BENCH_ARGS='+test=member_share +seed=21'``); charge_carry and
-the model's dither come with release 1.1's patch.
+holds member_share too, outside its run list, since it fails there. The
+model's dither and charge_carry came with release 1.1's patch, and since
+release 2.0 they stand in ``tb/``, which is locked as release 1.1 left it.
