@@ -15,7 +15,13 @@ for R19 and R21, whose rules were settled in the specification. The first
 change after release 1.0, an unbiased VT charge by a dither carry done as an
 ECO on the routed layout, was reviewed as a plan in the same way, and five
 cases (R22 to R26) were worked by hand. Each is met in release 1.1, and each
-has its run on the ECO layout or its patched bench.
+has its run on the ECO layout or its patched bench. The plan for release 2.0,
+release 1.1's design laid out anew as a drop-in replacement, was reviewed in
+the same way, and five cases (R27 to R31) were worked by hand, four of them
+in the plan's own section. Each has its run on release 2.0's first layout.
+R28 to R31 are met there, and R27 only in part: the mean clock arrivals stay
+within 5 ps of release 1.1's, but the port timing does not, and the release
+stays open for it.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by, result"
@@ -197,6 +203,42 @@ has its run on the ECO layout or its patched bench.
    ticks with the carry set, 78 with it clear, each VT read back; it fails on
    a copy of the RTL with the carry in the base alone or in the offset alone;
    equiv and rtl checks of the ECO netlist pass"
+   "R27","A new clock tree moves the latency that the chip balances
+   against: the mean ``clk`` arrival at FF moved by 18 ps between two layouts
+   of one netlist, which would take the chip's hold at FF on
+   ``evt_member[3]`` from +12.3 ps to -5.7 ps.","high","Each tree is built
+   early and padded at its root with buffers chosen by size until its mean
+   register arrival is as close to release 1.1's as whole buffers allow at
+   both corners, and every functional port arc of the timing models is
+   compared with release 1.1's.","sign-off's mean arrivals of ``clk`` 264.2 and 161.3 ps, of ``cfg_clk`` 274.4 and 151.7 ps at SS and FF, 2.1 to 2.8 ps from release 1.1's
+   (goals within 5 ps); the port timing comparison of the two read-backs
+   found 250 functional arcs moved by more than 5 ps, up to 140 ps (``gnt_member`` at SS): missed, as the port registers and 115 bottom-edge pins moved with the new placement; open"
+   "R28","With stages that read what sign-off reads, repair to +20 ps at the
+   trees, +10 ps at routing and a floor of 0 at the ECO would leave sign-off
+   near +20 ps, under the release's +30 ps.","high","The trees and routing
+   repair setup to +35 ps, the ECO stage repairs a layout under +35 ps of
+   setup or 12 ps of hold, and hold is repaired to 15 ps.","sign-off setup
+   +86.9 ps at SS (goal at least +30 ps); the ECO stage, given a floor
+   above the layout's slack, repaired it (``make eco-floor-trial`` with a floor of +100 ps on release 2.0's routed layout took its setup from +86.4 to +103.9 ps and changed 94 cells)"
+   "R29","Scan hops ordered from the earlier to the later clock arrival miss
+   the 15 ps hold margin, so ordering by leaf the other way round would take
+   230 to 700 buffers for about 235 crossings.","high","After the trees,
+   each chain runs from the latest leaf to the earliest, leaves within 5 ps
+   along the curve, and hold is repaired after that.","hold buffers 920 after the trees and 264 on global routes, against 3,972 and 254 in release 1.1; 328 of release 2.0's 1,247 sit on hops across leaves, against 3,149;
+   sign-off hold +14.0 ps at FF and +15.3 ps at SS in both modes"
+   "R30","Layer RC cannot close the routed stages' gap to sign-off: the route
+   and ECO stages time with the router's own extraction (41.9 pF against
+   OpenROAD's 36.5 pF with the same rules), which does not read the layer
+   RC.","high","The routed stages extract with OpenROAD in a session of their
+   own and read the constraints again after the parasitics, as sign-off
+   does; layer RC fitted to that extraction serves only the stages before
+   routing.","on 2.0's final layout the ECO stage reads setup at SS
+   0.5 ps under sign-off's and hold at FF 1.0 ps over it (targets 5 and
+   2 ps)"
+   "R31","The plan's bound of a third of 4,378 hold buffers counted the 221
+   buffers of global routing twice; the base is 4,157.","medium","At most
+   1,385 hold buffers, held by the own check.","1,247 hold buffers by
+   name in the final layout (own check), which the stages' own reports count as 902 after the trees and 241 on global routes"
 
 A figure of the change's plan was wrong: a maximal-length LFSR never gives 0,
 so its dither is not exactly uniform. The specification states the bias (one
