@@ -156,3 +156,21 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5742
+   * - `Release 2.0: the layout done again <relayout20.rst>`_
+     - 2bae26f to af4772d
+     - release 1.1's design laid out anew, runs A to N, sign-off groups on run I
+     - 86.9
+     - 0
+     - 14.0
+     - 0
+     - 0
+     - 5473
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+     - 9106ac9
+     - release 2.0's first layout, whole sign-off from a clean checkout, release bars, views read back; drop-in checks against release 1.1 fail (pins, port timing)
+     - 86.9
+     - 0
+     - 14.0
+     - 0
+     - 0
+     - 5473
