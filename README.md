@@ -10,26 +10,84 @@ and aggregate state in four 256x128 table macros. Configuration comes over an
 AXI4-Lite slave on a 425 MHz clock. The block is implemented on ASAP7 cut to
 seven metal layers (M1 to M7) as an L-shaped outline.
 
-There are two releases. Release 1.0 is the block as first signed off.
-Release 1.1 is its first engineering change order: the members' VTs are
-charged without bias by a dither carry, so the low-latency member keeps to
-its share at every tick size, and 23 groups of spare cells are added, all on
-release 1.0's routed layout with no cell of it moved.
+There are three releases, each named by its commit. Release 1.0 (5bf9bbe) is
+the block as first signed off. Release 1.1 (59ed052) is its first engineering
+change order: the members' VTs are charged without bias by a dither carry, so
+the low-latency member keeps to its share at every tick size, and 23 groups of
+spare cells are added, all on release 1.0's routed layout with no cell of it
+moved. Release 2.0 is to be release 1.1's design laid out anew for the
+chip's next base-layer revision, as a drop-in replacement. Its first layout,
+commit 9106ac9, signs off from a clean checkout with the scan chains ordered
+by clock leaf, the layout stages timed as sign-off times them, level 7 of the
+heap beside its memory and the spare groups placed with the design, and it
+keeps the outline, the queue manager's pins, the supply pins, feed points,
+M7 straps and mean clock arrivals. It is not yet a drop-in: 115 pins of the
+bottom edge moved and 250 functional port arcs of the timing models moved by
+more than 5 ps, so release 2.0 stays open (section What is closed and what
+is open). `main` builds release 2.0; `make release-1.0` and
+`make release-1.1` rebuild the earlier releases from their commits.
 
-![ARL placement by unit, release 1.1](doc/images/arl_eco1_units.png)
+![ARL placement by unit, release 2.0](doc/images/arl_units.png)
 
-*Release 1.1's final placement coloured by unit (`make picture-units` on the
-ECO's folder, drawn by scripts/unit_picture.py from its final DEF and
-netlist): the four table banks stand as two facing pairs in the left half,
-the departure loop (with the ECO's cells), event and grant units and the AXI
-slave along the bottom beside the inner corner, and the heap runs from level 1
-at the inner corner up beside the banks and back along the lower arm to its
-memories, levels 7 to 10, under the queue manager's notch. The spare groups
-are the grey dots. Release 1.0's picture is `doc/images/arl_units.png`.*
+*Release 2.0's final placement coloured by unit (`make picture-units`, drawn
+by scripts/unit_picture.py from the final DEF and netlist): the four table
+banks stand as two facing pairs in the left half, the departure loop, event
+and grant units and the AXI slave along the bottom, heap level 1 beside them,
+levels 2 to 5 above the banks, level 6 in the column beside the notch and
+along the arm's foot, and levels 7 to 10 with their memories in the arm
+under the queue manager's notch, level 7's registers in their region west of
+its memory. The spare groups are the grey dots. Release 1.1's picture is
+`doc/images/arl_eco1_units.png`.*
+
+## Release 2.0, first layout (9106ac9): targets and results
+
+Release 2.0's first layout is commit 9106ac9. From a clean checkout of that commit beside
+the locked limits, with an empty `build/` and an empty HOME, a whole
+`make signoff THREADS=8` built the block from the committed files and ended
+with SIGNOFF PASS (29 checks pass, lock, goals and record included) and every
+own check passing, in 68 minutes; `signoff run signoff/arl.toml --release` on the same build passed with the same 29 checks in 53 minutes; `make readback` read every view back and passed, `make test-readback` saw each read-back refuse a spoilt view, and the pin-access trial reached every pin of the abstract. The drop-in checks against release 1.1's rebuild failed (below). Its final DEF and netlist
+are byte for byte those of the working tree's run I, on which the four
+further DRC draws and the partial sign-offs of the run record ran. Commits
+after 9106ac9 change only documents and run records. The run records
+[Release 2.0: the layout done again](runs/relayout20.rst) and
+[Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
+`runs/signoff/release20.txt` and `runs/signoff/release20-own-checks.txt` the
+reports' lines.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| drop-in: outline, ports, pins, pin order | as release 1.1's | **missed**: outline and ports held; 115 of the 182 signal pins moved along the bottom edge (by 0.4 to 13 um) and 86 changed their order there; the 41 queue-manager pins on the notch stayed (sign-off's frozen check: pins and pin_order fail) | `make dropin`, 9106ac9 against release 1.1's rebuild |
+| drop-in: supply pins, feed points, M7 straps | as release 1.1's | both supply pins equal shape for shape (48 shapes), the feed points those of the shared settings | abstract comparison, 9106ac9 |
+| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 264.2 / 161.3 ps, `cfg_clk` 274.4 / 151.7 ps (2.1 to 2.8 ps off) | release sign-off (goals), 9106ac9 |
+| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed**: 250 arcs moved by more than 5 ps, most on the queue manager port (``gnt_member`` clock to output up to 140 ps later at SS, the event inputs up to 54 ps) and the AXI port (up to 24 ps) | read-backs of both releases (`make compare-port-timing`), 9106ac9 |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +86.9 ps, TNS 0, both modes (TT +362.9, FF +480.7 ps) | release sign-off, 9106ac9 |
+| hold at SS and FF, both modes | at least 10 ps | +15.3 ps at SS, +18.1 ps at TT, +14.0 ps at FF | release sign-off, 9106ac9 |
+| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +86.4 and +15.0 ps against sign-off's +86.9 and +14.0 ps | flow's ECO report and release sign-off, 9106ac9 |
+| hold buffers (R29, R31) | at most 1,385 | 1,247 (release 1.1: 4,270): 265 on hops within a leaf, 328 across leaves, 269 on port paths, 8 at macro pins, 377 functional | own check, 9106ac9 |
+| placed cells with the spares | at most 35,000 | 34,103 (release 1.1: 37,349) | release sign-off (goals), 9106ac9 |
+| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | **missed**: 4.435 mW (+0.2%); three attempts each broke another target (run record) | sign-off's power tables of both releases, 9106ac9 and release 1.1's rebuild |
+| clock trees in phase | mean register arrivals within 25 ps | 10.2 ps at SS, 9.6 ps at FF (own check: 10.4 ps) | release sign-off and own check, 9106ac9 |
+| static IR drop per rail | within 3% | VDD 2.45%, VSS 2.26% | release sign-off, 9106ac9 |
+| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 3.4% of 34,103 cells; none | own checks, 9106ac9 |
+| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, 9106ac9 |
+| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), 9106ac9 |
+| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), 9106ac9 |
+| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, 9106ac9 |
+| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 147 of the L's 268 windows | release sign-off and further draws on the same layout, 9106ac9 |
+| level 7 beside its memory, spares over the L | every heap level in one part; spare groups spread | the picture by unit shows each level in one part; 23 groups, two of them in one place | picture by unit and spare listing, 9106ac9 |
+
+Other figures of release 2.0's release run: clock skew 43.8 ps, port skew
+24.4 ps, latency 274 ps, clock slew 31.0 ps, 64.1 mW on the workload, 0
+router violations, LVS pins all on their nets, equivalence of the final
+netlist with the RTL proved (equiv, rtl), gate-level simulation of the
+synthesized and final netlists passing, 30,053 cells synthesized and 34,103
+placed. The chains hold 120 flops (`cfg_clk`, port 0) and 1,075 or 1,076
+(`clk`, ports 1 to 7).
 
 ## Release 1.1: targets and results
 
-Release 1.1 is commit 59ed052. From a clean checkout of that commit, with an
+Release 1.1 is commit 59ed052, and `make release-1.1` rebuilds it from that
+commit in `build/release-1.1` (run once for release 2.0: release 1.0's part passed its sign-off and own checks; release 1.1's sign-off was cut short by a stray kill and resumed with `make signoff-eco1` in the same folder, which passed with every own check, and release 1.1's rebuilt final DEF equals that of its release run; run record Release 2.0 sign-off). From a clean checkout of that commit, with an
 empty `build/` and an empty HOME, a whole `make signoff THREADS=8` rebuilt
 release 1.0 and release 1.1 from the committed files and ended with SIGNOFF
 PASS for both (29 checks for `arl` and 30 for `arl_eco1`, lock, record and
@@ -67,8 +125,9 @@ reference only) and 37,349 placed.
 
 ## Release 1.0: targets and results
 
-Release 1.0 is commit 5bf9bbe, tagged `v1.0`, and `make` still rebuilds it from
-the committed files; release 1.1 starts from its final database. From a clean checkout of that
+Release 1.0 is commit 5bf9bbe, tagged `v1.0`, and `make release-1.0` rebuilds
+it from that commit in `build/release-1.0`; release 1.1 starts from its final
+database. From a clean checkout of that
 commit, with an empty `build/` and an empty HOME, a whole
 `make signoff THREADS=8` ended with SIGNOFF PASS (29 checks pass, lock and
 record included) and every own check passing, in 54 minutes;
@@ -108,10 +167,12 @@ nine cover 170 of the 268 windows of the L. Two further mutant draws caught
 ([runs/review-draws.rst](runs/review-draws.rst)).
 
 The ARL is one flat level: nothing is hardened separately, so flat timing
-across a hierarchy does not apply. One sign-off configuration covers each
-release (`signoff/arl.toml` and `signoff/arl_eco1.toml`, whose locked limits
-include release 1.0's), and both read the block's shared settings from
-`signoff/arl_block.toml`.
+across a hierarchy does not apply. On `main` one sign-off configuration,
+`signoff/arl.toml` with the locked limits of the specification, covers the
+block, and `signoff/arl_dropin.toml` adds the frozen check of release 2.0's
+pins against release 1.1's layout; both read the block's shared settings
+from `signoff/arl_block.toml`. Release 1.1's own configuration
+(`signoff/arl_eco1.toml`) stays at its commit.
 
 **RTL freeze.** The RTL was frozen at commit 7225888, which fixed the outline
 (die box 221.94 x 147.96 um, core L 23,834.4 um2); the outline is a setting
@@ -127,73 +188,106 @@ heap re-keys it as an insertion would.
 ## What is closed and what is open
 
 Closed:
-- Release 1.1 (commit 59ed052): SIGNOFF PASS of `arl_eco1` with its
-  frozen start and of `arl` from one clean checkout, every own check on both
+- Release 2.0's first layout (9106ac9): SIGNOFF PASS and every own check
+  from a clean checkout, the release bars, the views built and read back,
+  the pin-access trial; its drop-in checks fail (Open below).
+- The fold of release 1.1 into the sources: `eco/rtl.patch` and
+  `eco/tb.patch` applied exactly to `rtl/`, `tb/` and `design.json`, so `tb/`
+  equals the locked bench and `signoff lock` passes; `eco/` and `arl_eco1`
+  left `main`, and `make release-1.0` and `make release-1.1` rebuild the
+  earlier releases from their commits.
+- The layout's weaknesses of releases 1.0 and 1.1, fixed at their causes
+  (design review R27 to R31, each with its run): scan chains ordered by clock
+  leaf after the trees (hold buffers 1,247 against 4,270), the routed
+  stages timed with OpenROAD's extraction and the constraints read after it,
+  the stages before routing on layer RC fitted to that extraction, repair
+  margins of +35 ps and 12 to 15 ps, level 7's registers beside its memory,
+  spare groups placed with the design, and both clock trees aimed at release
+  1.1's mean arrivals.
+- Release 1.1 (commit 59ed052): SIGNOFF PASS of `arl_eco1` with its frozen
+  start and of `arl` from one clean checkout, every own check on both
   layouts, the release bars, release 1.1's views built and read back (section
   Release 1.1 above).
-- The first ECO (`eco/`, `make eco-gds`): the RTL and bench patches applied to
-  a copy, the added logic synthesized on its own and placed in free sites of
-  release 1.0's routed database with every cell of it locked, new registers
-  on nearby `clk` leaves (at most three a leaf) and at the head of scan chain
-  1, 23 spare groups, the supply-cut pass, an incremental route of 433 nets,
-  and a repair step that found nothing to repair; sign-off's frozen check
-  holds ports, placement, pins, pin order and outline to release 1.0's layout
-  (672 cells added, none moved, removed or resized). The change's review
-  cases R22 to R26 each have their run ([runs/eco1.rst](runs/eco1.rst)).
-- The LL member's share: member_share fails on release 1.0 as recorded and
-  passes on release 1.1; charge_carry holds the charge limit with the carry.
-- The pin-access trial of the abstract (`make pin-access`): from outside the
-  L every signal pin and the M7 supply at every feed point are reached with
-  no violation at a pin, on both releases' abstracts, once the obstructions
-  stand 0.072 um clear of the pins on their own layers (they lay over the
-  pins before, and 40 notch pins failed in the global route).
 - Release 1.0 (commit 5bf9bbe, tag `v1.0`): SIGNOFF PASS and every own check
   from a clean checkout, the release bars, every hand-off view built and read
   back (section Release 1.0 below).
-- The specification (revision 5), the interface, the integration notes and
+- The specification (revision 6), the interface, the integration notes and
   the design review table (`doc/`), with the later reviews' cases (R14 to
-  R26), each with its run.
+  R31), each with its run.
 - The whole RTL at full size (`rtl/`, `FLOP_LEVELS` = 6; 5 also builds) and the
-  slot-accurate reference model with the self-checking testbench (`tb/`):
-  twenty runs in twelve entries of the run list, BENCH PASS, with the queue
-  manager checking every packet it sends against the length charged; coverage,
+  slot-accurate reference model with the self-checking testbench (`tb/`,
+  locked): the runs of the run list, BENCH PASS, with the queue manager
+  checking every packet it sends against the length charged; coverage,
   mutants and gate-level simulation pass in sign-off.
 - The four-state reset check (`make xcheck`) and its failing case.
-- The seven-layer platform, the constraints of both modes, synthesis at
-  850 MHz, the L floorplan, scan flops, the power grid, placement with repair,
-  the equivalence of the placed netlist with the RTL and the early sign-off.
-- Eight scan chains stitched by location, one on `cfg_clk` (120 flops) and
-  seven on `clk` (1,071 or 1,072), clock trees with the macro clocks planned
-  ahead of the registers and the `cfg_clk` tree balanced to the `clk` tree,
-  hold repaired to 15 ps (4,157 hold buffers, none at a macro pin, design
-  review R13), routing on M2 to M7 with no overflow and no router violation,
-  the ECO stage, the final DEF, netlist and GDS, and the own checks
-  (utilization, straps, SLVT share, layers above M7, clock skew, insertion
-  delay and balance, scan shift through every chain, logic between pins and
-  port registers), each seen to fail on a bad input (`make test-own-checks`).
-- The static IR drop, within 3% on both rails with the macro power that
-  sign-off counts (59.7 mW for the nine macros).
-- The worst paths of the final layout (`make worst-paths`,
-  [runs/worst-paths.rst](runs/worst-paths.rst)).
+- The own checks (utilization, straps, SLVT share, layers above M7, clock
+  skew, insertion delay and balance, scan shift through every chain, logic
+  between pins and port registers, hold buffers by class with their bound),
+  each seen to fail on a bad input (`make test-own-checks`), and the drop-in
+  checks (abstracts pin by pin, port arcs against release 1.1's, sign-off's
+  frozen check of pins and outline), each seen to refuse a bad input.
 - The hand-off views (`make handoff`): GDS, DEF, abstract with M7 supply pins,
-  timing models at SS and FF with the L's area and each corner's leakage,
-  netlist, SPEF, the constraints of both modes and the stack set-up script,
-  each read back once as the chip reads it (`make readback`); the timing
-  models agree with the block's own port timing within 4.3 ps at SS and
-  0.8 ps at FF. The integration notes (`doc/integration.rst`) give the
-  outline, pins, feed points, power, clock latencies, port timing, resets,
-  scan and the known limits.
+  timing models at SS and FF, netlist, SPEF, the constraints of both modes
+  and the stack set-up script, each read back as the chip reads it
+  (`make readback`), and the pin-access trial of the abstract
+  (`make pin-access`).
 
 Open and known weaknesses:
+- Release 2.0 is not yet a drop-in replacement, so the release stays open.
+  The flow's pin step places the bottom edge's pins by their logic, and with
+  the new placement 115 of them moved (sign-off's frozen check against
+  release 1.1's layout: pins and pin order fail; outline and ports pass).
+  The port registers moved with the placement too, and 250 functional arcs
+  of the timing models moved by more than 5 ps against release 1.1's, up to
+  140 ps on ``gnt_member``'s clock to output at SS. The cause is the
+  placement's freedom: the next layout must take the pins' places from
+  release 1.1's final layout and hold the port registers where release 1.1
+  had them. These checks were first run in the release run; they should
+  have run on the working layouts.
+- Standard-cell power on the workload at TT is 0.2% over release 1.1's
+  (4.435 against 4.424 mW), a target of release 2.0 that is missed. The
+  clock tree draws 0.086 mW more (89 ungated `clk` leaf buffers against 77,
+  and the root padding), while the hold buffers save only 0.028 mW, since
+  most of release 1.1's sat on scan hops, which do not toggle in the
+  workload. Three attempts each broke another target: larger tree clusters
+  (1,169 hold buffers after the trees, 36 at macro pins), BUFx8 in the tree
+  (the `clk` tree 10 ps late at SS) and BUFx8 macro clock buffers (`clk` 6 ps
+  late, one global-route overflow). Run record Release 2.0: the layout done
+  again.
+- The `clk` tree spreads wider than before: 45.1 ps of skew by the own check
+  (release 1.0: 29.6 ps) and 43.8 ps by sign-off, and its latest arrival,
+  290.6 ps, is 3.5 ps under the own check's limit. Whole delay buffers leave
+  each clock 2 to 3 ps from release 1.1's mean arrival, so the chip's hold
+  margins at the ports move by that much.
+- The hold buffers are tied to the placement: moving the spare lattice clear
+  of the bank channels (run M) took the trees from 920 to 1,282 hold
+  buffers, so spare groups 15 and 16 stay legalized into one place at the
+  top of the channel between banks 0 and 1. Hops within a leaf still take
+  265 buffers, where the review's estimate expected none.
+- Against the RTL directly, eqcheck finds no relation between the registers
+  of release 2.0's scan netlists (INCONCLUSIVE after about 20 minutes in
+  modes replace and settled, with and without hints, on the netlists after
+  the scan stage and after placement). CI therefore proves the placed
+  netlist against the synthesized one and that against the RTL, and
+  sign-off's equiv and rtl checks prove the final netlist.
+- The layer RC of the stages before routing is fitted to release 1.1's
+  final layout and was not fitted again to release 2.0's; the placement and
+  tree stages still estimate the `clk` tree about 7 ps later at SS than
+  extraction, which the trees' aims allow for.
+- Level 7's placement region keeps every other cell out of its 12 x 52 um.
+- The run of `make release-1.1` recorded here was cut short in its sign-off
+  of release 1.1 and resumed in the same folder, so that rebuild was not one
+  uninterrupted command.
 - Five mutants survive in release 1.0's draws, and no input reaches any of
   them: the level-10 heap write gated by `clear` (default draw), and four of
   the second further draw (a due-test threshold that only a lag beyond 2^20
   ticks would show, an early write clock on heap memory 10a that the bypass
   hides, a scrubber compare bit that only matters where the write changes
   nothing, and level 8 rewriting its last record). The reasons are in the run
-  record of the further draws. On release 1.1's patched bench two survive
-  the default draw: the same level-10 write, and bit 4 of the member
-  choice's subtraction, which the compare never reads.
+  record of the further draws. On release 1.1's bench, which release 2.0
+  keeps, two survive the default draw: the same level-10 write, and bit 4 of
+  the member choice's subtraction, which the compare never reads; their
+  better tests wait for a change that may touch the locked bench.
 - The LFSR's zero state is reached only by scan, so the arm that steps it
   back to 1 is excluded from coverage, and a mutant of it, tried by hand,
   survives; no test loads the LFSR by scan.
@@ -204,26 +298,18 @@ Open and known weaknesses:
   states, and one LFSR serves every aggregate.
 - The bench's run list takes 105 to 154 s in sign-off's simulator against
   sign-off's guidance of 40 s (member_share adds about 26 s); gate-level
-  simulation and the mutants repeat it, so a whole sign-off takes 45 to 90
-  minutes for each release, most of it in gate-level simulation of the wrap,
-  stall and backpressure runs.
+  simulation and the mutants repeat it, so a whole sign-off takes 60 to 90
+  minutes, most of it in gate-level simulation of the wrap, stall and
+  backpressure runs.
 - charge_carry expects an event to take exactly two slots to become a
   departure, and fails rather than passes if that changes.
-- The frozen check does not keep release 1.1's clock tree as a whole, since
-  its leaves gain the 25 new registers; the buffers stand in their places
-  (placement) and skew and balance are judged by the clocks check and the own
-  clock-tree check.
 - The pin-access trial places the block once, unrotated, in an empty top;
   the chip's own wiring beside the L was not tried, and the landings stand
   in for the chip's vias onto the M7 straps.
-- The DRC deck has been run on 170 of the 268 windows of release 1.0's L in
-  nine draws, and release 1.1's in five draws (144 windows, every window of the change); the windows over the
-  memories were never drawn by any of 41 seeds.
+- The DRC deck samples windows: release 2.0's five draws cover 147 of the 268 windows of the L, release 1.0's nine 170 and release 1.1's five 144. The windows over the memories
+  were never drawn by any seed.
 - The bench's queue manager decides whether a grant is void from the packet
   numbers that the reference model records; a real one keeps its own.
-- Most hold buffers serve scan chain hops, since the chains are ordered by
-  location only; the latest clock arrival is 282 ps, 12 ps under the own
-  check's limit.
 - The router's own check marks the 41 queue-manager pins on the notch's
   edges against the outside of the L (82 markers); sign-off's routing and DRC
   checks pass there.
@@ -235,13 +321,8 @@ Open and known weaknesses:
   estimates.
 - The timing models' reader warns once, on the two constant response bits
   (`s_axi_bresp[0]`, `s_axi_rresp[0]`), which have no arc.
-- The router's own parasitic extraction reads 15% more wire capacitance than
-  sign-off's. The hand-off views take OpenROAD's extraction, which matches
-  sign-off's, while the layout stages still repair on the router's.
 - The flow's pin step takes each queue manager bus bit twice, so those pins
   stand 1.92 um apart, twice the set pitch; the order is right.
-- Level 7 of the heap is placed in two parts: its count registers sit above
-  the table banks, about 150 um from its memory (the picture by unit).
 
 Estimates, each with its reason:
 - Paths through the nine memories: their timing views are typical only, so
@@ -259,13 +340,12 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, the
-four-state reset check, synthesis, the layout through placement and global route with
-the floorplan checks (each seen to fail on a bad input), the equivalence of
-the placed netlist with the RTL and the early sign-off of the placed layout,
-then the lock, design and bench checks of the ECO's configuration on the
-patched copy and its four-state reset check, in about 30 minutes on 8 threads
-on a loaded machine.
+It runs the lock, design, bench, coverage and mutants checks through the
+sign-off command, the four-state reset check, synthesis, the layout through
+placement and global route with the floorplan checks (each seen to fail on a
+bad input), the equivalence of the synthesized netlist with the RTL and of the
+placed netlist with the synthesized one, and the early sign-off of the placed
+layout, in about 30 minutes on 8 threads.
 
 Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
 `make bench` (all runs in the simulator), `make xcheck`,
@@ -273,32 +353,36 @@ Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
 
 The layout goes on from placement with `make chains`, `make cts`,
 `make route`, `make eco` and `make gds`, which writes `build/pnr/6_final.def`,
-`.v` and `.gds`; each stage reruns only when its inputs change. `make views`
-writes the abstract, the timing models and the constraints of the final
-layout, and `make handoff` gathers every view that the chip takes in
-`build/handoff` (`doc/integration.rst`). `make signoff` builds all of it,
-for both releases, and runs the whole sign-off and the own checks of each,
-release 1.0 (`signoff/arl.toml`) first and then release 1.1
-(`signoff/arl_eco1.toml`) (97 minutes from a clean checkout on 8
-threads). `make readback` then reads every hand-off view back
-as the chip would (`make test-readback` shows each read-back failing on a bad
-view). `make pin-access` routes to every pin of the hand-off abstract from
-outside the L in a test top and lands the supply on the M7 straps at the feed
-points, with its report in `build/pinaccess/report.txt` (`make test-pin-access`
-shows it refusing an abstract with a buried pin). `make picture-units` and
-`make picture-final` draw the final layout. The flow's own ECO stage repairs
-on its own extraction; a round on sign-off's parasitics names their folder (`make eco ECO_PARASITICS=build/signoff/arl/parasitics`).
+`.v` and `.gds`; each stage reruns only when the content of its inputs
+changes. `make views` writes the abstract, the timing models and the
+constraints of the final layout, and `make handoff` gathers every view that
+the chip takes in `build/handoff` (`doc/integration.rst`). `make signoff`
+builds all of it and runs the whole sign-off and the own checks
+(`make own-checks`, `make test-own-checks`). `make readback` then reads every
+hand-off view back as the chip would (`make test-readback` shows each
+read-back failing on a bad view), and `make pin-access` routes to every pin of
+the hand-off abstract from outside the L in a test top and lands the supply on
+the M7 straps at the feed points (`make test-pin-access`).
 
-Release 1.1 is built from release 1.0's final database in `build/eco1`:
-`make eco-source` applies the patches of `eco/` to a copy of the RTL, bench
-and `design.json`, `make eco-synth` synthesizes the patched RTL as the
-reference for equivalence, `make eco-change` adds the cells of the change and
-the spare groups and routes them, and `make eco-gds` times the layout,
-repairs where it misses the floors and writes the final files. `make
-eco-handoff`, `make eco-readback`, `make eco-paths`, `make eco-spares` and
-`make eco-xcheck` do for release 1.1 what their counterparts do for release
-1.0, and the own checks run on it with
-`make own-checks CHECK_LAYOUT=build/eco1/pnr CHECK_FLOORPLAN_DEF=build/pnr/1_floorplan.def CHECKS_OUT=build/eco1/checks`.
+The drop-in checks against release 1.1 need its rebuild (`make release-1.1`,
+then `make eco-readback` in `build/release-1.1/src`): `make dropin` runs
+sign-off's frozen check of the ports, pins, pin order and outline
+(`signoff/arl_dropin.toml`, with `--only frozen`), compares the two abstracts
+pin by pin (`make compare-abstracts`) and every functional port arc of the two
+releases' timing models (`make compare-port-timing`, within 5 ps); their
+`test-` targets show each refusing a bad input. `make spares` lists the spare
+groups, `make worst-paths` the worst paths of each corner,
+`make picture-units` and `make picture-final` draw the final layout, and
+`make eco-floor-trial` shows the ECO stage repairing a routed layout that
+reads under its floor. `make layer-rc` fits the layer RC of the stages before
+routing to the extraction of a routed layout and writes `flow/layer_rc.tcl`
+(committed, generated from release 1.1's final layout).
+
+`make release-1.0` and `make release-1.1` export the commit of that release
+under `build/release-N/src` and run its own `make signoff` there, which
+rebuilds the release from its committed files and signs it off (release
+1.1's rebuilds release 1.0 first, as its ECO starts from it). Each takes one
+to two hours on 8 threads.
 
 ## Tools
 
@@ -306,23 +390,23 @@ The project needs the installed `signoff` command, which is its sign-off;
 only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
 equivalence use the team's tools, which `tools/README.rst` lists with their
 versions and the step each one runs. OpenROAD draws the pictures, Verilator
-runs the bench under sign-off, OpenROAD extracts the hand-off parasitics,
-Python 3 with NumPy and ImageMagick draw the picture by unit, and Python 3 and
-Tcl run the project's own scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
+runs the bench under sign-off, OpenROAD extracts the parasitics of the routed
+stages and of the hand-off views,
+Python 3 with NumPy and ImageMagick draw the picture by unit, Python 3 with
+NumPy fits the layer RC, and Python 3 and Tcl run the project's own scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
 the kit; `make platform` derives the seven-layer stack from it into `build/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file (release 1.0) |
-| `eco/` | the first ECO: RTL and bench patches, the added logic, the ECO's layout scripts and make include |
-| `tb/` | testbench, reference model, own macro models |
-| `tests/` | the four-state reset check and the bad inputs of the own checks |
+| `rtl/` | the RTL, one module per file (release 1.1's, with the dither) |
+| `tb/` | testbench, reference model, own macro models (locked) |
+| `tests/` | the four-state reset check, the bad inputs of the own checks and the ECO stage's floor trial |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | stack set-up script and the layout stages with their settings |
-| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic), the DRC window map, read-backs, the pin-access top, the spare listing and the port timing comparison |
+| `flow/` | stack set-up script, the layout stages with their settings, the scan order by clock leaf, the supply-cut pass and the generated layer RC |
+| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), the spare listing, cells by kind and standard-cell power |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of both releases, their shared settings and the specification's limits |
+| `signoff/` | the block's sign-off configuration, the drop-in configuration, their shared settings and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
