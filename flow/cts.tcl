@@ -422,7 +422,9 @@ estimate_parasitics -placement
 write_chain_order $run(reports)/chains.txt 4_cts
 
 # constraints behind the tree
-# Port delays now count from the register nearest the mean arrival.
+# Port delays now count from the register nearest the mean arrival, and
+# release 1.1's port timing joins them as targets (util.tcl).
+set ::port_target_margins [list $cts(setup_margin) $cts(hold_margin)]
 read_flow_constraints $run(func_sdc)
 estimate_parasitics -placement
 

@@ -6,6 +6,8 @@ read_physical
 read_libraries {slow fast}
 read_db $run(out)/5_route.odb
 set ::clock_tree_built 1
+# release 1.1's port timing as targets, missed below the floors (util.tcl)
+set ::port_target_margins [list $eco(setup_floor) $eco(hold_floor)]
 read_flow_constraints $run(func_sdc)
 set_propagated_clock [all_clocks]
 source $SET_RC_TCL
@@ -105,6 +107,7 @@ proc failures {} {
 
 set report [open $run(reports)/6_eco.rpt w]
 puts $report "# ECO on the routed layout, timed with $source"
+puts $report "# before: the functional constraints with release 1.1's port targets; after: the functional constraints alone"
 puts $report "before:"
 foreach corner {slow fast} {
     foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {
@@ -192,6 +195,9 @@ connect_supplies
 write_stage 6_eco
 
 # after
+# timed as sign-off times it, without the port targets, which the read-back
+# of the hand-off views compares
+set ::port_target_margins {}
 read_signoff_parasitics 6_eco
 puts $report "changed: $changed_cells cells, [dict size $touched] nets routed again"
 puts $report "after (extracted as sign-off extracts):"

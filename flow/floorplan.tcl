@@ -246,43 +246,71 @@ proc track_position {layer_name position} {
     um $best
 }
 
-set horizontal_layer $pins(horizontal_edge_layer)
-set vertical_layer $pins(vertical_edge_layer)
-set horizontal_width [um [[$tech findLayer $horizontal_layer] getWidth]]
-set vertical_width [um [[$tech findLayer $vertical_layer] getWidth]]
-set depth $pins(depth)
+if {$pins(places) eq ""} {
+    set horizontal_layer $pins(horizontal_edge_layer)
+    set vertical_layer $pins(vertical_edge_layer)
+    set horizontal_width [um [[$tech findLayer $horizontal_layer] getWidth]]
+    set vertical_width [um [[$tech findLayer $vertical_layer] getWidth]]
+    set depth $pins(depth)
 
-set position [expr {$notch_x + $pins(corner_offset)}]
-foreach port [ports_in_order $pins(evt_order)] {
-    set x [track_position $horizontal_layer $position]
-    place_pin -pin_name $port -layer $horizontal_layer -location [list $x [expr {$notch_y - $depth / 2.0}]] \
-        -pin_size [list $horizontal_width $depth]
-    set position [expr {$position + $pins(pitch)}]
-}
-if {$position > $width - $pins(corner_offset)} {
-    fail "evt_ pins overrun the notch's horizontal edge"
-}
+    set position [expr {$notch_x + $pins(corner_offset)}]
+    foreach port [ports_in_order $pins(evt_order)] {
+        set x [track_position $horizontal_layer $position]
+        place_pin -pin_name $port -layer $horizontal_layer -location [list $x [expr {$notch_y - $depth / 2.0}]] \
+            -pin_size [list $horizontal_width $depth]
+        set position [expr {$position + $pins(pitch)}]
+    }
+    if {$position > $width - $pins(corner_offset)} {
+        fail "evt_ pins overrun the notch's horizontal edge"
+    }
 
-set position [expr {$notch_y + $pins(corner_offset)}]
-foreach port [ports_in_order $pins(gnt_order)] {
-    set y [track_position $vertical_layer $position]
-    place_pin -pin_name $port -layer $vertical_layer -location [list [expr {$notch_x - $depth / 2.0}] $y] \
-        -pin_size [list $depth $vertical_width]
-    set position [expr {$position + $pins(pitch)}]
-}
-if {$position > $height - $pins(corner_offset)} {
-    fail "gnt_ pins overrun the notch's vertical edge"
-}
+    set position [expr {$notch_y + $pins(corner_offset)}]
+    foreach port [ports_in_order $pins(gnt_order)] {
+        set y [track_position $vertical_layer $position]
+        place_pin -pin_name $port -layer $vertical_layer -location [list [expr {$notch_x - $depth / 2.0}] $y] \
+            -pin_size [list $depth $vertical_width]
+        set position [expr {$position + $pins(pitch)}]
+    }
+    if {$position > $height - $pins(corner_offset)} {
+        fail "gnt_ pins overrun the notch's vertical edge"
+    }
 
-set bottom_left [get_ports $pins(bottom_left)]
-set bottom [get_ports $pins(bottom)]
-set_io_pin_constraint -pin_names $bottom_left -region [format "bottom:%.3f-%.3f" $pins(corner_offset) [expr {$notch_x - $pins(corner_offset)}]]
-set_io_pin_constraint -pin_names $bottom -region [format "bottom:%.3f-%.3f" $pins(corner_offset) [expr {$width - $pins(corner_offset)}]]
-exclude_io_pin_region -region left:*
-exclude_io_pin_region -region right:*
-exclude_io_pin_region -region top:*
-place_pins -hor_layers $vertical_layer -ver_layers $horizontal_layer -corner_avoidance $pins(corner_offset) \
-    -min_distance $pins(bottom_pitch)
+    set bottom_left [get_ports $pins(bottom_left)]
+    set bottom [get_ports $pins(bottom)]
+    set_io_pin_constraint -pin_names $bottom_left -region [format "bottom:%.3f-%.3f" $pins(corner_offset) [expr {$notch_x - $pins(corner_offset)}]]
+    set_io_pin_constraint -pin_names $bottom -region [format "bottom:%.3f-%.3f" $pins(corner_offset) [expr {$width - $pins(corner_offset)}]]
+    exclude_io_pin_region -region left:*
+    exclude_io_pin_region -region right:*
+    exclude_io_pin_region -region top:*
+    place_pins -hor_layers $vertical_layer -ver_layers $horizontal_layer -corner_avoidance $pins(corner_offset) \
+        -min_distance $pins(bottom_pitch)
+} else {
+    # Every signal pin is drawn as the table of kept places gives it: layer,
+    # shape, place and status exactly as in the earlier release's final DEF.
+    if {[$block getDbUnitsPerMicron] != 1000} {
+        fail "the table of kept places is in 1000 units per um, the database has [$block getDbUnitsPerMicron]"
+    }
+    set drawn 0
+    foreach record [read_places $pins(places) pin] {
+        lassign $record name layer_name x1 y1 x2 y2 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "the table of kept places names a pin $name that this netlist lacks"
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            fail "pin $name: no layer $layer_name"
+        }
+        foreach old [$bterm getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus $status
+        incr drawn
+    }
+    puts "floorplan: $drawn pins drawn from $pins(places)"
+}
 
 foreach port [get_ports *] {
     set bterm [$block findBTerm [get_full_name $port]]

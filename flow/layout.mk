@@ -58,7 +58,7 @@ define layout_run
 endef
 
 $(LAYOUT_STAMPS)/1_floorplan.sum: $(LAYOUT_NETLIST) $(PLATFORM_OUT)/platform.tcl layout-force
-	$(call layout_stamp,$@,run|floorplan|macros|pins|taps,flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
+	$(call layout_stamp,$@,run|floorplan|macros|pins|taps,flow/floorplan.tcl flow/release11_places.tsv $(LAYOUT_COMMON) $(LAYOUT_NETLIST))
 
 $(LAYOUT_OUT)/1_floorplan.odb: $(LAYOUT_STAMPS)/1_floorplan.sum
 	$(call layout_run,1_floorplan,flow/floorplan.tcl)
@@ -76,7 +76,7 @@ $(LAYOUT_OUT)/2_2_pdn.odb: $(LAYOUT_STAMPS)/2_2_pdn.sum
 	$(call layout_run,2_2_pdn,flow/pdn.tcl)
 
 $(LAYOUT_STAMPS)/3_place.sum: $(LAYOUT_OUT)/2_2_pdn.odb layout-force
-	$(call layout_stamp,$@,run|floorplan|macros|place|spares,flow/place.tcl scripts/congestion_map.py $(LAYOUT_COMMON) $(LAYOUT_OUT)/2_2_pdn.odb)
+	$(call layout_stamp,$@,run|floorplan|macros|place|spares,flow/place.tcl flow/release11_places.tsv scripts/congestion_map.py $(LAYOUT_COMMON) $(LAYOUT_OUT)/2_2_pdn.odb)
 
 $(LAYOUT_OUT)/3_place.odb: $(LAYOUT_STAMPS)/3_place.sum
 	$(call layout_run,3_place,flow/place.tcl)
@@ -90,13 +90,13 @@ $(LAYOUT_OUT)/3_2_chains.odb: $(LAYOUT_STAMPS)/3_2_chains.sum
 	$(call layout_run,3_2_chains,flow/chains.tcl)
 
 $(LAYOUT_STAMPS)/4_cts.sum: $(LAYOUT_OUT)/3_2_chains.odb layout-force
-	$(call layout_stamp,$@,run|scan|chains|macros|cts|scan_order,flow/cts.tcl flow/scan_order.tcl flow/chain_check.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/3_2_chains.odb)
+	$(call layout_stamp,$@,run|scan|chains|macros|cts|scan_order|port_targets,flow/cts.tcl flow/release11_ports.tsv flow/scan_order.tcl flow/chain_check.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/3_2_chains.odb)
 
 $(LAYOUT_OUT)/4_cts.odb: $(LAYOUT_STAMPS)/4_cts.sum
 	$(call layout_run,4_cts,flow/cts.tcl)
 
 $(LAYOUT_STAMPS)/5_route.sum: $(LAYOUT_OUT)/4_cts.odb layout-force
-	$(call layout_stamp,$@,run|scan|cts|route,flow/route.tcl flow/supply_cuts.tcl flow/extract.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
+	$(call layout_stamp,$@,run|scan|cts|route|port_targets,flow/route.tcl flow/release11_ports.tsv flow/supply_cuts.tcl flow/extract.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/4_cts.odb)
 
 $(LAYOUT_OUT)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sum
 	$(call layout_run,5_route,flow/route.tcl)
@@ -109,7 +109,7 @@ ECO_PARASITICS ?=
 export ECO_PARASITICS
 
 $(LAYOUT_STAMPS)/6_eco.sum: $(LAYOUT_OUT)/5_route.odb layout-force
-	$(call layout_stamp,$@,run|scan|route|eco,flow/eco.tcl flow/supply_cuts.tcl flow/extract.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef)))
+	$(call layout_stamp,$@,run|scan|route|eco|port_targets,flow/eco.tcl flow/release11_ports.tsv flow/supply_cuts.tcl flow/extract.tcl $(LAYOUT_LATE) $(LAYOUT_OUT)/5_route.odb $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef)))
 
 $(LAYOUT_OUT)/6_eco.odb: $(LAYOUT_STAMPS)/6_eco.sum
 	$(call layout_run,6_eco,flow/eco.tcl)
@@ -541,3 +541,19 @@ eco-floor-trial: $(LAYOUT_OUT)/5_route.odb
 		print(f"eco trial: floor $(ECO_TRIAL_SETUP_FLOOR) ps, clk setup {slack(before)} -> {slack(after)} ps, {changed} cells changed"); \
 		sys.exit(0 if "failing: setup slow" in before and changed > 0 and slack(after) > slack(before) else 1)' \
 		$(ECO_TRIAL_OUT)/reports/6_eco.rpt || { echo "eco trial: the stage did not repair below its floor"; exit 1; }
+
+# Tables kept from release 1.1, generated from its rebuild (make release-1.1,
+# then make eco-readback there) and committed: the pins and port registers'
+# places from its final DEF (with the registers' clock latencies from its
+# sign-off parasitics), and its port timing from its read-back.
+.PHONY: release11-places release11-ports
+
+release11-places:
+	RELEASE11_DEF=$(RELEASE11_BUILD)/eco1/pnr/6_final.def RELEASE11_PLACES=flow/release11_places.tsv \
+		RELEASE11_SPEF=$(RELEASE11_BUILD)/signoff/arl_eco1/parasitics/SS.spef \
+		$(LAYOUT_TOOL) flow/release11_places.tcl > $(LAYOUT_OUT)/release11_places.log 2>&1 || \
+		{ grep -E 'FLOW-ERROR|ERROR|Error' $(LAYOUT_OUT)/release11_places.log | tail -5; exit 1; }
+	@grep '^release11_places:' $(LAYOUT_OUT)/release11_places.log
+
+release11-ports:
+	python3 scripts/release11_ports.py $(RELEASE11_BUILD)/eco1/readback --out flow/release11_ports.tsv

@@ -34,6 +34,73 @@ foreach {name patterns box} $place(groups) {
     }
 }
 
+# port registers held
+# Each register on a functional port's path stands where release 1.1 had it,
+# fixed while this stage places and legalizes the rest around it; only a
+# register that repair resized is legalized with the rest. Later stages may
+# move them only to make room for their own cells.
+proc release_resized {held} {
+    foreach {inst master} $held {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+set held {}
+set held_missing 0
+foreach record [expr {$place(held) eq "" ? {} : [read_places $place(held) cell]}] {
+    lassign $record name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr held_missing
+        continue
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst [[$inst getMaster] getName]
+}
+if {$held_missing} {
+    fail "$held_missing registers of the table of kept places are not in this netlist"
+}
+
+# The strip along the table banks' lower edge takes the wires between the
+# banks' logic and the event registers, and its cells' pins crowd M2 there;
+# a partial blockage keeps its cells thinner.
+lassign $macros(bank_strip) strip_depth strip_density
+set strip_x1 ""
+set strip_x2 ""
+set strip_y ""
+foreach bank [table_banks] {
+    set box [$bank getBBox]
+    set strip_x1 [expr {$strip_x1 eq "" ? [um [$box xMin]] : min($strip_x1, [um [$box xMin]])}]
+    set strip_x2 [expr {$strip_x2 eq "" ? [um [$box xMax]] : max($strip_x2, [um [$box xMax]])}]
+    set strip_y [expr {$strip_y eq "" ? [um [$box yMin]] : min($strip_y, [um [$box yMin]])}]
+}
+# The strip is cut at the taps and the held registers, which the placement
+# check would otherwise count as fixed cells under a blockage.
+set strip_y1 [expr {$strip_y - $macros(halo) - $strip_depth}]
+set strip_y2 [expr {$strip_y - $macros(halo)}]
+set cuts {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[um [$box yMax]] <= $strip_y1 || [um [$box yMin]] >= $strip_y2} continue
+    if {[um [$box xMax]] <= $strip_x1 || [um [$box xMin]] >= $strip_x2} continue
+    lappend cuts [list [um [$box xMin]] [um [$box xMax]]]
+}
+set x $strip_x1
+foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut cut_x1 cut_x2
+    if {$cut_x1 > $x} {
+        create_blockage -region [list $x $strip_y1 $cut_x1 $strip_y2] -max_density $strip_density
+    }
+    set x [expr {max($x, $cut_x2)}]
+}
+if {$strip_x2 > $x} {
+    create_blockage -region [list $x $strip_y1 $strip_x2 $strip_y2] -max_density $strip_density
+}
+
 # placement
 global_placement -timing_driven -routability_driven -density $place(density)
 
@@ -99,10 +166,15 @@ for {set group 0} {$group < $spares(groups)} {incr group} {
 
 estimate_parasitics -placement
 repair_design
+release_resized $held
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin)
+release_resized $held
 detailed_placement
+foreach {inst master} $held {
+    $inst setPlacementStatus PLACED
+}
 
 if {[catch {check_placement -verbose -report_file_name $run(reports)/3_place.legality.rpt} message]} {
     fail "the placement is not legal: $message (see $run(reports)/3_place.legality.rpt)"
@@ -204,6 +276,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [core_l_area]
 puts $report "placement groups: $grouped cells in [expr {[llength $place(groups)] / 3}] regions"
+set moved 0
+set moved_most 0.0
+foreach record [expr {$place(held) eq "" ? {} : [read_places $place(held) cell]}] {
+    lassign $record name master x y orient
+    lassign [[$block findInst $name] getLocation] now_x now_y
+    set distance [expr {[um [expr {abs($now_x - $x) + abs($now_y - $y)}]]}]
+    if {$distance > 0} {
+        incr moved
+        set moved_most [expr {max($moved_most, $distance)}]
+    }
+}
+puts $report [format "port registers held at release 1.1's places: %d, %d of them resized and moved by legalization (at most %.2f um)" \
+    [expr {[llength $held] / 2}] $moved $moved_most]
 puts $report "spare cells: [llength $spare_cells] in $spares(groups) groups"
 puts $report [format "utilization of the L: %.2f%% (cells %.1f um2 with taps, macros %.1f um2, core %.1f um2)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]

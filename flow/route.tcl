@@ -6,6 +6,8 @@ read_physical
 read_libraries {slow fast}
 read_db $run(out)/4_cts.odb
 set ::clock_tree_built 1
+# release 1.1's port timing as targets, with this stage's margins (util.tcl)
+set ::port_target_margins [list $route(setup_margin) $route(hold_margin)]
 read_flow_constraints $run(func_sdc)
 set_propagated_clock [all_clocks]
 source $SET_RC_TCL

@@ -72,6 +72,70 @@ proc read_flow_constraints {sdc} {
     read_constraints $sdc
     unset_case_analysis [get_ports $scan(enable)]
     set_false_path -from [get_ports $scan(enable)]
+    if {[info exists ::port_target_margins] && [llength $::port_target_margins] == 2} {
+        apply_port_targets {*}$::port_target_margins
+    }
+}
+
+# Release 1.1's port timing as targets, once the trees stand: each functional
+# port gets a second budget, against the clock at the block's pin as the
+# read-back times it, that the stage's repair meets with its own margins
+# exactly when the port's figure is no worse than release 1.1's plus the
+# tolerance: an output's latest clock-to-output no later, its earliest no
+# earlier; an input's setup need and hold need no larger. A budget holds at
+# every corner at once, so each takes the corner whose figure leaves the
+# most room (for most ports, SS for the latest and for the needs, FF for the
+# earliest); the other corner follows it. The figures that may move the other
+# way only loosen the chip's timing, and no repair can hold them. A stage
+# sets ::port_target_margins to {setup_margin hold_margin} to take them.
+proc apply_port_targets {setup_margin hold_margin} {
+    global port_targets
+    if {$port_targets(file) eq ""} {
+        return 0
+    }
+    set source [open $port_targets(file)]
+    set count 0
+    while {[gets $source line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 7} {
+            fail "$port_targets(file): unreadable line '$line'"
+        }
+        lassign $fields name direction clock slow_first slow_second fast_first fast_second
+        if {$name in $port_targets(skip)} continue
+        set port [get_ports $name]
+        if {$port eq ""} {
+            fail "$port_targets(file) names a port $name that this netlist lacks"
+        }
+        set period [get_property [get_clocks $clock] period]
+        set tolerance $port_targets(tolerance)
+        set setup_budget [expr {$period - $port_targets(setup_uncertainty) - $setup_margin}]
+        set hold_budget [expr {$port_targets(hold_uncertainty) + $hold_margin}]
+        set first [lsearch -all -inline -not [list $slow_first $fast_first] -]
+        set second [lsearch -all -inline -not [list $slow_second $fast_second] -]
+        if {$direction eq "input"} {
+            if {[llength $first]} {
+                set need [tcl::mathfunc::max {*}$first]
+                set_input_delay -add_delay -clock $clock -max [expr {$setup_budget - ($need + $tolerance)}] $port
+            }
+            if {[llength $second]} {
+                set need [tcl::mathfunc::max {*}$second]
+                set_input_delay -add_delay -clock $clock -min [expr {$hold_budget + $need + $tolerance}] $port
+            }
+        } else {
+            if {[llength $first]} {
+                set latest [tcl::mathfunc::max {*}$first]
+                set_output_delay -add_delay -clock $clock -max [expr {$setup_budget - ($latest + $tolerance)}] $port
+            }
+            if {[llength $second]} {
+                set earliest [tcl::mathfunc::min {*}$second]
+                set_output_delay -add_delay -clock $clock -min [expr {$hold_budget - ($earliest - $tolerance)}] $port
+            }
+        }
+        incr count
+    }
+    close $source
+    return $count
 }
 
 proc check_constrained {where} {
@@ -212,6 +276,28 @@ proc timing_summary {path_delay corner} {
 # the notch's edges, which end on the edge to meet the queue manager's wires,
 # each get a marker against it that no wire can mend. Markers against an
 # obstruction on the notch's edge lines are counted apart.
+# Records of one kind ("pin" or "cell") from a table of kept places, as
+# lists of their fields after the kind; comment lines start with #.
+proc read_places {file kind} {
+    if {![file exists $file]} {
+        fail "no table of kept places at $file"
+    }
+    set source [open $file]
+    set records {}
+    while {[gets $source line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[lindex $fields 0] ni {pin cell}} {
+            fail "$file: unreadable line '$line'"
+        }
+        if {[lindex $fields 0] eq $kind} {
+            lappend records [lrange $fields 1 end]
+        }
+    }
+    close $source
+    return $records
+}
+
 proc notch_corner {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
