@@ -107,7 +107,11 @@ proc failures {} {
 
 set report [open $run(reports)/6_eco.rpt w]
 puts $report "# ECO on the routed layout, timed with $source"
-puts $report "# before: the functional constraints with release 1.1's port targets; after: the functional constraints alone"
+if {$port_targets(file) ne ""} {
+    puts $report "# before: the functional constraints with release 1.1's port targets; after: the functional constraints alone"
+} else {
+    puts $report "# before and after: the functional constraints (the port targets are off)"
+}
 puts $report "before:"
 foreach corner {slow fast} {
     foreach line [concat [timing_summary max $corner] [timing_summary min $corner]] {

@@ -287,8 +287,12 @@ foreach record [expr {$place(held) eq "" ? {} : [read_places $place(held) cell]}
         set moved_most [expr {max($moved_most, $distance)}]
     }
 }
-puts $report [format "port registers held at release 1.1's places: %d, %d of them resized and moved by legalization (at most %.2f um)" \
-    [expr {[llength $held] / 2}] $moved $moved_most]
+if {$place(held) eq ""} {
+    puts $report "port registers held at release 1.1's places: none (place(held) is off)"
+} else {
+    puts $report [format "port registers held at release 1.1's places: %d, %d of them resized and moved by legalization (at most %.2f um)" \
+        [expr {[llength $held] / 2}] $moved $moved_most]
+}
 puts $report "spare cells: [llength $spare_cells] in $spares(groups) groups"
 puts $report [format "utilization of the L: %.2f%% (cells %.1f um2 with taps, macros %.1f um2, core %.1f um2)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]

@@ -208,9 +208,11 @@ set cts(hold_margin) 15
 # (util.tcl, apply_port_targets). The uncertainties are the functional
 # constraints'. The resets are asynchronous at the pins and keep only their
 # one-period bound to the synchronizers, so they get no target. Tried with
-# the held registers (run P), the input ports' hold repair at FF still added
-# delay in steps of about 11 ps, which moved their setup needs by 20 to 45 ps
-# at SS, and 1,465 hold buffers broke the bound of 1,385, so it is off ("").
+# the held registers (run P) and without them (run S), the hold repair of
+# the input ports added delay in whole buffers (about 11 ps at FF, 21 ps at
+# SS), so their setup needs overshot by up to 25 ps, and 546 and 498 port
+# figures moved by more than 5 ps against a free layout's 289, so it is off
+# (""). Run P also broke the bound of 1,385 hold buffers (1,465).
 set port_targets(file) ""
 set port_targets(tolerance) 2.0
 set port_targets(setup_uncertainty) 35
