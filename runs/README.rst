@@ -165,7 +165,7 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5473
-   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_ (its first layout)
      - 9106ac9
      - release 2.0's first layout, whole sign-off from a clean checkout, release bars, views read back; drop-in checks against release 1.1 fail (pins, port timing)
      - 86.9
@@ -174,3 +174,21 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5473
+   * - `Release 2.0: the layout done again <relayout20.rst>`_ (the second layout)
+     - 235316e to fce74fb
+     - pins drawn from release 1.1's final DEF; runs P to U, sign-off groups on run R with --record
+     - 71.8
+     - 0
+     - 14.9
+     - 0
+     - 0
+     - 5460
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+     - fce74fb
+     - release 2.0, whole sign-off from a clean checkout, release bars, views read back, drop-in checks of pins and abstracts pass; port timing and the own clock tree check fail
+     - 71.8
+     - 0
+     - 14.9
+     - 0
+     - 0
+     - 5460

@@ -15,74 +15,90 @@ the block as first signed off. Release 1.1 (59ed052) is its first engineering
 change order: the members' VTs are charged without bias by a dither carry, so
 the low-latency member keeps to its share at every tick size, and 23 groups of
 spare cells are added, all on release 1.0's routed layout with no cell of it
-moved. Release 2.0 is to be release 1.1's design laid out anew for the
-chip's next base-layer revision, as a drop-in replacement. Its first layout,
-commit 9106ac9, signs off from a clean checkout with the scan chains ordered
-by clock leaf, the layout stages timed as sign-off times them, level 7 of the
-heap beside its memory and the spare groups placed with the design, and it
-keeps the outline, the queue manager's pins, the supply pins, feed points,
-M7 straps and mean clock arrivals. It is not yet a drop-in: 115 pins of the
-bottom edge moved and 250 functional port arcs of the timing models moved by
-more than 5 ps, so release 2.0 stays open (section What is closed and what
-is open). `main` builds release 2.0; `make release-1.0` and
-`make release-1.1` rebuild the earlier releases from their commits.
+moved. Release 2.0 (fce74fb) is release 1.1's design laid out anew for the
+chip's next base-layer revision, as a drop-in replacement: it signs off from
+a clean checkout (SIGNOFF PASS, the release bars too) with the scan chains
+ordered by clock leaf, the layout stages timed as sign-off times them, level
+7 of the heap beside its memory and the spare groups placed with the design,
+and it keeps release 1.1's outline, every pin's layer, shape, place and
+order, the supply pins, feed points, M7 straps and mean clock arrivals.
+Four items stay open: 289 of the 616 port figures of its timing models
+moved by more than 5 ps against release 1.1's (missed after three attempts),
+the own clock tree check reads the latest register arrival 0.01 ps over its
+limit, and a blockage under the table banks left heap level 1 in two parts
+and split two of the 23 spare groups (section What is closed and what is
+open). Its first layout
+(9106ac9) signed off but had moved 115 pins. `main` builds release 2.0;
+`make release-1.0` and `make release-1.1` rebuild the earlier releases from
+their commits.
 
 ![ARL placement by unit, release 2.0](doc/images/arl_units.png)
 
-*Release 2.0's final placement coloured by unit (`make picture-units`, drawn
-by scripts/unit_picture.py from the final DEF and netlist): the four table
-banks stand as two facing pairs in the left half, the departure loop, event
-and grant units and the AXI slave along the bottom, heap level 1 beside them,
-levels 2 to 5 above the banks, level 6 in the column beside the notch and
-along the arm's foot, and levels 7 to 10 with their memories in the arm
-under the queue manager's notch, level 7's registers in their region west of
-its memory. The spare groups are the grey dots. Release 1.1's picture is
-`doc/images/arl_eco1_units.png`.*
+*Release 2.0's final placement coloured by unit (`make picture-units` in its
+release run, drawn by scripts/unit_picture.py from the final DEF and
+netlist): the four table banks stand as two facing pairs in the left half,
+the departure loop, event and grant units and the AXI slave along the
+bottom, levels 2 to 5 above the banks, level 6 at the foot of the column
+beside the notch, and levels 7 to 10 with their memories in the arm under
+the queue manager's notch, level 7's registers in their region west of its
+memory. Heap level 1 stands in two parts, at the bottom and up the column
+beside the notch, and the strip under the banks is empty (section What is
+closed and what is open). The spare groups are the grey dots. Release 1.1's
+picture is `doc/images/arl_eco1_units.png`.*
 
-## Release 2.0, first layout (9106ac9): targets and results
+## Release 2.0 (fce74fb): targets and results
 
-Release 2.0's first layout is commit 9106ac9. From a clean checkout of that commit beside
+Release 2.0 is commit fce74fb. From a clean checkout of that commit beside
 the locked limits, with an empty `build/` and an empty HOME, a whole
 `make signoff THREADS=8` built the block from the committed files and ended
-with SIGNOFF PASS (29 checks pass, lock, goals and record included) and every
-own check passing, in 68 minutes; `signoff run signoff/arl.toml --release` on the same build passed with the same 29 checks in 53 minutes; `make readback` read every view back and passed, `make test-readback` saw each read-back refuse a spoilt view, and the pin-access trial reached every pin of the abstract. The drop-in checks against release 1.1's rebuild failed (below). Its final DEF and netlist
-are byte for byte those of the working tree's run I, on which the four
-further DRC draws and the partial sign-offs of the run record ran. Commits
-after 9106ac9 change only documents and run records. The run records
-[Release 2.0: the layout done again](runs/relayout20.rst) and
-[Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
+with SIGNOFF PASS (29 checks pass, lock, goals and record included) in 69
+minutes, and seven of the eight own checks passed (the clock tree check
+failed, below); `signoff run signoff/arl.toml --release` on the same build passed with the same 29 checks in 52 minutes; `make readback` read every view back and passed, `make test-readback` saw each read-back refuse a spoilt view, the pin-access trial reached every pin of the abstract, and the drop-in checks against release 1.1's rebuild passed for the outline, ports, pins, pin order and abstracts and failed for the port timing (below). Its final DEF and netlist are byte for
+byte those of the working tree's run R, on which the four further DRC draws
+ran. Commits after fce74fb change only documents, run records and pictures.
+The run records [Release 2.0: the layout done again](runs/relayout20.rst)
+and [Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
 `runs/signoff/release20.txt` and `runs/signoff/release20-own-checks.txt` the
 reports' lines.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| drop-in: outline, ports, pins, pin order | as release 1.1's | **missed**: outline and ports held; 115 of the 182 signal pins moved along the bottom edge (by 0.4 to 13 um) and 86 changed their order there; the 41 queue-manager pins on the notch stayed (sign-off's frozen check: pins and pin_order fail) | `make dropin`, 9106ac9 against release 1.1's rebuild |
-| drop-in: supply pins, feed points, M7 straps | as release 1.1's | both supply pins equal shape for shape (48 shapes), the feed points those of the shared settings | abstract comparison, 9106ac9 |
-| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 264.2 / 161.3 ps, `cfg_clk` 274.4 / 151.7 ps (2.1 to 2.8 ps off) | release sign-off (goals), 9106ac9 |
-| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed**: 250 arcs moved by more than 5 ps, most on the queue manager port (``gnt_member`` clock to output up to 140 ps later at SS, the event inputs up to 54 ps) and the AXI port (up to 24 ps) | read-backs of both releases (`make compare-port-timing`), 9106ac9 |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +86.9 ps, TNS 0, both modes (TT +362.9, FF +480.7 ps) | release sign-off, 9106ac9 |
-| hold at SS and FF, both modes | at least 10 ps | +15.3 ps at SS, +18.1 ps at TT, +14.0 ps at FF | release sign-off, 9106ac9 |
-| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +86.4 and +15.0 ps against sign-off's +86.9 and +14.0 ps | flow's ECO report and release sign-off, 9106ac9 |
-| hold buffers (R29, R31) | at most 1,385 | 1,247 (release 1.1: 4,270): 265 on hops within a leaf, 328 across leaves, 269 on port paths, 8 at macro pins, 377 functional | own check, 9106ac9 |
-| placed cells with the spares | at most 35,000 | 34,103 (release 1.1: 37,349) | release sign-off (goals), 9106ac9 |
-| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | **missed**: 4.435 mW (+0.2%); three attempts each broke another target (run record) | sign-off's power tables of both releases, 9106ac9 and release 1.1's rebuild |
-| clock trees in phase | mean register arrivals within 25 ps | 10.2 ps at SS, 9.6 ps at FF (own check: 10.4 ps) | release sign-off and own check, 9106ac9 |
-| static IR drop per rail | within 3% | VDD 2.45%, VSS 2.26% | release sign-off, 9106ac9 |
-| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 3.4% of 34,103 cells; none | own checks, 9106ac9 |
-| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, 9106ac9 |
-| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), 9106ac9 |
-| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), 9106ac9 |
-| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, 9106ac9 |
-| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 147 of the L's 268 windows | release sign-off and further draws on the same layout, 9106ac9 |
-| level 7 beside its memory, spares over the L | every heap level in one part; spare groups spread | the picture by unit shows each level in one part; 23 groups, two of them in one place | picture by unit and spare listing, 9106ac9 |
+| drop-in: outline, ports, pins, pin order | as release 1.1's | all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass) | `make dropin`, fce74fb against release 1.1's rebuild |
+| drop-in: supply pins, feed points, M7 straps | as release 1.1's | the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes) | abstract comparison, fce74fb |
+| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 260.9 / 159.1 ps, `cfg_clk` 273.8 / 151.5 ps (0.1 to 2.8 ps off) | release sign-off (goals), fce74fb |
+| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed** after three attempts: 289 of the 616 figures moved by more than 5 ps, 126 of them in the direction that tightens the chip's timing, the worst `gnt_member[2]`'s clock to output at SS, 87 ps later | read-backs of both releases (`make compare-port-timing`), fce74fb; attempts P, Q and S in the run record |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +71.8 ps, TNS 0, both modes (TT +383.2, FF +477.6 ps) | release sign-off, fce74fb |
+| hold at SS and FF, both modes | at least 10 ps | +20.0 ps at SS, +20.1 ps at TT, +14.9 ps at FF | release sign-off, fce74fb |
+| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +71.6 and +14.9 ps against sign-off's +71.8 and +14.9 ps | flow's ECO report and release sign-off, fce74fb |
+| hold buffers (R29, R31) | at most 1,385 | 1,156 (release 1.1: 4,270): 234 on hops within a leaf, 302 across leaves, 258 on port paths, 21 at macro pins, 341 functional | own check, fce74fb |
+| placed cells with the spares | at most 35,000 | 33,910 (release 1.1: 37,349) | release sign-off (goals), fce74fb |
+| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | 4.367 mW (-1.3%) | sign-off's power tables of both releases, fce74fb and release 1.1's rebuild |
+| clock trees in phase | mean register arrivals within 25 ps | 12.9 ps at SS, 7.6 ps at FF (own check: 11.5 ps) | release sign-off and own check, fce74fb |
+| own clock tree check: skew, latest arrival | 58.8 ps, 294.12 ps (25% of the period) | **missed**: skew 38.8 ps, latest arrival 294.13 ps at SS behind the clock gates of heap levels 2 and 4; two attempts in the ECO stage made it later | own check, fce74fb; runs T1 and T2 |
+| static IR drop per rail | within 3% | VDD 2.35%, VSS 2.45% | release sign-off, fce74fb |
+| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 3.6% of 33,910 cells; none | own checks, fce74fb |
+| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, fce74fb |
+| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), fce74fb |
+| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), fce74fb |
+| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, fce74fb |
+| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows | release sign-off and further draws on the same layout, fce74fb |
+| level 7 beside its memory, spares over the L | every heap level in one part; spare groups spread, each in one place | **missed**: level 7 beside its memory and levels 2 to 10 each in one part, but level 1 in two (the bottom and the column beside the notch); 23 groups over the L, but groups 5 and 10 split by the legalizer by up to 98 um (`make spares` refuses them) | picture by unit and spare listing, fce74fb |
 
-Other figures of release 2.0's release run: clock skew 43.8 ps, port skew
-24.4 ps, latency 274 ps, clock slew 31.0 ps, 64.1 mW on the workload, 0
+Other figures of release 2.0's release run: clock skew 39.8 ps, port skew
+26.1 ps, latency 274 ps, clock slew 35.5 ps, 64.05 mW on the workload, 0
 router violations, LVS pins all on their nets, equivalence of the final
 netlist with the RTL proved (equiv, rtl), gate-level simulation of the
-synthesized and final netlists passing, 30,053 cells synthesized and 34,103
-placed. The chains hold 120 flops (`cfg_clk`, port 0) and 1,075 or 1,076
-(`clk`, ports 1 to 7).
+synthesized and final netlists passing, 30,053 cells synthesized and 33,910
+placed, 283,012 um of wire. The chains hold 120 flops (`cfg_clk`, port 0)
+and 1,075 or 1,076 (`clk`, ports 1 to 7).
+
+Release 2.0's first layout, commit 9106ac9 (run I), signed off from a clean
+checkout the same way (SIGNOFF PASS, the release bars, every own check), but
+its pin step had placed 115 of the bottom edge's pins by their logic, so
+sign-off's frozen check against release 1.1 failed on pins and pin order; its
+standard-cell power was 0.2% over release 1.1's. Its excerpts are
+`runs/signoff/release20-first.txt` and
+`runs/signoff/release20-first-own-checks.txt`.
 
 ## Release 1.1: targets and results
 
@@ -188,9 +204,12 @@ heap re-keys it as an insertion would.
 ## What is closed and what is open
 
 Closed:
-- Release 2.0's first layout (9106ac9): SIGNOFF PASS and every own check
-  from a clean checkout, the release bars, the views built and read back,
-  the pin-access trial; its drop-in checks fail (Open below).
+- Release 2.0 (fce74fb): SIGNOFF PASS from a clean checkout, the release
+  bars, the views built and read back, the pin-access trial, and the drop-in
+  checks of the outline, ports, pins, pin order and abstracts against
+  release 1.1's rebuild; every target of release 2.0 but the two under Open.
+- Release 2.0's first layout (9106ac9): SIGNOFF PASS and every own check from
+  a clean checkout; its pins had moved, so the layout was done again.
 - The fold of release 1.1 into the sources: `eco/rtl.patch` and
   `eco/tb.patch` applied exactly to `rtl/`, `tb/` and `design.json`, so `tb/`
   equals the locked bench and `signoff lock` passes; `eco/` and `arl_eco1`
@@ -202,8 +221,10 @@ Closed:
   stages timed with OpenROAD's extraction and the constraints read after it,
   the stages before routing on layer RC fitted to that extraction, repair
   margins of +35 ps and 12 to 15 ps, level 7's registers beside its memory,
-  spare groups placed with the design, and both clock trees aimed at release
-  1.1's mean arrivals.
+  spare groups placed with the design, both clock trees aimed at release
+  1.1's mean arrivals, and every pin drawn from release 1.1's final DEF
+  (hold buffers 1,156 against 4,270; standard-cell power 1.3% under release
+  1.1's).
 - Release 1.1 (commit 59ed052): SIGNOFF PASS of `arl_eco1` with its frozen
   start and of `arl` from one clean checkout, every own check on both
   layouts, the release bars, release 1.1's views built and read back (section
@@ -233,37 +254,48 @@ Closed:
   (`make pin-access`).
 
 Open and known weaknesses:
-- Release 2.0 is not yet a drop-in replacement, so the release stays open.
-  The flow's pin step places the bottom edge's pins by their logic, and with
-  the new placement 115 of them moved (sign-off's frozen check against
-  release 1.1's layout: pins and pin order fail; outline and ports pass).
-  The port registers moved with the placement too, and 250 functional arcs
-  of the timing models moved by more than 5 ps against release 1.1's, up to
-  140 ps on ``gnt_member``'s clock to output at SS. The cause is the
-  placement's freedom: the next layout must take the pins' places from
-  release 1.1's final layout and hold the port registers where release 1.1
-  had them. These checks were first run in the release run; they should
-  have run on the working layouts.
-- Standard-cell power on the workload at TT is 0.2% over release 1.1's
-  (4.435 against 4.424 mW), a target of release 2.0 that is missed. The
-  clock tree draws 0.086 mW more (89 ungated `clk` leaf buffers against 77,
-  and the root padding), while the hold buffers save only 0.028 mW, since
-  most of release 1.1's sat on scan hops, which do not toggle in the
-  workload. Three attempts each broke another target: larger tree clusters
-  (1,169 hold buffers after the trees, 36 at macro pins), BUFx8 in the tree
-  (the `clk` tree 10 ps late at SS) and BUFx8 macro clock buffers (`clk` 6 ps
-  late, one global-route overflow). Run record Release 2.0: the layout done
-  again.
-- The `clk` tree spreads wider than before: 45.1 ps of skew by the own check
-  (release 1.0: 29.6 ps) and 43.8 ps by sign-off, and its latest arrival,
-  290.6 ps, is 3.5 ps under the own check's limit. Whole delay buffers leave
-  each clock 2 to 3 ps from release 1.1's mean arrival, so the chip's hold
-  margins at the ports move by that much.
+- Release 2.0's port timing: 289 of the 616 figures of the functional ports
+  in its timing models moved by more than 5 ps against release 1.1's, 126 of
+  them in the direction that tightens the chip's timing (the worst
+  `gnt_member[2]`'s clock to output at SS, 87 ps later), a target of R27
+  that is missed after three attempts: the port registers held at release
+  1.1's places (run Q, 283 figures), those with release 1.1's port figures
+  as repair targets (run P, 546, and 1,465 hold buffers), and the targets
+  alone (run S, 498). A figure follows its register's clock arrival and its
+  path's delay, the repair adds delay only in whole buffers of about 11 ps at
+  FF and 21 ps at SS, and release 1.1's port paths carry the hold buffers of
+  its own layout. The chip must time release 2.0 with its own models. The
+  run record Release 2.0: the layout done again gives the figures by port.
+- The own clock tree check fails on release 2.0: the latest register arrival
+  at SS, timed as built, is 294.13 ps against its limit of 294.12 ps (25% of
+  the period); skew is 38.8 ps against 58.8. The late registers sit behind
+  the clock gates of heap levels 2 and 4, whose sub-trees add a buffer
+  level. Two attempts in the ECO stage (a larger leaf buffer, a gate raised
+  one level) each made the branch later, and were not kept; the next belongs
+  in the tree stage and needs a release run of its own. Sign-off's clock
+  checks pass (skew 39.8 ps, latency 274 ps).
+- The first layout's drop-in checks were first run in its release run; they
+  should have run on the working layouts, as they did for the second.
+- A blockage over the 6 um strip under the table banks, added for one
+  global-route overflow of a rejected attempt (run P) and kept in run R, is
+  set as a partial one of 50%, but the legalizer takes its sites away, so
+  the strip is empty (54 cells against the first layout's 1,830). Heap
+  level 1, which stood there in the first layout, is now in two parts (the
+  bottom and the column beside the notch), a target of release 2.0 that is
+  missed. Two of the 23 spare groups are split: the blockage
+  pushed group 10's 15 cells above the channel between table banks 0 and 1,
+  98 um from its BUFx2, and one NOR2x1 of group 5 by 95 um, so `make spares` refuses them
+  (groups at most 20 um across). A layout without the blockage (run U) kept
+  the groups whole but its clock tree came out later (own check 297.1 ps).
+  The integration notes list every group's cells where they stand.
+- The partial blockages of the table channels (40%) and the heap gaps (70%)
+  empty their channels in the legalizer, as the strip's does: release 2.0's
+  two table channels hold no cell, where the specification intends them
+  thin. Every release has had them so.
 - The hold buffers are tied to the placement: moving the spare lattice clear
   of the bank channels (run M) took the trees from 920 to 1,282 hold
-  buffers, so spare groups 15 and 16 stay legalized into one place at the
-  top of the channel between banks 0 and 1. Hops within a leaf still take
-  265 buffers, where the review's estimate expected none.
+  buffers, so the spare lattice stays as it is. Hops within a leaf still take
+  234 buffers, where the review's estimate expected none.
 - Against the RTL directly, eqcheck finds no relation between the registers
   of release 2.0's scan netlists (INCONCLUSIVE after about 20 minutes in
   modes replace and settled, with and without hints, on the netlists after
@@ -274,6 +306,11 @@ Open and known weaknesses:
   final layout and was not fitted again to release 2.0's; the placement and
   tree stages still estimate the `clk` tree about 7 ps later at SS than
   extraction, which the trees' aims allow for.
+- Release 2.0's wire is 8% longer than its first layout's (283,012 against
+  261,546 um) with release 1.1's pins; which nets grew was not traced.
+- The flow keeps two settings that are off, with their runs as reasons: the
+  port registers held at release 1.1's places (`place(held)`) and release
+  1.1's port figures as repair targets (`port_targets(file)`).
 - Level 7's placement region keeps every other cell out of its 12 x 52 um.
 - The run of `make release-1.1` recorded here was cut short in its sign-off
   of release 1.1 and resumed in the same folder, so that rebuild was not one
@@ -306,7 +343,7 @@ Open and known weaknesses:
 - The pin-access trial places the block once, unrotated, in an empty top;
   the chip's own wiring beside the L was not tried, and the landings stand
   in for the chip's vias onto the M7 straps.
-- The DRC deck samples windows: release 2.0's five draws cover 147 of the 268 windows of the L, release 1.0's nine 170 and release 1.1's five 144. The windows over the memories
+- The DRC deck samples windows: release 2.0's five draws cover 146 of the 268 windows of the L (its first layout's 147), release 1.0's nine 170 and release 1.1's five 144. The windows over the memories
   were never drawn by any seed.
 - The bench's queue manager decides whether a grant is void from the packet
   numbers that the reference model records; a real one keeps its own.
@@ -321,8 +358,9 @@ Open and known weaknesses:
   estimates.
 - The timing models' reader warns once, on the two constant response bits
   (`s_axi_bresp[0]`, `s_axi_rresp[0]`), which have no arc.
-- The flow's pin step takes each queue manager bus bit twice, so those pins
-  stand 1.92 um apart, twice the set pitch; the order is right.
+- The pin step of releases 1.0 and 1.1 took each queue manager bus bit
+  twice, so those pins stand 1.92 um apart, twice the set pitch, and release
+  2.0 keeps them there; the order is right.
 
 Estimates, each with its reason:
 - Paths through the nine memories: their timing views are typical only, so
@@ -376,7 +414,12 @@ groups, `make worst-paths` the worst paths of each corner,
 `make eco-floor-trial` shows the ECO stage repairing a routed layout that
 reads under its floor. `make layer-rc` fits the layer RC of the stages before
 routing to the extraction of a routed layout and writes `flow/layer_rc.tcl`
-(committed, generated from release 1.1's final layout).
+(committed, generated from release 1.1's final layout). `make
+release11-places` writes `flow/release11_places.tsv`, the table from which
+the floorplan draws every pin (release 1.1's pins, and its port registers'
+places and clock latencies), and `make release11-ports` writes
+`flow/release11_ports.tsv`, release 1.1's port timing; both are committed and
+generated from release 1.1's rebuild.
 
 `make release-1.0` and `make release-1.1` export the commit of that release
 under `build/release-N/src` and run its own `make signoff` there, which
@@ -404,8 +447,8 @@ the kit; `make platform` derives the seven-layer stack from it into `build/`.
 | `tb/` | testbench, reference model, own macro models (locked) |
 | `tests/` | the four-state reset check, the bad inputs of the own checks and the ECO stage's floor trial |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | stack set-up script, the layout stages with their settings, the scan order by clock leaf, the supply-cut pass and the generated layer RC |
-| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), the spare listing, cells by kind and standard-cell power |
+| `flow/` | stack set-up script, the layout stages with their settings, the scan order by clock leaf, the supply-cut pass, the generated layer RC and the generated tables kept from release 1.1 (pins, port registers, port timing) |
+| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), release 1.1's port table, the spare listing, cells by kind and standard-cell power |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | the block's sign-off configuration, the drop-in configuration, their shared settings and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
