@@ -732,14 +732,14 @@ release 1.1's dither logic, and its placement adds 368 spare cells.
 stage                                       release 1.0  release 2.0
 ==========================================  ===========  ===========
 synthesis                                   29,873       30,053
-placed, with scan flops and repair          31,935       31,883
-clock trees, balance and hold repair        36,379       33,779
-routed, hold repair and ECO stage           36,677       34,111
+placed, with scan flops and repair          31,935       31,884
+clock trees, balance and hold repair        36,379       33,739
+routed, hold repair and ECO stage           36,677       33,910
 ==========================================  ===========  ===========
 
 Release 1.1 added 672 cells to release 1.0's layout (37,349). Release 2.0's
 hold buffers are under a third of release 1.1's (section Clock tree), so it ends
-with 3,238 cells fewer than release 1.1 with the same logic and spares. The
+with 3,439 cells fewer than release 1.1 with the same logic and spares. The
 architecture's tally of 42,000 to 47,000 cells before hold buffers counted
 more logic per heap level and per register than synthesis needs, and nothing
 was padded or cut to reach these figures.
@@ -947,10 +947,11 @@ way in and out.
 Hold is repaired to 15 ps at the tree and routing stages, and the ECO stage
 mends any end that reads less than 12 ps. The chip times four of these blocks
 flat, where hold inside a block reads a few ps worse than in the block alone.
-Counted by name in each stage's layout, release 2.0 takes 920 hold buffers
-after the trees, 264 on global routes and 63 in the ECO stage, 1,247 in all,
+Counted by name in each stage's layout, release 2.0 takes 977 hold buffers
+after the trees, 120 on global routes and 59 in the ECO stage, 1,156 in all,
 where releases 1.0 and 1.1 took 3,972, 254 and 44, 4,270 in all. The stages'
-own reports count a few per cent fewer (902 and 241, against 3,936 and 221).
+own reports count fewer after the trees and on global routes (944 and 98,
+against 3,936 and 221).
 Section Layout stages and margins gives them by class.
 
 The project's clock tree check holds the skew of each group of clock pins to
@@ -966,23 +967,24 @@ figure                      ``clk``         ``cfg_clk``     macro clock
 ==========================  ==============  ==============  ==============
 clock pins                  7,503 / 7,528   120 / 120       14 / 14
 arrival at SS (ps), 1.0     252.0 to 281.5  277.9 to 282.4  188.2 to 202.4
-arrival at SS (ps), 2.0     245.4 to 290.6  279.9 to 283.5  188.0 to 202.1
-mean at SS (ps), 1.0 / 2.0  268.3 / 272.3   280.5 / 281.2   194.2 / 197.6
-mean at FF (ps), 1.0 / 2.0  162.0 / 165.1   158.1 / 154.7   118.4 / 122.6
+arrival at SS (ps), 2.0     255.4 to 294.1  278.5 to 281.1  184.3 to 211.6
+mean at SS (ps), 1.0 / 2.0  268.3 / 268.4   280.5 / 279.9   194.2 / 203.2
+mean at FF (ps), 1.0 / 2.0  162.0 / 162.3   158.1 / 154.3   118.4 / 125.4
 skew at SS and FF (ps),     29.6 and 23.7   4.5 and 2.7     14.2 and 7.7
 1.0
-skew at SS and FF (ps),     45.1 and 29.7   3.6 and 2.9     14.1 and 10.6
+skew at SS and FF (ps),     38.8 and 34.0   2.6 and 2.4     27.3 and 6.6
 2.0
 ==========================  ==============  ==============  ==============
 
-The check takes each pin's late arrival, so its means stand about 8 ps above
-sign-off's, which takes the midpoint of the early and late arrivals (264.2
-and 274.4 ps at SS, 161.3 and 151.7 ps at FF on release 2.0). In release 2.0
-the macro clock pins lead the mean ``clk`` register by 70 to 84 ps at SS.
-Its ``clk`` tree spreads wider than release 1.0's, 45.1 ps against 29.6 ps
-at SS, although the tree builder was held to the same 30 ps; the cause was
-not traced. Its latest arrival, 290.6 ps, is 3.5 ps under the check's limit
-of 294.1 ps.
+The check takes each pin's late arrival, so its means stand about 7 ps above
+sign-off's, which takes the midpoint of the early and late arrivals (260.9
+and 273.8 ps at SS, 159.1 and 151.5 ps at FF on release 2.0). In release 2.0
+the macro clock pins lead the mean ``clk`` register by 57 to 84 ps at SS.
+Its ``clk`` tree spreads wider than release 1.0's, 38.8 ps against 29.6 ps
+at SS, although the tree builder was held to the same 30 ps, and its latest
+arrival, 294.13 ps, is 0.01 ps over the check's limit of 294.12 ps, so the
+check fails on release 2.0. The latest registers sit behind the clock gates
+of heap levels 2 and 4, whose sub-trees add a buffer level.
 
 Layout stages and margins
 -------------------------
@@ -1015,16 +1017,16 @@ the release's margins (design review R28), so each stage repairs to the
 margin plus an allowance for what is still to come. The trees and routing
 repair setup to +35 ps and hold to 15 ps, and the ECO stage repairs a layout
 that reads less than +35 ps of setup or 12 ps of hold, to +40 ps and 15 ps.
-On release 2.0's final layout the ECO stage reads setup at SS 0.5 ps under
-sign-off's and hold at FF 1.0 ps over it:
+On release 2.0's final layout the ECO stage reads setup at SS 0.2 ps under
+sign-off's and hold equal to it:
 
 ==========================  ============  ============  ============
 figure (ps)                 flow's ECO    sign-off      difference
                             stage
 ==========================  ============  ============  ============
-setup at SS                 +86.4         +86.9         -0.5
-hold at SS                  +15.3         +15.3         0.0
-hold at FF                  +15.0         +14.0         +1.0
+setup at SS                 +71.6         +71.8         -0.2
+hold at SS                  +20.0         +20.0         0.0
+hold at FF                  +14.9         +14.9         0.0
 ==========================  ============  ============  ============
 
 The hold buffers fall into these classes, counted on the final layouts of
@@ -1035,12 +1037,12 @@ the total to 1,385, a third of release 1.1's 4,157 as its stages counted them
 ===========================  ===========  ===========
 class                        release 1.1  release 2.0
 ===========================  ===========  ===========
-scan hop within a leaf       52           265
-scan hop across leaves       3,149        328
-port path                    281          269
-macro pin                    9            8
-functional                   779          377
-total                        4,270        1,247
+scan hop within a leaf       52           234
+scan hop across leaves       3,149        302
+port path                    281          258
+macro pin                    9            21
+functional                   779          341
+total                        4,270        1,156
 ===========================  ===========  ===========
 
 Spare cells
@@ -1054,7 +1056,9 @@ room for it. Each group has release 1.1's kinds: two INVx1, INVx2, BUFx2,
 BUFx4, two NAND2x1, two NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x1 and
 AO22x1 (the kit has no two-input multiplexer), all inputs on the group's own
 TIELOx1, named ``spare_GROUP_INDEX_KIND``, with no flop. The 368 cells are
-about 1% of the cells. The integration notes list the groups' places.
+about 1% of the cells. The integration notes list the groups' places. In
+release 2.0 two lattice points fell in the strip kept clear under the table
+banks, and the legalizer split those groups (5 and 10) by up to 98 um.
 
 Power grid
 ----------
@@ -1112,13 +1116,13 @@ VDD   2.34% (16.4 mV)   heap arm, top row (190.1, 53.2) um  1.66%
 VSS   1.81% (12.7 mV)   heap arm, top row (209.7, 53.5) um  1.69%
 ====  ================  ==================================  ===============
 
-Release 2.0's layout reads 2.45% on VDD, in the heap arm at (190.2, 54.3) um,
-and 2.26% on VSS, at (26.6, 27.5) um in the left half. A first layout of
+Release 2.0's layout reads 2.35% on VDD, in the heap arm at (190.3, 53.2) um,
+and 2.45% on VSS, at (27.3, 31.9) um in the left half. A first layout of
 release 2.0 read 4.02% on VSS beside a clock buffer at the end of a rail from
 which the supply-cut pass had taken both arrays, so the pass now takes an
 array out only where no stretch of the rail is then more than 8.15 um from
 an array. It mirrors the flop instead, and takes the array out after all
-only where the mirrored flop would meet another one (11 arrays on release
+only where the mirrored flop would meet another one (13 arrays on release
 2.0's layout).
 
 With the VSS bundle 20 um after the VDD bundle, VSS left the heap arm's last

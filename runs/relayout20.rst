@@ -275,8 +275,9 @@ static IR drop VDD, VSS               2.34%, 1.81%        2.45%, 2.26%        2.
 pins against release 1.1              (itself)            115 moved           all equal
 port figures over 5 ps from 1.1's     (itself)            250 of 616          289 of 616
 (tighter for the chip; worst)                             (106; 139.7 ps)     (126; 87.1 ps)
-scan chains (flops)                   120, 1,097, 1,072   120, 1,075 or       120, 1,075 or
-                                      (x 4), 1,071, 1,072 1,076 (x 7)         1,076 (x 7)
+scan chains (flops)                   120, 1,097,         120, 1,075 or       120, 1,075 or
+                                      1,072 (x 4),        1,076 (x 7)         1,076 (x 7)
+                                      1,071, 1,072
 wire length (um)                      256,164             261,546             283,012
 ====================================  ==================  ==================  ==================
 
