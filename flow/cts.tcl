@@ -67,6 +67,180 @@ estimate_parasitics -placement
 # Sign-off's clock-arrival procedures measure the mean arrival only once this is set.
 set ::clock_tree_built 1
 
+# gated branches
+# A clock gate whose registers come late (settings, cts(gate_window)) tries
+# the gate's other sizes, each with its sub-tree's lead buffer and without
+# it, and keeps the one that brings its own registers earliest while the
+# other registers under its parent net come no later.
+proc register_pins_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+                set output [output_of [$iterm getInst]]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [$iterm getName]
+            }
+        }
+    }
+    return $found
+}
+
+proc latest_of {pin_names corner} {
+    set worst ""
+    foreach name $pin_names {
+        set value [latency [get_pins $name] $corner]
+        if {$value ne "" && ($worst eq "" || $value > $worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# The gate's lead buffer, where the gate drives it alone and it drives only buffers
+proc gate_lead_buffer {gate} {
+    set loads {}
+    foreach iterm [[[output_of $gate] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        return ""
+    }
+    set buffer [lindex $loads 0]
+    foreach iterm [[[output_of $buffer] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return ""
+        }
+    }
+    return $buffer
+}
+
+# Moves the lead buffer's loads onto the gate's net (1) or back (0)
+proc bypass_lead_buffer {gate buffer on} {
+    set gate_net [[output_of $gate] getNet]
+    set buffer_net [[output_of $buffer] getNet]
+    set from [expr {$on ? $buffer_net : $gate_net}]
+    set to [expr {$on ? $gate_net : $buffer_net}]
+    set loads {}
+    foreach iterm [$from getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $to
+    }
+    if {$on} {
+        [$buffer findITerm A] disconnect
+    } else {
+        [$buffer findITerm A] connect $gate_net
+    }
+}
+
+proc balance_gates {clock_name} {
+    global cts db block
+    set mean [mean_clock_arrival $clock_name slow]
+    set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]] getNet]
+    set gates {}
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend gates $inst
+            } elseif {![string match BUF* $name]} {
+                continue
+            }
+            lappend pending [[output_of $inst] getNet]
+        }
+    }
+    set lines {}
+    set changed_gates {}
+    for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
+        set late {}
+        foreach gate $gates {
+            if {$gate in $changed_gates} continue
+            set own [register_pins_below [[output_of $gate] getNet]]
+            if {![llength $own]} continue
+            set worst [latest_of $own slow]
+            if {$worst ne "" && $worst > $mean + $cts(gate_window)} {
+                lappend late [list $worst $gate $own]
+            }
+        }
+        lappend lines [format "gated branches: %s, pass %d: %d gates, %d with registers later than %.1f ps at SS (mean %.1f)" \
+            $clock_name [expr {$pass + 1}] [llength $gates] [llength $late] [expr {$mean + $cts(gate_window)}] $mean]
+        if {![llength $late]} break
+        set changed 0
+        foreach entry [lsort -real -decreasing -index 0 $late] {
+            lassign $entry before gate own
+            set others {}
+            foreach name [register_pins_below [[$gate findITerm CLK] getNet]] {
+                if {$name ni $own} {
+                    lappend others $name
+                }
+            }
+            set own_before [latest_of $own slow]
+            set others_before [expr {[llength $others] ? [latest_of $others slow] : 0}]
+            set original [[$gate getMaster] getName]
+            set buffer [gate_lead_buffer $gate]
+            set best [list $own_before $original 0]
+            foreach bypass [expr {$buffer eq "" ? {0} : {0 1}}] {
+                if {$bypass} {
+                    bypass_lead_buffer $gate $buffer 1
+                }
+                foreach size $cts(gate_sizes) {
+                    $gate swapMaster [$db findMaster $size]
+                    estimate_parasitics -placement
+                    set own_trial [latest_of $own slow]
+                    set others_trial [expr {[llength $others] ? [latest_of $others slow] : 0}]
+                    if {$own_trial < [lindex $best 0] - 0.5 && $others_trial <= $others_before + 0.5} {
+                        set best [list $own_trial $size $bypass]
+                    }
+                }
+                $gate swapMaster [$db findMaster $original]
+                if {$bypass} {
+                    bypass_lead_buffer $gate $buffer 0
+                }
+            }
+            lassign $best after size bypass
+            if {$size eq $original && !$bypass} continue
+            $gate swapMaster [$db findMaster $size]
+            if {$bypass} {
+                bypass_lead_buffer $gate $buffer 1
+                set buffer_net [[output_of $buffer] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffer_net
+            }
+            estimate_parasitics -placement
+            lappend changed_gates $gate
+            incr changed
+            lappend lines [format "gated branch: %s (%d registers) %s%s, latest %.1f to %.1f ps at SS (mean %.1f)" \
+                [$gate getName] [llength $own] $size [expr {$bypass ? " without its lead buffer" : ""}] \
+                $before $after $mean]
+        }
+        if {!$changed} break
+    }
+    return $lines
+}
+
+
 # macro clocks
 # Each macro gets its own buffer beside its clock pins, fed from the clk
 # tree net whose arrival puts the macro cts(macro_lead) ahead of the mean
@@ -276,6 +450,14 @@ for {set round 0} {$round < $cts(port_rounds)} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# gated branches, once the macro buffers and the port registers hang on the tree
+set gate_lines {}
+foreach clock [all_clocks] {
+    lappend gate_lines {*}[balance_gates [get_name $clock]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # clock aim and balance
 # The chip balances its own registers against the block's mean register
@@ -494,7 +676,7 @@ foreach clock {clk cfg_clk} {
             [mean_clock_arrival $clock $corner] $low $high]
     }
 }
-foreach line [concat $balance_lines $macro_lines] {
+foreach line [concat $gate_lines $balance_lines $macro_lines] {
     puts $report $line
 }
 dict for {inst macro_pins} $macro_clock_pins {
@@ -517,6 +699,9 @@ puts $report [format "port registers: %d, worst %.1f ps from the mean, %d over %
 close $report
 puts "cts: [join [timing_summary max slow] {; }]"
 puts "cts: hold buffers $hold_buffers, $at_macros at macro pins"
+foreach line $gate_lines {
+    puts "cts: $line"
+}
 foreach line $balance_lines {
     puts "cts: $line"
 }

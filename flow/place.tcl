@@ -67,38 +67,41 @@ if {$held_missing} {
 # The strip along the table banks' lower edge takes the wires between the
 # banks' logic and the event registers, and its cells' pins crowd M2 there;
 # a partial blockage keeps its cells thinner.
-lassign $macros(bank_strip) strip_depth strip_density
-set strip_x1 ""
-set strip_x2 ""
-set strip_y ""
-foreach bank [table_banks] {
-    set box [$bank getBBox]
-    set strip_x1 [expr {$strip_x1 eq "" ? [um [$box xMin]] : min($strip_x1, [um [$box xMin]])}]
-    set strip_x2 [expr {$strip_x2 eq "" ? [um [$box xMax]] : max($strip_x2, [um [$box xMax]])}]
-    set strip_y [expr {$strip_y eq "" ? [um [$box yMin]] : min($strip_y, [um [$box yMin]])}]
-}
-# The strip is cut at the taps and the held registers, which the placement
-# check would otherwise count as fixed cells under a blockage.
-set strip_y1 [expr {$strip_y - $macros(halo) - $strip_depth}]
-set strip_y2 [expr {$strip_y - $macros(halo)}]
-set cuts {}
-foreach inst [$block getInsts] {
-    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[um [$box yMax]] <= $strip_y1 || [um [$box yMin]] >= $strip_y2} continue
-    if {[um [$box xMax]] <= $strip_x1 || [um [$box xMin]] >= $strip_x2} continue
-    lappend cuts [list [um [$box xMin]] [um [$box xMax]]]
-}
-set x $strip_x1
-foreach cut [lsort -real -index 0 $cuts] {
-    lassign $cut cut_x1 cut_x2
-    if {$cut_x1 > $x} {
-        create_blockage -region [list $x $strip_y1 $cut_x1 $strip_y2] -max_density $strip_density
+# Off where macros(bank_strip) is empty.
+if {[llength $macros(bank_strip)] == 2} {
+    lassign $macros(bank_strip) strip_depth strip_density
+    set strip_x1 ""
+    set strip_x2 ""
+    set strip_y ""
+    foreach bank [table_banks] {
+        set box [$bank getBBox]
+        set strip_x1 [expr {$strip_x1 eq "" ? [um [$box xMin]] : min($strip_x1, [um [$box xMin]])}]
+        set strip_x2 [expr {$strip_x2 eq "" ? [um [$box xMax]] : max($strip_x2, [um [$box xMax]])}]
+        set strip_y [expr {$strip_y eq "" ? [um [$box yMin]] : min($strip_y, [um [$box yMin]])}]
     }
-    set x [expr {max($x, $cut_x2)}]
-}
-if {$strip_x2 > $x} {
-    create_blockage -region [list $x $strip_y1 $strip_x2 $strip_y2] -max_density $strip_density
+    # The strip is cut at the taps and the held registers, which the placement
+    # check would otherwise count as fixed cells under a blockage.
+    set strip_y1 [expr {$strip_y - $macros(halo) - $strip_depth}]
+    set strip_y2 [expr {$strip_y - $macros(halo)}]
+    set cuts {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[um [$box yMax]] <= $strip_y1 || [um [$box yMin]] >= $strip_y2} continue
+        if {[um [$box xMax]] <= $strip_x1 || [um [$box xMin]] >= $strip_x2} continue
+        lappend cuts [list [um [$box xMin]] [um [$box xMax]]]
+    }
+    set x $strip_x1
+    foreach cut [lsort -real -index 0 $cuts] {
+        lassign $cut cut_x1 cut_x2
+        if {$cut_x1 > $x} {
+            create_blockage -region [list $x $strip_y1 $cut_x1 $strip_y2] -max_density $strip_density
+        }
+        set x [expr {max($x, $cut_x2)}]
+    }
+    if {$strip_x2 > $x} {
+        create_blockage -region [list $x $strip_y1 $strip_x2 $strip_y2] -max_density $strip_density
+    }
 }
 
 # placement

@@ -41,11 +41,13 @@ set macros(table_west_strip) 10.0
 set macros(heap_lead) 12.0
 set macros(channel_density) 40
 set macros(heap_gap_density) 70
-# depth (um) and density (%) of the strip below the table banks' lower edge
-# (place.tcl), where release 2.0's global route found one M2 track too few
-# with release 1.1's port registers held in place (usage 25 of 24 at one
-# gcell, run P); release 2.0's layout keeps it.
-set macros(bank_strip) {6.0 50}
+# depth (um) and density (%) of a partial blockage below the table banks'
+# lower edge (place.tcl), added where global route found one M2 track too
+# few with release 1.1's port registers held in place (usage 25 of 24 at one
+# gcell, run P). The legalizer takes the blockage's sites away whatever its
+# density, which split heap level 1 and moved two spare groups apart (run
+# R), and the held registers are off, so it is off ("", run V).
+set macros(bank_strip) ""
 
 # pins
 set pins(horizontal_edge_layer) M5
@@ -115,6 +117,10 @@ set place(report_paths) 20
 # 150 um from their memory. The placer keeps every other cell out of a
 # region, so the box is only as large as the level needs at about a quarter
 # of its area; a ? stands for each bracket of a name. Boxes in um.
+# A second box for level 1's registers below table banks 2 and 3 (run W)
+# turned the placement round: levels 6 and 8 then stood in two parts each,
+# 194 hold buffers went to macro pins and one flop stayed beside a rail's last
+# supply array, so level 1 stays free.
 set place(groups) {
     level7 {u_heap.stage?7?.* u_heap.u_level7.*} {119.0 12.0 131.0 64.0}
 }
@@ -170,6 +176,18 @@ set cts(max_skew) 30
 # corner, which covers most of their 50 ps input hold (design review R13).
 # Each macro's buffer tries the tree nets within reach whose arrivals come
 # nearest; the end banks and level 10b have only late leaves within 60 um.
+# Gated branches: the tree builder hangs each clock gate's registers under a
+# sub-tree of their own, led by a buffer that the gate (ICGx1 in the RTL)
+# drives slowly, so the registers behind heap levels 2 to 4's stage, fetch,
+# count and record gates came up to 33 ps after the mean, the latest of the
+# tree (run R). Each gate whose registers come more than cts(gate_window) ps
+# after its clock's mean at SS tries the larger sizes of the same gate, each
+# with and without its sub-tree's lead buffer (the gate then drives that
+# buffer's loads itself), and keeps whichever brings its registers earliest
+# without making the rest of its parent net's registers later.
+set cts(gate_sizes) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set cts(gate_window) 15
+set cts(gate_passes) 3
 set cts(macro_buffer) BUFx12_ASAP7_75t_L
 set cts(macro_lead) 60
 set cts(macro_reach) 120
@@ -237,6 +255,10 @@ set route(pin_column_out) 0.024
 set route(pin_column_in) 0.096
 set route(v1_guard) 0.030
 set route(rail_array_gap) 16.3
+# A flop that meets its rail's last supply array either way round moves up
+# to this many sites along its row to a free place clear of the arrays (run V
+# left two such flops, whose cuts the deck would have found).
+set route(v1_shift_sites) 40
 # The routed stages time as sign-off does, so their repair keeps the
 # release's margins plus the correlation allowance (design review R28).
 set route(setup_margin) 35

@@ -72,6 +72,59 @@ proc conflicts_at {inst} {
     return 0
 }
 
+# Moves a cell along its row, a site at a time up to route(v1_shift_sites)
+# either way, to the nearest place that overlaps no other cell and is clear
+# of every supply array; returns 0, with the cell where it was, if none is.
+proc shift_clear {inst} {
+    global route
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set row_box ""
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMin] <= [$box yMin] && [$bounds yMax] >= [$box yMax] &&
+            [$bounds xMin] <= [$box xMin] && [$bounds xMax] >= [$box xMax]} {
+            set row_box $bounds
+            set site_width [[$row getSite] getWidth]
+            break
+        }
+    }
+    if {$row_box eq ""} {
+        return 0
+    }
+    set reach [expr {$route(v1_shift_sites) * $site_width}]
+    set spans {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isPlaced]} continue
+        set bounds [$other getBBox]
+        if {[$bounds yMax] <= [$box yMin] || [$bounds yMin] >= [$box yMax]} continue
+        if {[$bounds xMax] <= $x - $reach || [$bounds xMin] >= $x + $width + $reach} continue
+        lappend spans [list [$bounds xMin] [$bounds xMax]]
+    }
+    for {set step 1} {$step <= $route(v1_shift_sites)} {incr step} {
+        foreach sign {1 -1} {
+            set new_x [expr {$x + $sign * $step * $site_width}]
+            if {$new_x < [$row_box xMin] || $new_x + $width > [$row_box xMax]} continue
+            set free 1
+            foreach span $spans {
+                if {[lindex $span 0] < $new_x + $width && [lindex $span 1] > $new_x} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            $inst setLocation $new_x $y
+            if {![conflicts_at $inst]} {
+                return 1
+            }
+            $inst setLocation $x $y
+        }
+    }
+    return 0
+}
+
 # Returns the number of arrays taken out, the flops mirrored and the number
 # of pairs left.
 proc clear_supply_cuts {stage} {
@@ -143,6 +196,7 @@ proc clear_supply_cuts {stage} {
     }
     set gap [dbu $route(rail_array_gap)]
     set kept_conflicts 0
+    set shifted_flops 0
     set removed_beyond 0
     set mirrored_flops {}
     set gone [dict create]
@@ -202,12 +256,19 @@ proc clear_supply_cuts {stage} {
             incr removed_beyond
             continue
         }
+        # A flop that meets its rail's last array either way round is
+        # shifted along its row to the nearest free place clear of every
+        # array instead; only one with no such place within reach stays.
         foreach entry $turned {
             lassign $entry inst orient x y
             if {$blocked} {
                 $inst setOrient $orient
                 $inst setLocation $x $y
-                incr kept_conflicts
+                if {[shift_clear $inst]} {
+                    incr shifted_flops
+                } else {
+                    incr kept_conflicts
+                }
             } else {
                 lappend mirrored_flops $inst
             }
@@ -219,6 +280,6 @@ proc clear_supply_cuts {stage} {
             fail "supply net $net is no longer fully connected after taking out V1 arrays: $result"
         }
     }
-    puts "$stage: $removed_beyond V1 arrays taken out where mirrored flops met other arrays"
+    puts "$stage: $removed_beyond V1 arrays taken out where mirrored flops met other arrays, $shifted_flops flops shifted along their rows clear of a rail's last array"
     return [list [dict size $removed_vias] $mirrored_flops $kept_conflicts]
 }

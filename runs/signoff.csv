@@ -6,16 +6,16 @@ arl,bench_share_b_departures,1839
 arl,bench_share_b_ll_departures,920
 arl,bench_share_c_bytes,931470
 arl,bench_share_c_ll_bytes,466470
-arl,cell_area_um2,5459.54
+arl,cell_area_um2,5470.75
 arl,core_area_um2,32043.9
 arl,die_area_um2,32838.2
 arl,excepted_endpoints,8
 arl,exceptions,8
-arl,hold_slack_ns,0.014906
+arl,hold_slack_ns,0.014671
 arl,max_delays_ns,13.528
 arl,period_ns,1.17647
-arl,power_mw,64.054
-arl,setup_slack_ns,0.071809
+arl,power_mw,64.0634
+arl,setup_slack_ns,0.078132
 arl,synth_cells,30053
 arl,timed_endpoints,33454
-arl,wire_length_um,283012
+arl,wire_length_um,262977
