@@ -19,9 +19,9 @@ has its run on the ECO layout or its patched bench. The plan for release 2.0,
 release 1.1's design laid out anew as a drop-in replacement, was reviewed in
 the same way, and five cases (R27 to R31) were worked by hand, four of them
 in the plan's own section. Each has its run on release 2.0's layout (commit
-fce74fb, run R of the run record Release 2.0: the layout done again). R28 to
+89662ac, run V of the run record Release 2.0: the layout done again). R28 to
 R31 are met there, and R27 only in part: the mean clock arrivals stay within
-5 ps of release 1.1's, but the port timing does not, after three attempts.
+5 ps of release 1.1's, but the port timing does not, after four attempts.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by, result"
@@ -210,22 +210,22 @@ R31 are met there, and R27 only in part: the mean clock arrivals stay within
    early and padded at its root with buffers chosen by size until its mean
    register arrival is as close to release 1.1's as whole buffers allow at
    both corners, and every functional port arc of the timing models is
-   compared with release 1.1's.","sign-off's mean arrivals of ``clk`` 260.9 and 159.1 ps, of ``cfg_clk`` 273.8 and 151.5 ps at SS and FF, 0.1 to 2.8 ps from release 1.1's
+   compared with release 1.1's.","sign-off's mean arrivals of ``clk`` 263.2 and 159.8 ps, of ``cfg_clk`` 274.8 and 151.1 ps at SS and FF, 0.6 to 3.2 ps from release 1.1's
    (goals within 5 ps); the port timing comparison of the two read-backs
-   found 289 of 616 port figures moved by more than 5 ps, up to 87 ps (``gnt_member[2]`` at SS), with every pin as release 1.1's: missed after three attempts (port registers held at release 1.1's places, release 1.1's figures as repair targets, both), since the repair adds delay in whole buffers and release 1.1's port paths carry its own hold buffers; open"
+   found 223 of 616 port figures moved by more than 5 ps, 100 of them tighter for the chip, up to 137.6 ps (``gnt_member[6]``'s clock to output at SS), with every pin as release 1.1's: missed after four attempts (port registers held at release 1.1's places, release 1.1's figures as repair targets, both, and the targets' setup side alone), since the repair moves a path in whole buffers or sizes and release 1.1's port paths carry its own hold buffers; open"
    "R28","With stages that read what sign-off reads, repair to +20 ps at the
    trees, +10 ps at routing and a floor of 0 at the ECO would leave sign-off
    near +20 ps, under the release's +30 ps.","high","The trees and routing
    repair setup to +35 ps, the ECO stage repairs a layout under +35 ps of
    setup or 12 ps of hold, and hold is repaired to 15 ps.","sign-off setup
-   +71.8 ps at SS (goal at least +30 ps); the ECO stage, given a floor
+   +78.1 ps at SS (goal at least +30 ps); the ECO stage, given a floor
    above the layout's slack, repaired it (``make eco-floor-trial`` with a floor of +100 ps on the first layout's routed database took its setup from +86.4 to +103.9 ps and changed 94 cells)"
    "R29","Scan hops ordered from the earlier to the later clock arrival miss
    the 15 ps hold margin, so ordering by leaf the other way round would take
    230 to 700 buffers for about 235 crossings.","high","After the trees,
    each chain runs from the latest leaf to the earliest, leaves within 5 ps
-   along the curve, and hold is repaired after that.","hold buffers 977 after the trees and 120 on global routes by name, against 3,972 and 254 in release 1.1; 302 of release 2.0's 1,156 sit on hops across leaves, against 3,149;
-   sign-off hold +14.9 ps at FF and +20.0 ps at SS in both modes"
+   along the curve, and hold is repaired after that.","hold buffers 1,070 after the trees and 197 on global routes by name, against 3,972 and 254 in release 1.1; 290 of release 2.0's 1,346 sit on hops across leaves, against 3,149;
+   sign-off hold +14.7 ps at FF and +15.9 ps at SS in both modes"
    "R30","Layer RC cannot close the routed stages' gap to sign-off: the route
    and ECO stages time with the router's own extraction (41.9 pF against
    OpenROAD's 36.5 pF with the same rules), which does not read the layer
@@ -233,12 +233,11 @@ R31 are met there, and R27 only in part: the mean clock arrivals stay within
    own and read the constraints again after the parasitics, as sign-off
    does; layer RC fitted to that extraction serves only the stages before
    routing.","on 2.0's final layout the ECO stage reads setup at SS
-   0.2 ps under sign-off's and hold at FF equal to it (targets 5 and
-   2 ps)"
+   and hold at FF equal to sign-off's (targets 5 and 2 ps)"
    "R31","The plan's bound of a third of 4,378 hold buffers counted the 221
    buffers of global routing twice; the base is 4,157.","medium","At most
-   1,385 hold buffers, held by the own check.","1,156 hold buffers by
-   name in the final layout (own check), which the stages' own reports count as 944 after the trees and 98 on global routes"
+   1,385 hold buffers, held by the own check.","1,346 hold buffers by
+   name in the final layout (own check)"
 
 A figure of the change's plan was wrong: a maximal-length LFSR never gives 0,
 so its dither is not exactly uniform. The specification states the bias (one

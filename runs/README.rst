@@ -183,12 +183,30 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5460
-   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_ (its second layout)
      - fce74fb
-     - release 2.0, whole sign-off from a clean checkout, release bars, views read back, drop-in checks of pins and abstracts pass; port timing and the own clock tree check fail
+     - release 2.0's second layout, whole sign-off from a clean checkout, release bars, views read back, drop-in checks of pins and abstracts pass; port timing and the own clock tree check fail
      - 71.8
      - 0
      - 14.9
      - 0
      - 0
      - 5460
+   * - `Release 2.0: the layout done again <relayout20.rst>`_ (the third layout)
+     - 89662ac
+     - gated clock branches mended in the tree stage, the strip blockage off, flops shifted clear of a rail's last supply array; runs V to X, sign-off groups on run V with --record
+     - 78.1
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 5471
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+     - 89662ac
+     - release 2.0, whole sign-off and every own check from a clean checkout, release bars, drop-in checks of pins and abstracts pass; port timing fails, and the read-back fails on one figure of the slow model
+     - 78.1
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 5471

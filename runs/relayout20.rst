@@ -12,9 +12,13 @@ locked bench and ``signoff lock`` passes; ``eco/`` and ``arl_eco1`` then left
 release's count, and each was judged at the trees or at global routing
 before it was routed in detail. The first layout's release run (commit
 9106ac9) took run I, whose flow is commit af4772d; it signed off but was not
-a drop-in replacement, as its pins had moved. The release's layout is run R
-(section The second layout), whose flow is commit fce74fb: it draws every
-pin exactly as release 1.1 has it.
+a drop-in replacement, as its pins had moved. The second layout, run R
+(section The second layout), whose flow is commit fce74fb, draws every pin
+exactly as release 1.1 has it and signed off from a clean checkout, but left
+the own clock tree check 0.01 ps over its limit, heap level 1 in two parts
+and two spare groups split. The release's layout is run V (section The third
+layout), whose flow is commit 89662ac: run R's pins, with those three mended
+at their causes.
 
 What changed and why
 --------------------
@@ -228,89 +232,211 @@ branch that many other leaves share; they were not kept. The next attempt
 belongs in the tree stage, where the gated sub-trees can be balanced before
 routing, and it needs a release run of its own.
 
+The third layout: the gated branches and the strip
+---------------------------------------------------
+
+Run R's three layout items were read from its databases before anything was
+changed (commit 89662ac):
+
+* The clock tree. The 201 registers later than 291 ps at SS stand behind
+  clock gates of heap levels 2 to 4 (stage, fetch, count and record gates).
+  The tree builder gives each gate's registers a sub-tree of their own, led
+  by a BUFx16f or BUFx12 that the gate, the ICGx1 that the RTL
+  instantiates, drives slowly; on run R's post-tree database those
+  registers came up to 30 ps after the mean by the stage's estimate. Trying each late
+  gate's other sizes on that database, with and without its sub-tree's root
+  buffer (the gate then drives the root buffer's loads itself), brought the
+  gated registers 6 to 14 ps earlier and the latest register of the tree
+  from 300.0 to 290.2 ps by the estimate; the ICGx1 without the root buffer
+  was always slower.
+* Heap level 1 and the two spare groups. The legalizer takes the sites of
+  the banks' strip blockage away whatever its density (section The second
+  layout), and the held registers that it was added for are off.
+
+The tree stage now has a step for the gated branches (``flow/cts.tcl``,
+settings ``cts(gate_sizes)``, ``cts(gate_window)`` and
+``cts(gate_passes)``): once the macro clock buffers and the moved port
+registers hang on the tree, each clock gate whose registers come more than
+15 ps after its clock's mean at SS tries ICGx1 to ICGx5, each with and
+without its sub-tree's root buffer, and keeps whichever brings its own registers
+earliest while the other registers under its parent net come no later by
+more than 0.5 ps; the trees are then aimed and padded as before. The first
+trial ran the step right after the tree builder, where no gate was late:
+the macro clock buffers and moved port registers that hang on the tree
+afterwards load the branches that feed the heap's gates, so the step runs
+after them. The strip's blockage is off (``macros(bank_strip)`` empty). A
+flop whose SE cut meets its rail's last supply array either way round now
+moves along its row to the nearest free place clear of every array
+(``route(v1_shift_sites)``, 40 sites at most): run V's first route left two
+such flops, whose cuts the deck would have found, and with the shift none
+is left.
+
+==========  ==================================================  ===========================================
+run         change                                              result
+==========  ==================================================  ===========================================
+V           run R without the strip's blockage, with the        eight gates of heap levels 1 and 3 to 5
+            gated branches' step and the supply-cut shift       became ICGx4 without their sub-trees'
+                                                                root buffers, their latest registers 8
+                                                                to 11 ps earlier;
+                                                                own clock tree check: latest arrival
+                                                                288.3 ps (limit 294.1), skew 35.6 ps;
+                                                                1,346 hold buffers; every spare group
+                                                                whole; level 1 one part in the picture by
+                                                                unit; setup +78.1 ps and FF hold +14.7 ps
+                                                                by sign-off; 262,977 um of wire (run R
+                                                                283,012); the release's layout
+W           run V with a 20 x 14 um region for level 1's 207    the placement turned round: levels 6 and 8
+            registers below table banks 2 and 3                 each in two parts, setup +13.1 ps after
+                                                                the trees (a level 7 to level 6 path
+                                                                captured 40 ps early), 194 hold buffers at
+                                                                macro pins, one flop left beside a rail's
+                                                                last supply array; rejected
+X           run V with release 1.1's port figures as targets    376 figures over 5 ps (179 tighter for the
+            on their setup side only (an input's setup need,    chip, up to 84 ps on ``gnt_member[1]``'s
+            an output's latest clock to output), since the      earliest clock to output): the repair sped
+            hold side had overshot in runs P and S; read from   the port paths far past their targets
+            run V's worst figure, ``gnt_member[6]``'s output,   (``gnt_member[1]``'s latest 558.0 to
+            which an INVx1 and two INVx1 of the repair drive    460.0 ps at SS, ``s_axi_wvalid``'s setup
+            over a 10 fF wire (slews 109 to 139 ps at SS)       need 212.5 to 94.0 ps), as each upsized or
+            where release 1.1 has an INVx3                      new cell moves a path in steps of tens of
+                                                                ps; by the stages' reports 1,037, 215 and
+                                                                78 hold buffers, setup +53.0 ps after the
+                                                                trees; rejected
+==========  ==================================================  ===========================================
+
+Run X was the fourth attempt at the port timing. Against release 1.1's
+read-back, run V moves 223 of the 616 figures by more than 5 ps, 100 of them
+in the direction that tightens the chip's timing; the worst is
+``gnt_member[6]``'s latest clock to output at SS, 477.0 to 614.6 ps, and the
+grant outputs make up the 18 largest moves at SS. Their paths are slack by
+hundreds of ps against the port budgets, so no repair sizes them, and the
+inverters that synthesis and the repair left on them drive the wire to the
+notch edge slowly. A target on the setup side only speeds them up, but past
+release 1.1's figures rather than to them, and the earliest figures move
+with the latest, so run X moved more figures than run V. The setting that
+run X used (a choice of sides in ``apply_port_targets``) was not kept in the
+flow; the port targets stay off.
+
+Sign-off's equivalence checks (equiv and rtl) and the structure check pass
+with the resized gates, which the RTL instantiates as ICGx1, as the release
+run shows.
+
+Run V's picture by unit numbers level 1 once, but 40 of its 207 registers
+still stand up the column between bank 3 and the notch (run R: 52), below
+the picture's threshold for a part of its own (half the densest spot's
+count); the departure loop, which reads the heap's root, and level 2, above
+the banks, pull the level both ways. Held in a region of its own (run W),
+the level moved the rest of the heap apart, so it stays free.
+
+The read-back of run V's views found one figure over its tolerance: the slow
+model's setup need at ``s_axi_arvalid`` is 149.9 ps where the block's own
+timing reads 143.1 ps (+6.8 ps against 5 ps). The model is pessimistic
+there, on the side that only costs the chip margin. The AXI handshake
+inputs, which steer the slave's clock gates, read 3 to 7 ps over the block
+in the slow model (run R: up to 3.7 ps), every other arc within 0.1 ps.
+The model writer gives 149.9 ps whatever the input delays are, and with the
+paths to the two worst endpoints (``u_axi.s_axi_bvalid`` and the read
+response gate's enable) cut by false paths; the block's worst path reads
+143.05 ps with either extraction, and no path from the port reads more.
+Later probes on the release run's layout, each writing a model in a session
+of its own, found more: the model writer warns that it leaves out path
+exceptions with ``-to`` or ``-through``, which is why the false paths did
+not move it; with the derates off, the model reads 121.0 ps for a rising
+and 112.1 ps for a falling input against the block's 118.0 and 106.2 ps
+(3.0 and 5.9 ps over); and with the enable checks of the AXI slave's four
+clock gates disabled, the rising figure reads 118.6 ps against the block's
+111.0 ps at ``u_axi.s_axi_bvalid``, so the gap is not the gates'. Which
+term the writer counts differently (data delay, the capture clock's
+latency or the register's setup) was not found; the read-back stays failed
+on this figure and is listed.
+
 Results
 -------
 
 Release 1.1's figures come from its release run (commit 59ed052) and its
 rebuild (``make release-1.1``), those of release 2.0's first layout from run
-I and its release run (commit 9106ac9), and release 2.0's from run R, the
-release's layout, and its release run from a clean checkout of commit
-fce74fb, whose final DEF and netlist equal run R's byte for byte (run record
-Release 2.0 sign-off). Hold buffers by class and cells by kind are the own
+I and its release run (commit 9106ac9), those of its second layout from run
+R and its release run (commit fce74fb), and release 2.0's from its release
+run from a clean checkout of commit 89662ac, whose layout is run V's: the
+release run's tree stage resized the same eight gates to the same sizes,
+and its sign-off recorded the same wire length, slack and power as run V's
+record (``runs/signoff.csv``). Hold buffers by class and cells by kind are the own
 scripts' counts on the final DEFs, the standard-cell power is
 ``scripts/cell_power.py`` on sign-off's instance table, and the port figures
 are ``scripts/compare_port_timing.py`` against release 1.1's read-back.
 
-====================================  ==================  ==================  ==================
-figure                                release 1.1         2.0, first layout   release 2.0
-                                                          (run I)             (run R)
-====================================  ==================  ==================  ==================
-hold buffers, scan hop within a leaf  52                  265                 234
-hold buffers, scan hop across leaves  3,149               328                 302
-hold buffers, port path               281                 269                 258
-hold buffers, macro pin               9                   8                   21
-hold buffers, functional              779                 377                 341
-hold buffers in all (bound 1,385)     4,270               1,247               1,156
-hold buffers after the trees, on      3,972, 254, 44      920, 264, 63        977, 120, 59
+====================================  ===============  ===============  ===============  ===============
+figure                                release 1.1      2.0, first       2.0, second      release 2.0
+                                                       layout (run I)   layout (run R)   (run V)
+====================================  ===============  ===============  ===============  ===============
+hold buffers, scan hop within a leaf  52               265              234              308
+hold buffers, scan hop across leaves  3,149            328              302              290
+hold buffers, port path               281              269              258              282
+hold buffers, macro pin               9                8                21               24
+hold buffers, functional              779              377              341              442
+hold buffers in all (bound 1,385)     4,270            1,247            1,156            1,346
+hold buffers up to the trees, on      3,972, 254, 44   920, 264, 63     977, 120, 59     1,070, 197, 79
 global routes, in the ECO (by name)
-standard cells placed                 37,349              34,103              33,910
-flops, clock gates                    7,648, 110          7,648, 110          7,648, 110
-clock tree buffers                    606                 596                 561
-other buffers and inverters           8,590               8,483               8,509
-logic cells                           15,484              15,404              15,333
-spare cells                           368                 368                 368
-standard-cell power at TT (mW):       2.660, 1.723,       2.682, 1.713,       2.561, 1.766,
-internal, switching, leakage, total   0.041, 4.424        0.040, 4.435        0.041, 4.367
-setup at SS, sign-off / flow (ps)     +53.4 / +36.0       +86.9 / +86.4       +71.8 / +71.6
-hold at FF, sign-off / flow (ps)      +13.9 / +12.3       +14.0 / +15.0       +14.9 / +14.9
-hold at SS, sign-off (ps)             +27.5               +15.3               +20.0
-mean register arrival ``clk``,        261.4 / 159.2       264.2 / 161.3       260.9 / 159.1
+standard cells placed                 37,349           34,103           33,910           34,174
+flops, clock gates                    7,648, 110       7,648, 110       7,648, 110       7,648, 110
+clock tree buffers                    606              596              561              564
+other buffers and inverters           8,590            8,483            8,509            8,590
+logic cells                           15,484           15,404           15,333           15,329
+spare cells                           368              368              368              368
+standard-cell power at TT (mW):       2.660, 1.723,    2.682, 1.713,    2.561, 1.766,    2.633, 1.702,
+internal, switching, leakage, total   0.041, 4.424     0.040, 4.435     0.041, 4.367     0.042, 4.376
+setup at SS, sign-off / flow (ps)     +53.4 / +36.0    +86.9 / +86.4    +71.8 / +71.6    +78.1 / +78.1
+hold at FF, sign-off / flow (ps)      +13.9 / +12.3    +14.0 / +15.0    +14.9 / +14.9    +14.7 / +14.7
+hold at SS, sign-off (ps)             +27.5            +15.3            +20.0            +15.9
+mean register arrival ``clk``,        261.4 / 159.2    264.2 / 161.3    260.9 / 159.1    263.2 / 159.8
 SS / FF (ps)
-mean register arrival ``cfg_clk``,    271.8 / 154.3       274.4 / 151.7       273.8 / 151.5
+mean register arrival ``cfg_clk``,    271.8 / 154.3    274.4 / 151.7    273.8 / 151.5    274.8 / 151.1
 SS / FF (ps)
-clock skew, port skew (ps)            30.4, 15.1          43.8, 24.4          39.8, 26.1
-own check: skew, latest arrival (ps)  29.6, 282.4         45.1, 290.6         38.8, 294.13
-                                                                              (limit 294.12)
-static IR drop VDD, VSS               2.34%, 1.81%        2.45%, 2.26%        2.35%, 2.45%
-pins against release 1.1              (itself)            115 moved           all equal
-port figures over 5 ps from 1.1's     (itself)            250 of 616          289 of 616
-(tighter for the chip; worst)                             (106; 139.7 ps)     (126; 87.1 ps)
-scan chains (flops)                   120, 1,097,         120, 1,075 or       120, 1,075 or
-                                      1,072 (x 4),        1,076 (x 7)         1,076 (x 7)
+clock skew, port skew (ps)            30.4, 15.1       43.8, 24.4       39.8, 26.1       32.9, 15.4
+own check: skew, latest arrival (ps)  29.6, 282.4      45.1, 290.6      38.8, 294.13     35.6, 288.3
+(limit 58.8, 294.1)
+static IR drop VDD, VSS               2.34%, 1.81%     2.45%, 2.26%     2.35%, 2.45%     1.88%, 1.69%
+pins against release 1.1              (itself)         115 moved        all equal        all equal
+port figures over 5 ps from 1.1's     (itself)         250 of 616       289 of 616       223 of 616
+(tighter for the chip; worst)                          (106; 139.7 ps)  (126; 87.1 ps)   (100; 137.6 ps)
+heap levels in the picture by unit    (7 apart from    one part each    level 1 in two   one part each
+                                      its memory)                       parts
+spare groups more than 20 um across   (ECO places)     0                2                0
+scan chains (flops)                   120, 1,097,      120, 1,075 or    120, 1,075 or    120, 1,075 or
+                                      1,072 (x 4),     1,076 (x 7)      1,076 (x 7)      1,076 (x 7)
                                       1,071, 1,072
-wire length (um)                      256,164             261,546             283,012
-====================================  ==================  ==================  ==================
+wire length (um)                      256,164          261,546          283,012          262,977
+====================================  ===============  ===============  ===============  ===============
 
 Release 1.1's flow read setup on its routed stages with the router's own
 extraction, and its FF hold is the flow's timer on sign-off's parasitics.
 Release 2.0's flow figures are its ECO stage's, on OpenROAD's extraction;
-run R's ECO stage reads setup at SS 0.2 ps under sign-off's and hold at FF
-equal to it (R30).
+its ECO stage reads setup at SS and hold at FF equal to sign-off's (R30).
 
 The standard-cell power is sign-off's instance table on the workload at TT,
-memories apart (``scripts/cell_power.py``). Release 2.0 draws 0.057 mW
-(1.3%) less than release 1.1: internal power falls by 0.099 mW, with 561
-tree buffers against 606 (sign-off's clock power 1.445 against 1.511 mW)
-and a quarter of the hold buffers, while switching rises by 0.043 mW with
-10% more wire.
+memories apart (``scripts/cell_power.py``). Release 2.0 draws 0.048 mW
+(1.1%) less than release 1.1: internal power falls by 0.027 mW, with 564
+tree buffers against 606 and a third of the hold buffers, and switching by
+0.021 mW with 3% more wire; which nets switch less was not traced.
 
-The worst setup path at SS runs in the departure loop, from
-``u_departure.scaled[10]`` to ``vt_high[21]`` (+71.6 ps by the flow's timer
-on sign-off's parasitics, +71.8 ps by sign-off), where run I's ran from level 10
-to level 9 across the arm (+86.9 ps). The worst hold paths at FF are scan
-hops between the AXI slave's address and data registers (+15.1 ps by the
-flow's timer on sign-off's parasitics; sign-off +14.9 ps). ``make worst-paths`` in the release run
-gives them in full.
+The worst setup path at SS runs from the departure loop's VT charge to a
+table bank's write data (``u_departure.vt_charge[0]`` to
+``u_table.bank_write_data[67]``, +78.1 ps by sign-off). The worst hold path
+at SS ends at the AXI slave's read data register (``u_csr.rsp_rdata[28]``
+to ``u_axi.s_axi_rdata[28]``, +15.9 ps), and at FF at an event input's
+register (``evt_length[1]`` to ``u_event.arrival_length[1]``, +14.7 ps).
+``make worst-paths`` in the release run gives them in full.
 
-The wire grew by 8% against the first layout, whose pin placer had put the
-bottom edge's pins beside their logic; which nets grew was not traced.
+Run V's wire is 7% shorter than run R's, and within 1% of the first
+layout's, with release 1.1's pins; the strip's blockage is the one change
+to the placement between runs R and V. Which nets had grown in run R was not
+traced.
 
 The picture by unit (``doc/images/arl_units.png``, from the release run)
-shows levels 2 to 10 each in one part, with level 7 beside its memory, but
-level 1 in two: the emptied strip under the banks is where it stood in run
-I, and part of it went up the column beside the notch. The spare groups are
-listed in the integration notes.
+shows every heap level in one part, with level 7 beside its memory; 40 of
+level 1's 207 registers stand up the column beside the notch. The spare
+groups are listed in the integration notes, each within 20 um.
 
-Apart from the port timing, the own clock tree check, heap level 1 in two
-parts and the two split spare groups (section The second layout), nothing
-failed in the release's layout.
+Apart from the port timing, release 2.0's layout met every target. Its
+views' read-back fails on one figure of the slow model (section The third
+layout: the gated branches and the strip).

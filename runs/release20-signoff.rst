@@ -1,52 +1,44 @@
 Release 2.0 sign-off
 ====================
 
-Commit fce74fb is release 2.0: release 1.1's design laid out anew, with
-every pin drawn as release 1.1 has it (run record Release 2.0: the layout
-done again, section The second layout). The release was run from a clean
-clone of that commit, beside the locked limits, with an empty ``build/`` and
-an empty HOME, in these steps:
+Commit 89662ac is release 2.0: release 1.1's design laid out anew, with
+every pin drawn as release 1.1 has it, the late gated clock branches mended
+in the tree stage and the banks' strip blockage off (run record Release
+2.0: the layout done again, section The third layout). The release was run
+on a new machine from a clean clone of that commit, beside the locked
+limits, with an empty ``build/`` and an empty HOME, in these steps:
 
 #. ``make signoff THREADS=8``: synthesis, layout, views, the whole sign-off
-   of ``signoff/arl.toml`` and the own checks. It took 69 minutes.
-#. ``signoff run signoff/arl.toml --release --out build/signoff/release20b -j 8``
+   of ``signoff/arl.toml`` and the own checks. It took 56 minutes.
+#. ``signoff run signoff/arl.toml --release --out build/signoff/release20c -j 8``
    on that build.
 #. ``make readback`` and ``make test-readback``, the pin-access trial and its
-   failing case, the drop-in checks against release 1.1's rebuild
-   (``make dropin RELEASE11_BUILD=...``) and their failing cases, the spare
-   listing and its failing case, ``make test-own-checks``, the pictures and
-   the worst paths, the cells by kind and the standard-cell power against
-   release 1.1's.
+   failing case, the spare listing and its failing case,
+   ``make test-own-checks``, the pictures and the worst paths, and the cells
+   by kind; then the drop-in checks against release 1.1's rebuild
+   (``make dropin RELEASE11_BUILD=...``) and their failing cases, and the
+   standard-cell power against release 1.1's.
+#. Four further DRC draws on the same build, each with its own ``--out``.
 
 The excerpts of the reports are in ``runs/signoff/release20.txt`` (each
-check's line and at most two of its notes) and
-``runs/signoff/release20-own-checks.txt`` (the own checks' verdicts). The
-final DEF and netlist equal those of the working tree's run R byte for byte,
-so the further DRC draws below, made on run R, hold for the release.
+check's line and its notes) and ``runs/signoff/release20-own-checks.txt``
+(the own checks' verdicts). The layout is run V's: the tree stage resized
+the same eight clock gates, and sign-off read the same wire length
+(262,977 um), slack (+78.1 and +14.7 ps) and power (64.06 mW) that run V's
+record holds.
 
 Verdict
 -------
 
 ``make signoff`` ended ``SIGNOFF PASS arl: 29 passed`` (lock, goals and
 record among them; frozen, antenna, rebuilt, levels and faults not
-applicable). The lock check compared the bench and the limits with the
-locked copies and passed. The record held, as ``runs/signoff.csv`` was
-recorded on run R (commit 9b392f0). Seven of the eight own checks passed;
-the clock tree check failed, and ``make signoff`` exited with status 2 for
-it:
+applicable), and all eight own checks passed. The lock check compared the
+bench and the limits with the locked copies and passed. The record held, as
+``runs/signoff.csv`` was recorded on run V (commit 89662ac).
 
-``CHECK clock_tree FAIL insertion 294.1 ps at the clk registers slow``
-
-Its latest register arrival at SS, timed as built, is 294.13 ps against its
-limit of 25% of the period, 294.12 ps. The run record of the layout gives
-the registers (behind the clock gates of heap levels 2 and 4) and two
-attempts that made it later. It stays open.
-
-``signoff run signoff/arl.toml --release`` on the same build took 52
+``signoff run signoff/arl.toml --release`` on the same build took 49
 minutes and ended ``SIGNOFF PASS arl: 29 passed`` as well, with the same
-checks and figures. The release bars judge sign-off's checks; the own
-checks are the project's, and the clock tree check's failure stands beside
-that verdict.
+checks and figures.
 
 .. list-table::
    :header-rows: 1
@@ -58,39 +50,39 @@ that verdict.
    * - setup, ``func`` at SS
      - at least +30 ps
      - +53.4 ps
-     - +71.8 ps, TNS 0 (TT +383.2, FF +477.6 ps)
+     - +78.1 ps, TNS 0 (TT +393.5, FF +487.1 ps)
    * - setup, ``shift`` at SS
      - >= 0
      - +6,458.7 ps
-     - +6,402.9 ps
+     - +6,472.8 ps
    * - hold, both modes
      - at least 10 ps
      - +27.5 ps SS, +21.5 ps TT, +13.9 ps FF
-     - +20.0 ps SS, +20.1 ps TT, +14.9 ps FF
+     - +15.9 ps SS, +18.7 ps TT, +14.7 ps FF
    * - mean register arrival ``clk``, SS / FF
      - within 5 ps of release 1.1's
      - 261.4 / 159.2 ps
-     - 260.9 / 159.1 ps
+     - 263.2 / 159.8 ps
    * - mean register arrival ``cfg_clk``, SS / FF
      - within 5 ps of release 1.1's
      - 271.8 / 154.3 ps
-     - 273.8 / 151.5 ps
+     - 274.8 / 151.1 ps
    * - clock skew, port skew, latency, clock slew
      -
      - 30.4, 15.1, 272 ps, 25.2 ps
-     - 39.8, 26.1, 274 ps, 35.5 ps
+     - 32.9, 15.4, 275 ps, 27.9 ps
    * - static IR drop VDD, VSS
      - within 3%
      - 2.34%, 1.81%
-     - 2.35%, 2.45%
+     - 1.88%, 1.69%
    * - power on the workload (all, memories with the specification's figures)
      -
      - 64.11 mW
-     - 64.05 mW
+     - 64.06 mW
    * - placed cells
      - at most 35,000
      - 37,349
-     - 33,910
+     - 34,174
    * - coverage, lines and branches
      - at least 90%
      - 100%, 100%
@@ -110,58 +102,75 @@ that verdict.
 
 Release 1.1's figures are those of its release run. The own checks read:
 utilization 47.86% at the floorplan, straps 27.1% of M6 and 15.4% of M7,
-SLVT 3.6% of 33,910 cells, no shape above M7, clock skew 38.8 ps and latest
-arrival 294.13 ps (limits 58.8 and 294.12 ps: failed), the clocks 11.5 ps
-apart, every chain shifting its pattern back, no logic between a data port
-and its register, and 1,156 hold buffers (bound 1,385).
+SLVT 4.0% of 34,174 cells, no shape above M7, clock skew 35.6 ps and latest
+arrival 288.3 ps (limits 58.8 and 294.1 ps), the clocks 10.9 ps apart, every
+chain shifting its pattern back, no logic between a data port and its
+register, and 1,346 hold buffers (bound 1,385).
+
+Sign-off's rtl check proved the next states of 7,588 of the 7,648 registers
+equal to the RTL; the other 60 (``u_departure.tat_high[10]`` and 59 more)
+rest on 64 random runs of 20,000 cycles without a difference, which the
+check accepts and notes as not a full proof. Its equiv check proved every
+register and output equal to the synthesized netlist.
 
 Standard-cell power
 -------------------
 
 ``scripts/cell_power.py`` sums sign-off's power table on the workload at TT,
 the memories apart, for release 2.0's release run and for release 1.1's
-rebuild (``make release-1.1``):
+rebuild:
 
 ================  ========  =========  =======  =====
 mW                internal  switching  leakage  total
 ================  ========  =========  =======  =====
 release 1.1       2.660     1.723      0.041    4.424
-release 2.0       2.561     1.766      0.041    4.367
+release 2.0       2.633     1.702      0.042    4.376
 ================  ========  =========  =======  =====
 
-Release 2.0 draws 1.3% less, and meets its target.
+Release 2.0 draws 1.1% less, and meets its target. Release 1.1's table comes
+from sign-off's power check on release 1.1's rebuild on this machine
+(``--only power``, 64.111 mW in all), and gives the same 4.424 mW as the
+first rebuild.
 
 Further DRC draws
 -----------------
 
 The deck's draws depend on the seed and not on the layout, so the four seeds
 that added the most windows on release 1.0's L were run in full on the
-working tree's run R, whose GDS is the release's layout, each with its own
-``--out`` on two cores. ``scripts/drc_windows.py`` placed their windows.
+release build, each with its own ``--out`` on three cores, two at a time
+beside ``--release``. ``scripts/drc_windows.py`` placed their windows.
 
 ==========  ========  ===========  ==============  ==========
 seed        windows   new windows  markers judged  run time
 ==========  ========  ===========  ==============  ==========
 (default)   69        67           0               whole run
-4           69        37           0               1,813 s
-15          69        22           0               1,889 s
-24          69        14           0               1,795 s
-28          69        6            0               1,889 s
+4           69        33           0               711 s
+15          69        23           0               715 s
+24          69        12           0               688 s
+28          69        11           0               704 s
 ==========  ========  ===========  ==============  ==========
 
-The five draws cover 146 of the 268 windows of the L. Each counts 76,000 to
-86,000 markers in the 13 rules that stock blocks break too, which sign-off
+The five draws cover 146 of the 268 windows of the L. Each counts 77,000 to
+87,000 markers in the 13 rules that stock blocks break too, which sign-off
 does not judge. The windows over the memories are never drawn.
 
 Drop-in and read-back
 ---------------------
 
-``make readback`` read every view back and passed: the timing models agree
-with the block's own port timing within 3.7 ps at SS and 1.1 ps at FF, and
-the clock tree arcs within 0.1 ps. ``make test-readback`` saw each read-back
-refuse its spoilt view. The pin-access trial reached all 182 signal pins and
-made the 132 supply landings with no violation at a pin, and refused an
-abstract with a buried pin.
+``make readback`` read the views back and failed on one figure. The timing
+read-back compared every port arc of the two timing models with the block's
+own timing: the slow model's setup need at ``s_axi_arvalid`` is 149.9 ps
+where the block reads 143.1 ps, 6.8 ps against the tolerance of 5 ps; every
+other figure agreed within 1.4 ps at SS and 0.9 ps at FF, and the clock
+tree arcs within 0.1 ps. The model is pessimistic at that input; the run
+record of the layout gives what was probed. As the make target stops at the
+timing read-back, the rest of it (abstract, GDS, the stack set-up script,
+and the netlist with its parasitics in three corner and mode pairs) was run
+on the same build with ``make -o readback-timing readback``, and passed; so
+did ``make -o readback-timing test-readback``, which saw each read-back,
+the timing one included, refuse its spoilt view. The pin-access trial
+reached all 182 signal pins and made the 132 supply landings with no
+violation at a pin, and refused an abstract with a buried pin.
 
 ``make dropin RELEASE11_BUILD=...`` compared the layout with release 1.1's
 rebuild:
@@ -170,37 +179,57 @@ rebuild:
   passed all four items: ports, pins, pin order and outline.
 * The abstracts, compared pin by pin, are equal: 182 of 182 signal pins and
   both supply pins (230 shapes), and the obstructions too (289 shapes).
-* The port timing of the two read-backs failed: 289 of the 616 figures of
-  the functional ports moved by more than 5 ps, 126 of them in the direction
-  that tightens the chip's timing. The largest is ``gnt_member[2]``'s latest
-  clock to output at SS, 87.1 ps later; the AXI valid inputs need up to
-  56 ps more setup at SS. The run record of the layout gives the three
-  attempts and what limits them.
+* The port timing of the two read-backs failed: 223 of the 616 figures of
+  the functional ports moved by more than 5 ps, 100 of them in the direction
+  that tightens the chip's timing. The largest is ``gnt_member[6]``'s latest
+  clock to output at SS, 477.0 to 614.6 ps; the grant outputs make up the 18
+  largest moves at SS. The run record of the layout gives the four attempts
+  and what limits them.
 
-Each comparison refused its bad input (a VDD strap moved by 0.08 um, a pin
-moved by one track, a model shifted by 10 ps).
-
-``make spares`` listed the 23 groups and refused two of them, as a group
-may stand at most 20 um across: group 5 spreads over 5.0 x 95.6 um and group
-10 over 14.3 x 98.5 um (the run record of the layout gives the cause). The
-integration notes list every group where it stands. The picture by unit
-(``make picture-units``) shows heap level 1 in two parts.
+Each comparison refused its bad input (a pin moved by one track, a model
+shifted by 10 ps). ``make spares`` listed the 23 groups, each within 20 um,
+and refused a layout without spare cells; the integration notes list every
+group where it stands. The picture by unit (``make picture-units``) shows
+each heap level in one part. ``make test-own-checks`` saw every own check
+fail on its bad input.
 
 Release 1.1's rebuild
 ---------------------
 
-``make release-1.1`` was run once from this work, with six threads, while the
-layout was being done. It exported commit 59ed052 and ran its ``make
-signoff``: release 1.0's synthesis, layout and views, its whole sign-off
-(``SIGNOFF PASS arl: 28 passed``, lock not applicable outside the project's
-own place) and every own check passed, and the ECO rebuilt release 1.1,
-whose final DEF equals that of release 1.1's release run byte for byte. Its
-sign-off of release 1.1 was then cut short by a stray kill from the same
-session, and was resumed in the same folder with ``make signoff-eco1
-THREADS=8``: ``SIGNOFF PASS arl_eco1: 29 passed`` (frozen among them), every
-own check on release 1.1's layout and the four-state reset check of the
-patched RTL passed. ``make eco-readback`` there read release 1.1's views
-back and passed, and serves as the reference of the drop-in checks.
+``make release-1.1`` was run once while the layout was being done, with six
+threads. It exported commit 59ed052 and ran its ``make signoff``: release
+1.0's synthesis, layout and views, its whole sign-off (``SIGNOFF PASS arl:
+28 passed``, lock not applicable outside the project's own place) and every
+own check passed, and the ECO rebuilt release 1.1, whose final DEF equals
+that of release 1.1's release run byte for byte. Its sign-off of release 1.1
+was then cut short by a stray kill from the same session, and was resumed in
+the same folder with ``make signoff-eco1 THREADS=8``: ``SIGNOFF PASS
+arl_eco1: 29 passed`` (frozen among them), every own check on release 1.1's
+layout and the four-state reset check of the patched RTL passed.
+
+The release run of 89662ac was made on a new machine, where that rebuild was
+gone. There the same export of commit 59ed052 ran only what the comparisons
+read: ``make eco-readback THREADS=6`` (release 1.0's layout, the ECO,
+release 1.1's views and their read-back, which passed, in 4 minutes) and
+``signoff run signoff/arl_eco1.toml --only power`` (64.111 mW, as in release
+1.1's release run). Its whole sign-off was not run again.
+
+The second layout's release run
+-------------------------------
+
+Commit fce74fb, release 2.0's second layout (run R), was run the same way
+from a clean clone. ``make signoff`` (69 minutes) and ``--release`` (52
+minutes) each ended ``SIGNOFF PASS arl: 29 passed``, and seven of the eight
+own checks passed; the clock tree check failed, with the latest register
+arrival at SS 294.13 ps against its limit of 294.12 ps. Read-back, pin
+access and the drop-in checks of pins and abstracts passed; 289 port
+figures moved by more than 5 ps. ``make spares`` refused two groups split by
+the strip's blockage, and the picture by unit showed heap level 1 in two
+parts. Its standard-cell power was 4.367 mW, and its further DRC draws
+(seeds 4, 15, 24, 28, on the working tree's run R) covered 146 windows of
+the L with no judged marker. Its excerpts are
+``runs/signoff/release20-second.txt`` and
+``runs/signoff/release20-second-own-checks.txt``.
 
 The first layout's release run
 ------------------------------

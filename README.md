@@ -15,90 +15,109 @@ the block as first signed off. Release 1.1 (59ed052) is its first engineering
 change order: the members' VTs are charged without bias by a dither carry, so
 the low-latency member keeps to its share at every tick size, and 23 groups of
 spare cells are added, all on release 1.0's routed layout with no cell of it
-moved. Release 2.0 (fce74fb) is release 1.1's design laid out anew for the
+moved. Release 2.0 (89662ac) is release 1.1's design laid out anew for the
 chip's next base-layer revision, as a drop-in replacement: it signs off from
-a clean checkout (SIGNOFF PASS, the release bars too) with the scan chains
-ordered by clock leaf, the layout stages timed as sign-off times them, level
-7 of the heap beside its memory and the spare groups placed with the design,
-and it keeps release 1.1's outline, every pin's layer, shape, place and
-order, the supply pins, feed points, M7 straps and mean clock arrivals.
-Four items stay open: 289 of the 616 port figures of its timing models
-moved by more than 5 ps against release 1.1's (missed after three attempts),
-the own clock tree check reads the latest register arrival 0.01 ps over its
-limit, and a blockage under the table banks left heap level 1 in two parts
-and split two of the 23 spare groups (section What is closed and what is
-open). Its first layout
-(9106ac9) signed off but had moved 115 pins. `main` builds release 2.0;
-`make release-1.0` and `make release-1.1` rebuild the earlier releases from
-their commits.
+a clean checkout (SIGNOFF PASS, the release bars too, every own check) with
+the scan chains ordered by clock leaf, the layout stages timed as sign-off
+times them, every heap level in one part with level 7 beside its memory, the
+late gated clock branches mended in the tree stage and the spare groups
+placed whole with the design, and it keeps release 1.1's outline, every
+pin's layer, shape, place and order, the supply pins, feed points, M7 straps
+and mean clock arrivals. Two items stay open: 223 of the 616 port figures
+of its timing models moved by more than 5 ps against release 1.1's (missed
+after four attempts), and the read-back finds the slow timing model 6.8 ps
+pessimistic at one input, `s_axi_arvalid`, against a tolerance of 5 ps
+(section What is closed and what is open). Release 2.0's two earlier
+layouts are kept as history: the first (9106ac9) signed off but had moved
+115 pins, and the second (fce74fb) signed off as a drop-in but left the own
+clock tree check 0.01 ps over its limit, heap level 1 in two parts and two
+spare groups split. `main` builds release 2.0; `make release-1.0` and
+`make release-1.1` rebuild the earlier releases from their commits.
 
 ![ARL placement by unit, release 2.0](doc/images/arl_units.png)
 
 *Release 2.0's final placement coloured by unit (`make picture-units` in its
-release run, drawn by scripts/unit_picture.py from the final DEF and
-netlist): the four table banks stand as two facing pairs in the left half,
-the departure loop, event and grant units and the AXI slave along the
-bottom, levels 2 to 5 above the banks, level 6 at the foot of the column
-beside the notch, and levels 7 to 10 with their memories in the arm under
-the queue manager's notch, level 7's registers in their region west of its
-memory. Heap level 1 stands in two parts, at the bottom and up the column
-beside the notch, and the strip under the banks is empty (section What is
-closed and what is open). The spare groups are the grey dots. Release 1.1's
-picture is `doc/images/arl_eco1_units.png`.*
+release run of 89662ac, drawn by scripts/unit_picture.py from the final DEF
+and netlist): the four table banks stand as two facing pairs in the left
+half, the departure loop, event and grant units and the AXI slave along the
+bottom, heap level 1 at the foot of the left half, levels 2 to 5 above the
+banks, level 6 at the foot of the column beside the notch, and levels 7 to
+10 with their memories in the arm under the queue manager's notch, level 7's
+registers in their region west of its memory. Each level stands in one part;
+40 of level 1's 207 registers stand up the column beside the notch. The
+spare groups are the grey dots. Release 1.1's picture is
+`doc/images/arl_eco1_units.png`.*
 
-## Release 2.0 (fce74fb): targets and results
+## Release 2.0 (89662ac): targets and results
 
-Release 2.0 is commit fce74fb. From a clean checkout of that commit beside
+Release 2.0 is commit 89662ac. From a clean checkout of that commit beside
 the locked limits, with an empty `build/` and an empty HOME, a whole
 `make signoff THREADS=8` built the block from the committed files and ended
-with SIGNOFF PASS (29 checks pass, lock, goals and record included) in 69
-minutes, and seven of the eight own checks passed (the clock tree check
-failed, below); `signoff run signoff/arl.toml --release` on the same build passed with the same 29 checks in 52 minutes; `make readback` read every view back and passed, `make test-readback` saw each read-back refuse a spoilt view, the pin-access trial reached every pin of the abstract, and the drop-in checks against release 1.1's rebuild passed for the outline, ports, pins, pin order and abstracts and failed for the port timing (below). Its final DEF and netlist are byte for
-byte those of the working tree's run R, on which the four further DRC draws
-ran. Commits after fce74fb change only documents, run records and pictures.
-The run records [Release 2.0: the layout done again](runs/relayout20.rst)
-and [Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
+with SIGNOFF PASS (29 checks pass, lock, goals and record included) and all
+eight own checks passing, in 56 minutes; `signoff run signoff/arl.toml
+--release` on the same build passed with the same 29 checks in 49 minutes;
+`make readback` read every view back and failed on one figure of the slow
+timing model (below), the rest of it (abstract, GDS, stack set-up, netlist
+and parasitics) passing, `make test-readback` saw each read-back refuse a
+spoilt view, the pin-access trial reached every pin of the abstract, and the
+drop-in checks against release 1.1's rebuild passed for the outline, ports,
+pins, pin order and abstracts and failed for the port timing (below). Four
+further DRC draws ran on the same build. Commits after 89662ac change only
+documents, run records and pictures. The run records
+[Release 2.0: the layout done again](runs/relayout20.rst) and
+[Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
 `runs/signoff/release20.txt` and `runs/signoff/release20-own-checks.txt` the
 reports' lines.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| drop-in: outline, ports, pins, pin order | as release 1.1's | all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass) | `make dropin`, fce74fb against release 1.1's rebuild |
-| drop-in: supply pins, feed points, M7 straps | as release 1.1's | the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes) | abstract comparison, fce74fb |
-| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 260.9 / 159.1 ps, `cfg_clk` 273.8 / 151.5 ps (0.1 to 2.8 ps off) | release sign-off (goals), fce74fb |
-| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed** after three attempts: 289 of the 616 figures moved by more than 5 ps, 126 of them in the direction that tightens the chip's timing, the worst `gnt_member[2]`'s clock to output at SS, 87 ps later | read-backs of both releases (`make compare-port-timing`), fce74fb; attempts P, Q and S in the run record |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +71.8 ps, TNS 0, both modes (TT +383.2, FF +477.6 ps) | release sign-off, fce74fb |
-| hold at SS and FF, both modes | at least 10 ps | +20.0 ps at SS, +20.1 ps at TT, +14.9 ps at FF | release sign-off, fce74fb |
-| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +71.6 and +14.9 ps against sign-off's +71.8 and +14.9 ps | flow's ECO report and release sign-off, fce74fb |
-| hold buffers (R29, R31) | at most 1,385 | 1,156 (release 1.1: 4,270): 234 on hops within a leaf, 302 across leaves, 258 on port paths, 21 at macro pins, 341 functional | own check, fce74fb |
-| placed cells with the spares | at most 35,000 | 33,910 (release 1.1: 37,349) | release sign-off (goals), fce74fb |
-| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | 4.367 mW (-1.3%) | sign-off's power tables of both releases, fce74fb and release 1.1's rebuild |
-| clock trees in phase | mean register arrivals within 25 ps | 12.9 ps at SS, 7.6 ps at FF (own check: 11.5 ps) | release sign-off and own check, fce74fb |
-| own clock tree check: skew, latest arrival | 58.8 ps, 294.12 ps (25% of the period) | **missed**: skew 38.8 ps, latest arrival 294.13 ps at SS behind the clock gates of heap levels 2 and 4; two attempts in the ECO stage made it later | own check, fce74fb; runs T1 and T2 |
-| static IR drop per rail | within 3% | VDD 2.35%, VSS 2.45% | release sign-off, fce74fb |
-| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 3.6% of 33,910 cells; none | own checks, fce74fb |
-| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, fce74fb |
-| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), fce74fb |
-| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), fce74fb |
-| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, fce74fb |
-| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows | release sign-off and further draws on the same layout, fce74fb |
-| level 7 beside its memory, spares over the L | every heap level in one part; spare groups spread, each in one place | **missed**: level 7 beside its memory and levels 2 to 10 each in one part, but level 1 in two (the bottom and the column beside the notch); 23 groups over the L, but groups 5 and 10 split by the legalizer by up to 98 um (`make spares` refuses them) | picture by unit and spare listing, fce74fb |
+| drop-in: outline, ports, pins, pin order | as release 1.1's | all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass) | `make dropin`, 89662ac against release 1.1's rebuild |
+| drop-in: supply pins, feed points, M7 straps | as release 1.1's | the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes) | abstract comparison, 89662ac |
+| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.8 / 151.1 ps (0.6 to 3.2 ps off) | release sign-off (goals), 89662ac |
+| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed** after four attempts: 223 of the 616 figures moved by more than 5 ps, 100 of them in the direction that tightens the chip's timing, the worst `gnt_member[6]`'s clock to output at SS, 137.6 ps later | read-backs of both releases (`make compare-port-timing`), 89662ac; attempts P, Q, S and X in the run record |
+| hand-off timing models | within 5 ps of the block's own port timing | **missed** at one figure: the slow model's setup need at `s_axi_arvalid` is 149.9 ps where the block reads 143.1 ps (the model pessimistic by 6.8 ps); every other figure within 5 ps, clock tree arcs within 0.1 ps | `make readback`, 89662ac |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps) | release sign-off, 89662ac |
+| hold at SS and FF, both modes | at least 10 ps | +15.9 ps at SS, +18.7 ps at TT, +14.7 ps at FF | release sign-off, 89662ac |
+| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +78.1 and +14.7 ps against sign-off's +78.1 and +14.7 ps | flow's ECO report and release sign-off, 89662ac |
+| hold buffers (R29, R31) | at most 1,385 | 1,346 (release 1.1: 4,270): 308 on hops within a leaf, 290 across leaves, 282 on port paths, 24 at macro pins, 442 functional | own check, 89662ac |
+| placed cells with the spares | at most 35,000 | 34,174 (release 1.1: 37,349) | release sign-off (goals), 89662ac |
+| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | 4.376 mW (-1.1%) | sign-off's power tables of both releases, 89662ac and release 1.1's rebuild |
+| clock trees in phase | mean register arrivals within 25 ps | 11.6 ps at SS, 8.7 ps at FF (own check: 10.9 ps) | release sign-off and own check, 89662ac |
+| own clock tree check: skew, latest arrival | 58.8 ps, 294.1 ps (25% of the period) | skew 35.6 ps, latest arrival 288.3 ps at SS | own check, 89662ac |
+| static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off, 89662ac |
+| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 4.0% of 34,174 cells; none | own checks, 89662ac |
+| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, 89662ac |
+| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), 89662ac |
+| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), 89662ac |
+| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, 89662ac |
+| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows | release sign-off and further draws on the same build, 89662ac |
+| every heap level in one part, level 7 beside its memory; spares over the L | one part each; groups spread, each within 20 um | met: the picture by unit shows each level once, level 7 beside its memory (40 of level 1's 207 registers stand up the column beside the notch); 23 groups over the L, each whole (`make spares` passes) | picture by unit and spare listing, 89662ac |
 
-Other figures of release 2.0's release run: clock skew 39.8 ps, port skew
-26.1 ps, latency 274 ps, clock slew 35.5 ps, 64.05 mW on the workload, 0
+Other figures of release 2.0's release run: clock skew 32.9 ps, port skew
+15.4 ps, latency 275 ps, clock slew 27.9 ps, 64.06 mW on the workload, 0
 router violations, LVS pins all on their nets, equivalence of the final
-netlist with the RTL proved (equiv, rtl), gate-level simulation of the
-synthesized and final netlists passing, 30,053 cells synthesized and 33,910
-placed, 283,012 um of wire. The chains hold 120 flops (`cfg_clk`, port 0)
-and 1,075 or 1,076 (`clk`, ports 1 to 7).
+netlist with the synthesized netlist proved (equiv) and with the RTL passed
+(rtl: the next states of 7,588 of the 7,648 registers proved; the other 60,
+`u_departure.tat_high[10]` among them, rest on 64 random runs of 20,000
+cycles without a difference, not on a proof), gate-level
+simulation of the synthesized and final netlists passing, 30,053 cells
+synthesized and 34,174 placed, 262,977 um of wire. The chains hold 120 flops
+(`cfg_clk`, port 0) and 1,075 or 1,076 (`clk`, ports 1 to 7). The netlist's
+clock gates of heap levels 1 and 3 to 5 are ICGx4 where the RTL instantiates
+ICGx1 (the tree stage's gated branches).
 
 Release 2.0's first layout, commit 9106ac9 (run I), signed off from a clean
 checkout the same way (SIGNOFF PASS, the release bars, every own check), but
 its pin step had placed 115 of the bottom edge's pins by their logic, so
 sign-off's frozen check against release 1.1 failed on pins and pin order; its
-standard-cell power was 0.2% over release 1.1's. Its excerpts are
-`runs/signoff/release20-first.txt` and
-`runs/signoff/release20-first-own-checks.txt`.
+standard-cell power was 0.2% over release 1.1's. Its second layout, commit
+fce74fb (run R), drew every pin from release 1.1 and signed off from a clean
+checkout with the release bars and the drop-in checks of pins and abstracts,
+but its own clock tree check read the latest arrival 0.01 ps over its limit
+(294.13 ps), heap level 1 stood in two parts and two spare groups were split
+by a blockage under the table banks; 289 port figures had moved by more than
+5 ps. Their excerpts are `runs/signoff/release20-first*.txt` and
+`runs/signoff/release20-second*.txt`.
 
 ## Release 1.1: targets and results
 
@@ -204,12 +223,20 @@ heap re-keys it as an insertion would.
 ## What is closed and what is open
 
 Closed:
-- Release 2.0 (fce74fb): SIGNOFF PASS from a clean checkout, the release
-  bars, the views built and read back, the pin-access trial, and the drop-in
-  checks of the outline, ports, pins, pin order and abstracts against
+- Release 2.0 (89662ac): SIGNOFF PASS and every own check from a clean
+  checkout, the release bars, the views built, the pin-access trial, and the
+  drop-in checks of the outline, ports, pins, pin order and abstracts against
   release 1.1's rebuild; every target of release 2.0 but the two under Open.
+  The three items that release 2.0's second layout (fce74fb) left open are
+  mended at their causes: the late gated clock branches in the tree stage
+  (own clock tree check: latest arrival 288.3 ps against 294.1 ps), and the
+  strip blockage under the table banks taken off, so heap level 1 and every
+  spare group stand in one part.
 - Release 2.0's first layout (9106ac9): SIGNOFF PASS and every own check from
-  a clean checkout; its pins had moved, so the layout was done again.
+  a clean checkout; its pins had moved, so the layout was done again. Its
+  second layout (fce74fb): SIGNOFF PASS, the release bars and the drop-in
+  checks of pins and abstracts from a clean checkout, with the three items
+  above open.
 - The fold of release 1.1 into the sources: `eco/rtl.patch` and
   `eco/tb.patch` applied exactly to `rtl/`, `tb/` and `design.json`, so `tb/`
   equals the locked bench and `signoff lock` passes; `eco/` and `arl_eco1`
@@ -217,14 +244,13 @@ Closed:
   earlier releases from their commits.
 - The layout's weaknesses of releases 1.0 and 1.1, fixed at their causes
   (design review R27 to R31, each with its run): scan chains ordered by clock
-  leaf after the trees (hold buffers 1,247 against 4,270), the routed
-  stages timed with OpenROAD's extraction and the constraints read after it,
-  the stages before routing on layer RC fitted to that extraction, repair
-  margins of +35 ps and 12 to 15 ps, level 7's registers beside its memory,
-  spare groups placed with the design, both clock trees aimed at release
-  1.1's mean arrivals, and every pin drawn from release 1.1's final DEF
-  (hold buffers 1,156 against 4,270; standard-cell power 1.3% under release
-  1.1's).
+  leaf after the trees, the routed stages timed with OpenROAD's extraction
+  and the constraints read after it, the stages before routing on layer RC
+  fitted to that extraction, repair margins of +35 ps and 12 to 15 ps, level
+  7's registers beside its memory, spare groups placed with the design, both
+  clock trees aimed at release 1.1's mean arrivals, and every pin drawn from
+  release 1.1's final DEF (hold buffers 1,346 against 4,270; standard-cell
+  power 1.1% under release 1.1's).
 - Release 1.1 (commit 59ed052): SIGNOFF PASS of `arl_eco1` with its frozen
   start and of `arl` from one clean checkout, every own check on both
   layouts, the release bars, release 1.1's views built and read back (section
@@ -254,67 +280,79 @@ Closed:
   (`make pin-access`).
 
 Open and known weaknesses:
-- Release 2.0's port timing: 289 of the 616 figures of the functional ports
-  in its timing models moved by more than 5 ps against release 1.1's, 126 of
+- Release 2.0's port timing: 223 of the 616 figures of the functional ports
+  in its timing models moved by more than 5 ps against release 1.1's, 100 of
   them in the direction that tightens the chip's timing (the worst
-  `gnt_member[2]`'s clock to output at SS, 87 ps later), a target of R27
-  that is missed after three attempts: the port registers held at release
-  1.1's places (run Q, 283 figures), those with release 1.1's port figures
-  as repair targets (run P, 546, and 1,465 hold buffers), and the targets
-  alone (run S, 498). A figure follows its register's clock arrival and its
-  path's delay, the repair adds delay only in whole buffers of about 11 ps at
-  FF and 21 ps at SS, and release 1.1's port paths carry the hold buffers of
-  its own layout. The chip must time release 2.0 with its own models. The
-  run record Release 2.0: the layout done again gives the figures by port.
-- The own clock tree check fails on release 2.0: the latest register arrival
-  at SS, timed as built, is 294.13 ps against its limit of 294.12 ps (25% of
-  the period); skew is 38.8 ps against 58.8. The late registers sit behind
-  the clock gates of heap levels 2 and 4, whose sub-trees add a buffer
-  level. Two attempts in the ECO stage (a larger leaf buffer, a gate raised
-  one level) each made the branch later, and were not kept; the next belongs
-  in the tree stage and needs a release run of its own. Sign-off's clock
-  checks pass (skew 39.8 ps, latency 274 ps).
-- The first layout's drop-in checks were first run in its release run; they
-  should have run on the working layouts, as they did for the second.
-- A blockage over the 6 um strip under the table banks, added for one
-  global-route overflow of a rejected attempt (run P) and kept in run R, is
-  set as a partial one of 50%, but the legalizer takes its sites away, so
-  the strip is empty (54 cells against the first layout's 1,830). Heap
-  level 1, which stood there in the first layout, is now in two parts (the
-  bottom and the column beside the notch), a target of release 2.0 that is
-  missed. Two of the 23 spare groups are split: the blockage
-  pushed group 10's 15 cells above the channel between table banks 0 and 1,
-  98 um from its BUFx2, and one NOR2x1 of group 5 by 95 um, so `make spares` refuses them
-  (groups at most 20 um across). A layout without the blockage (run U) kept
-  the groups whole but its clock tree came out later (own check 297.1 ps).
-  The integration notes list every group's cells where they stand.
+  `gnt_member[6]`'s clock to output at SS, 477.0 to 614.6 ps; the grant
+  outputs make up the 18 largest moves at SS), a target of R27 that is
+  missed after four attempts: the port registers held at release 1.1's
+  places (run Q, 283 figures), those with release 1.1's port figures as
+  repair targets (run P, 546, and 1,465 hold buffers), the targets alone
+  (run S, 498), and the targets' setup side alone (run X, 376, the paths
+  sped far past their targets). A figure follows its register's clock
+  arrival and its path's delay, the repair moves a path only in whole
+  buffers or cell sizes of tens of ps at SS, and release 1.1's port paths
+  carry the hold buffers of its own layout. The grant outputs are slow
+  because their paths have hundreds of ps of slack against the port budgets,
+  so no repair sizes the INVx1 that drive the wire to the notch edge. The
+  chip must time release 2.0 with its own models. The run record Release
+  2.0: the layout done again gives the figures by port.
+- The read-back of release 2.0's slow timing model fails on one figure: the
+  setup need at `s_axi_arvalid` is 149.9 ps in the model and 143.1 ps in the
+  block's own timing (6.8 ps against a tolerance of 5 ps); the other AXI
+  handshake inputs read 3 to 7 ps over, every other arc within 0.1 ps. The
+  model is pessimistic there, so it costs the chip margin and hides no miss.
+  The gap stays with the derates off (3.0 ps on a rising and 5.9 ps on a
+  falling input) and with the clock gates' enable checks disabled, and the
+  model writer ignores path exceptions with `-to` or `-through` (it warns so),
+  so false paths to the worst endpoints do not move it; what the writer
+  counts there was not found.
+- Heap level 1 stands in one part, but 40 of its 207 registers stand up the
+  column between the table banks and the notch, below the picture's
+  threshold for a part of its own; a region for the level (run W) moved the
+  rest of the heap apart, so it is left free.
+- The hold buffers, 1,346, stand 39 under their bound of 1,385 (the second
+  layout had 1,156): without the strip blockage the placement changed and
+  the trees took more (1,070 up to the trees against 977; run U, the second
+  layout without the strip, took 1,348 in all). Hops within a leaf
+  take 308 buffers, where the review's estimate expected none.
+- The netlist's clock gates of heap levels 1 and 3 to 5 are ICGx4 without
+  their sub-trees' root buffers, where the RTL instantiates ICGx1; sign-off's
+  equivalence and structure checks accept them.
 - The partial blockages of the table channels (40%) and the heap gaps (70%)
-  empty their channels in the legalizer, as the strip's does: release 2.0's
-  two table channels hold no cell, where the specification intends them
-  thin. Every release has had them so.
+  empty their channels in the legalizer: release 2.0's two table channels
+  hold no cell, where the specification intends them thin. Every release has
+  had them so.
 - The hold buffers are tied to the placement: moving the spare lattice clear
   of the bank channels (run M) took the trees from 920 to 1,282 hold
-  buffers, so the spare lattice stays as it is. Hops within a leaf still take
-  234 buffers, where the review's estimate expected none.
-- Against the RTL directly, eqcheck finds no relation between the registers
+  buffers, so the spare lattice stays as it is.
+- Against the RTL directly, the equivalence checker finds no relation between the registers
   of release 2.0's scan netlists (INCONCLUSIVE after about 20 minutes in
   modes replace and settled, with and without hints, on the netlists after
   the scan stage and after placement). CI therefore proves the placed
-  netlist against the synthesized one and that against the RTL, and
-  sign-off's equiv and rtl checks prove the final netlist.
+  netlist against the synthesized one and that against the RTL. Sign-off's
+  equiv check proves the final netlist against the synthesized one; its rtl
+  check proves the next states of 7,588 of the 7,648 registers against the
+  RTL and passes the other 60 (the departure loop's `tat_high` bits among
+  them) on 64 random runs of 20,000 cycles only.
 - The layer RC of the stages before routing is fitted to release 1.1's
   final layout and was not fitted again to release 2.0's; the placement and
   tree stages still estimate the `clk` tree about 7 ps later at SS than
   extraction, which the trees' aims allow for.
-- Release 2.0's wire is 8% longer than its first layout's (283,012 against
-  261,546 um) with release 1.1's pins; which nets grew was not traced.
-- The flow keeps two settings that are off, with their runs as reasons: the
-  port registers held at release 1.1's places (`place(held)`) and release
-  1.1's port figures as repair targets (`port_targets(file)`).
+- The flow keeps settings that are off, with their runs as reasons: the
+  port registers held at release 1.1's places (`place(held)`), release 1.1's
+  port figures as repair targets (`port_targets(file)`) and the strip under
+  the table banks (`macros(bank_strip)`).
 - Level 7's placement region keeps every other cell out of its 12 x 52 um.
-- The run of `make release-1.1` recorded here was cut short in its sign-off
-  of release 1.1 and resumed in the same folder, so that rebuild was not one
-  uninterrupted command.
+- The first layout's drop-in checks were first run in its release run; they
+  should have run on the working layouts, as they did for the later two.
+- Release 1.1's rebuild for release 2.0's drop-in checks was made twice.
+  The first, a whole `make release-1.1`, was cut short in its sign-off of
+  release 1.1 and resumed in the same folder, so it was not one
+  uninterrupted command. The second, on a new machine for release 2.0's
+  release run of 89662ac, ran only the parts that the comparisons read
+  (release 1.0's layout, the ECO, release 1.1's views and read-back, and
+  sign-off's power check of release 1.1), not its whole sign-off.
 - Five mutants survive in release 1.0's draws, and no input reaches any of
   them: the level-10 heap write gated by `clear` (default draw), and four of
   the second further draw (a due-test threshold that only a lag beyond 2^20
@@ -398,7 +436,9 @@ the chip takes in `build/handoff` (`doc/integration.rst`). `make signoff`
 builds all of it and runs the whole sign-off and the own checks
 (`make own-checks`, `make test-own-checks`). `make readback` then reads every
 hand-off view back as the chip would (`make test-readback` shows each
-read-back failing on a bad view), and `make pin-access` routes to every pin of
+read-back failing on a bad view); a failing timing read-back stops it before
+the other read-backs, which `make -o readback-timing readback` then runs on
+the same views. `make pin-access` routes to every pin of
 the hand-off abstract from outside the L in a test top and lands the supply on
 the M7 straps at the feed points (`make test-pin-access`).
 
