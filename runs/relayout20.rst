@@ -345,7 +345,11 @@ not move it; with the derates off, the model reads 121.0 ps for a rising
 and 112.1 ps for a falling input against the block's 118.0 and 106.2 ps
 (3.0 and 5.9 ps over); and with the enable checks of the AXI slave's four
 clock gates disabled, the rising figure reads 118.6 ps against the block's
-111.0 ps at ``u_axi.s_axi_bvalid``, so the gap is not the gates'. Which
+111.0 ps at ``u_axi.s_axi_bvalid``, so the gap is not the gates'. With the
+derates off, ``s_axi_awvalid`` and ``s_axi_wvalid`` agree within 0.1 ps for
+a rising input but read 3.6 ps over for a falling one, ``evt_valid`` agrees
+both ways at every input slew tried (0 to 40 ps), and holding ``scan_en`` at
+0 while the model is written changes nothing. Which
 term the writer counts differently (data delay, the capture clock's
 latency or the register's setup) was not found; the read-back stays failed
 on this figure and is listed.
