@@ -58,8 +58,9 @@ eight own checks passing, in 56 minutes; `signoff run signoff/arl.toml
 --release` on the same build passed with the same 29 checks in 49 minutes;
 `make readback` read every view back and failed on one figure of the slow
 timing model (below), the rest of it (abstract, GDS, stack set-up, netlist
-and parasitics) passing, `make test-readback` saw each read-back refuse a
-spoilt view, the pin-access trial reached every pin of the abstract, and the
+and parasitics) passing when run with `make -o readback-timing readback`,
+since the target stops at the timing read-back; `make -o readback-timing
+test-readback` saw each read-back refuse a spoilt view, the pin-access trial reached every pin of the abstract, and the
 drop-in checks against release 1.1's rebuild passed for the outline, ports,
 pins, pin order and abstracts and failed for the port timing (below). Four
 further DRC draws ran on the same build. Commits after 89662ac change only
@@ -344,6 +345,9 @@ Open and known weaknesses:
   port figures as repair targets (`port_targets(file)`) and the strip under
   the table banks (`macros(bank_strip)`).
 - Level 7's placement region keeps every other cell out of its 12 x 52 um.
+- `make readback` stops at a failing timing read-back and leaves the other
+  read-backs unrun, as `make test-readback` does; in release 2.0's release
+  run they were run on the same views with `make -o readback-timing`.
 - The first layout's drop-in checks were first run in its release run; they
   should have run on the working layouts, as they did for the later two.
 - Release 1.1's rebuild for release 2.0's drop-in checks was made twice.
