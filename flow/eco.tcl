@@ -105,6 +105,61 @@ proc failures {} {
     return $found
 }
 
+# output ports
+# An output whose net also feeds gates inside the block lets the chip's load on
+# that pin slow the block's own paths through those gates. The block is timed
+# with the functional load on its outputs (10 fF on the AXI slave's), while the
+# timing model's input checks are written with each output at its own load
+# limit, so the two disagree on the inputs whose paths meet such a net: on run
+# V's layout the slow model asked 6.8 ps more setup at s_axi_arvalid than the
+# block, whose path passes the gates that also read s_axi_arready's and
+# s_axi_bvalid's nets. Each such output gets a buffer at its pin that drives
+# the pin alone; its old driver keeps the gates inside, and the port's net
+# keeps the port's name.
+proc shared_outputs {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+proc isolate_outputs {bterms} {
+    global eco
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $eco(output_buffer)]
+    if {$master eq "NULL"} {
+        fail "no cell $eco(output_buffer) for the output buffers"
+    }
+    set index 0
+    foreach bterm $bterms {
+        set port_net [$bterm getNet]
+        set inner_net [odb::dbNet_create $block "output_buffer_net$index"]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
+        set buffer [odb::dbInst_create $block $master "output_buffer$index"]
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $port_net
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+
 set report [open $run(reports)/6_eco.rpt w]
 puts $report "# ECO on the routed layout, timed with $source"
 if {$port_targets(file) ne ""} {
@@ -120,8 +175,10 @@ foreach corner {slow fast} {
 }
 set before_failures [failures]
 puts $report "failing: [expr {[llength $before_failures] ? [join $before_failures {; }] : {nothing}}]"
+set shared [shared_outputs]
+puts $report "outputs that also feed gates inside: [expr {[llength $shared] ? [join [lmap bterm $shared { $bterm getName }] {, }] : {none}}]"
 
-if {![llength $before_failures]} {
+if {![llength $before_failures] && ![llength $shared]} {
     puts $report "nothing to repair; the layout is written unchanged"
     close $report
     puts "eco: nothing to repair ($source)"
@@ -138,6 +195,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+isolate_outputs $shared
 repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) {*}[tool_options repair_hold]
@@ -214,6 +272,7 @@ set after_failures [failures]
 puts $report "failing: [expr {[llength $after_failures] ? [join $after_failures {; }] : {nothing}}]"
 puts $report "router violations: $violations, and $notch_markers markers of notch pins against the outside of the L"
 puts $report "antenna nets: $antenna_nets"
+puts $report "outputs given a buffer of their own: [llength $shared]; left sharing their net: [expr {[llength [shared_outputs]] ? [join [lmap bterm [shared_outputs] { $bterm getName }] {, }] : {none}}]"
 puts $report "cells: [cell_count]"
 close $report
 puts "eco: $changed_cells cells changed; before [join $before_failures {, }]; after [expr {[llength $after_failures] ? [join $after_failures {, }] : {nothing fails}}]"

@@ -278,3 +278,7 @@ set eco(setup_floor) 35
 set eco(hold_floor) 12
 set eco(setup_margin) 40
 set eco(hold_margin) 15
+# An output whose net also feeds logic inside the block gets this buffer at its
+# pin, so that the chip's load on the pin reaches no path of the block's own
+# (see flow/eco.tcl).
+set eco(output_buffer) BUFx4_ASAP7_75t_L
