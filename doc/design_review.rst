@@ -19,7 +19,8 @@ has its run on the ECO layout or its patched bench. The plan for release 2.0,
 release 1.1's design laid out anew as a drop-in replacement, was reviewed in
 the same way, and five cases (R27 to R31) were worked by hand, four of them
 in the plan's own section. Each has its run on release 2.0's layout (commit
-89662ac, run V of the run record Release 2.0: the layout done again). R28 to
+c18c23b, run Y of the run record Release 2.0: the layout done again, which
+is run V's layout with four output buffers added in the ECO stage). R28 to
 R31 are met there, and R27 only in part: the mean clock arrivals stay within
 5 ps of release 1.1's, but the port timing does not, after four attempts.
 
@@ -210,9 +211,9 @@ R31 are met there, and R27 only in part: the mean clock arrivals stay within
    early and padded at its root with buffers chosen by size until its mean
    register arrival is as close to release 1.1's as whole buffers allow at
    both corners, and every functional port arc of the timing models is
-   compared with release 1.1's.","sign-off's mean arrivals of ``clk`` 263.2 and 159.8 ps, of ``cfg_clk`` 274.8 and 151.1 ps at SS and FF, 0.6 to 3.2 ps from release 1.1's
+   compared with release 1.1's.","sign-off's mean arrivals of ``clk`` 263.2 and 159.8 ps, of ``cfg_clk`` 274.7 and 151.1 ps at SS and FF, 0.6 to 3.2 ps from release 1.1's
    (goals within 5 ps); the port timing comparison of the two read-backs
-   found 223 of 616 port figures moved by more than 5 ps, 100 of them tighter for the chip, up to 137.6 ps (``gnt_member[6]``'s clock to output at SS), with every pin as release 1.1's: missed after four attempts (port registers held at release 1.1's places, release 1.1's figures as repair targets, both, and the targets' setup side alone), since the repair moves a path in whole buffers or sizes and release 1.1's port paths carry its own hold buffers; open"
+   found 222 of 616 port figures moved by more than 5 ps, 96 of them tighter for the chip, up to 137.6 ps (``gnt_member[6]``'s clock to output at SS), with every pin as release 1.1's: missed after four attempts (port registers held at release 1.1's places, release 1.1's figures as repair targets, both, and the targets' setup side alone), since the repair moves a path in whole buffers or sizes and release 1.1's port paths carry its own hold buffers; open"
    "R28","With stages that read what sign-off reads, repair to +20 ps at the
    trees, +10 ps at routing and a floor of 0 at the ECO would leave sign-off
    near +20 ps, under the release's +30 ps.","high","The trees and routing
@@ -225,7 +226,7 @@ R31 are met there, and R27 only in part: the mean clock arrivals stay within
    230 to 700 buffers for about 235 crossings.","high","After the trees,
    each chain runs from the latest leaf to the earliest, leaves within 5 ps
    along the curve, and hold is repaired after that.","hold buffers 1,070 after the trees and 197 on global routes by name, against 3,972 and 254 in release 1.1; 290 of release 2.0's 1,346 sit on hops across leaves, against 3,149;
-   sign-off hold +14.7 ps at FF and +15.9 ps at SS in both modes"
+   sign-off hold +14.7 ps at FF and +16.0 ps at SS in both modes"
    "R30","Layer RC cannot close the routed stages' gap to sign-off: the route
    and ECO stages time with the router's own extraction (41.9 pF against
    OpenROAD's 36.5 pF with the same rules), which does not read the layer

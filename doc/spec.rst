@@ -734,7 +734,7 @@ stage                                       release 1.0  release 2.0
 synthesis                                   29,873       30,053
 placed, with scan flops and repair          31,935       32,172
 clock trees, balance and hold repair        36,379       33,898
-routed, hold repair and ECO stage           36,677       34,174
+routed, hold repair and ECO stage           36,677       34,178
 ==========================================  ===========  ===========
 
 Release 1.1 added 672 cells to release 1.0's layout (37,349). Release 2.0's
@@ -997,7 +997,7 @@ skew at SS and FF (ps),     35.6 and 26.5   4.2 and 2.3     31.0 and 15.5
 
 The check takes each pin's late arrival, so its means stand about 7 ps above
 sign-off's, which takes the midpoint of the early and late arrivals (263.2
-and 274.8 ps at SS, 159.8 and 151.1 ps at FF on release 2.0). In release 2.0
+and 274.7 ps at SS, 159.8 and 151.1 ps at FF on release 2.0). In release 2.0
 the macro clock pins lead the mean ``clk`` register by 53 to 84 ps at SS.
 Its ``clk`` tree spreads wider than release 1.0's, 35.6 ps against 29.6 ps
 at SS, although the tree builder was held to the same 30 ps; its latest
@@ -1014,6 +1014,17 @@ region and the spare groups), scan chains by location, clock trees (with the
 macro clocks, the aim of each tree, the chains ordered by leaf and repair),
 routing (global route, repair, detailed route) and an ECO stage that repairs
 what the routed layout still misses.
+
+No output of the block shares its net with a gate inside it, so that the
+chip's load on a pin reaches no path of the block's own: the block is timed
+with the functional loads on its outputs (5 fF on the queue manager's, 10 fF
+on the AXI slave's), and its timing models write the input checks as if
+each output carried about its driver's load limit. Synthesis leaves four
+such outputs (``s_axi_arready``, ``s_axi_bresp[1]``, ``s_axi_bvalid`` and
+``s_axi_rvalid``, each an INVx1 that also drives one or two gates), and
+the ECO stage gives each a BUFx4 at its pin that drives the pin alone
+(release 2.0's fourth layout; before it, the slow model asked 6.8 ps more
+setup at ``s_axi_arvalid`` than the block's own timing).
 
 The routed stages time the layout as sign-off does (design review R30). The
 routing and ECO stages extract their parasitics with OpenROAD and the kit's
@@ -1037,14 +1048,14 @@ margin plus an allowance for what is still to come. The trees and routing
 repair setup to +35 ps and hold to 15 ps, and the ECO stage repairs a layout
 that reads less than +35 ps of setup or 12 ps of hold, to +40 ps and 15 ps.
 On release 2.0's final layout the ECO stage reads setup at SS and hold at FF
-equal to sign-off's, and hold at SS 0.1 ps over it:
+equal to sign-off's, and hold at SS too, to the tenth of a ps:
 
 ==========================  ============  ============  ============
 figure (ps)                 flow's ECO    sign-off      difference
                             stage
 ==========================  ============  ============  ============
 setup at SS                 +78.1         +78.1         0.0
-hold at SS                  +16.0         +15.9         +0.1
+hold at SS                  +16.0         +16.0         0.0
 hold at FF                  +14.7         +14.7         0.0
 ==========================  ============  ============  ============
 

@@ -201,9 +201,27 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5471
-   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_ (its third layout)
      - 89662ac
-     - release 2.0, whole sign-off and every own check from a clean checkout, release bars, drop-in checks of pins and abstracts pass; port timing fails, and the read-back fails on one figure of the slow model
+     - release 2.0's third layout, whole sign-off and every own check from a clean checkout, release bars, drop-in checks of pins and abstracts pass; port timing fails, and the read-back fails on one figure of the slow model
+     - 78.1
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 5471
+   * - `Release 2.0: the layout done again <relayout20.rst>`_ (the fourth layout)
+     - c18c23b
+     - the model's setup gap at ``s_axi_arvalid`` traced to four outputs that share their net with gates inside; the ECO stage buffers them on run V's routed layout (run Y)
+     - 78.1
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 5471
+   * - `Release 2.0 sign-off <release20-signoff.rst>`_
+     - c18c23b
+     - release 2.0, whole sign-off and every own check from a clean checkout, release bars, read-back, drop-in checks of pins and abstracts pass; port timing fails
      - 78.1
      - 0
      - 14.7

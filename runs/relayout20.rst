@@ -16,9 +16,13 @@ a drop-in replacement, as its pins had moved. The second layout, run R
 (section The second layout), whose flow is commit fce74fb, draws every pin
 exactly as release 1.1 has it and signed off from a clean checkout, but left
 the own clock tree check 0.01 ps over its limit, heap level 1 in two parts
-and two spare groups split. The release's layout is run V (section The third
-layout), whose flow is commit 89662ac: run R's pins, with those three mended
-at their causes.
+and two spare groups split. The third layout, run V (section The third
+layout), whose flow is commit 89662ac, mended those three at their causes
+and signed off from a clean checkout, but its slow timing model asked 6.8 ps
+more setup at ``s_axi_arvalid`` than the block's own timing. The release's
+layout is run Y (section The fourth layout), whose flow is commit c18c23b:
+run V's layout, with the ECO stage giving each output that shared its net
+with gates inside a buffer of its own.
 
 What changed and why
 --------------------
@@ -284,7 +288,8 @@ V           run R without the strip's blockage, with the        eight gates of h
                                                                 whole; level 1 one part in the picture by
                                                                 unit; setup +78.1 ps and FF hold +14.7 ps
                                                                 by sign-off; 262,977 um of wire (run R
-                                                                283,012); the release's layout
+                                                                283,012); the third layout, and run Y's
+                                                                start
 W           run V with a 20 x 14 um region for level 1's 207    the placement turned round: levels 6 and 8
             registers below table banks 2 and 3                 each in two parts, setup +13.1 ps after
                                                                 the trees (a level 7 to level 6 path
@@ -350,9 +355,66 @@ derates off, ``s_axi_awvalid`` and ``s_axi_wvalid`` agree within 0.1 ps for
 a rising input but read 3.6 ps over for a falling one, ``evt_valid`` agrees
 both ways at every input slew tried (0 to 40 ps), and holding ``scan_en`` at
 0 while the model is written changes nothing. Which
-term the writer counts differently (data delay, the capture clock's
-latency or the register's setup) was not found; the read-back stays failed
-on this figure and is listed.
+term the writer counted differently was not found in run V's release run
+(commit 89662ac), whose read-back stayed failed on this figure; section The
+fourth layout gives the cause and the fix.
+
+The fourth layout: outputs that feed gates inside
+-------------------------------------------------
+
+The gap was traced on run V's release build, each model written in a
+session of its own and each block figure read in the same constraints:
+
+* A model written from the clocks, the output loads and the derates alone
+  reads the same 149.92 ps for a rising and 143.41 ps for a falling input,
+  so no other line of the constraints is the cause. The block reads 143.05
+  and 138.26 ps.
+* The block's worst path from ``s_axi_arvalid`` runs through an AND2 whose
+  other input is ``s_axi_arready``'s net, and further on through an AO32
+  whose other input is ``s_axi_bvalid``'s net, to the register of
+  ``s_axi_bvalid``. Four outputs share their net with gates inside the
+  block: ``s_axi_arready``, ``s_axi_bresp[1]``, ``s_axi_bvalid`` and
+  ``s_axi_rvalid``, each driven by an INVx1 that drives the pin and one or
+  two gates.
+* With the load on the AXI outputs raised in the block's timing, the figure
+  follows the load: 143.05 / 138.26 ps at 10 fF (the functional load),
+  145.11 / 139.84 at 20 fF, 150.32 / 143.69 at 46 fF and 159.14 / 150.86
+  at 92 fF. The model's two figures both fall at about 44 fF. A model
+  written with the outputs' load set to 0 or 92 fF reads the same 149.92
+  and 143.41 ps: the model writer does not take the constraints' load on
+  the outputs when it writes the input checks. The 44 fF on the pin, with
+  the net's own wire, come near the INVx1's load limit of 46.08 fF, which
+  the writer may take; that was not confirmed.
+* Checked and ruled out: the input slew of every other input (0 to 320 ps)
+  moves nothing; taking the read address gate's enable off the AND2's net
+  leaves the same gap at the next endpoint.
+* OpenSTA's own model writer (``sta`` 3.1.0), tried as a stand-in on the
+  same netlist and parasitics, writes scalar checks without the input-slew
+  axis and leaves the derates out (117.98 ps at ``s_axi_arvalid``, the
+  block's figure with no derates), so it would serve the chip worse; the
+  flow keeps the router's writer.
+
+The model is right to be pessimistic there: the chip's load on those four
+pins reaches the block's own paths, and the block is signed off with 10 fF
+on them. The fix is at the cause: the ECO stage gives each output whose net
+also feeds gates inside a buffer at its pin that drives the pin alone
+(``flow/eco.tcl``, setting ``eco(output_buffer)``, a BUFx4 in LVT), and the
+old driver keeps the gates; the port's net keeps the port's name. The
+stages before the ECO are unchanged, so the release build rebuilt run V's
+routed database exactly.
+
+==========  ==================================================  ===========================================
+run         change                                              result
+==========  ==================================================  ===========================================
+Y           run V's routed database through the ECO stage with  4 buffers added, 88 cells changed and 175
+            the output buffers                                  nets routed again (run V: 84 and 167),
+                                                                0 router violations; setup +78.1 ps at SS
+                                                                and hold +14.7 ps at FF by the stage, as
+                                                                run V; read-back of the timing models
+                                                                passes, worst differences +0.9 ps (a
+                                                                latest clock to output) and +0.1 ps
+                                                                (setup needs); the release's layout
+==========  ==================================================  ===========================================
 
 Results
 -------
@@ -360,57 +422,61 @@ Results
 Release 1.1's figures come from its release run (commit 59ed052) and its
 rebuild (``make release-1.1``), those of release 2.0's first layout from run
 I and its release run (commit 9106ac9), those of its second layout from run
-R and its release run (commit fce74fb), and release 2.0's from its release
-run from a clean checkout of commit 89662ac, whose layout is run V's: the
-release run's tree stage resized the same eight gates to the same sizes,
-and its sign-off recorded the same wire length, slack and power as run V's
-record (``runs/signoff.csv``). Hold buffers by class and cells by kind are the own
+R and its release run (commit fce74fb), those of its third layout from run
+V and its release run (commit 89662ac), whose tree stage resized the same
+eight gates to the same sizes and whose sign-off recorded the same wire
+length, slack and power as run V's record (``runs/signoff.csv``), and
+release 2.0's from its release run from a clean checkout of commit c18c23b,
+whose layout is run Y's: the stages up to routing rebuilt run V's routed
+database exactly, and the ECO stage changed the same 88 cells. Hold buffers by class and cells by kind are the own
 scripts' counts on the final DEFs, the standard-cell power is
 ``scripts/cell_power.py`` on sign-off's instance table, and the port figures
 are ``scripts/compare_port_timing.py`` against release 1.1's read-back.
 
-====================================  ===============  ===============  ===============  ===============
-figure                                release 1.1      2.0, first       2.0, second      release 2.0
-                                                       layout (run I)   layout (run R)   (run V)
-====================================  ===============  ===============  ===============  ===============
-hold buffers, scan hop within a leaf  52               265              234              308
-hold buffers, scan hop across leaves  3,149            328              302              290
-hold buffers, port path               281              269              258              282
-hold buffers, macro pin               9                8                21               24
-hold buffers, functional              779              377              341              442
-hold buffers in all (bound 1,385)     4,270            1,247            1,156            1,346
-hold buffers up to the trees, on      3,972, 254, 44   920, 264, 63     977, 120, 59     1,070, 197, 79
+====================================  ===============  ===============  ===============  ===============  ===============
+figure                                release 1.1      2.0, first       2.0, second      2.0, third       release 2.0
+                                                       layout (run I)   layout (run R)   layout (run V)   (run Y)
+====================================  ===============  ===============  ===============  ===============  ===============
+hold buffers, scan hop within a leaf  52               265              234              308              308
+hold buffers, scan hop across leaves  3,149            328              302              290              290
+hold buffers, port path               281              269              258              282              282
+hold buffers, macro pin               9                8                21               24               24
+hold buffers, functional              779              377              341              442              442
+hold buffers in all (bound 1,385)     4,270            1,247            1,156            1,346            1,346
+hold buffers up to the trees, on      3,972, 254, 44   920, 264, 63     977, 120, 59     1,070, 197, 79   1,070, 197, 79
 global routes, in the ECO (by name)
-standard cells placed                 37,349           34,103           33,910           34,174
-flops, clock gates                    7,648, 110       7,648, 110       7,648, 110       7,648, 110
-clock tree buffers                    606              596              561              564
-other buffers and inverters           8,590            8,483            8,509            8,590
-logic cells                           15,484           15,404           15,333           15,329
-spare cells                           368              368              368              368
-standard-cell power at TT (mW):       2.660, 1.723,    2.682, 1.713,    2.561, 1.766,    2.633, 1.702,
-internal, switching, leakage, total   0.041, 4.424     0.040, 4.435     0.041, 4.367     0.042, 4.376
-setup at SS, sign-off / flow (ps)     +53.4 / +36.0    +86.9 / +86.4    +71.8 / +71.6    +78.1 / +78.1
-hold at FF, sign-off / flow (ps)      +13.9 / +12.3    +14.0 / +15.0    +14.9 / +14.9    +14.7 / +14.7
-hold at SS, sign-off (ps)             +27.5            +15.3            +20.0            +15.9
-mean register arrival ``clk``,        261.4 / 159.2    264.2 / 161.3    260.9 / 159.1    263.2 / 159.8
+standard cells placed                 37,349           34,103           33,910           34,174           34,178
+flops, clock gates                    7,648, 110       7,648, 110       7,648, 110       7,648, 110       7,648, 110
+clock tree buffers                    606              596              561              564              564
+other buffers and inverters           8,590            8,483            8,509            8,590            8,594
+logic cells                           15,484           15,404           15,333           15,329           15,329
+spare cells                           368              368              368              368              368
+standard-cell power at TT (mW):       2.660, 1.723,    2.682, 1.713,    2.561, 1.766,    2.633, 1.702,    2.633, 1.702,
+internal, switching, leakage, total   0.041, 4.424     0.040, 4.435     0.041, 4.367     0.042, 4.376     0.042, 4.377
+setup at SS, sign-off / flow (ps)     +53.4 / +36.0    +86.9 / +86.4    +71.8 / +71.6    +78.1 / +78.1    +78.1 / +78.1
+hold at FF, sign-off / flow (ps)      +13.9 / +12.3    +14.0 / +15.0    +14.9 / +14.9    +14.7 / +14.7    +14.7 / +14.7
+hold at SS, sign-off (ps)             +27.5            +15.3            +20.0            +15.9            +16.0
+mean register arrival ``clk``,        261.4 / 159.2    264.2 / 161.3    260.9 / 159.1    263.2 / 159.8    263.2 / 159.8
 SS / FF (ps)
-mean register arrival ``cfg_clk``,    271.8 / 154.3    274.4 / 151.7    273.8 / 151.5    274.8 / 151.1
+mean register arrival ``cfg_clk``,    271.8 / 154.3    274.4 / 151.7    273.8 / 151.5    274.8 / 151.1    274.7 / 151.1
 SS / FF (ps)
-clock skew, port skew (ps)            30.4, 15.1       43.8, 24.4       39.8, 26.1       32.9, 15.4
-own check: skew, latest arrival (ps)  29.6, 282.4      45.1, 290.6      38.8, 294.13     35.6, 288.3
+clock skew, port skew (ps)            30.4, 15.1       43.8, 24.4       39.8, 26.1       32.9, 15.4       32.9, 15.4
+own check: skew, latest arrival (ps)  29.6, 282.4      45.1, 290.6      38.8, 294.13     35.6, 288.3      35.6, 288.3
 (limit 58.8, 294.1)
-static IR drop VDD, VSS               2.34%, 1.81%     2.45%, 2.26%     2.35%, 2.45%     1.88%, 1.69%
-pins against release 1.1              (itself)         115 moved        all equal        all equal
-port figures over 5 ps from 1.1's     (itself)         250 of 616       289 of 616       223 of 616
-(tighter for the chip; worst)                          (106; 139.7 ps)  (126; 87.1 ps)   (100; 137.6 ps)
-heap levels in the picture by unit    (7 apart from    one part each    level 1 in two   one part each
+static IR drop VDD, VSS               2.34%, 1.81%     2.45%, 2.26%     2.35%, 2.45%     1.88%, 1.69%     1.88%, 1.69%
+read-back of the timing models:       4.3 ps           within 5 ps      within 5 ps      6.8 ps at        0.9 ps
+largest model minus block                                                                ``arvalid``
+pins against release 1.1              (itself)         115 moved        all equal        all equal        all equal
+port figures over 5 ps from 1.1's     (itself)         250 of 616       289 of 616       223 of 616       222 of 616
+(tighter for the chip; worst)                          (106; 139.7 ps)  (126; 87.1 ps)   (100; 137.6 ps)  (96; 137.6 ps)
+heap levels in the picture by unit    (7 apart from    one part each    level 1 in two   one part each    one part each
                                       its memory)                       parts
-spare groups more than 20 um across   (ECO places)     0                2                0
-scan chains (flops)                   120, 1,097,      120, 1,075 or    120, 1,075 or    120, 1,075 or
-                                      1,072 (x 4),     1,076 (x 7)      1,076 (x 7)      1,076 (x 7)
+spare groups more than 20 um across   (ECO places)     0                2                0                0
+scan chains (flops)                   120, 1,097,      120, 1,075 or    120, 1,075 or    120, 1,075 or    120, 1,075 or
+                                      1,072 (x 4),     1,076 (x 7)      1,076 (x 7)      1,076 (x 7)      1,076 (x 7)
                                       1,071, 1,072
-wire length (um)                      256,164          261,546          283,012          262,977
-====================================  ===============  ===============  ===============  ===============
+wire length (um)                      256,164          261,546          283,012          262,977          262,980
+====================================  ===============  ===============  ===============  ===============  ===============
 
 Release 1.1's flow read setup on its routed stages with the router's own
 extraction, and its FF hold is the flow's timer on sign-off's parasitics.
@@ -418,8 +484,9 @@ Release 2.0's flow figures are its ECO stage's, on OpenROAD's extraction;
 its ECO stage reads setup at SS and hold at FF equal to sign-off's (R30).
 
 The standard-cell power is sign-off's instance table on the workload at TT,
-memories apart (``scripts/cell_power.py``). Release 2.0 draws 0.048 mW
-(1.1%) less than release 1.1: internal power falls by 0.027 mW, with 564
+memories apart (``scripts/cell_power.py``). Release 2.0 draws 0.047 mW
+(1.1%) less than release 1.1 (the four output buffers add 0.001 mW to run
+V's figure): internal power falls by 0.027 mW, with 564
 tree buffers against 606 and a third of the hold buffers, and switching by
 0.021 mW with 3% more wire; which nets switch less was not traced.
 
@@ -427,7 +494,7 @@ The worst setup path at SS runs from the departure loop's VT charge to a
 table bank's write data (``u_departure.vt_charge[0]`` to
 ``u_table.bank_write_data[67]``, +78.1 ps by sign-off). The worst hold path
 at SS ends at the AXI slave's read data register (``u_csr.rsp_rdata[28]``
-to ``u_axi.s_axi_rdata[28]``, +15.9 ps), and at FF at an event input's
+to ``u_axi.s_axi_rdata[28]``, +16.0 ps), and at FF at an event input's
 register (``evt_length[1]`` to ``u_event.arrival_length[1]``, +14.7 ps).
 ``make worst-paths`` in the release run gives them in full.
 
@@ -441,6 +508,13 @@ shows every heap level in one part, with level 7 beside its memory; 40 of
 level 1's 207 registers stand up the column beside the notch. The spare
 groups are listed in the integration notes, each within 20 um.
 
-Apart from the port timing, release 2.0's layout met every target. Its
-views' read-back fails on one figure of the slow model (section The third
-layout: the gated branches and the strip).
+Apart from the port timing, release 2.0's layout met every target, and its
+views' read-back passes: the worst difference between a model and the
+block's own timing that it reports is +0.9 ps, and the clock tree arcs
+agree within 0.1 ps. Of the
+four buffered outputs, three leave 15.2 to 16.4 ps earlier at SS than in
+run V (latest clock to output: ``s_axi_bresp[1]`` 468.0 to 452.1 ps,
+``s_axi_rvalid`` 460.2 to 443.8 ps, ``s_axi_bvalid`` 461.0 to 445.8 ps) and
+``s_axi_arready`` 1.1 ps later (435.7 to 436.8 ps); 222 of the 616 port
+figures lie more than 5 ps from release 1.1's (run V: 223), 96 of them
+tighter for the chip.

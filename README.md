@@ -15,29 +15,31 @@ the block as first signed off. Release 1.1 (59ed052) is its first engineering
 change order: the members' VTs are charged without bias by a dither carry, so
 the low-latency member keeps to its share at every tick size, and 23 groups of
 spare cells are added, all on release 1.0's routed layout with no cell of it
-moved. Release 2.0 (89662ac) is release 1.1's design laid out anew for the
+moved. Release 2.0 (c18c23b) is release 1.1's design laid out anew for the
 chip's next base-layer revision, as a drop-in replacement: it signs off from
 a clean checkout (SIGNOFF PASS, the release bars too, every own check) with
 the scan chains ordered by clock leaf, the layout stages timed as sign-off
 times them, every heap level in one part with level 7 beside its memory, the
-late gated clock branches mended in the tree stage and the spare groups
-placed whole with the design, and it keeps release 1.1's outline, every
-pin's layer, shape, place and order, the supply pins, feed points, M7 straps
-and mean clock arrivals. Two items stay open: 223 of the 616 port figures
-of its timing models moved by more than 5 ps against release 1.1's (missed
-after four attempts), and the read-back finds the slow timing model 6.8 ps
-pessimistic at one input, `s_axi_arvalid`, against a tolerance of 5 ps
-(section What is closed and what is open). Release 2.0's two earlier
-layouts are kept as history: the first (9106ac9) signed off but had moved
-115 pins, and the second (fce74fb) signed off as a drop-in but left the own
-clock tree check 0.01 ps over its limit, heap level 1 in two parts and two
-spare groups split. `main` builds release 2.0; `make release-1.0` and
-`make release-1.1` rebuild the earlier releases from their commits.
+late gated clock branches mended in the tree stage, the spare groups placed
+whole with the design and every output driven by a cell that drives nothing
+inside the block, and it keeps release 1.1's outline, every pin's layer,
+shape, place and order, the supply pins, feed points, M7 straps and mean
+clock arrivals; its views read back within tolerance. One item stays open:
+222 of the 616 port figures of its timing models moved by more than 5 ps
+against release 1.1's (missed after four attempts; section What is closed
+and what is open). Release 2.0's three earlier layouts are kept as history:
+the first (9106ac9) signed off but had moved 115 pins, the second (fce74fb)
+signed off as a drop-in but left the own clock tree check 0.01 ps over its
+limit, heap level 1 in two parts and two spare groups split, and the third
+(89662ac) signed off as a drop-in but its slow timing model asked 6.8 ps
+more setup at `s_axi_arvalid` than the block, since four outputs shared
+their net with gates inside. `main` builds release 2.0; `make release-1.0`
+and `make release-1.1` rebuild the earlier releases from their commits.
 
 ![ARL placement by unit, release 2.0](doc/images/arl_units.png)
 
 *Release 2.0's final placement coloured by unit (`make picture-units` in its
-release run of 89662ac, drawn by scripts/unit_picture.py from the final DEF
+release run of c18c23b, drawn by scripts/unit_picture.py from the final DEF
 and netlist): the four table banks stand as two facing pairs in the left
 half, the departure loop, event and grant units and the AXI slave along the
 bottom, heap level 1 at the foot of the left half, levels 2 to 5 above the
@@ -48,23 +50,20 @@ registers in their region west of its memory. Each level stands in one part;
 spare groups are the grey dots. Release 1.1's picture is
 `doc/images/arl_eco1_units.png`.*
 
-## Release 2.0 (89662ac): targets and results
+## Release 2.0 (c18c23b): targets and results
 
-Release 2.0 is commit 89662ac. From a clean checkout of that commit beside
+Release 2.0 is commit c18c23b. From a clean checkout of that commit beside
 the locked limits, with an empty `build/` and an empty HOME, a whole
 `make signoff THREADS=8` built the block from the committed files and ended
 with SIGNOFF PASS (29 checks pass, lock, goals and record included) and all
-eight own checks passing, in 56 minutes; `signoff run signoff/arl.toml
---release` on the same build passed with the same 29 checks in 49 minutes;
-`make readback` read every view back and failed on one figure of the slow
-timing model (below), the rest of it (abstract, GDS, stack set-up, netlist
-and parasitics) passing when run with `make -o readback-timing readback`,
-since the target stops at the timing read-back; `make -o readback-timing
-test-readback` saw each read-back refuse a spoilt view, the pin-access trial reached every pin of the abstract, and the
-drop-in checks against release 1.1's rebuild passed for the outline, ports,
-pins, pin order and abstracts and failed for the port timing (below). Four
-further DRC draws ran on the same build. Commits after 89662ac change only
-documents, run records and pictures. The run records
+eight own checks passing, in 47 minutes; `signoff run signoff/arl.toml
+--release` on the same build passed with the same 29 checks in 40 minutes;
+`make readback` read every view back and passed, `make test-readback` saw
+each read-back refuse a spoilt view, the pin-access trial reached every pin
+of the abstract, and the drop-in checks against release 1.1's rebuild passed
+for the outline, ports, pins, pin order and abstracts and failed for the
+port timing (below). Four further DRC draws ran on the same build. Commits
+after c18c23b change only documents, run records and pictures. The run records
 [Release 2.0: the layout done again](runs/relayout20.rst) and
 [Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
 `runs/signoff/release20.txt` and `runs/signoff/release20-own-checks.txt` the
@@ -72,27 +71,27 @@ reports' lines.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| drop-in: outline, ports, pins, pin order | as release 1.1's | all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass) | `make dropin`, 89662ac against release 1.1's rebuild |
-| drop-in: supply pins, feed points, M7 straps | as release 1.1's | the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes) | abstract comparison, 89662ac |
-| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.8 / 151.1 ps (0.6 to 3.2 ps off) | release sign-off (goals), 89662ac |
-| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed** after four attempts: 223 of the 616 figures moved by more than 5 ps, 100 of them in the direction that tightens the chip's timing, the worst `gnt_member[6]`'s clock to output at SS, 137.6 ps later | read-backs of both releases (`make compare-port-timing`), 89662ac; attempts P, Q, S and X in the run record |
-| hand-off timing models | within 5 ps of the block's own port timing | **missed** at one figure: the slow model's setup need at `s_axi_arvalid` is 149.9 ps where the block reads 143.1 ps (the model pessimistic by 6.8 ps); every other figure within 5 ps, clock tree arcs within 0.1 ps | `make readback`, 89662ac |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps) | release sign-off, 89662ac |
-| hold at SS and FF, both modes | at least 10 ps | +15.9 ps at SS, +18.7 ps at TT, +14.7 ps at FF | release sign-off, 89662ac |
-| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +78.1 and +14.7 ps against sign-off's +78.1 and +14.7 ps | flow's ECO report and release sign-off, 89662ac |
-| hold buffers (R29, R31) | at most 1,385 | 1,346 (release 1.1: 4,270): 308 on hops within a leaf, 290 across leaves, 282 on port paths, 24 at macro pins, 442 functional | own check, 89662ac |
-| placed cells with the spares | at most 35,000 | 34,174 (release 1.1: 37,349) | release sign-off (goals), 89662ac |
-| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | 4.376 mW (-1.1%) | sign-off's power tables of both releases, 89662ac and release 1.1's rebuild |
-| clock trees in phase | mean register arrivals within 25 ps | 11.6 ps at SS, 8.7 ps at FF (own check: 10.9 ps) | release sign-off and own check, 89662ac |
-| own clock tree check: skew, latest arrival | 58.8 ps, 294.1 ps (25% of the period) | skew 35.6 ps, latest arrival 288.3 ps at SS | own check, 89662ac |
-| static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off, 89662ac |
-| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 4.0% of 34,174 cells; none | own checks, 89662ac |
-| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, 89662ac |
-| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), 89662ac |
-| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), 89662ac |
-| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, 89662ac |
-| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows | release sign-off and further draws on the same build, 89662ac |
-| every heap level in one part, level 7 beside its memory; spares over the L | one part each; groups spread, each within 20 um | met: the picture by unit shows each level once, level 7 beside its memory (40 of level 1's 207 registers stand up the column beside the notch); 23 groups over the L, each whole (`make spares` passes) | picture by unit and spare listing, 89662ac |
+| drop-in: outline, ports, pins, pin order | as release 1.1's | all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass) | `make dropin`, c18c23b against release 1.1's rebuild |
+| drop-in: supply pins, feed points, M7 straps | as release 1.1's | the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes) | abstract comparison, c18c23b |
+| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.7 / 151.1 ps (0.6 to 3.2 ps off) | release sign-off (goals), c18c23b |
+| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed** after four attempts: 222 of the 616 figures moved by more than 5 ps, 96 of them in the direction that tightens the chip's timing, the worst `gnt_member[6]`'s clock to output at SS, 137.6 ps later | read-backs of both releases (`make compare-port-timing`), c18c23b; attempts P, Q, S and X in the run record |
+| hand-off timing models | within 5 ps of the block's own port timing | met: worst differences +0.9 ps at SS and +0.5 ps at FF, setup needs +0.1 ps (`s_axi_arvalid` 141.6 ps in both; 6.8 ps over in the third layout), clock tree arcs within 0.1 ps | `make readback`, c18c23b |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps) | release sign-off, c18c23b |
+| hold at SS and FF, both modes | at least 10 ps | +16.0 ps at SS, +18.7 ps at TT, +14.7 ps at FF | release sign-off, c18c23b |
+| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +78.1 and +14.7 ps against sign-off's +78.1 and +14.7 ps | flow's ECO report and release sign-off, c18c23b |
+| hold buffers (R29, R31) | at most 1,385 | 1,346 (release 1.1: 4,270): 308 on hops within a leaf, 290 across leaves, 282 on port paths, 24 at macro pins, 442 functional | own check, c18c23b |
+| placed cells with the spares | at most 35,000 | 34,178 (release 1.1: 37,349) | release sign-off (goals), c18c23b |
+| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | 4.377 mW (-1.1%) | sign-off's power tables of both releases, c18c23b and release 1.1's rebuild |
+| clock trees in phase | mean register arrivals within 25 ps | 11.6 ps at SS, 8.7 ps at FF (own check: 10.9 ps) | release sign-off and own check, c18c23b |
+| own clock tree check: skew, latest arrival | 58.8 ps, 294.1 ps (25% of the period) | skew 35.6 ps, latest arrival 288.3 ps at SS | own check, c18c23b |
+| static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off, c18c23b |
+| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 4.0% of 34,178 cells; none | own checks, c18c23b |
+| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, c18c23b |
+| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), c18c23b |
+| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), c18c23b |
+| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, c18c23b |
+| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows | release sign-off and further draws on the same build, c18c23b |
+| every heap level in one part, level 7 beside its memory; spares over the L | one part each; groups spread, each within 20 um | met: the picture by unit shows each level once, level 7 beside its memory (40 of level 1's 207 registers stand up the column beside the notch); 23 groups over the L, each whole (`make spares` passes) | picture by unit and spare listing, c18c23b |
 
 Other figures of release 2.0's release run: clock skew 32.9 ps, port skew
 15.4 ps, latency 275 ps, clock slew 27.9 ps, 64.06 mW on the workload, 0
@@ -102,10 +101,12 @@ netlist with the synthesized netlist proved (equiv) and with the RTL passed
 `u_departure.tat_high[10]` among them, rest on 64 random runs of 20,000
 cycles without a difference, not on a proof), gate-level
 simulation of the synthesized and final netlists passing, 30,053 cells
-synthesized and 34,174 placed, 262,977 um of wire. The chains hold 120 flops
+synthesized and 34,178 placed, 262,980 um of wire. The chains hold 120 flops
 (`cfg_clk`, port 0) and 1,075 or 1,076 (`clk`, ports 1 to 7). The netlist's
 clock gates of heap levels 1 and 3 to 5 are ICGx4 where the RTL instantiates
-ICGx1 (the tree stage's gated branches).
+ICGx1 (the tree stage's gated branches). The outputs `s_axi_arready`,
+`s_axi_bresp[1]`, `s_axi_bvalid` and `s_axi_rvalid`, whose inverters also
+drive gates inside, each have a BUFx4 at the pin from the ECO stage.
 
 Release 2.0's first layout, commit 9106ac9 (run I), signed off from a clean
 checkout the same way (SIGNOFF PASS, the release bars, every own check), but
@@ -117,8 +118,17 @@ checkout with the release bars and the drop-in checks of pins and abstracts,
 but its own clock tree check read the latest arrival 0.01 ps over its limit
 (294.13 ps), heap level 1 stood in two parts and two spare groups were split
 by a blockage under the table banks; 289 port figures had moved by more than
-5 ps. Their excerpts are `runs/signoff/release20-first*.txt` and
-`runs/signoff/release20-second*.txt`.
+5 ps. Its third layout, commit 89662ac (run V), mended those three and
+signed off from a clean checkout with the release bars and the drop-in
+checks of pins and abstracts, but its read-back failed on one figure: the
+slow model asked 149.9 ps of setup at `s_axi_arvalid` where the block read
+143.1 ps. The cause was four outputs whose nets also feed gates inside, so
+that the chip's load on them reaches the block's paths; the model's input
+checks are written as if each output carried about 44 fF, the block's
+timing puts 10 fF there. Release 2.0's layout is run V's with those four
+outputs buffered in the ECO stage. Their excerpts are
+`runs/signoff/release20-first*.txt`, `runs/signoff/release20-second*.txt` and
+`runs/signoff/release20-third*.txt`.
 
 ## Release 1.1: targets and results
 
@@ -224,20 +234,24 @@ heap re-keys it as an insertion would.
 ## What is closed and what is open
 
 Closed:
-- Release 2.0 (89662ac): SIGNOFF PASS and every own check from a clean
-  checkout, the release bars, the views built, the pin-access trial, and the
-  drop-in checks of the outline, ports, pins, pin order and abstracts against
-  release 1.1's rebuild; every target of release 2.0 but the two under Open.
-  The three items that release 2.0's second layout (fce74fb) left open are
-  mended at their causes: the late gated clock branches in the tree stage
-  (own clock tree check: latest arrival 288.3 ps against 294.1 ps), and the
-  strip blockage under the table banks taken off, so heap level 1 and every
-  spare group stand in one part.
+- Release 2.0 (c18c23b): SIGNOFF PASS and every own check from a clean
+  checkout, the release bars, the views built and read back, the pin-access
+  trial, and the drop-in checks of the outline, ports, pins, pin order and
+  abstracts against release 1.1's rebuild; every target of release 2.0 but
+  the port timing under Open. The three items that release 2.0's second
+  layout (fce74fb) left open are mended at their causes: the late gated
+  clock branches in the tree stage (own clock tree check: latest arrival
+  288.3 ps against 294.1 ps), and the strip blockage under the table banks
+  taken off, so heap level 1 and every spare group stand in one part. The
+  read-back that the third layout (89662ac) failed passes: each output that
+  shared its net with gates inside has a buffer of its own from the ECO
+  stage.
 - Release 2.0's first layout (9106ac9): SIGNOFF PASS and every own check from
   a clean checkout; its pins had moved, so the layout was done again. Its
   second layout (fce74fb): SIGNOFF PASS, the release bars and the drop-in
   checks of pins and abstracts from a clean checkout, with the three items
-  above open.
+  above open. Its third layout (89662ac): the same, with every own check,
+  and the read-back failed at `s_axi_arvalid` (6.8 ps against 5 ps).
 - The fold of release 1.1 into the sources: `eco/rtl.patch` and
   `eco/tb.patch` applied exactly to `rtl/`, `tb/` and `design.json`, so `tb/`
   equals the locked bench and `signoff lock` passes; `eco/` and `arl_eco1`
@@ -281,8 +295,8 @@ Closed:
   (`make pin-access`).
 
 Open and known weaknesses:
-- Release 2.0's port timing: 223 of the 616 figures of the functional ports
-  in its timing models moved by more than 5 ps against release 1.1's, 100 of
+- Release 2.0's port timing: 222 of the 616 figures of the functional ports
+  in its timing models moved by more than 5 ps against release 1.1's, 96 of
   them in the direction that tightens the chip's timing (the worst
   `gnt_member[6]`'s clock to output at SS, 477.0 to 614.6 ps; the grant
   outputs make up the 18 largest moves at SS), a target of R27 that is
@@ -298,16 +312,15 @@ Open and known weaknesses:
   so no repair sizes the INVx1 that drive the wire to the notch edge. The
   chip must time release 2.0 with its own models. The run record Release
   2.0: the layout done again gives the figures by port.
-- The read-back of release 2.0's slow timing model fails on one figure: the
-  setup need at `s_axi_arvalid` is 149.9 ps in the model and 143.1 ps in the
-  block's own timing (6.8 ps against a tolerance of 5 ps); the other AXI
-  handshake inputs read 3 to 7 ps over, every other arc within 0.1 ps. The
-  model is pessimistic there, so it costs the chip margin and hides no miss.
-  The gap stays with the derates off (3.0 ps on a rising and 5.9 ps on a
-  falling input) and with the clock gates' enable checks disabled, and the
-  model writer ignores path exceptions with `-to` or `-through` (it warns so),
-  so false paths to the worst endpoints do not move it; what the writer
-  counts there was not found.
+- The timing model writer does not take the constraints' load on the
+  outputs when it writes the input checks: an output whose net feeds gates
+  inside would make the model's setup needs behind it pessimistic, as it did
+  by 6.8 ps at `s_axi_arvalid` in the third layout. The ECO stage now gives
+  every such output a buffer of its own, so no input path meets an output's
+  net; which load the writer takes was inferred (about 44 fF on the pin, near
+  the INVx1's load limit) and not confirmed. An output added later that
+  shares its net with logic would bring the gap back; the ECO stage's report
+  lists any such output that is left.
 - Heap level 1 stands in one part, but 40 of its 207 registers stand up the
   column between the table banks and the notch, below the picture's
   threshold for a part of its own; a region for the level (run W) moved the
@@ -346,8 +359,9 @@ Open and known weaknesses:
   the table banks (`macros(bank_strip)`).
 - Level 7's placement region keeps every other cell out of its 12 x 52 um.
 - `make readback` stops at a failing timing read-back and leaves the other
-  read-backs unrun, as `make test-readback` does; in release 2.0's release
-  run they were run on the same views with `make -o readback-timing`.
+  read-backs unrun, as `make test-readback` does; in the release run of
+  release 2.0's third layout they were run on the same views with
+  `make -o readback-timing`.
 - The first layout's drop-in checks were first run in its release run; they
   should have run on the working layouts, as they did for the later two.
 - Release 1.1's rebuild for release 2.0's drop-in checks was made twice.
@@ -356,7 +370,8 @@ Open and known weaknesses:
   uninterrupted command. The second, on a new machine for release 2.0's
   release run of 89662ac, ran only the parts that the comparisons read
   (release 1.0's layout, the ECO, release 1.1's views and read-back, and
-  sign-off's power check of release 1.1), not its whole sign-off.
+  sign-off's power check of release 1.1), not its whole sign-off; the
+  release run of c18c23b compared against that same rebuild.
 - Five mutants survive in release 1.0's draws, and no input reaches any of
   them: the level-10 heap write gated by `clear` (default draw), and four of
   the second further draw (a due-test threshold that only a lag beyond 2^20
