@@ -232,7 +232,19 @@ that rebuild was gone. There the same export of commit 59ed052 ran only what the
 read: ``make eco-readback THREADS=6`` (release 1.0's layout, the ECO,
 release 1.1's views and their read-back, which passed, in 4 minutes) and
 ``signoff run signoff/arl_eco1.toml --only power`` (64.111 mW, as in release
-1.1's release run). Its whole sign-off was not run again.
+1.1's release run); its whole sign-off was not run in that folder.
+
+Once release 2.0's release run of c18c23b was done, ``make release-1.1
+THREADS=8`` was run again, whole and uninterrupted, from a clean clone of
+commit 824a0c2 with an empty ``build/`` and an empty HOME, with nothing else
+running. It took 84 minutes (5,033 s) and exited 0: release 1.0's ``make
+signoff`` ended ``SIGNOFF PASS arl: 28 passed`` with every own check,
+release 1.1's ``SIGNOFF PASS arl_eco1: 29 passed`` (frozen among them) with
+every own check (SLVT 3.2% of 37,349 cells, clock tree skew 29.6 ps and
+latest arrival 282.4 ps, chains of 120, 1,097 and 1,071 or 1,072 flops),
+and the four-state reset check of the patched RTL passed. Release 1.1's final
+DEF, abstract, timing models and netlist equal byte for byte those of the
+partial rebuild that the drop-in checks of both release runs read.
 
 The second layout's release run
 -------------------------------

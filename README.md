@@ -133,7 +133,7 @@ outputs buffered in the ECO stage. Their excerpts are
 ## Release 1.1: targets and results
 
 Release 1.1 is commit 59ed052, and `make release-1.1` rebuilds it from that
-commit in `build/release-1.1` (run once for release 2.0: release 1.0's part passed its sign-off and own checks; release 1.1's sign-off was cut short by a stray kill and resumed with `make signoff-eco1` in the same folder, which passed with every own check, and release 1.1's rebuilt final DEF equals that of its release run; run record Release 2.0 sign-off). From a clean checkout of that commit, with an
+commit in `build/release-1.1`: run whole and uninterrupted from a clean checkout of commit 824a0c2 with `make release-1.1 THREADS=8`, in 84 minutes, it ended with SIGNOFF PASS of `arl` (release 1.0, 28 checks) and of `arl_eco1` (release 1.1, 29 checks, frozen among them), every own check on both layouts and the four-state reset check passing, and release 1.1's final DEF, abstract, timing models and netlist equal byte for byte to those of the rebuild that the drop-in checks read (run record Release 2.0 sign-off). From a clean checkout of that commit, with an
 empty `build/` and an empty HOME, a whole `make signoff THREADS=8` rebuilt
 release 1.0 and release 1.1 from the committed files and ended with SIGNOFF
 PASS for both (29 checks for `arl` and 30 for `arl_eco1`, lock, record and
@@ -364,14 +364,15 @@ Open and known weaknesses:
   `make -o readback-timing`.
 - The first layout's drop-in checks were first run in its release run; they
   should have run on the working layouts, as they did for the later two.
-- Release 1.1's rebuild for release 2.0's drop-in checks was made twice.
-  The first, a whole `make release-1.1`, was cut short in its sign-off of
-  release 1.1 and resumed in the same folder, so it was not one
-  uninterrupted command. The second, on a new machine for release 2.0's
-  release run of 89662ac, ran only the parts that the comparisons read
-  (release 1.0's layout, the ECO, release 1.1's views and read-back, and
-  sign-off's power check of release 1.1), not its whole sign-off; the
-  release run of c18c23b compared against that same rebuild.
+- The drop-in checks of release 2.0's release run compared against a
+  partial rebuild of release 1.1 (release 1.0's layout, the ECO, release
+  1.1's views and read-back, and sign-off's power check of release 1.1),
+  made on this machine before the whole `make release-1.1` was run again;
+  the whole run's final DEF, abstract, timing models and netlist of release
+  1.1 equal that rebuild's byte for byte, and the whole run, being `make
+  signoff`, has no read-back of its own. The first whole `make release-1.1`,
+  on an earlier machine, was cut short in its sign-off of release 1.1 and
+  resumed in the same folder.
 - Five mutants survive in release 1.0's draws, and no input reaches any of
   them: the level-10 heap write gated by `clear` (default draw), and four of
   the second further draw (a due-test threshold that only a lag beyond 2^20
