@@ -44,6 +44,13 @@ figures agree with it within the record's tolerances.
 minutes and ended ``SIGNOFF PASS arl: 29 passed`` as well, with the same
 checks and figures.
 
+The missed port timing stands as the project's own row
+``dropin:port_timing`` in the pending list ``tb/pending``, a key that names
+no check of sign-off. The release bars were run once more on the same build
+with that list beside it (``--release --out build/signoff/release-pending
+-j 8``, 45 minutes): ``SIGNOFF PASS arl: 29 passed``, the lock check finding
+no pending row outside the locked list, and every figure as above.
+
 .. list-table::
    :header-rows: 1
 

@@ -63,7 +63,9 @@ each read-back refuse a spoilt view, the pin-access trial reached every pin
 of the abstract, and the drop-in checks against release 1.1's rebuild passed
 for the outline, ports, pins, pin order and abstracts and failed for the
 port timing (below). Four further DRC draws ran on the same build. Commits
-after c18c23b change only documents, run records and pictures. The run records
+after c18c23b change only documents, run records, pictures and the pending
+list (`tb/pending`, whose one row is the port timing below; the release bars
+passed again on the same build with it). The run records
 [Release 2.0: the layout done again](runs/relayout20.rst) and
 [Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
 `runs/signoff/release20.txt` and `runs/signoff/release20-own-checks.txt` the
@@ -311,7 +313,10 @@ Open and known weaknesses:
   because their paths have hundreds of ps of slack against the port budgets,
   so no repair sizes the INVx1 that drive the wire to the notch edge. The
   chip must time release 2.0 with its own models. The run record Release
-  2.0: the layout done again gives the figures by port.
+  2.0: the layout done again gives the figures by port. The item stands in
+  the pending list `tb/pending` as the project's own row
+  `dropin:port_timing`, a key that names no check of sign-off, so it changes
+  no sign-off verdict.
 - The timing model writer does not take the constraints' load on the
   outputs when it writes the input checks: an output whose net feeds gates
   inside would make the model's setup needs behind it pessimistic, as it did
@@ -504,7 +509,7 @@ the kit; `make platform` derives the seven-layer stack from it into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file (release 1.1's, with the dither) |
-| `tb/` | testbench, reference model, own macro models (locked) |
+| `tb/` | testbench, reference model, own macro models (locked), and the pending list of open items (`tb/pending`) |
 | `tests/` | the four-state reset check, the bad inputs of the own checks and the ECO stage's floor trial |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | stack set-up script, the layout stages with their settings, the scan order by clock leaf, the supply-cut pass, the generated layer RC and the generated tables kept from release 1.1 (pins, port registers, port timing) |
