@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/layout.mk
 include tools/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # The whole sign-off of the block: the command's checks on the layout that
 # make builds, then the project's own checks on the same layout, which are
