@@ -15,9 +15,10 @@ include tools/sim.mk
 include scripts/checks.mk
 include eco/eco.mk
 
-# The whole sign-off of the block: the command's checks on the layout that
-# make builds, then the project's own checks on the same layout, which are
-# make targets named in OWN_CHECKS; all must pass.
+# The whole sign-off of both layouts that make builds: release 2.0 (arl),
+# the command's checks and then the project's own checks, which are make
+# targets named in OWN_CHECKS; then release 2.1 (arl_eco2, eco/eco.mk) the
+# same way. One sign-off runs at a time, and all must pass.
 SIGNOFF_OUT ?= build/signoff/arl
 OWN_CHECKS ?=
 
@@ -28,7 +29,8 @@ signoff-release: handoff
 	signoff run signoff/arl.toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; grep -E '^(FAIL|OPEN|ERROR)|SIGNOFF' $(SIGNOFF_OUT).log | tail -40; \
 		own=0; $(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || own=$$?;) \
-		exit $$(( status || own ))
+		eco=0; $(MAKE) --no-print-directory eco-signoff || eco=$$?; \
+		exit $$(( status || own || eco ))
 
 # sign-off groups used while working; each run gets its own folder
 signoff-function:
@@ -57,7 +59,8 @@ release-1.0 release-1.1: release-%:
 		echo "release $*: make signoff of $(RELEASE_COMMIT_$*) ended with status $$status"; exit $$status
 
 # The checks of every landing: the bench, coverage and mutants on the RTL, the
-# four-state reset check, and the flow through placement with its own checks,
+# four-state reset check, the same for release 2.1's patched RTL and bench
+# (with its bench seen to fail on release 2.0's RTL), and the flow through placement with its own checks,
 # the equivalence of the synthesized netlist with the RTL and of the placed
 # netlist with the synthesized one, and the early sign-off of the placed
 # layout. Against the RTL directly, the checker could not relate the scan
@@ -68,6 +71,8 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run signoff/arl.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(MAKE) --no-print-directory eco-source eco-id-test eco-xcheck
+	signoff run signoff/arl_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function-eco2
 
 ci-layout:
 	$(MAKE) --no-print-directory platform synth place check-floorplan picture

@@ -27,7 +27,7 @@ export ECO_HOOKS
 ECO_START_SHA256 := be94eddaf6dad4b71dbabdb849aeb2fa12857270d748d5e73f05fc3c609af4b8
 
 .PHONY: eco-start test-eco-start eco-source eco-synth eco-layout eco-gds eco-handoff eco-readback eco-pin-access
-.PHONY: eco-spares eco-compare-gds test-eco-compare-gds eco-dropin eco-trial eco-windows eco-id-test
+.PHONY: eco-spares eco-compare-gds test-eco-compare-gds eco-dropin eco-trial eco-windows eco-id-test eco-picture
 
 # The start must be release 2.0's layout: its DEF's checksum is the release
 # run's, or the change refuses to start.
@@ -115,12 +115,14 @@ $(ECO_PNR)/6_final.def: $(ECO_ROUTE)/scratch.def eco/splice.py
 
 $(ECO_STAMPS)/final.sum: $(ECO_PNR)/6_final.def layout-force
 	@mkdir -p $(ECO_STAMPS)
-	@sha256sum eco/final.tcl $(ECO_HOOKS) $(ECO_CUTS) $(ECO_PNR)/6_final.def $(ECO_LAYOUT_INPUTS) constraints/func.sdc > $@.new
+	@sha256sum eco/final.tcl $(ECO_HOOKS) eco/cuts.tsv $(ECO_PNR)/6_final.def $(ECO_LAYOUT_INPUTS) constraints/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "final.sum: inputs changed"; fi
 
+# The nets that release 2.1 cut keep their dead ends in every later layout,
+# the trial's too, so the final stage always reads release 2.1's cut list.
 $(ECO_PNR)/6_final.odb: $(ECO_STAMPS)/final.sum
 	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
-	LAYOUT_OUT=$(ECO_PNR) ECO_CUTS=$(ECO_CUTS) $(LAYOUT_TOOL) eco/final.tcl > $(ECO_PNR)/logs/6_final.log 2>&1 || \
+	LAYOUT_OUT=$(ECO_PNR) ECO_CUTS=eco/cuts.tsv $(LAYOUT_TOOL) eco/final.tcl > $(ECO_PNR)/logs/6_final.log 2>&1 || \
 		{ grep -E 'FLOW-ERROR|ERROR' $(ECO_PNR)/logs/6_final.log | tail -5; echo "see $(ECO_PNR)/logs/6_final.log"; exit 1; }
 	@grep -h '^final:' $(ECO_PNR)/logs/6_final.log | cut -c1-240
 
@@ -164,9 +166,11 @@ eco-spares: $(ECO_PNR)/6_final.odb
 	python3 scripts/spare_cells.py $(ECO_PNR)/6_final.def > $(ECO_PNR)/reports/spares.rst; \
 		status=$$?; cat $(ECO_PNR)/reports/spares.rst; exit $$status
 
-# The two releases' GDS, layer by layer: exactly the layers of the masks
-# that the integration notes name may differ.
-ECO_MASKS ?= M1,V1,M2,V2,M3
+# The two releases' GDS, layer by layer, each merged over the whole die:
+# exactly the layers of the masks that the integration notes name may
+# differ. M1 takes new via pads only where M1 already stands, so its merged
+# shapes, and its mask, stay as they are.
+ECO_MASKS ?= V1,M2,V2,M3
 eco-compare-gds: eco-gds $(LAYOUT_OUT)/6_final.gds
 	@mkdir -p $(ECO_OUT)/dropin
 	$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py $(LAYOUT_OUT)/6_final.gds $(ECO_PNR)/6_final.gds \
@@ -176,31 +180,80 @@ eco-compare-gds: eco-gds $(LAYOUT_OUT)/6_final.gds
 # The comparison must refuse a release 2.1 GDS with one more box on M4.
 test-eco-compare-gds: eco-gds
 	@mkdir -p $(ECO_OUT)/tests
-	$(KLAYOUT_PYTHON) tests/cases/gds_moved_shape.py $(ECO_PNR)/6_final.gds $(ECO_OUT)/tests/m4_box.gds 34/0 60 20 60.5 20.024
+	$(KLAYOUT_PYTHON) tests/cases/gds_moved_shape.py $(ECO_PNR)/6_final.gds $(ECO_OUT)/tests/m4_box.gds 40/0 100 100 100.5 100.144
 	$(call readback_bad,compare_gds_layers,$(ECO_OUT)/tests/m4_box.log,FAIL differing layers .*M4,\
 		$(KLAYOUT_PYTHON) scripts/compare_gds_layers.py $(LAYOUT_OUT)/6_final.gds $(ECO_OUT)/tests/m4_box.gds \
 		--map $(KLAYOUT_LAYER_MAP) --expect $(ECO_MASKS))
 
 # DRC windows that hold a new or removed shape of the change, and the draws
-# (sign-off's drc folders, ECO_DRAWS) that reached them
-ECO_DRAWS ?= $(ECO_SIGNOFF_OUT)/drc
+# that reached them: sign-off's default draw in the release's own run and
+# further seeds, each in its own folder. The windows are those of release
+# 2.0's draws with the same seeds (run record Release 2.0 sign-off): 15 and
+# 24 reach the windows of the change that the default draw leaves out.
+ECO_DRC_SEEDS ?= 15 24
+ECO_DRAWS ?= $(ECO_SIGNOFF_OUT)/drc $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/arl_eco2_drc$(seed)/drc)
+.PHONY: eco-drc-seeds test-eco-windows
+
+eco-drc-seeds: eco-layout
+	@failed=""; for seed in $(ECO_DRC_SEEDS); do \
+		signoff run signoff/arl_eco2.toml --only drc --seed $$seed --out build/signoff/arl_eco2_drc$$seed -j $(THREADS) \
+			> build/signoff/arl_eco2_drc$$seed.log 2>&1 || failed="$$failed $$seed"; \
+		grep -E '^(PASS|FAIL|ERROR) +drc|SIGNOFF' build/signoff/arl_eco2_drc$$seed.log; \
+	done; if [ -n "$$failed" ]; then echo "drc draws failed:$$failed"; exit 1; fi
+
 eco-windows: eco-gds
-	$(KLAYOUT_PYTHON) scripts/change_windows.py $(LAYOUT_OUT)/6_final.gds $(ECO_PNR)/6_final.gds \
-		--map $(KLAYOUT_LAYER_MAP) --draws $(ECO_DRAWS)
+	$(KLAYOUT_PYTHON) scripts/change_windows.py $(ECO_START_DEF) $(ECO_PNR)/6_final.def \
+		--nets $(ECO_ROUTE)/changed_nets.txt --draws $(ECO_DRAWS)
+
+# With the default draw alone, windows of the change stay undrawn, and the
+# map must say so.
+test-eco-windows:
+	$(call readback_bad,change_windows,$(ECO_OUT)/tests/windows_default_only.log,FAIL not drawn,\
+		$(KLAYOUT_PYTHON) scripts/change_windows.py $(ECO_START_DEF) $(ECO_PNR)/6_final.def \
+		--nets $(ECO_ROUTE)/changed_nets.txt --draws $(ECO_SIGNOFF_OUT)/drc)
 
 # Trial of the metal-programmable revision, not a release: on release 2.1's
 # layout, the same scripts set revision 0x22 by moving tie connections, and
 # sign-off's frozen check against release 2.1 and its equivalence checks
 # against an RTL patch of that value must pass, each run in its own folder.
-ECO_TRIAL_OUT ?= $(ECO_OUT)/trial
+REVISION_TRIAL_OUT ?= $(ECO_OUT)/trial
 eco-trial: eco-gds
-	@mkdir -p $(ECO_TRIAL_OUT)
-	printf '# no cut: the trial moves ties alone\n' > $(ECO_TRIAL_OUT)/no_cuts.tsv
-	cp $(ECO_PNR)/6_final.def $(ECO_TRIAL_OUT)/start.def
-	sha256sum $(ECO_TRIAL_OUT)/start.def > $(ECO_TRIAL_OUT)/start.sha256
-	$(MAKE) --no-print-directory -o $(ECO_TRIAL_OUT)/start.sha256 ECO_OUT=$(ECO_TRIAL_OUT) ECO_REVISION=0x22 \
-		ECO_START_DEF=$(ECO_TRIAL_OUT)/start.def ECO_CUTS=$(ECO_TRIAL_OUT)/no_cuts.tsv \
+	@mkdir -p $(REVISION_TRIAL_OUT)
+	printf '# no cut: the trial moves ties alone\n' > $(REVISION_TRIAL_OUT)/no_cuts.tsv
+	cp $(ECO_PNR)/6_final.def $(REVISION_TRIAL_OUT)/start.def
+	sha256sum $(REVISION_TRIAL_OUT)/start.def > $(REVISION_TRIAL_OUT)/start.sha256
+	$(MAKE) --no-print-directory -o $(REVISION_TRIAL_OUT)/start.sha256 ECO_OUT=$(REVISION_TRIAL_OUT) ECO_REVISION=0x22 \
+		ECO_START_DEF=$(REVISION_TRIAL_OUT)/start.def ECO_CUTS=$(REVISION_TRIAL_OUT)/no_cuts.tsv \
 		ECO_PATCHES="eco/rtl.patch eco/trial.patch" eco-source eco-synth eco-gds
-	signoff run signoff/arl_eco2.toml --only frozen,equiv,rtl -D eco=$(ECO_TRIAL_OUT) -D start=$(ECO_PNR)/6_final.def \
+	signoff run signoff/arl_eco2.toml --only frozen,equiv,rtl -D eco=$(REVISION_TRIAL_OUT) -D start=$(ECO_PNR)/6_final.def \
 		--out build/signoff/arl_eco2_trial -j $(THREADS) > build/signoff/arl_eco2_trial.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|N/A|ERROR)|SIGNOFF' build/signoff/arl_eco2_trial.log; exit $$status
+
+# four-state reset check of the patched RTL
+.PHONY: eco-xcheck eco-own-checks eco-signoff
+eco-xcheck: eco-source
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_SOURCE)/design.json SIM_OUT=$(ECO_OUT)/sim
+
+# The project's own checks on release 2.1's layout. The floorplan and the
+# scan chains are release 2.0's, which the change keeps.
+ECO_CHECKS = CHECK_LAYOUT=$(ECO_PNR) CHECK_FLOORPLAN_DEF=$(LAYOUT_OUT)/1_floorplan.def \
+	CHECK_CHAINS=$(LAYOUT_REPORTS)/chains.txt CHECKS_OUT=$(ECO_OUT)/checks
+eco-own-checks: eco-gds
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# The whole sign-off of release 2.1: the command's checks of arl_eco2, then
+# the own checks on its layout; both must pass.
+eco-signoff: eco-layout eco-source eco-synth
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	signoff run signoff/arl_eco2.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) > $(ECO_SIGNOFF_OUT).log 2>&1; \
+		status=$$?; grep -E '^(FAIL|OPEN|ERROR)|SIGNOFF' $(ECO_SIGNOFF_OUT).log | tail -40; \
+		own=0; $(MAKE) -k --no-print-directory eco-own-checks || own=$$?; \
+		exit $$(( status || own ))
+
+# pictures of release 2.1: the placement by unit, and the change's wiring
+eco-picture: eco-layout
+	$(MAKE) --no-print-directory LAYOUT_OUT=$(ECO_PNR) -o $(ECO_PNR)/6_final.def picture-units
+	QT_QPA_PLATFORM=offscreen ECO_PICTURE=$(ECO_PNR)/reports/change.png ECO_NETS=$(ECO_ROUTE)/changed_nets.txt \
+		LAYOUT_OUT=$(ECO_PNR) $(PICTURE_TOOL) eco/picture.tcl > $(ECO_PNR)/logs/change_picture.log 2>&1 || \
+		{ tail -5 $(ECO_PNR)/logs/change_picture.log; exit 1; }
+	test -s $(ECO_PNR)/reports/change.png

@@ -185,18 +185,29 @@ READBACK_OUT ?= build/readback
 READBACK_PARASITICS ?= build/signoff/arl/parasitics
 .PHONY: readback-timing test-readback-timing
 
+# Each side and corner is read in a session of its own; a failed one is
+# reported and the others still run, and the target fails at the end. The
+# tables' own target takes the hand-off folder as it stands.
+.PHONY: readback-timing-tables
 readback-timing: handoff
+	@$(MAKE) --no-print-directory -s readback-timing-tables
+
+readback-timing-tables:
 	@mkdir -p $(READBACK_OUT)
+	@failed=""; \
 	for corner in slow fast; do \
 		spef=$(READBACK_PARASITICS)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
 		[ -f $$spef ] || spef=$(HANDOFF_OUT)/arl.spef; \
 		for side in model block; do \
 			READBACK_SIDE=$$side READBACK_CORNER=$$corner READBACK_SPEF=$$spef HANDOFF_OUT=$(HANDOFF_OUT) \
 				READBACK_OUT=$(READBACK_OUT) $(LAYOUT_TOOL) flow/readback_timing.tcl > $(READBACK_OUT)/timing_$${side}_$$corner.log 2>&1 || \
-				{ grep -E 'FLOW-ERROR|ERROR|Error' $(READBACK_OUT)/timing_$${side}_$$corner.log | tail -5; exit 1; }; \
+				{ grep -E 'FLOW-ERROR|ERROR|Error' $(READBACK_OUT)/timing_$${side}_$$corner.log | tail -5; \
+				echo "readback_timing: $$side $$corner: FAIL, see $(READBACK_OUT)/timing_$${side}_$$corner.log"; \
+				failed="$$failed $$side-$$corner"; continue; }; \
 			grep -h '^readback_timing:' $(READBACK_OUT)/timing_$${side}_$$corner.log; \
 		done; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "readback_timing failed:$$failed"; exit 1; fi
 	python3 scripts/readback_timing.py --tables $(READBACK_OUT) --models $(HANDOFF_OUT) > $(READBACK_OUT)/timing.txt; \
 		status=$$?; cat $(READBACK_OUT)/timing.txt; exit $$status
 
@@ -217,17 +228,20 @@ test-readback-timing: readback-timing
 	@grep 'evt_valid setup model\|FAIL' $(READBACK_OUT)/bad/timing.txt
 	@echo "timing read-back: shifted model refused, as it must be"
 
-# Read-back of the rest of the hand-off folder: the abstract and the GDS
-# against the DEF, the stack set-up script, and the netlist with its
-# parasitics at each corner and the constraints of each mode
+# Read-back of the whole hand-off folder: the timing models (above), the
+# abstract and the GDS against the DEF, the stack set-up script, and the
+# netlist with its parasitics at each corner and the constraints of each mode
 READBACK_RUNS := slow:func slow:shift fast:func
 READBACK_BAD := $(READBACK_OUT)/bad
 .PHONY: readback test-readback
 
-readback: readback-timing
+# Every read-back runs, the timing's too, and the target fails at the end if
+# any of them failed.
+readback: handoff
 	$(call need_platform,readback)
 	@mkdir -p $(READBACK_OUT)
 	@failed=""; \
+	$(MAKE) --no-print-directory -s readback-timing-tables || failed="$$failed timing"; \
 	$(KLAYOUT_PYTHON) scripts/readback_abstract.py --handoff $(HANDOFF_OUT) --tech-lef $(TECH_LEF) > $(READBACK_OUT)/abstract.txt 2>&1 || \
 		failed="$$failed abstract"; \
 	cat $(READBACK_OUT)/abstract.txt; \
