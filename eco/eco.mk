@@ -257,3 +257,11 @@ eco-picture: eco-layout
 		LAYOUT_OUT=$(ECO_PNR) $(PICTURE_TOOL) eco/picture.tcl > $(ECO_PNR)/logs/change_picture.log 2>&1 || \
 		{ tail -5 $(ECO_PNR)/logs/change_picture.log; exit 1; }
 	test -s $(ECO_PNR)/reports/change.png
+
+# The routing session must refuse a mapping that touches a clock net.
+.PHONY: test-eco-clock-net
+test-eco-clock-net: $(ECO_ROUTE)/start_cut.def
+	@mkdir -p $(ECO_OUT)/tests/clock_net
+	$(call readback_bad,eco route,$(ECO_OUT)/tests/clock_net.log,FLOW-ERROR: the change would route the clock net clknet_leaf_1__08580_,\
+		ECO_START_DEF=$(ECO_ROUTE)/start_cut.def ECO_REVISION_FILE=tests/cases/eco_clock_net.tcl \
+		ECO_ROUTE_OUT=$(ECO_OUT)/tests/clock_net $(LAYOUT_TOOL) eco/route.tcl)

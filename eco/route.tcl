@@ -9,7 +9,7 @@
 # kept.
 
 source flow/util.tcl
-source eco/revision.tcl
+source [from_environment ECO_REVISION_FILE eco/revision.tcl]
 
 set start [from_environment ECO_START_DEF build/eco2/route/start_cut.def]
 set cuts_file [from_environment ECO_CUTS eco/cuts.tsv]
@@ -23,6 +23,20 @@ set block [ord::get_db_block]
 
 set changed [apply_revision $block $value]
 puts "eco: revision [format 0x%02X $value], [llength $changed] nets changed: [join $changed { }]"
+
+# No clock net may be among them: none may carry the clock type or reach a
+# clock pin.
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        fail "the change would route the clock net $name again"
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            fail "the change would route $name again, which reaches the clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
 set channel [open $out/changed_nets.txt w]
 puts $channel [join $changed "\n"]
 close $channel
