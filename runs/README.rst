@@ -228,3 +228,12 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0
      - 0
      - 5471
+   * - `Release 2.1: the revision in metal only <eco2.rst>`_
+     - 97d2348 to 2008590
+     - release 2.0's routed layout changed in metal only (the ID register's revision byte on spare cells, the changed nets routed alone on M2 and M3); SIGNOFF PASS of arl and arl_eco2 and every own check from a clean checkout, release bars, frozen and trial runs, read-back and drop-in checks against release 2.0
+     - 78.1
+     - 0
+     - 14.7
+     - 0 (33 nets routed alone)
+     - 0
+     - 5471
