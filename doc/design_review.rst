@@ -23,6 +23,11 @@ c18c23b, run Y of the run record Release 2.0: the layout done again, which
 is run V's layout with four output buffers added in the ECO stage). R28 to
 R31 are met there, and R27 only in part: the mean clock arrivals stay within
 5 ps of release 1.1's, but the port timing does not, after four attempts.
+The plan for release 2.1, release 2.0's routed layout with the ID register's
+revision byte made in metal only from its spare cells, was reviewed in the
+same way, and five cases (R32 to R36) were worked by hand. Each has its run
+on release 2.1's layout (commit 2008590, run record Release 2.1: the
+revision in metal only), and the last column gives its result.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by, result"
@@ -187,7 +192,8 @@ R31 are met there, and R27 only in part: the mean clock arrivals stay within
    out.","medium","The ECO runs the flow's supply-cut pass after placing and
    before routing.","the pass took out 0 arrays (the new flops landed clear
    of them); DRC draws over the departure unit and the spare groups
-   (runs/eco1.rst); IR 2.34% VDD and 1.81% VSS"
+   (run record First ECO: the LL member's share); IR 2.34% VDD and 1.81%
+   VSS"
    "R25","A share run after another setting measures the VT credit of an idle
    LL member held at the floor, about 8,192 ticks behind ``now``: about 1,667
    LL departures against 920, with the fix or without.","medium","Each
@@ -239,6 +245,51 @@ R31 are met there, and R27 only in part: the mean clock arrivals stay within
    buffers of global routing twice; the base is 4,157.","medium","At most
    1,385 hold buffers, held by the own check.","1,346 hold buffers by
    name in the final layout (own check)"
+   "R32","Routed as an ordinary ECO, the router tears up whole nets and moves
+   their neighbours to make room, so wiring of nets that the change does not
+   touch moves, and masks that must be held (V3 to M7) change.","high","The
+   changed nets are routed alone, in a session that starts from release 2.0's
+   DEF with every other net held as it stands and the flow's V1 spacing
+   guards kept, and their wiring is spliced into the start's DEF. Sign-off
+   bounds the nets routed again to the change's nets, none of them a clock
+   net.","sign-off's frozen check and goals of ``arl_eco2`` against release
+   2.0's final layout, and the layer-by-layer comparison of the two GDS files
+   (run record Release 2.1: the revision in metal only): met: 33 nets routed again, the change's own, none a clock net (the routing session refuses one, seen on a bad mapping); 14 of 14 frozen items with 0 changes (base layers, clock tree, V3 to M7); only V1, M2, V2 and M3 differ in the GDS"
+   "R33","One spare gate a bit, ORing a tie into the old value, cannot clear
+   bit 0, which reads 1 in the old logic, so no even revision byte could be
+   set; synthesis folded the old ID into each read-data bit's logic, so no net
+   of release 2.0 selects the ID word alone, and a select from the word
+   address alone also fires on table window reads (AGG_CFG of aggregate 16,
+   at 0x1040, has the same low address bits).","high","A select built
+   from spare cells, true only for an answered global read of 0x0000 (never a
+   table window read, a refused read or a write); bits 7:1 take the old value
+   OR (select AND tie), and bit 0 is a multiplexer, select ? tie : old
+   value.","release 2.1's bench (axi and resets runs), sign-off's equivalence
+   checks against the patched RTL, and the trial of 0x22 on release 2.1's
+   layout, which clears bit 0 (run record Release 2.1: the revision in metal
+   only): met: the axi and resets runs pass on release 2.1's bench and the patched bench fails on release 2.0's RTL; equiv 6 of 6 and rtl 7 of 7 against the patched RTL; the trial set 0x22 with 2 nets routed again and passed frozen against release 2.1, equiv and rtl against its RTL"
+   "R34","In scan mode release 2.0's patterns fail on release 2.1's parts: the
+   chains are the same, but an ID read now captures a 1 in bit 5 of the
+   read-data register, where the patterns expect 0.","high","The integration
+   notes state that the chains keep their order and lengths and that the
+   chip's patterns are generated again from release 2.1's final
+   netlist.","the integration notes, section Release 2.1 (run record Release
+   2.1: the revision in metal only): met: the notes say so; the chains keep 120 and 1,075 or 1,076 flops, and the own scan shift check passes on release 2.1's netlist"
+   "R35","Sign-off's DRC deck draws its windows by seed, so the new and removed
+   shapes of the change can stand in windows that no draw reaches, and a
+   clean DRC would say nothing of them.","medium","The spares are taken where
+   the window map shows a draw reaches them, and every window that holds a
+   new or removed shape is drawn by the default draw or a further
+   seed.","the windows of the change against the draws (``make
+   eco-windows``) with sign-off's default draw and further seeds (run record
+   Release 2.1: the revision in metal only): met: 15 windows hold a new or removed shape, 11 drawn by the default draw and the other 4 by seeds 15 and 24, with no judged marker in any draw"
+   "R36","The change starts from release 2.0's final DEF as the flow rebuilds
+   it, so any drift of a tool, a setting or a script would put the revision
+   on a base that is not the one taped out.","medium","The start's DEF is
+   held to that of release 2.0's release run by a recorded checksum, and the
+   change refuses to start otherwise.","the start's checksum (``make
+   eco-start``) and its failing case (``make test-eco-start``) (run record
+   Release 2.1: the revision in metal only): met: the start's DEF has the release run's checksum in the release run of 2.1; a DEF one character off is refused"
 
 A figure of the change's plan was wrong: a maximal-length LFSR never gives 0,
 so its dither is not exactly uniform. The specification states the bias (one

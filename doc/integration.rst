@@ -10,10 +10,70 @@ chip team needs to place, feed, clock and time the block. The figures in the
 sections after Release 1.1 come from the release run of release 1.0 (commit
 5bf9bbe, tag ``v1.0``): its sign-off of the final layout and the read-back of
 its views (section Read-back of the views). Release 1.1 (commit 59ed052) is
-the same block after its first engineering change order, and release 2.0
+the same block after its first engineering change order, release 2.0
 is release 1.1's design laid out anew as a drop-in replacement (commit
-c18c23b). Sections Release 2.0 and Release 1.1 give what changed for the
-chip, with figures from their own release runs.
+c18c23b), and release 2.1 is release 2.0's first metal revision (commit
+2008590). Sections Release 2.1, Release 2.0 and Release 1.1 give what
+changed for the chip, with figures from their own release runs.
+
+Release 2.1
+===========
+
+Release 2.1 (commit 2008590) is release 2.0's routed layout with one
+change in metal only, made with release 2.0's spare cells alone (ARL
+specification, section Metal revision of release 2.1). Against release 2.0,
+it changes the following.
+
+* Behaviour: the ID register reads 0x41524C21, where releases 1.0 to 2.0 read
+  0x41524C01. Bits 31:8 stay 0x41524C, and bits 7:0 hold the release, the
+  major number in bits 7:4 and the minor in bits 3:0 (ARL interface
+  specification, section Registers). Nothing else of the function changes.
+* Masks: V1, M2, V2 and M3 are made again. M1 gains via pads only where
+  M1 already stands, so its mask is release 2.0's. No base-layer mask changes,
+  and neither do V3, M4 to M7 with their vias, the power straps or any clock
+  net's wiring; the outline, pins, pin order, supply pins and feed points are
+  release 2.0's. Sign-off's frozen check against release 2.0's final layout
+  and the comparison of the two GDS files layer by layer
+  (``make eco-compare-gds``): V1, M2, V2 and M3 differ and no other layer; M1's merged shapes are the same (refused with one box added on M4).
+* Scan: the chains keep release 2.0's ports, clocks, order and lengths
+  (chain 0 on ``cfg_clk`` with 120 flops, chains 1 to 7 on ``clk`` with
+  1,075 or 1,076). An ID read, however, now captures a 1 in bit 5 of the
+  read-data register, so release 2.0's test patterns fail on release 2.1's
+  parts: the chip's patterns must be generated again from release 2.1's
+  final netlist (ARL design review R34).
+* Timing models and abstract: release 2.1's timing models are compared with
+  release 2.0's, with a limit of 1 ps on every functional port arc, and its
+  abstract with release 2.0's pin for pin (``make eco-dropin``): in release 2.1's release run every port arc moved
+  by 0.1 ps at most at both corners (180 arcs a corner), and all 182 signal
+  pins and both supply pins are equal.
+* Spare cells: the change uses spare cells of groups 1, 6 and 7 for the
+  revision byte; the other 20 groups stand as in release 2.0 (table in
+  section Release 2.0). A used cell is no longer a spare, but the revision
+  byte's ties can be moved again by a later metal revision (ARL
+  specification, section Revision byte of the ID register). The spares used
+  and those left, group by group:
+
+  .. the groups that the change uses, read from the listing of release 2.1's
+     final DEF by scripts/spare_cells.py (make eco-spares)
+
+  =====  ====  ====  ==========================================================
+  group  used  left  cells used
+  =====  ====  ====  ==========================================================
+  1      10    6     INVx1 (2), INVx2, NAND2x1 (2), NOR2x1 (2), AOI21x1,
+                     AOI22x1, AO22x1; left: TIELOx1, BUFx2, BUFx4, OAI21x1,
+                     OAI22x1, XOR2x1
+  6      5     11    INVx1 (2), AOI21x1, AOI22x1, AO22x1
+  7      3     13    INVx1, AOI21x1, AO22x1
+  =====  ====  ====  ==========================================================
+
+  18 of the 368 spare cells are used; 350 are left, and 20 of the 23 groups
+  are whole. The TIELOx1 of groups 1, 6 and 7 stays a spare's tie and now
+  also feeds the revision byte's ties (a 0), and ``eco2_high`` (a 1) is
+  group 1's inverter on it.
+
+* Views: ``make eco-handoff`` builds release 2.1's views in
+  ``build/eco2/handoff``, with the same file names as release 2.0's
+  (section Views).
 
 Release 2.0
 ===========

@@ -7,7 +7,11 @@ grants on the core clock ``clk``. The control fabric reads and writes the
 registers through an AXI4-Lite slave on the configuration clock ``cfg_clk``.
 The tester drives the scan ports. This document gives everything that is seen
 at the ports and registers, and is the reference for the testbench. How the
-block works inside is described in the ARL specification.
+block works inside is described in the ARL specification. It describes
+release 2.1. Releases 1.1 and 2.0 differ from it at the ports and registers
+only in the value of ID (section Registers), and release 1.0 also in the
+charge of the members' virtual times (ARL specification, section Increment
+and charge).
 
 Clocks
 ======
@@ -198,7 +202,9 @@ All registers are 32 bits wide at byte addresses. Bits that are not listed read
 =============  ============  ===  =============================================  ============
 address        name          acc  fields                                         reset
 =============  ============  ===  =============================================  ============
-0x0000         ID            RO   [31:0] 0x41524C01                              0x41524C01
+0x0000         ID            RO   [31:0] 0x41524C21 in release 2.1:              0x41524C21
+                                  [31:8] 0x41524C, [7:4] major and [3:0]
+                                  minor number of the release
 0x0004         CTRL          RW   [0] enable, [10:8] tick_shift                  0
 0x0008         LATENESS      RW   [16:0] W in ticks, 0 to 65,536                 8,192
 0x000C         INIT          RW   write [0] = 1 starts an initialization,        0x00000001
@@ -226,6 +232,24 @@ that follows every core reset starts at once, so INIT and STATUS read init_busy
 discarded event (DISCARDS) and every grant entering the FIFO (GRANTS), and wrap
 at 2^32. Writing 0 to INIT bit 0 does nothing while no initialization is in
 progress. An INIT command leaves the global registers and counters as they are.
+
+ID names the block and its release. Bits 31:8 read 0x41524C, and bits 7:0
+read the release, its major number in bits 7:4 and its minor number in bits
+3:0, from release 2.1 on. Releases 1.0, 1.1 and 2.0 read 0x01 in bits 7:0,
+so software cannot tell them apart by ID:
+
+=======  ==========  ==========
+release  bits 7:0    ID
+=======  ==========  ==========
+1.0      0x01        0x41524C01
+1.1      0x01        0x41524C01
+2.0      0x01        0x41524C01
+2.1      0x21        0x41524C21
+=======  ==========  ==========
+
+A later metal revision of the block may change bits 7:0 only; bits 31:8
+stay 0x41524C. How the byte is built and set is described in the ARL
+specification, section Revision byte of the ID register.
 
 The table window shows the aggregate's row. After an initialization, TAT and
 both VTs equal ``now`` as sampled when the sweep began, lengths, backlogged

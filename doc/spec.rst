@@ -29,12 +29,17 @@ and LL goes only when BE has nothing to send.
 
 The ports and registers are specified in the ARL interface specification. This
 document describes how the block does its job and how it is built. It is
-revision 6, which describes release 2.0, release 1.1's design laid out anew
-for the chip's next base-layer revision. Release 1.1 was the first engineering
-change order on release 1.0, and its RTL and bench are release 2.0's
-(section Engineering change order of release 1.1). Release 1.0 implements
-revision 4, which differs only in the charge of the members' VTs (section
-Increment and charge).
+revision 7, which describes release 2.1, release 2.0's routed layout with
+the ID register's revision byte added in metal only (sections Revision byte
+of the ID register and Metal revision of release 2.1). Release 2.0 was
+release 1.1's design laid out anew for the chip's next base-layer revision,
+which revision 6 described, and its function is release 2.1's but for the
+value of the ID register. Release 1.1 was the first engineering change order
+on release 1.0, and its RTL and bench are release 2.0's (section Engineering
+change order of release 1.1). Release 1.0 implements revision 4, which
+differs only in the charge of the members' VTs (section Increment and
+charge) and in the revision byte, which releases 1.0, 1.1 and 2.0 all read
+as 0x01.
 
 Virtual-clock rule
 ==================
@@ -610,6 +615,52 @@ the design. The weight shift write rule keeps the scaled increment exact (the
 ARL design review, finding R6), and LATENESS is limited to 65,536 ticks so that
 the lag bound of section Wrap window holds.
 
+Revision byte of the ID register
+--------------------------------
+
+The ID register reads 0x41524C in bits 31:8 and the release in bits 7:0,
+the major number in bits 7:4 and the minor in bits 3:0. Releases 1.0, 1.1
+and 2.0 all read 0x41524C01, although release 1.1 changed how the members
+are charged, so software cannot tell them apart. Release 2.1 reads
+0x41524C21, and nothing else of the function changes.
+
+The RTL holds the ID as one constant (``IDENTITY`` in ``arl_csr``,
+32'h41524C21 in release 2.1's RTL, section Metal revision of release 2.1).
+In the layout, bits 7:0 are built from spare cells on top of release 2.0's
+read path, which still forms the old value, so that a metal revision can set
+the byte:
+
+* A select is true for an answered global read of address 0x0000 and for
+  nothing else. It takes the read path's own select of an answered global
+  read and decodes word address bits 5:2 as 0, with three gates and an
+  inverter of spare group 1. A table window read never raises it, although
+  AGG_CFG of aggregate 16, at 0x1040, has the same low address bits, nor
+  does a refused read (an unmapped or unaligned address) or a write. Synthesis folded the old ID
+  into each read-data bit's logic, and no net of release 2.0 selects the ID
+  word alone (design review R33).
+* Bits 7:1 each take the old value OR (select AND tie), from one spare gate
+  or a gate and an inverter. Each bit's gate stands on a net of the read-data
+  register's cone that carries the bit's whole old value whenever the select
+  is true.
+* Bit 0 takes select ? tie : old value, from an AO22x1 fed with the select
+  and its inverse (the kit has no two-input multiplexer). Bit 0 reads 1 in
+  the old logic, so an OR could set it but never clear it, and no even
+  revision byte could be read. Bits 7:1 read 0 in the old logic, so the OR
+  sets any value on them.
+* Each tie is a net: for a 0, the TIELOx1 net of the gate's own spare group;
+  for a 1, ``eco2_high``, the output of a spare inverter of group 1 whose
+  input is group 1's TIELOx1 net. In release 2.1, bits 0 and 5 take
+  ``eco2_high`` and the other six bits their groups' TIELOx1 nets.
+
+A later metal revision sets any value of the byte by moving tie pins between
+those nets, with new wiring on M1 to M3 and vias V1 and V2 only. The select,
+the gates and the nets that release 2.1 cut stay as they are, so no cell
+moves and no base-layer mask or mask above M3 is made again. A trial on
+release 2.1's layout set 0x22 that way, which clears bit 0 and sets bit 1;
+it is not a release (two nets routed again, sign-off's frozen check against
+release 2.1 and its equivalence checks against an RTL of 0x22 passed). Bits 31:8 have no such gates, and a metal
+revision changes bits 7:0 only.
+
 Resets and initialization
 =========================
 
@@ -675,6 +726,10 @@ registers at the head of release 1.0's chain 1, which then held 1,097 flops,
 and release 2.0 has new chains of 1,075 or 1,076 flops on ``clk`` and one of
 120 on ``cfg_clk``, so the chip's test patterns are generated again for each
 release.
+Release 2.1 keeps release 2.0's chains in order and length, but an ID read
+now captures a 1 in bit 5 of the read-data register, so release 2.0's
+patterns fail on release 2.1's parts and the chip's patterns are generated
+again from release 2.1's final netlist (design review R34).
 
 Floorplan and clocking
 ======================
@@ -1088,7 +1143,9 @@ AO22x1 (the kit has no two-input multiplexer), all inputs on the group's own
 TIELOx1, named ``spare_GROUP_INDEX_KIND``, with no flop. The 368 cells are
 about 1% of the cells. The integration notes list the groups' places; in
 release 2.0 every group stands within 20 um, as the project's spare listing
-(``make spares``) demands.
+(``make spares``) demands. Release 2.1 uses cells of groups 1, 6 and 7 for
+its revision byte, and leaves the other 20 groups as they are (section Metal
+revision of release 2.1).
 
 Power grid
 ----------
@@ -1219,6 +1276,64 @@ The C5 stage is unchanged, since the carry reaches it inside the C4
 registers. The ECO adds 672 cells (36,677 to 37,349) and moves, removes or
 resizes none, and the outline, pins, grid and clock buffers are release 1.0's.
 
+Metal revision of release 2.1
+=============================
+
+Release 2.1 is release 2.0's first metal revision: the revision byte of
+section Revision byte of the ID register, made on release 2.0's routed
+layout with its spare cells alone, so that no base-layer mask is made
+again. ``rtl/`` and ``tb/`` stay release 2.0's. Two patches in ``eco/`` make
+release 2.1's RTL and bench in a copy, ``build/eco2/src``:
+``eco/rtl.patch`` sets ``IDENTITY`` to 32'h41524C21, and ``eco/tb.patch``
+changes the ID that the reference model and the tests expect, and nothing
+else. The patched RTL is synthesized only to serve as the reference for
+equivalence. The change works in these steps (``eco/eco.mk``).
+
+1. The start is release 2.0's final DEF as the flow builds it from the
+   release's files. Its SHA-256 checksum must equal the one recorded from
+   release 2.0's release run (commit c18c23b), or the change refuses to
+   start, so that it cannot drift from the base that the chip's masks are
+   made from (design review R36).
+2. The spare cells are connected as section Revision byte of the ID register
+   gives (``eco/revision.tcl``): the select and the tie-high inverter in
+   group 1, the bits' gates in groups 1, 6 and 7 (18 spare cells: 10 of group 1, 5 of group 6 and 3 of group 7; the other 20 groups untouched). The spares are
+   taken where the DRC window map shows that a draw of sign-off's deck
+   reaches them (R35). No cell is added, removed, moved or resized, and the
+   other 20 groups stay as they are.
+3. Two nets run on M4 in release 2.0 where the change must meet them: the D
+   net of read-data bit 2 and the global-data net of bit 6. Every net that
+   carries their old value under the select runs on M4 as well, and routing
+   one again would change the M4 mask, so they are cut on M1 to M3 only
+   (``eco/cuts.tsv``). Their last M1 to M3 pieces before the moved pins are
+   taken away; the old wire keeps its M4 part and stays on its driver as a
+   dead end. The router's check counts 18 dead-end points on them, which are
+   listed and left on purpose, and every later layout keeps them.
+4. The 33 changed nets, none of them a clock net, are routed alone in a
+   session that starts from release 2.0's DEF with every other net held as
+   it stands, keeping the flow's V1 spacing guards (R32). Their new wiring lies
+   on M2 and M3, with the pins on M1 and vias V1 and V2. It is spliced into
+   the start's DEF, and the final database, netlist and GDS are written from
+   the spliced DEF.
+
+The masks made again are V1, M2, V2 and M3: the new via pads on M1 lie
+where M1 already stands, so that M1's shapes, merged, are release 2.0's. The
+base layers, V3, M4 to
+M7 with their vias, the power straps and every clock net's wiring are
+release 2.0's: sign-off's frozen check of the configuration ``arl_eco2``
+compares them, with the ports, pins, pin order and outline, against release
+2.0's final layout, and a comparison of the two GDS files layer by layer
+allows differences on those four layers only (V1, M2, V2 and M3 differ and no other layer; M1's merged shapes are the same (refused with one box added on M4)).
+
+Sign-off of ``arl_eco2`` holds release 2.1 to release 2.0's goals on timing,
+size and mean register arrivals, bounds the nets routed again to the
+change's 33 and allows no cell added, removed, moved or resized. Its timing
+models are compared with release 2.0's, every functional port arc within
+1 ps, and its abstract with release 2.0's pin for pin; in release 2.1's
+release run every port arc moved by 0.1 ps at most, and every pin is equal. The
+scan chains keep release 2.0's order and lengths, and the chip generates
+its test patterns again from release 2.1's final netlist (section Clock
+gating and scan).
+
 Verification
 ============
 
@@ -1314,3 +1429,5 @@ whole list takes 105 to 154 s in sign-off's simulator. Release 1.0's bench
 holds member_share too, outside its run list, since it fails there. The
 model's dither and charge_carry came with release 1.1's patch, and since
 release 2.0 they stand in ``tb/``, which is locked as release 1.1 left it.
+Release 2.1's bench is ``tb/`` with ``eco/tb.patch``, which changes only the
+ID value that the model and the axi and resets runs expect.
