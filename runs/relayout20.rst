@@ -503,7 +503,7 @@ layout's, with release 1.1's pins; the strip's blockage is the one change
 to the placement between runs R and V. Which nets had grown in run R was not
 traced.
 
-The picture by unit (``doc/images/arl_units.png``, from the release run)
+The picture by unit that the release run drew (``make picture-units``)
 shows every heap level in one part, with level 7 beside its memory; 40 of
 level 1's 207 registers stand up the column beside the notch. The spare
 groups are listed in the integration notes, each within 20 um.

@@ -108,6 +108,100 @@ shape above M7, worst skew 29.6 ps, latest insertion 282.4 ps, balance
 12.2 ps, 8 chains shifting every pattern back (chain 1 of 1,097 flops), port
 logic; the four-state reset check of the patched RTL passed.
 
+Targets and results
+-------------------
+
+Release 1.1 is commit 59ed052, and ``make release-1.1`` rebuilds it from
+that commit in ``build/release-1.1``: run whole and uninterrupted from a
+clean checkout of commit 824a0c2 with ``make release-1.1 THREADS=8``, in 84
+minutes, it ended with SIGNOFF PASS of ``arl`` (release 1.0, 28 checks) and
+of ``arl_eco1`` (release 1.1, 29 checks, frozen among them), every own check
+on both layouts and the four-state reset check passing, and release 1.1's
+final DEF, abstract, timing models and netlist equal byte for byte to those
+of the rebuild that the drop-in checks read (run record Release 2.0
+sign-off). From a clean checkout of that commit, with an empty ``build/``
+and an empty HOME, a whole ``make signoff THREADS=8`` rebuilt release 1.0
+and release 1.1 from the committed files and ended with SIGNOFF PASS for
+both (29 checks for ``arl`` and 30 for ``arl_eco1``, lock, record and the
+frozen start included) and every own check passing on both layouts, in 97
+minutes; ``signoff run signoff/arl_eco1.toml --release`` on the same build
+passed with the same 30 checks; ``make eco-readback`` read release 1.1's
+views back and passed, and the pin-access trial reached every pin of both
+releases' abstracts. The next commit, 7e60fca, changed only documents and
+run records. This record gives the commands and the reports' lines
+(``runs/signoff/release11.txt``), and the run record First ECO: the LL
+member's share gives the ECO itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - LL member's share (member_share, 10,000 ticks)
+     - LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1% of 14,545.5 and 1,839.1, LL within 2% of half the bytes
+     - 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; release 1.0 fails (10,000, 1,000, 51.55%)
+     - release sign-off (bench), 59ed052; release 1.0's bench
+   * - charge limit with the carry (R26)
+     - new VT at most now_s + 2^20 - 1
+     - clamps at leads of 79 and 78 ticks with the carry
+     - release sign-off (bench), 59ed052
+   * - frozen start
+     - ports, placement, pins, pin order and outline of release 1.0's layout
+     - all held: 672 cells added, 0 moved, 0 removed, 0 resized, 502 nets routed again (goals: at most 700, 0, 0, 20, 600)
+     - release sign-off, 59ed052
+   * - equivalence
+     - the ECO netlist equal to the patched RTL, synthesized as reference, and to the RTL
+     - both proved (equiv, rtl)
+     - release sign-off, 59ed052
+   * - setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty
+     - at least +30 ps
+     - +53.4 ps, TNS 0, both modes (C5 +95 ps, C4 ends with the carry +409 ps)
+     - release sign-off and ``make eco-paths``, 59ed052
+   * - hold at SS and FF
+     - at least 10 ps, both modes
+     - +27.5 ps at SS, +13.9 ps at FF
+     - release sign-off, 59ed052
+   * - clock trees in phase
+     - mean register arrivals of ``clk`` and ``cfg_clk`` within 25 ps
+     - 10.4 ps at SS, 4.9 ps at FF (own check: 12.2 ps)
+     - release sign-off and own check, 59ed052
+   * - static IR drop per rail
+     - within 3%
+     - VDD 2.34%, VSS 1.81%
+     - release sign-off, 59ed052
+   * - power straps, SLVT share, shapes above M7
+     - within 30% of M6 and M7 tracks, at most 28%, none
+     - M6 27.1%, M7 15.4%; 3.2% of 37,349 cells; none
+     - own checks, 59ed052
+   * - scan
+     - every new register in a ``clk`` chain
+     - 8 chains shift every pattern back, chain 1 of 1,097 flops with the 25 new registers
+     - own check, 59ed052
+   * - departure loop
+     - at most 8 cycles
+     - 8.00 cycles per departure
+     - release sign-off (bench), 59ed052
+   * - coverage and mutants on the patched bench
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 637 of 637 lines, 341 of 341 branches (three exclusions with reasons), 29 of 30 and 19 of 20
+     - release sign-off, 59ed052
+   * - DRC over the change
+     - no judged marker
+     - 0 in the default draw and four more (seeds 19, 1, 6, 13), which cover all 13 windows of the change and 24 of the 25 of the spare groups alone
+     - release sign-off, 59ed052; further draws on the same layout (run record First ECO: the LL member's share)
+   * - hand-off timing models
+     - within a few ps of the block's port timing
+     - within 4.3 ps at SS and 0.8 ps at FF of the block's port timing, clock tree arcs within 0.1 ps; against release 1.0's models only ``scan_in[1]`` moves, by up to 13.1 ps
+     - read-back, 59ed052
+
+Other figures of release 1.1's release run: clock skew 30.4 ps, port skew
+15.1 ps and latency 272 ps, 64.1 mW on the workload, 0 router violations,
+LVS pins all on their nets, gate-level simulation of the synthesized and
+final netlists passing, 30,053 cells synthesized from the patched RTL (the
+reference only) and 37,349 placed.
+
 Read-back and trials
 --------------------
 

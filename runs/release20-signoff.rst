@@ -124,6 +124,135 @@ rest on 64 random runs of 20,000 cycles without a difference, which the
 check accepts and notes as not a full proof. Its equiv check proved every
 register and output equal to the synthesized netlist.
 
+Targets and results
+-------------------
+
+Release 2.0 is commit c18c23b. From a clean checkout of that commit beside
+the locked limits, with an empty ``build/`` and an empty HOME, a whole
+``make signoff THREADS=8`` built the block from the committed files and
+ended with SIGNOFF PASS (29 checks pass, lock, goals and record included)
+and all eight own checks passing, in 47 minutes; ``signoff run
+signoff/arl.toml --release`` on the same build passed with the same 29
+checks in 40 minutes; ``make readback`` read every view back and passed,
+``make test-readback`` saw each read-back refuse a spoilt view, the
+pin-access trial reached every pin of the abstract, and the drop-in checks
+against release 1.1's rebuild passed for the outline, ports, pins, pin order
+and abstracts and failed for the port timing (below). Four further DRC draws
+ran on the same build. Commits after c18c23b up to 0140160 change only
+documents, run records, pictures and the pending list (``tb/pending``, whose
+one row is the port timing below; the release bars passed again on the same
+build with it); the later ones add the layout tools' hooks and release 2.1's
+change. This record and the run record Release 2.0: the layout done again
+give the runs, and ``runs/signoff/release20.txt`` and
+``runs/signoff/release20-own-checks.txt`` the reports' lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - drop-in: outline, ports, pins, pin order
+     - as release 1.1's
+     - all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass)
+     - ``make dropin``, c18c23b against release 1.1's rebuild
+   * - drop-in: supply pins, feed points, M7 straps
+     - as release 1.1's
+     - the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes)
+     - abstract comparison, c18c23b
+   * - mean register arrivals (R27)
+     - within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF
+     - ``clk`` 263.2 / 159.8 ps, ``cfg_clk`` 274.7 / 151.1 ps (0.6 to 3.2 ps off)
+     - release sign-off (goals), c18c23b
+   * - functional port arcs of the timing models (R27)
+     - within 5 ps of release 1.1's
+     - **missed** after four attempts: 222 of the 616 figures moved by more than 5 ps, 96 of them in the direction that tightens the chip's timing, the worst ``gnt_member[6]``'s clock to output at SS, 137.6 ps later
+     - read-backs of both releases (``make compare-port-timing``), c18c23b; attempts P, Q, S and X in the run record
+   * - hand-off timing models
+     - within 5 ps of the block's own port timing
+     - met: worst differences +0.9 ps at SS and +0.5 ps at FF, setup needs +0.1 ps (``s_axi_arvalid`` 141.6 ps in both; 6.8 ps over in the third layout), clock tree arcs within 0.1 ps
+     - ``make readback``, c18c23b
+   * - setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty
+     - at least +30 ps
+     - +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps)
+     - release sign-off, c18c23b
+   * - hold at SS and FF, both modes
+     - at least 10 ps
+     - +16.0 ps at SS, +18.7 ps at TT, +14.7 ps at FF
+     - release sign-off, c18c23b
+   * - flow against sign-off (R30)
+     - setup at SS within 5 ps, hold at FF within 2 ps
+     - ECO stage +78.1 and +14.7 ps against sign-off's +78.1 and +14.7 ps
+     - flow's ECO report and release sign-off, c18c23b
+   * - hold buffers (R29, R31)
+     - at most 1,385
+     - 1,346 (release 1.1: 4,270): 308 on hops within a leaf, 290 across leaves, 282 on port paths, 24 at macro pins, 442 functional
+     - own check, c18c23b
+   * - placed cells with the spares
+     - at most 35,000
+     - 34,178 (release 1.1: 37,349)
+     - release sign-off (goals), c18c23b
+   * - standard-cell power on the workload at TT, memories apart
+     - no higher than release 1.1's 4.424 mW
+     - 4.377 mW (-1.1%)
+     - sign-off's power tables of both releases, c18c23b and release 1.1's rebuild
+   * - clock trees in phase
+     - mean register arrivals within 25 ps
+     - 11.6 ps at SS, 8.7 ps at FF (own check: 10.9 ps)
+     - release sign-off and own check, c18c23b
+   * - own clock tree check: skew, latest arrival
+     - 58.8 ps, 294.1 ps (25% of the period)
+     - skew 35.6 ps, latest arrival 288.3 ps at SS
+     - own check, c18c23b
+   * - static IR drop per rail
+     - within 3%
+     - VDD 1.88%, VSS 1.69%
+     - release sign-off, c18c23b
+   * - power straps, SLVT share, shapes above M7
+     - within 30% of M6 and M7 tracks, at most 28%, none
+     - M6 27.1%, M7 15.4%; 4.0% of 34,178 cells; none
+     - own checks, c18c23b
+   * - starting utilization at the frozen outline
+     - 48%
+     - 47.86% at the floorplan
+     - own check, c18c23b
+   * - departure loop
+     - at most 8 cycles
+     - 8.00 cycles per departure
+     - release sign-off (bench), c18c23b
+   * - member_share and charge_carry
+     - LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1
+     - 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps
+     - release sign-off (bench), c18c23b
+   * - coverage and mutants on the locked bench
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1
+     - release sign-off, c18c23b
+   * - DRC
+     - no judged marker
+     - 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows
+     - release sign-off and further draws on the same build, c18c23b
+   * - every heap level in one part, level 7 beside its memory; spares over the L
+     - one part each; groups spread, each within 20 um
+     - met: the picture by unit shows each level once, level 7 beside its memory (40 of level 1's 207 registers stand up the column beside the notch); 23 groups over the L, each whole (``make spares`` passes)
+     - picture by unit and spare listing, c18c23b
+
+Other figures of release 2.0's release run: clock skew 32.9 ps, port skew
+15.4 ps, latency 275 ps, clock slew 27.9 ps, 64.06 mW on the workload, 0
+router violations, LVS pins all on their nets, equivalence of the final
+netlist with the synthesized netlist proved (equiv) and with the RTL passed
+(rtl: the next states of 7,588 of the 7,648 registers proved; the other 60,
+``u_departure.tat_high[10]`` among them, rest on 64 random runs of 20,000
+cycles without a difference, not on a proof), gate-level simulation of the
+synthesized and final netlists passing, 30,053 cells synthesized and 34,178
+placed, 262,980 um of wire. The chains hold 120 flops (``cfg_clk``, port 0)
+and 1,075 or 1,076 (``clk``, ports 1 to 7). The netlist's clock gates of
+heap levels 1 and 3 to 5 are ICGx4 where the RTL instantiates ICGx1 (the
+tree stage's gated branches). The outputs ``s_axi_arready``,
+``s_axi_bresp[1]``, ``s_axi_bvalid`` and ``s_axi_rvalid``, whose inverters
+also drive gates inside, each have a BUFx4 at the pin from the ECO stage.
+
 Standard-cell power
 -------------------
 
@@ -202,6 +331,40 @@ and refused a layout without spare cells; the integration notes list every
 group where it stands. The picture by unit (``make picture-units``) shows
 each heap level in one part. ``make test-own-checks`` saw every own check
 fail on its bad input.
+
+The earlier layouts
+-------------------
+
+Release 2.0's three earlier layouts are kept as history: the first (9106ac9)
+signed off but had moved 115 pins, the second (fce74fb) signed off as a
+drop-in but left the own clock tree check 0.01 ps over its limit, heap level
+1 in two parts and two spare groups split, and the third (89662ac) signed
+off as a drop-in but its slow timing model asked 6.8 ps more setup at
+``s_axi_arvalid`` than the block, since four outputs shared their net with
+gates inside.
+
+Release 2.0's first layout, commit 9106ac9 (run I), signed off from a clean
+checkout the same way (SIGNOFF PASS, the release bars, every own check), but
+its pin step had placed 115 of the bottom edge's pins by their logic, so
+sign-off's frozen check against release 1.1 failed on pins and pin order;
+its standard-cell power was 0.2% over release 1.1's. Its second layout,
+commit fce74fb (run R), drew every pin from release 1.1 and signed off from
+a clean checkout with the release bars and the drop-in checks of pins and
+abstracts, but its own clock tree check read the latest arrival 0.01 ps over
+its limit (294.13 ps), heap level 1 stood in two parts and two spare groups
+were split by a blockage under the table banks; 289 port figures had moved
+by more than 5 ps. Its third layout, commit 89662ac (run V), mended those
+three and signed off from a clean checkout with the release bars and the
+drop-in checks of pins and abstracts, but its read-back failed on one
+figure: the slow model asked 149.9 ps of setup at ``s_axi_arvalid`` where
+the block read 143.1 ps. The cause was four outputs whose nets also feed
+gates inside, so that the chip's load on them reaches the block's paths; the
+model's input checks are written as if each output carried about 44 fF, the
+block's timing puts 10 fF there. Release 2.0's layout is run V's with those
+four outputs buffered in the ECO stage. Their excerpts are
+``runs/signoff/release20-first*.txt``,
+``runs/signoff/release20-second*.txt`` and
+``runs/signoff/release20-third*.txt``.
 
 The third layout's release run
 ------------------------------

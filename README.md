@@ -10,7 +10,7 @@ and aggregate state in four 256x128 table macros. Configuration comes over an
 AXI4-Lite slave on a 425 MHz clock. The block is implemented on ASAP7 cut to
 seven metal layers (M1 to M7) as an L-shaped outline.
 
-There are three releases, each named by its commit. Release 1.0 (5bf9bbe) is
+There are four releases, each named by its commit. Release 1.0 (5bf9bbe) is
 the block as first signed off. Release 1.1 (59ed052) is its first engineering
 change order: the members' VTs are charged without bias by a dither carry, so
 the low-latency member keeps to its share at every tick size, and 23 groups of
@@ -27,200 +27,123 @@ shape, place and order, the supply pins, feed points, M7 straps and mean
 clock arrivals; its views read back within tolerance. One item stays open:
 222 of the 616 port figures of its timing models moved by more than 5 ps
 against release 1.1's (missed after four attempts; section What is closed
-and what is open). Release 2.0's three earlier layouts are kept as history:
-the first (9106ac9) signed off but had moved 115 pins, the second (fce74fb)
-signed off as a drop-in but left the own clock tree check 0.01 ps over its
-limit, heap level 1 in two parts and two spare groups split, and the third
-(89662ac) signed off as a drop-in but its slow timing model asked 6.8 ps
-more setup at `s_axi_arvalid` than the block, since four outputs shared
-their net with gates inside. `main` builds release 2.0; `make release-1.0`
-and `make release-1.1` rebuild the earlier releases from their commits.
+and what is open). Release 2.1 (`2008590`) is release 2.0's first metal
+revision: one functional change made on release 2.0's routed layout with its
+spare cells alone, so that no base-layer mask is made again. Every release
+before it reads 0x41524C01 in the ID register, although release 1.1 changed
+how the members are charged, so software cannot tell them apart; from
+release 2.1 on, the ID's bits 7:0 hold the release, major in bits 7:4 and
+minor in bits 3:0, and release 2.1 reads 0x41524C21. The byte is built from
+spare cells so that a later metal revision can set it by moving ties (ARL
+specification, section Revision byte of the ID register). `main` builds
+release 2.0 and release 2.1 (`make signoff` signs off `arl`, release 2.0,
+and `arl_eco2`, release 2.1); `make release-1.0` and `make release-1.1`
+rebuild the earlier releases from their commits.
 
-![ARL placement by unit, release 2.0](doc/images/arl_units.png)
+![ARL placement by unit, release 2.1](doc/images/arl21_units.png)
 
-*Release 2.0's final placement coloured by unit (`make picture-units` in its
-release run of c18c23b, drawn by scripts/unit_picture.py from the final DEF
-and netlist): the four table banks stand as two facing pairs in the left
-half, the departure loop, event and grant units and the AXI slave along the
-bottom, heap level 1 at the foot of the left half, levels 2 to 5 above the
-banks, level 6 at the foot of the column beside the notch, and levels 7 to
-10 with their memories in the arm under the queue manager's notch, level 7's
+*Release 2.1's final placement coloured by unit (`make eco-picture` in its
+release run of 2008590, drawn by scripts/unit_picture.py from the final DEF
+and netlist). Release 2.1 adds, removes and moves no cell of release 2.0:
+the four table banks stand as two facing pairs in the left half, the
+departure loop, event and grant units and the AXI slave along the bottom,
+heap level 1 at the foot of the left half, levels 2 to 5 above the banks,
+level 6 at the foot of the column beside the notch, and levels 7 to 10 with
+their memories in the arm under the queue manager's notch, level 7's
 registers in their region west of its memory. Each level stands in one part;
 40 of level 1's 207 registers stand up the column beside the notch. The
-spare groups are the grey dots. Release 1.1's picture is
-`doc/images/arl_eco1_units.png`.*
+spare groups are the grey dots. Release 2.0's picture is
+`doc/images/arl_units.png`, release 1.1's `doc/images/arl_eco1_units.png`.*
 
-## Release 2.0 (c18c23b): targets and results
+![The change of release 2.1 in metal](doc/images/arl21_change.png)
 
-Release 2.0 is commit c18c23b. From a clean checkout of that commit beside
-the locked limits, with an empty `build/` and an empty HOME, a whole
-`make signoff THREADS=8` built the block from the committed files and ended
-with SIGNOFF PASS (29 checks pass, lock, goals and record included) and all
-eight own checks passing, in 47 minutes; `signoff run signoff/arl.toml
---release` on the same build passed with the same 29 checks in 40 minutes;
-`make readback` read every view back and passed, `make test-readback` saw
-each read-back refuse a spoilt view, the pin-access trial reached every pin
-of the abstract, and the drop-in checks against release 1.1's rebuild passed
-for the outline, ports, pins, pin order and abstracts and failed for the
-port timing (below). Four further DRC draws ran on the same build. Commits
-after c18c23b change only documents, run records, pictures and the pending
-list (`tb/pending`, whose one row is the port timing below; the release bars
-passed again on the same build with it). The run records
-[Release 2.0: the layout done again](runs/relayout20.rst) and
-[Release 2.0 sign-off](runs/release20-signoff.rst) give the runs, and
-`runs/signoff/release20.txt` and `runs/signoff/release20-own-checks.txt` the
-reports' lines.
+*Release 2.1's change (`make eco-picture`, the same run, drawn by
+eco/picture.tcl): the 33 nets that it routed again, highlighted over the
+cells and M1 to M3, from x = 38 to 93 um and y = 0 to 28 um. Group 1 stands
+beside the read-data register at the bottom (the select, bits 0, 1 and 5),
+group 6 at the top left (bits 3, 4 and 7) and group 7 at the top right (bits
+2 and 6); the long wires to groups 6 and 7 run on M2 and M3 alone.*
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| drop-in: outline, ports, pins, pin order | as release 1.1's | all held: every signal pin drawn from release 1.1's final DEF (sign-off's frozen check: ports, pins, pin_order and outline pass) | `make dropin`, c18c23b against release 1.1's rebuild |
-| drop-in: supply pins, feed points, M7 straps | as release 1.1's | the abstracts equal pin for pin: 182 of 182 signal pins, both supply pins (48 shapes) | abstract comparison, c18c23b |
-| mean register arrivals (R27) | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.7 / 151.1 ps (0.6 to 3.2 ps off) | release sign-off (goals), c18c23b |
-| functional port arcs of the timing models (R27) | within 5 ps of release 1.1's | **missed** after four attempts: 222 of the 616 figures moved by more than 5 ps, 96 of them in the direction that tightens the chip's timing, the worst `gnt_member[6]`'s clock to output at SS, 137.6 ps later | read-backs of both releases (`make compare-port-timing`), c18c23b; attempts P, Q, S and X in the run record |
-| hand-off timing models | within 5 ps of the block's own port timing | met: worst differences +0.9 ps at SS and +0.5 ps at FF, setup needs +0.1 ps (`s_axi_arvalid` 141.6 ps in both; 6.8 ps over in the third layout), clock tree arcs within 0.1 ps | `make readback`, c18c23b |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps) | release sign-off, c18c23b |
-| hold at SS and FF, both modes | at least 10 ps | +16.0 ps at SS, +18.7 ps at TT, +14.7 ps at FF | release sign-off, c18c23b |
-| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | ECO stage +78.1 and +14.7 ps against sign-off's +78.1 and +14.7 ps | flow's ECO report and release sign-off, c18c23b |
-| hold buffers (R29, R31) | at most 1,385 | 1,346 (release 1.1: 4,270): 308 on hops within a leaf, 290 across leaves, 282 on port paths, 24 at macro pins, 442 functional | own check, c18c23b |
-| placed cells with the spares | at most 35,000 | 34,178 (release 1.1: 37,349) | release sign-off (goals), c18c23b |
-| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW | 4.377 mW (-1.1%) | sign-off's power tables of both releases, c18c23b and release 1.1's rebuild |
-| clock trees in phase | mean register arrivals within 25 ps | 11.6 ps at SS, 8.7 ps at FF (own check: 10.9 ps) | release sign-off and own check, c18c23b |
-| own clock tree check: skew, latest arrival | 58.8 ps, 294.1 ps (25% of the period) | skew 35.6 ps, latest arrival 288.3 ps at SS | own check, c18c23b |
-| static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off, c18c23b |
-| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 4.0% of 34,178 cells; none | own checks, c18c23b |
-| starting utilization at the frozen outline | 48% | 47.86% at the floorplan | own check, c18c23b |
-| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), c18c23b |
-| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off (bench), c18c23b |
-| coverage and mutants on the locked bench | 90% of lines and branches, 85% and 70% of mutants | 100% and 100% (three exclusions with reasons), 29 of 30 and 19 of 20, the same two survivors as release 1.1 | release sign-off, c18c23b |
-| DRC | no judged marker | 0 in the default draw and four more (seeds 4, 15, 24, 28), which cover 146 of the L's 268 windows | release sign-off and further draws on the same build, c18c23b |
-| every heap level in one part, level 7 beside its memory; spares over the L | one part each; groups spread, each within 20 um | met: the picture by unit shows each level once, level 7 beside its memory (40 of level 1's 207 registers stand up the column beside the notch); 23 groups over the L, each whole (`make spares` passes) | picture by unit and spare listing, c18c23b |
+## Release 2.1 (2008590): targets and results
 
-Other figures of release 2.0's release run: clock skew 32.9 ps, port skew
-15.4 ps, latency 275 ps, clock slew 27.9 ps, 64.06 mW on the workload, 0
-router violations, LVS pins all on their nets, equivalence of the final
-netlist with the synthesized netlist proved (equiv) and with the RTL passed
-(rtl: the next states of 7,588 of the 7,648 registers proved; the other 60,
-`u_departure.tat_high[10]` among them, rest on 64 random runs of 20,000
-cycles without a difference, not on a proof), gate-level
-simulation of the synthesized and final netlists passing, 30,053 cells
-synthesized and 34,178 placed, 262,980 um of wire. The chains hold 120 flops
-(`cfg_clk`, port 0) and 1,075 or 1,076 (`clk`, ports 1 to 7). The netlist's
-clock gates of heap levels 1 and 3 to 5 are ICGx4 where the RTL instantiates
-ICGx1 (the tree stage's gated branches). The outputs `s_axi_arready`,
-`s_axi_bresp[1]`, `s_axi_bvalid` and `s_axi_rvalid`, whose inverters also
-drive gates inside, each have a BUFx4 at the pin from the ECO stage.
-
-Release 2.0's first layout, commit 9106ac9 (run I), signed off from a clean
-checkout the same way (SIGNOFF PASS, the release bars, every own check), but
-its pin step had placed 115 of the bottom edge's pins by their logic, so
-sign-off's frozen check against release 1.1 failed on pins and pin order; its
-standard-cell power was 0.2% over release 1.1's. Its second layout, commit
-fce74fb (run R), drew every pin from release 1.1 and signed off from a clean
-checkout with the release bars and the drop-in checks of pins and abstracts,
-but its own clock tree check read the latest arrival 0.01 ps over its limit
-(294.13 ps), heap level 1 stood in two parts and two spare groups were split
-by a blockage under the table banks; 289 port figures had moved by more than
-5 ps. Its third layout, commit 89662ac (run V), mended those three and
-signed off from a clean checkout with the release bars and the drop-in
-checks of pins and abstracts, but its read-back failed on one figure: the
-slow model asked 149.9 ps of setup at `s_axi_arvalid` where the block read
-143.1 ps. The cause was four outputs whose nets also feed gates inside, so
-that the chip's load on them reaches the block's paths; the model's input
-checks are written as if each output carried about 44 fF, the block's
-timing puts 10 fF there. Release 2.0's layout is run V's with those four
-outputs buffered in the ECO stage. Their excerpts are
-`runs/signoff/release20-first*.txt`, `runs/signoff/release20-second*.txt` and
-`runs/signoff/release20-third*.txt`.
-
-## Release 1.1: targets and results
-
-Release 1.1 is commit 59ed052, and `make release-1.1` rebuilds it from that
-commit in `build/release-1.1`: run whole and uninterrupted from a clean checkout of commit 824a0c2 with `make release-1.1 THREADS=8`, in 84 minutes, it ended with SIGNOFF PASS of `arl` (release 1.0, 28 checks) and of `arl_eco1` (release 1.1, 29 checks, frozen among them), every own check on both layouts and the four-state reset check passing, and release 1.1's final DEF, abstract, timing models and netlist equal byte for byte to those of the rebuild that the drop-in checks read (run record Release 2.0 sign-off). From a clean checkout of that commit, with an
-empty `build/` and an empty HOME, a whole `make signoff THREADS=8` rebuilt
-release 1.0 and release 1.1 from the committed files and ended with SIGNOFF
-PASS for both (29 checks for `arl` and 30 for `arl_eco1`, lock, record and
-the frozen start included) and every own check passing on both layouts, in 97 minutes;
-`signoff run signoff/arl_eco1.toml --release` on the same build passed with
-the same 30 checks; `make eco-readback` read release 1.1's views back and
-passed, and the pin-access trial reached every pin of both releases'
-abstracts. Commits after 59ed052 change only documents and run records. The
-run record [Release 1.1 sign-off](runs/release11-signoff.rst) gives the
-commands and the reports' lines (`runs/signoff/release11.txt`), and
-[runs/eco1.rst](runs/eco1.rst) the ECO itself.
+Release 2.1 is commit `2008590`: release 2.0's final layout, held to that of
+its release run by the DEF's checksum, with the ID register's revision byte
+built from spare cells of groups 1, 6 and 7 and its nets routed again on M2
+and M3, so that the masks made again are V1, M2, V2 and M3 (ARL
+specification, section Metal revision of release 2.1). `rtl/` and `tb/` stay
+release 2.0's; `eco/rtl.patch` and `eco/tb.patch` make release 2.1's RTL and
+bench in `build/eco2/src`. Its release run, from a clean clone of 2008590
+with an empty `build/` and an empty HOME: `make signoff THREADS=8` ended
+with SIGNOFF PASS of `arl` (29 checks) and of `arl_eco2` (30 checks, the
+frozen check among them) and all eight own checks passing on both layouts,
+`signoff run signoff/arl_eco2.toml --release` ended with SIGNOFF PASS (30
+checks), and every target below was run on that build; each figure below
+comes from it. The sign-off excerpts are in `runs/signoff/release21.txt`,
+`release21-arl.txt` and `release21-own-checks.txt`. The run record [Release
+2.1: the revision in metal only](runs/eco2.rst) gives the runs and their
+figures.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| LL member's share (member_share, 10,000 ticks) | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1% of 14,545.5 and 1,839.1, LL within 2% of half the bytes | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; release 1.0 fails (10,000, 1,000, 51.55%) | release sign-off (bench), 59ed052; release 1.0's bench |
-| charge limit with the carry (R26) | new VT at most now_s + 2^20 - 1 | clamps at leads of 79 and 78 ticks with the carry | release sign-off (bench), 59ed052 |
-| frozen start | ports, placement, pins, pin order and outline of release 1.0's layout | all held: 672 cells added, 0 moved, 0 removed, 0 resized, 502 nets routed again (goals: at most 700, 0, 0, 20, 600) | release sign-off, 59ed052 |
-| equivalence | the ECO netlist equal to the patched RTL, synthesized as reference, and to the RTL | both proved (equiv, rtl) | release sign-off, 59ed052 |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +53.4 ps, TNS 0, both modes (C5 +95 ps, C4 ends with the carry +409 ps) | release sign-off and `make eco-paths`, 59ed052 |
-| hold at SS and FF | at least 10 ps, both modes | +27.5 ps at SS, +13.9 ps at FF | release sign-off, 59ed052 |
-| clock trees in phase | mean register arrivals of `clk` and `cfg_clk` within 25 ps | 10.4 ps at SS, 4.9 ps at FF (own check: 12.2 ps) | release sign-off and own check, 59ed052 |
-| static IR drop per rail | within 3% | VDD 2.34%, VSS 1.81% | release sign-off, 59ed052 |
-| power straps, SLVT share, shapes above M7 | within 30% of M6 and M7 tracks, at most 28%, none | M6 27.1%, M7 15.4%; 3.2% of 37,349 cells; none | own checks, 59ed052 |
-| scan | every new register in a `clk` chain | 8 chains shift every pattern back, chain 1 of 1,097 flops with the 25 new registers | own check, 59ed052 |
-| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), 59ed052 |
-| coverage and mutants on the patched bench | 90% of lines and branches, 85% and 70% of mutants | 637 of 637 lines, 341 of 341 branches (three exclusions with reasons), 29 of 30 and 19 of 20 | release sign-off, 59ed052 |
-| DRC over the change | no judged marker | 0 in the default draw and four more (seeds 19, 1, 6, 13), which cover all 13 windows of the change and 24 of the 25 of the spare groups alone | release sign-off, 59ed052; further draws on the same layout ([runs/eco1.rst](runs/eco1.rst)) |
-| hand-off timing models | within a few ps of the block's port timing | within 4.3 ps at SS and 0.8 ps at FF of the block's port timing, clock tree arcs within 0.1 ps; against release 1.0's models only `scan_in[1]` moves, by up to 13.1 ps | read-back, 59ed052 |
+| start (R36) | release 2.0's final DEF as its release run of c18c23b wrote it, by the recorded SHA-256 checksum; the change refuses to start otherwise | the start's DEF has release 2.0's release-run checksum (SHA-256 be94edda...609af4b8), and the check refuses a DEF one character off | `make eco-start` and `make test-eco-start`, 2008590 |
+| cells | none added, removed, moved or resized; spare cells only | none added, removed, moved or resized (0, 0, 0, 0); spares used: 18 spare cells: 10 of group 1, 5 of group 6 and 3 of group 7; the other 20 groups untouched | sign-off's goals of `arl_eco2` and `make eco-spares`, 2008590 |
+| masks (R32) | only V1, M2, V2 and M3 made again (M1's merged shapes unchanged): at most 33 nets routed again, none a clock net; the base layers, V3, M4 to M7 with their vias, the power straps, every clock net's wiring, the ports, pins, pin order and outline as release 2.0's | 33 nets routed again; held: ports, pins, pin order, outline, base layers, clock tree and V3, M4, V4, M5, V5, M6, V6 and M7 with 0 changes (14 of 14 items); GDS layer by layer: V1, M2, V2 and M3 differ and no other layer; M1's merged shapes are the same (refused with one box added on M4) | sign-off's frozen check and goals of `arl_eco2` against release 2.0's final layout, and `make eco-compare-gds`, 2008590 |
+| DRC windows of the change (R35) | every window that holds a new or removed shape drawn by the default draw or a further seed; no judged marker | 15 windows hold a new or removed shape: the default draw reached 11 of them and seeds 15 and 24 the other 4 (6,0, 7,0, 4,1 and 7,2); all three draws pass with no judged marker (the default draw's 83,467 markers in the rules that stock blocks break too are release 2.0's count); with the default draw alone the map fails | sign-off's DRC, further draws and `make eco-windows`, 2008590 |
+| equivalence | the final netlist equal to the patched RTL, synthesized as reference (equiv), and to the patched RTL (rtl) | equiv 6 of 6 items; rtl 7 of 7, the next states of all but 60 of 24,280 compare points proved, those 60 (`u_departure.tat_high[10]` among them, as in release 2.0) on 64 random runs of 20,000 cycles | release sign-off of `arl_eco2`, 2008590 |
+| trial of revision 0x22, not a release | 0x22 set on release 2.1's layout by moving ties alone; sign-off's frozen check against release 2.1 and its equivalence checks against an RTL of that value pass | 2 nets routed again (`eco2_high`, `spare_1_low`), no cell changed; frozen 14 of 14 against release 2.1 with 0 changes, equiv 6 of 6 and rtl 7 of 7 against the RTL of 0x22; slack 36 of 36 on the trial's layout (setup +78.1 ps, hold +14.7 ps) | `make eco-trial`, 2008590 |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps), as release 2.0 | release sign-off of `arl_eco2`, 2008590 |
+| hold at SS and FF, both modes | at least 10 ps | +16.0 ps at SS, +14.7 ps (TT +18.7 ps) at FF | release sign-off of `arl_eco2`, 2008590 |
+| mean register arrivals | as release 2.0's goals: within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.7 / 151.1 ps at SS / FF, within 0.01 ps of release 2.0's | release sign-off of `arl_eco2` (goals), 2008590 |
+| drop-in for release 2.0 | every functional port arc of the timing models within 1 ps of release 2.0's; abstracts equal pin for pin | every port arc within 0.1 ps at both corners (180 arcs a corner); abstracts equal: 182 of 182 signal pins, 2 of 2 supply pins, 289 obstruction shapes | `make eco-dropin` after `make readback` and `make eco-readback`, 2008590 |
+| static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off of `arl_eco2`, 2008590 |
+| power straps | within 30% of M6 and M7 tracks | M6 27.1%, M7 15.4% | own check, 2008590 |
+| SLVT share | at most 28% | 4.0% of 34,178 cells | own check, 2008590 |
+| shapes above M7 | none | none (38 layers in use) | own check, 2008590 |
+| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off of `arl_eco2` (bench), 2008590 |
+| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off of `arl_eco2` (bench), 2008590 |
+| coverage and mutants on release 2.1's bench | 90% of lines and branches, 85% and 70% of mutants | 100% of lines (637) and branches (341), three exclusions with reasons; mutants 30 of 30 (2 more proved equivalent) and 19 of 20 | release sign-off of `arl_eco2`, 2008590 |
+| hold buffers | at most 1,385 | 1,346, as release 2.0 | own check, 2008590 |
+| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW (release 2.0's target, kept); compared with release 2.0's 4.377 mW | 4.377 mW, 1.1% under release 1.1's figure from release 2.0's run record; 0.0008 mW (0.02%) over release 2.0's, from the 18 spares that now switch, so `scripts/cell_power.py`, which fails any rise over its reference, fails against release 2.0 | sign-off's power tables of both releases, 2008590 |
+| hand-off, read-back and pin-access trial | every view built in `build/eco2/handoff` and read back; every pin of the abstract reached | every view built; `make eco-readback` passes (port timing of the models within 5 ps of the block at both corners, abstract, GDS, stack set-up script, netlist with parasitics in three corner and mode runs); pin-access trial: 182 signal pins and 132 supply landings reached, no violation at a pin, and a buried pin refused | `make eco-handoff`, `make eco-readback` and `make eco-pin-access`, 2008590 |
 
-Other figures of release 1.1's release run: clock skew 30.4 ps, port skew
-15.1 ps and latency 272 ps, 64.1 mW on the workload, 0 router violations,
-LVS pins all on their nets, gate-level simulation of the synthesized and
-final netlists passing, 30,053 cells synthesized from the patched RTL (the
-reference only) and 37,349 placed.
+## Earlier releases
 
-## Release 1.0: targets and results
+Release 2.0 is commit c18c23b. From a clean checkout of that commit a whole
+`make signoff` ended with SIGNOFF PASS (29 checks) and all eight own checks
+passing, the release bars passed with the same checks, every view read
+back, and the drop-in checks against release 1.1's rebuild passed for the
+outline, ports, pins, pin order and abstracts and failed for the port
+timing, which stays open (section What is closed and what is open). The run
+record [Release 2.0 sign-off](runs/release20-signoff.rst) holds its targets
+and results and the history of its three earlier layouts, and
+[Release 2.0: the layout done again](runs/relayout20.rst) its layout runs.
 
-Release 1.0 is commit 5bf9bbe, tagged `v1.0`, and `make release-1.0` rebuilds
-it from that commit in `build/release-1.0`; release 1.1 starts from its final
-database. From a clean checkout of that
-commit, with an empty `build/` and an empty HOME, a whole
-`make signoff THREADS=8` ended with SIGNOFF PASS (29 checks pass, lock and
-record included) and every own check passing, in 54 minutes;
-`signoff run --release` on the same build passed with the same 29 checks;
-`make handoff` built every view, `make readback` read each one back and
-passed, and `make test-readback` saw each read-back refuse a spoilt view. Commits after the tag change
-only documents and run records. Each figure below names the run that made it;
-the runs are described in [runs/](runs/README.rst), the release run in the
-run record [Release 1.0 sign-off](runs/release-signoff.rst), and
-`runs/signoff/release.txt` and `runs/signoff/release-own-checks.txt` hold the
-reports' lines.
+Release 1.1 is commit 59ed052, and `make release-1.1` rebuilds it. From a
+clean checkout of that commit a whole `make signoff` ended with SIGNOFF PASS
+for release 1.0 (29 checks) and release 1.1 (30, the frozen start included)
+and every own check passing on both layouts, the release bars passed, and
+release 1.1's views read back. The run record
+[Release 1.1 sign-off](runs/release11-signoff.rst) holds its targets and
+results, and [First ECO: the LL member's share](runs/eco1.rst) the change.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| core clock | 850 MHz (1,176.47 ps) | met: setup WNS +55.4 ps | release sign-off, 5bf9bbe |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0, and +30 ps kept for integration | +55.4 ps, TNS 0, both modes | release sign-off, 5bf9bbe |
-| hold at SS and FF, 8 ps uncertainty | slack >= 10 ps for integration | +27.5 ps at SS, +14.3 ps at FF, both modes | release sign-off, 5bf9bbe |
-| clock trees in phase | mean register arrivals of `clk` and `cfg_clk` within 25 ps | 10.5 ps at SS, 4.8 ps at FF (own check: 12.3 and 3.9 ps) | release sign-off and own check, 5bf9bbe |
-| outline | die 221.94 x 147.96 um (32,838.2 um2), frozen | 32,838.2 um2 | release sign-off, 5bf9bbe |
-| starting utilization of the L | 48% | 47.76% at the floorplan | own check, 5bf9bbe |
-| SLVT share | at most 28% of cells | 3.2% of the routed cells | own check, 5bf9bbe |
-| static IR drop per rail, with 4 / 2.5 / 1.5 mW per macro | within 3% | VDD 2.34%, VSS 1.81% (sign-off adds the macro figures to Liberty's power) | release sign-off, 5bf9bbe |
-| power straps | within 30% of M6 and of M7 tracks | M6 27.1%, M7 15.4% | own check, 5bf9bbe |
-| no shape above M7 | none in the GDS | none | own check, 5bf9bbe |
-| departure loop | at most 8 cycles | 8.00 cycles per departure (bench workload) | release sign-off, 5bf9bbe |
-| size | about 49,000 cells planned | 29,873 synthesized, 36,677 routed (plan corrected in the specification) | release sign-off, 5bf9bbe |
-| hand-off timing models | within a few ps of the block's port timing | within 4.3 ps at SS and 0.8 ps at FF, clock tree arcs within 0.1 ps | read-back, 5bf9bbe |
-
-Other figures of the release run: clock skew 30.4 ps, port skew 13.2 ps and
-latency 272 ps, 64.1 mW on the workload, 0 router violations, 0 DRC markers
-in the 69 windows of the deck's draw, LVS pins all on their nets, coverage 100% of lines
-and branches (two exclusions with their reasons), mutants 30 of 30 and 19 of
-20 in control logic, gate-level simulation of the synthesized and final
-netlists passing. Eight further DRC draws found no marker either, and the
-nine cover 170 of the 268 windows of the L. Two further mutant draws caught
-29 of 30 and 20 of 20, and 27 of 30 and 19 of 20
-([runs/review-draws.rst](runs/review-draws.rst)).
+Release 1.0 is commit 5bf9bbe, tagged `v1.0`, and `make release-1.0`
+rebuilds it; release 1.1 starts from its final database. From a clean
+checkout of that commit a whole `make signoff` ended with SIGNOFF PASS (29
+checks) and every own check passing, the release bars passed, and every
+hand-off view was built and read back. The run record
+[Release 1.0 sign-off](runs/release-signoff.rst) holds its figures, and
+[Further draws of the sampled checks](runs/review-draws.rst) its further DRC
+and mutant draws.
 
 The ARL is one flat level: nothing is hardened separately, so flat timing
-across a hierarchy does not apply. On `main` one sign-off configuration,
-`signoff/arl.toml` with the locked limits of the specification, covers the
-block, and `signoff/arl_dropin.toml` adds the frozen check of release 2.0's
-pins against release 1.1's layout; both read the block's shared settings
-from `signoff/arl_block.toml`. Release 1.1's own configuration
-(`signoff/arl_eco1.toml`) stays at its commit.
+across a hierarchy does not apply. On `main` the sign-off configuration
+`signoff/arl.toml`, with the locked limits of the specification, covers
+release 2.0, `signoff/arl_dropin.toml` adds the frozen check of release
+2.0's pins against release 1.1's layout, and `signoff/arl_eco2.toml` covers
+release 2.1, with its frozen check against release 2.0's final layout; all
+three read the block's shared settings from `signoff/arl_block.toml`.
+Release 1.1's own configuration (`signoff/arl_eco1.toml`) stays at its
+commit.
 
 **RTL freeze.** The RTL was frozen at commit 7225888, which fixed the outline
 (die box 221.94 x 147.96 um, core L 23,834.4 um2); the outline is a setting
@@ -231,11 +154,21 @@ back, a new event input `evt_after_grant` keeps the lateness allowance across
 a reinsertion, and an event is judged stale from its first offer. Commit
 b114d8a took in two cases of a third review (R18 and R20): the TAT keeps a
 7-bit fraction of its charges, and an event that keeps a leaving head in the
-heap re-keys it as an insertion would.
+heap re-keys it as an insertion would. Release 2.1's one change, the ID
+value, stands in `eco/rtl.patch`, which is applied to a copy, and leaves
+`rtl/` as it is.
 
 ## What is closed and what is open
 
 Closed:
+- Release 2.1 (2008590): SIGNOFF PASS of `arl` and `arl_eco2` and every own
+  check on both layouts from one clean checkout, the release bars of
+  `arl_eco2`, the trial of revision 0x22, the views built and read back, the
+  pin-access trial, and the drop-in checks against release 2.0 (port arcs
+  within 1 ps, abstracts pin for pin); the revision byte made in metal only
+  on release 2.0's spare cells, every bit of it settable by moving ties,
+  with V1, M2, V2 and M3 the only masks made again (design review R32 to
+  R36, each with its run).
 - Release 2.0 (c18c23b): SIGNOFF PASS and every own check from a clean
   checkout, the release bars, the views built and read back, the pin-access
   trial, and the drop-in checks of the outline, ports, pins, pin order and
@@ -257,8 +190,8 @@ Closed:
 - The fold of release 1.1 into the sources: `eco/rtl.patch` and
   `eco/tb.patch` applied exactly to `rtl/`, `tb/` and `design.json`, so `tb/`
   equals the locked bench and `signoff lock` passes; `eco/` and `arl_eco1`
-  left `main`, and `make release-1.0` and `make release-1.1` rebuild the
-  earlier releases from their commits.
+  left `main` (`eco/` now holds release 2.1's change), and `make release-1.0`
+  and `make release-1.1` rebuild the earlier releases from their commits.
 - The layout's weaknesses of releases 1.0 and 1.1, fixed at their causes
   (design review R27 to R31, each with its run): scan chains ordered by clock
   leaf after the trees, the routed stages timed with OpenROAD's extraction
@@ -271,13 +204,13 @@ Closed:
 - Release 1.1 (commit 59ed052): SIGNOFF PASS of `arl_eco1` with its frozen
   start and of `arl` from one clean checkout, every own check on both
   layouts, the release bars, release 1.1's views built and read back (section
-  Release 1.1 above).
+  Earlier releases).
 - Release 1.0 (commit 5bf9bbe, tag `v1.0`): SIGNOFF PASS and every own check
   from a clean checkout, the release bars, every hand-off view built and read
-  back (section Release 1.0 below).
-- The specification (revision 6), the interface, the integration notes and
-  the design review table (`doc/`), with the later reviews' cases (R14 to
-  R31), each with its run.
+  back (section Earlier releases).
+- The specification (revision 7, release 2.1's), the interface, the
+  integration notes and the design review table (`doc/`), with the later
+  reviews' cases (R14 to R36), each with its run.
 - The whole RTL at full size (`rtl/`, `FLOP_LEVELS` = 6; 5 also builds) and the
   slot-accurate reference model with the self-checking testbench (`tb/`,
   locked): the runs of the run list, BENCH PASS, with the queue manager
@@ -297,6 +230,23 @@ Closed:
   (`make pin-access`).
 
 Open and known weaknesses:
+- Release 2.1 (`2008590`): nothing of its targets is open. Known and left
+  as they are: the two cut nets keep their old wire as dead ends on their
+  drivers, with its M4 part (18 dead-end points in the router's check), so
+  that no mask above M3 is made again; the select's paths to the six bits
+  that tie to 0 are cut by the constant tie in the timer and are timed only
+  once a revision ties such a bit to 1 (the trial of 0x22, which ties bit 1
+  to 1, passed sign-off's slack check, 36 of 36, whose report gives each
+  group's worst path, not bit 1's select path alone); the bits of groups 6
+  and 7 reach their gates over about 25 and 35 um of M2 and M3, which takes
+  `rsp_rdata[2]`'s setup slack at SS from 248.0 to 107.6 ps (the block's
+  worst path stays at +78.1 ps); the 18 spares that now switch draw
+  0.0008 mW more than release 2.0's standard cells, so the standard-cell
+  power comparison against release 2.0 (`scripts/cell_power.py`) fails,
+  while release 2.0's own target, no higher than release 1.1's 4.424 mW,
+  holds; and the choice of the gates' nets in the read path rests on reading
+  release 2.0's netlist and on the equivalence checks, not on a structure
+  that names them.
 - Release 2.0's port timing: 222 of the 616 figures of the functional ports
   in its timing models moved by more than 5 ps against release 1.1's, 96 of
   them in the direction that tightens the chip's timing (the worst
@@ -363,10 +313,9 @@ Open and known weaknesses:
   port figures as repair targets (`port_targets(file)`) and the strip under
   the table banks (`macros(bank_strip)`).
 - Level 7's placement region keeps every other cell out of its 12 x 52 um.
-- `make readback` stops at a failing timing read-back and leaves the other
-  read-backs unrun, as `make test-readback` does; in the release run of
-  release 2.0's third layout they were run on the same views with
-  `make -o readback-timing`.
+- `make test-readback` stops at its first case that does not fail as it
+  must, and leaves the later cases unrun; `make readback` itself runs every
+  read-back and fails at the end.
 - The first layout's drop-in checks were first run in its release run; they
   should have run on the working layouts, as they did for the later two.
 - The drop-in checks of release 2.0's release run compared against a
@@ -457,13 +406,13 @@ The layout goes on from placement with `make chains`, `make cts`,
 `.v` and `.gds`; each stage reruns only when the content of its inputs
 changes. `make views` writes the abstract, the timing models and the
 constraints of the final layout, and `make handoff` gathers every view that
-the chip takes in `build/handoff` (`doc/integration.rst`). `make signoff`
-builds all of it and runs the whole sign-off and the own checks
-(`make own-checks`, `make test-own-checks`). `make readback` then reads every
+the chip takes in `build/handoff` (the integration notes, section Views).
+`make signoff` builds all of it and runs the whole sign-off and the own checks
+(`make own-checks`, `make test-own-checks`), first of release 2.0 (`arl`)
+and then of release 2.1 (`arl_eco2`). `make readback` then reads every
 hand-off view back as the chip would (`make test-readback` shows each
-read-back failing on a bad view); a failing timing read-back stops it before
-the other read-backs, which `make -o readback-timing readback` then runs on
-the same views. `make pin-access` routes to every pin of
+read-back failing on a bad view); every read-back runs, and the target fails
+at the end if any of them failed. `make pin-access` routes to every pin of
 the hand-off abstract from outside the L in a test top and lands the supply on
 the M7 straps at the feed points (`make test-pin-access`).
 
@@ -486,6 +435,26 @@ places and clock latencies), and `make release11-ports` writes
 `flow/release11_ports.tsv`, release 1.1's port timing; both are committed and
 generated from release 1.1's rebuild.
 
+Release 2.1's change (`eco/eco.mk`) builds in `build/eco2`. `make eco-start`
+holds its start, release 2.0's final DEF, to the checksum of release 2.0's
+release run (`make test-eco-start` shows it refusing a DEF that differs by
+one character); `make eco-source` and `make eco-synth` make the patched RTL
+and bench and synthesize the RTL as the reference for equivalence, and `make
+eco-id-test` shows the patched bench failing on release 2.0's RTL. `make
+eco-layout` connects the spare cells, cuts the two nets of the cut list,
+routes the changed nets alone with every other net held, splices their
+wiring into the start's DEF and writes the final database, netlist and GDS.
+`make eco-handoff`, `make eco-readback` and `make eco-pin-access` build,
+read back and try release 2.1's views in `build/eco2/handoff`; `make
+eco-dropin` compares its abstract pin for pin and its port timing, within
+1 ps, with release 2.0's; `make eco-compare-gds` compares the two releases'
+GDS files layer by layer, where only V1, M2, V2 and M3 may differ (`make
+test-eco-compare-gds` shows it refusing a box added on M4); `make
+eco-windows` lists the DRC windows that hold a new or removed shape and the
+draws that reached them; `make eco-spares` lists the spare groups with the
+spares used; and `make eco-trial` sets revision 0x22 on release 2.1's
+layout as a trial, not a release.
+
 `make release-1.0` and `make release-1.1` export the commit of that release
 under `build/release-N/src` and run its own `make signoff` there, which
 rebuilds the release from its committed files and signs it off (release
@@ -501,20 +470,23 @@ versions and the step each one runs. OpenROAD draws the pictures, Verilator
 runs the bench under sign-off, OpenROAD extracts the parasitics of the routed
 stages and of the hand-off views,
 Python 3 with NumPy and ImageMagick draw the picture by unit, Python 3 with
-NumPy fits the layer RC, and Python 3 and Tcl run the project's own scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
+NumPy fits the layer RC, KLayout's Python reads the abstract and the GDS back
+and compares GDS files layer by layer, and Python 3 and Tcl run the project's
+own scripts. The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) supplies
 the kit; `make platform` derives the seven-layer stack from it into `build/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file (release 1.1's, with the dither) |
+| `rtl/` | the RTL, one module per file (release 2.0's, which is release 1.1's, with the dither) |
 | `tb/` | testbench, reference model, own macro models (locked), and the pending list of open items (`tb/pending`) |
-| `tests/` | the four-state reset check, the bad inputs of the own checks and the ECO stage's floor trial |
+| `tests/` | the four-state reset check, the bad inputs of the own checks and of the GDS layer comparison, and the ECO stage's floor trial |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | stack set-up script, the layout stages with their settings, the scan order by clock leaf, the supply-cut pass, the generated layer RC and the generated tables kept from release 1.1 (pins, port registers, port timing) |
-| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), release 1.1's port table, the spare listing, cells by kind and standard-cell power |
+| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), release 1.1's port table, the spare listing, cells by kind, standard-cell power, and for release 2.1 the GDS layer comparison and the change's DRC windows |
+| `eco/` | release 2.1's change: patches, revision mapping, cut list, scratch routing, splice, final stage |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | the block's sign-off configuration, the drop-in configuration, their shared settings and the specification's limits |
+| `signoff/` | the block's sign-off configuration, the drop-in configuration, release 2.1's configuration (`arl_eco2`), their shared settings and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
