@@ -290,7 +290,14 @@ The drop-in comparison with release 2.0 (``make eco-dropin``)::
 The read-back of release 2.1's views (``make eco-readback``) passed: port
 timing of each model within 5 ps of the block's at both corners, the
 abstract, the GDS, the stack set-up script, and the netlist with its
-parasitics at SS in both modes and at FF in the functional mode. The
+parasitics at SS in both modes and at FF in the functional mode. That
+netlist read-back, the layout tool's timing of release 2.1's final layout
+with its hand-off parasitics, gives a worst setup slack of +78.1 ps at SS
+and a worst hold slack of +15.0 ps at FF, against sign-off's +78.1 and
++14.7 ps, so release 2.0's target for the flow against sign-off (within
+5 ps and 2 ps) holds on release 2.1. The final stage's own report (+60.3 ps
+at SS) uses the router's extraction, as release 2.0's final stage (+66.5
+ps) does. The
 pin-access trial reached all 182 signal pins and 132 supply landings with
 no violation at a pin, and refused the abstract with ``evt_valid`` buried.
 The spare listing of release 2.1 names the 18 spares used in groups 1, 6

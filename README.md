@@ -93,6 +93,7 @@ figures.
 | trial of revision 0x22, not a release | 0x22 set on release 2.1's layout by moving ties alone; sign-off's frozen check against release 2.1 and its equivalence checks against an RTL of that value pass | 2 nets routed again (`eco2_high`, `spare_1_low`), no cell changed; frozen 14 of 14 against release 2.1 with 0 changes, equiv 6 of 6 and rtl 7 of 7 against the RTL of 0x22; slack 36 of 36 on the trial's layout (setup +78.1 ps, hold +14.7 ps) | `make eco-trial`, 2008590 |
 | setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps), as release 2.0 | release sign-off of `arl_eco2`, 2008590 |
 | hold at SS and FF, both modes | at least 10 ps | +16.0 ps at SS, +14.7 ps (TT +18.7 ps) at FF | release sign-off of `arl_eco2`, 2008590 |
+| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | the final layout timed by the layout tool with its hand-off parasitics: +78.1 ps at SS and +15.0 ps at FF, against sign-off's +78.1 and +14.7 ps | netlist read-back of `make eco-readback` and release sign-off of `arl_eco2`, 2008590 |
 | mean register arrivals | as release 2.0's goals: within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.7 / 151.1 ps at SS / FF, within 0.01 ps of release 2.0's | release sign-off of `arl_eco2` (goals), 2008590 |
 | drop-in for release 2.0 | every functional port arc of the timing models within 1 ps of release 2.0's; abstracts equal pin for pin | every port arc within 0.1 ps at both corners (180 arcs a corner); abstracts equal: 182 of 182 signal pins, 2 of 2 supply pins, 289 obstruction shapes | `make eco-dropin` after `make readback` and `make eco-readback`, 2008590 |
 | static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off of `arl_eco2`, 2008590 |
