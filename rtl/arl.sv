@@ -53,26 +53,32 @@ module arl #(
 
     // resets
     logic core_early_reset;
+    logic core_early_reset_held;
     logic core_reset;
     logic cfg_early_reset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic cfg_early_reset_held;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic cfg_reset;
 
     arl_reset_sync #(
         .EXTRA_STAGES (4)
     ) u_core_reset (
         .clk         (clk),
-        .reset_n_in  (rst_n),
-        .early_reset (core_early_reset),
-        .reset       (core_reset)
+        .reset_n_in       (rst_n),
+        .early_reset      (core_early_reset),
+        .early_reset_held (core_early_reset_held),
+        .reset            (core_reset)
     );
 
     arl_reset_sync #(
         .EXTRA_STAGES (2)
     ) u_cfg_reset (
         .clk         (cfg_clk),
-        .reset_n_in  (cfg_rst_n),
-        .early_reset (cfg_early_reset),
-        .reset       (cfg_reset)
+        .reset_n_in       (cfg_rst_n),
+        .early_reset      (cfg_early_reset),
+        .early_reset_held (cfg_early_reset_held),
+        .reset            (cfg_reset)
     );
 
     // configuration side
@@ -89,7 +95,7 @@ module arl #(
         .cfg_clk          (cfg_clk),
         .cfg_early_reset  (cfg_early_reset),
         .cfg_reset        (cfg_reset),
-        .core_early_reset (core_early_reset),
+        .core_early_reset (core_early_reset_held),
         .scan_en          (scan_en),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
@@ -264,7 +270,7 @@ module arl #(
 
     // events
     logic         core_reset_next;
-    logic         event_taken;
+    logic         event_row_write;
     logic [9:0]   event_aggregate;
     logic [3:0]   entry_valid;
     logic [43:0]  entry_member;
@@ -296,7 +302,7 @@ module arl #(
         .merge_discard    (merge_discard),
         .pending_valid    (pending_valid),
         .pending_entry    (pending_entry),
-        .event_taken      (event_taken),
+        .event_row_write  (event_row_write),
         .event_aggregate  (event_aggregate),
         .grant_push       (grant_push),
         .grant_member     (grant_member),
@@ -344,7 +350,7 @@ module arl #(
         .init_clear       (init_clear),
         .loop_active      (loop_active),
         .loop_aggregate   (loop_aggregate),
-        .event_taken      (event_taken),
+        .event_row_write  (event_row_write),
         .event_aggregate  (event_aggregate),
         .win_active       (win_active),
         .win_aggregate    (win_aggregate),

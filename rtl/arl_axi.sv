@@ -121,8 +121,10 @@ module arl_axi (
     assign write_complete = address_in & data_in;
 
     // start, dispatch and answer
-    // The core's logic reset trails its early reset by four clk cycles, so the early reset is remembered for
-    // two cfg_clk cycles. Until then a request is refused here, because the core would drop it.
+    // core_early_reset is the core's early reset held one clk cycle longer, so that a core reset that the
+    // synchronizer samples at one clk edge alone still spans a cfg_clk edge here. The core's logic reset
+    // trails its early reset by four clk cycles, so the early reset is remembered for two cfg_clk cycles.
+    // Until then a request is refused here, because the core would drop it.
     logic idle;
     logic core_blocked;
     logic start;

@@ -48,7 +48,7 @@ module arl_csr (
     /* verilator lint_on UNUSEDSIGNAL */
 );
 
-    localparam logic [31:0] IDENTITY = 32'h41524C01;
+    localparam logic [31:0] IDENTITY = 32'h41524C30;
     localparam logic [16:0] LATENESS_RESET = 17'd8192;
     localparam logic [31:0] LATENESS_LIMIT = 32'd65536;
 

@@ -2,8 +2,9 @@
 // Each slot takes the oldest buffered event in phase 0. An event whose member
 // had a grant in the FIFO since it was first offered is dropped as stale; one
 // for the loop's aggregate is handed to the loop's write-back; any other
-// rewrites its row in phases 1 and 3 and, when the aggregate comes back into
-// the heap, offers the pending insertion to the head logic.
+// rewrites its row in phases 1 and 3, raising the times that are behind the
+// floor as the scrubber would, and, when the aggregate comes back into the
+// heap, offers the pending insertion to the head logic.
 module arl_event
     import arl_row_pkg::*;
 (
@@ -38,7 +39,7 @@ module arl_event
     output logic [31:0]  pending_entry,
 
     // scrubber
-    output logic         event_taken,
+    output logic         event_row_write,
     output logic [9:0]   event_aggregate,
 
     // grant FIFO
@@ -220,12 +221,13 @@ module arl_event
     assign reset_next = early_delay[2];
 
     // ready for the next cycle: one arrival now fills the last place
-    // The early reset itself is only seen one cycle late.
+    // The early reset itself is only seen one cycle late. Every cycle from the
+    // early reset to the logic reset blocks, whatever the reset's width.
     logic blocked;
     logic ready_free;
     logic ready_unless_valid;
 
-    assign blocked = rst | early_reset | reset_next | init_busy_next;
+    assign blocked = rst | early_reset | early_delay[0] | early_delay[1] | reset_next | init_busy_next;
     assign ready_free = ~blocked & ((held_next == 2'd0) | ((held_next == 2'd1) & ~evt_ready));
     assign ready_unless_valid = ~blocked & (held_next == 2'd1) & evt_ready;
 
@@ -240,12 +242,10 @@ module arl_event
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            event_taken <= 1'b0;
             event_merge <= 1'b0;
             event_rewrite <= 1'b0;
             event_stale <= 1'b0;
         end else if (phase0) begin
-            event_taken <= take;
             event_merge <= take & ~oldest_stale & loop_hit;
             event_rewrite <= take & ~oldest_stale & ~loop_hit;
             event_stale <= take & oldest_stale;
@@ -262,25 +262,41 @@ module arl_event
 
     assign event_class = event_member[0];
     assign event_aggregate = event_member[10:1];
+    assign event_row_write = event_rewrite;
     assign event_discard = ((phase == 3'd3) & event_stale) | merge_discard;
 
     // row update, read in phase 1 and written in phase 3
     // The head that follows a grant keeps the lateness allowance, as a
-    // departure does, because the member never emptied at the QM.
+    // departure does, because the member never emptied at the QM. The write
+    // also raises each VT, and the TAT of a row that stays out of the heap, to
+    // the floor when it is behind it, as the scrubber would, so the scrubber
+    // steps past the row instead of waiting on it.
     row_t        row;
     row_t        updated;
     logic        insert;
     logic [21:0] start_base;
     logic        start_late;
     logic [21:0] start_time;
+    logic        ll_vt_behind;
+    logic        be_vt_behind;
+    logic        tat_behind;
 
     assign row = table_read_data;
     assign start_base = event_after_grant ? floor_sample : now_sample;
     assign start_late = ahead(start_base, row.tat);
     assign start_time = start_late ? start_base : row.tat;
+    assign ll_vt_behind = ahead(floor_sample, row.ll_vt);
+    assign be_vt_behind = ahead(floor_sample, row.be_vt);
+    assign tat_behind = ahead(floor_sample, row.tat);
 
     always_comb begin
         updated = row;
+        if (ll_vt_behind) begin
+            updated.ll_vt = floor_sample;
+        end
+        if (be_vt_behind) begin
+            updated.be_vt = floor_sample;
+        end
         if (event_class) begin
             updated.be_length = event_length;
             updated.be_backlogged = (event_length != 14'd0);
@@ -295,6 +311,9 @@ module arl_event
             if (start_late) begin
                 updated.tat_fraction = '0;
             end
+        end else if (~row.in_heap & tat_behind) begin
+            updated.tat = floor_sample;
+            updated.tat_fraction = '0;
         end
     end
 

@@ -2,9 +2,9 @@
 // After a core reset or an INIT command, five idle slots let the tree drain,
 // then the head and tree are cleared and 1,024 slots rewrite one row each with
 // the time of the clear. Outside initialization the scrubber walks the rows
-// and lifts times that fell behind the floor. It waits on a row that the slot
-// event or the table window uses and steps past the loop's row, which the loop
-// floors itself.
+// and lifts times that fell behind the floor. It waits on the row of the table
+// window access, and steps past the row that the loop or the slot event
+// writes, since each of those floors the row itself.
 module arl_init
     import arl_row_pkg::*;
 (
@@ -27,7 +27,7 @@ module arl_init
     // rows in use this slot
     input  logic         loop_active,
     input  logic [9:0]   loop_aggregate,
-    input  logic         event_taken,
+    input  logic         event_row_write,
     input  logic [9:0]   event_aggregate,
     input  logic         win_active,
     input  logic [9:0]   win_aggregate,
@@ -110,9 +110,12 @@ module arl_init
     logic       scrub;
     logic       scrub_step;
 
-    assign scrub_wait = (event_taken & (event_aggregate == scrub_index))
-                      | (win_active & (win_aggregate == scrub_index));
-    assign scrub_skip = scrub_wait | (loop_active & (loop_aggregate == scrub_index));
+    // Two table window accesses are served at least two slots apart, so the
+    // scrubber waits at most one slot on a row.
+    assign scrub_wait = win_active & (win_aggregate == scrub_index);
+    assign scrub_skip = scrub_wait
+                      | (event_row_write & (event_aggregate == scrub_index))
+                      | (loop_active & (loop_aggregate == scrub_index));
 
     always_ff @(posedge clk) begin
         if (rst) begin

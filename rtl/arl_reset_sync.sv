@@ -1,10 +1,13 @@
-// Reset synchronizer with a separate early output for port readies
+// Reset synchronizer with a separate early output for port readies, and the
+// early reset held one cycle longer for a domain that samples it at every
+// second edge
 module arl_reset_sync #(
     parameter int EXTRA_STAGES = 4
 ) (
     input  logic clk,
     input  logic reset_n_in,
     output logic early_reset,
+    output logic early_reset_held,
     output logic reset
 );
 
@@ -25,5 +28,10 @@ module arl_reset_sync #(
     end
 
     assign reset = ~delay[EXTRA_STAGES-1];
+
+    // The first delay flop holds the early reset of the previous cycle, so an
+    // early reset of one cycle lasts two here and meets an edge of a clock of
+    // half the rate.
+    assign early_reset_held = early_reset | ~delay[0];
 
 endmodule
