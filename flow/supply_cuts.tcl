@@ -230,9 +230,13 @@ proc clear_supply_cuts {stage} {
         # moves their edge cuts along the row. A new orientation keeps the
         # origin and would shift the cell by its width, so the location is
         # set again.
-        # Where a mirrored flop meets another array, this one goes after all
-        # if its rail keeps another; only a rail's last array stays beside a
-        # flop's cut.
+        # Where a mirrored flop meets another array, its flops are shifted
+        # along their rows clear of every array first, so that the rail keeps
+        # its arrays within the gap. Only where one of them finds no place
+        # does this array go after all, if its rail keeps another; only a
+        # rail's last array stays beside a flop's cut. Taking such arrays out
+        # whatever the gap left a VSS rail 16 um from its nearest array and
+        # 3.1% of drop there.
         set turned {}
         set blocked 0
         foreach inst [lsort -unique [dict get $removed_vias $box]] {
@@ -246,9 +250,23 @@ proc clear_supply_cuts {stage} {
             }
         }
         if {$blocked && ($left ne "" || $right ne "")} {
+            set moved {}
             foreach entry $turned {
                 lassign $entry inst orient x y
                 $inst setOrient $orient
+                $inst setLocation $x $y
+            }
+            foreach entry $turned {
+                if {![shift_clear [lindex $entry 0]]} break
+                lappend moved $entry
+            }
+            if {[llength $moved] == [llength $turned]} {
+                incr shifted_flops [llength $moved]
+                dict unset removed_vias $box
+                continue
+            }
+            foreach entry $moved {
+                lassign $entry inst orient x y
                 $inst setLocation $x $y
             }
             dict set gone $box 1
