@@ -61,12 +61,12 @@
     "plusargs": [
       "+test=heap +seed=1",
       "+test=member,tick_fraction,member_share +seed=2,16,21",
-      "+test=offsets,void_grant,merge_key +seed=3,17,18",
+      "+test=offsets,void_grant,merge_key,grant_charge +seed=3,17,18,24",
       "+test=axi,charge_carry +seed=4,22",
-      "+test=resets +seed=5",
+      "+test=resets,reset_width +seed=5,23",
       "+test=empty,lateness_ll +seed=6,19",
       "+test=delivery,delivery_bound +seed=7,20",
-      "+test=wrap +seed=8",
+      "+test=wrap,scrub_hold +seed=8,25",
       "+test=stall +seed=9",
       "+test=workload +seed=10",
       "+test=random +seed=11",

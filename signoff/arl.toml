@@ -1,11 +1,13 @@
 # Sign-off configuration of the ARL, one flat level
 include = ["signoff/arl.limits.toml", "signoff/arl_block.toml"]
-design = "design.json"
+design = "$src/design.json"
 patience = 3
 
-# build folder of the layout under judgement (-D build=FOLDER for a trial)
+# build folder of the layout under judgement (-D build=FOLDER for a trial),
+# and the copy with the patched bench (make bench-source)
 [vars]
 build = "build"
+src = "build/src"
 
 [files]
 synth = "$build/synth/arl.v"
