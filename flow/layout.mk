@@ -463,11 +463,12 @@ test-layer-rc:
 	@if ls $(LAYER_RC_BAD)/*.tcl 2> /dev/null; then echo "fit_layer_rc wrote a file from a bad input"; exit 1; fi
 
 # Drop-in check of the hand-off abstract against the release that the chip
-# holds: macro header, and every pin's direction, use and shapes. Obstructions
-# follow the cells, so their changes are reported and never fail the check.
+# holds, release 2.1 as make release-2.1-views rebuilds it: macro header, and
+# every pin's direction, use and shapes. Obstructions follow the cells, so
+# their changes are reported and never fail the check.
 COMPARE_LEF ?= $(HANDOFF_OUT)/arl.lef
-RELEASE11_BUILD ?= build/release-1.1/src/build
-COMPARE_REFERENCE_LEF ?= $(RELEASE11_BUILD)/eco1/handoff/arl.lef
+REFERENCE_BUILD ?= build/release-2.1/src/build
+COMPARE_REFERENCE_LEF ?= $(REFERENCE_BUILD)/eco2/handoff/arl.lef
 COMPARE_PINS ?= all
 DROPIN_OUT ?= build/dropin
 .PHONY: compare-abstracts test-compare-abstracts
@@ -488,18 +489,18 @@ test-compare-abstracts:
 	$(call readback_bad,compare_abstracts,$(DROPIN_OUT)/bad/moved_pin.log,FAIL pin evt_valid: M5 shape moved by .0.048,\
 		python3 scripts/compare_abstracts.py $(COMPARE_LEF) $(DROPIN_OUT)/bad/moved_pin.lef --pins signal)
 
-# Drop-in checks of release 2.0 against release 1.1 as make release-1.1
-# rebuilds it (its read-back made there by make eco-readback): sign-off's
-# frozen check of the ports, pins, pin order and outline, the two abstracts
-# pin by pin, and every functional port arc of the timing models within
-# DROPIN_PORT_PS of release 1.1's. The pin-access trial runs on its own.
+# Drop-in checks against release 2.1 as make release-2.1-views rebuilds it
+# and reads it back: sign-off's frozen check of the ports, pins, pin order
+# and outline, the two abstracts pin by pin, and every functional port arc of
+# the timing models within DROPIN_PORT_PS of release 2.1's. The pin-access
+# trial runs on its own.
 DROPIN_PORT_PS ?= 5
 .PHONY: dropin compare-port-timing test-compare-port-timing
 
 dropin:
 	@mkdir -p $(DROPIN_OUT)
 	@failed=""; \
-	signoff run signoff/arl_dropin.toml --only frozen -D release11=$(RELEASE11_BUILD)/eco1/pnr/6_final.def \
+	signoff run signoff/arl_dropin.toml --only frozen -D reference=$(REFERENCE_BUILD)/eco2/pnr/6_final.def \
 		--out $(DROPIN_OUT)/frozen -j $(THREADS) > $(DROPIN_OUT)/frozen.log 2>&1 || failed="$$failed frozen"; \
 	grep -E '^(PASS|FAIL|N/A) +frozen|SIGNOFF' $(DROPIN_OUT)/frozen.log; \
 	$(MAKE) --no-print-directory -s compare-abstracts || failed="$$failed abstracts"; \
@@ -508,7 +509,7 @@ dropin:
 
 compare-port-timing:
 	@mkdir -p $(DROPIN_OUT)
-	python3 scripts/compare_port_timing.py $(RELEASE11_BUILD)/eco1/readback $(READBACK_OUT) --max $(DROPIN_PORT_PS) \
+	python3 scripts/compare_port_timing.py $(REFERENCE_BUILD)/eco2/readback $(READBACK_OUT) --max $(DROPIN_PORT_PS) \
 		> $(DROPIN_OUT)/port_timing.txt; status=$$?; cat $(DROPIN_OUT)/port_timing.txt; exit $$status
 
 # The comparison must refuse a model whose evt_valid setup moved by 10 ps.
@@ -560,6 +561,7 @@ eco-floor-trial: $(LAYOUT_OUT)/5_route.odb
 # then make eco-readback there) and committed: the pins and port registers'
 # places from its final DEF (with the registers' clock latencies from its
 # sign-off parasitics), and its port timing from its read-back.
+RELEASE11_BUILD ?= build/release-1.1/src/build
 .PHONY: release11-places release11-ports
 
 release11-places:
