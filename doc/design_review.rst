@@ -27,7 +27,11 @@ The plan for release 2.1, release 2.0's routed layout with the ID register's
 revision byte made in metal only from its spare cells, was reviewed in the
 same way, and five cases (R32 to R36) were worked by hand. Each has its run
 on release 2.1's layout (commit 2008590, run record Release 2.1: the
-revision in metal only), and the last column gives its result.
+revision in metal only), and the last column gives its result. Release 3.0
+mends three more cases (R37 to R39), two in the RTL and one in the
+interface's rule for the queue manager, and is laid out anew. Each names its
+run in release 3.0's bench, and the last column gives its result on release
+3.0's RTL and bench and the failure that the same run shows before the mend.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by, result"
@@ -290,6 +294,42 @@ revision in metal only), and the last column gives its result.
    change refuses to start otherwise.","the start's checksum (``make
    eco-start``) and its failing case (``make test-eco-start``) (run record
    Release 2.1: the revision in metal only): met: the start's DEF has the release run's checksum in the release run of 2.1; a DEF one character off is refused"
+   "R37","A core reset of the least legal width, two ``clk`` edges of which
+   the first or the last falls in the synchronizer's setup and hold window, is
+   sampled low at one edge only, so the early reset lasts one cycle. The event
+   unit's block of ``evt_ready`` then leaves a gap before the logic reset, in
+   which ``evt_ready`` rises and an event taken is lost (with two edges
+   sampled, a gap of one cycle). The AXI slave misses a one-cycle early reset
+   that lies between two ``cfg_clk`` edges, so a transaction that the core
+   drops is never answered and the port stays stuck.","high","The
+   ``evt_ready`` flop is blocked in every cycle from the early reset to the
+   logic reset (the early reset, its copies one, two and three cycles late,
+   and the logic reset). The AXI slave takes the early reset held one ``clk``
+   cycle longer (the early reset OR the first delay flop's inverse, from the
+   synchronizer), so the reset spans a ``cfg_clk`` edge, resets the block
+   completely and answers a stranded transaction with SLVERR. The minimum
+   widths stay.","reset_width run: met; after a reset sampled at two edges the event offered from edge a+3 is taken at a+8,240 and read back (BE length 700), and every table read cut by a one- or two-edge reset is answered with SLVERR. On release 2.1's RTL it fails: ``evt_ready`` is 1 in the cycle from edge a+4 (``make test-bench-before``)"
+   "R38","An event that reports a drop for member m is discarded when m's
+   grant is queued behind a grant for another member, which the QM cannot
+   see. The rule that a grant stands for the head that the last event taken
+   for m reported then lets the QM send a 9,000-byte packet on a grant
+   charged for 64 bytes.","high","A rule for the QM (ARL interface
+   specification, section Grants): the first grant for m that it takes in or
+   after the first cycle in which it offers a drop for m is void, and after
+   that grant's handshake it reports m's current head again with
+   ``evt_after_grant`` = 1. Every other grant stands for the head that it
+   last reported for m. Each drop costs at most one extra charge of one
+   packet. No RTL change.","grant_charge run, with the bench's QM checking
+   every packet sent against the length charged: met; the grant behind the discarded drop is void and P2 leaves on a grant charged 9,000 bytes, and 2,319 packets with 489 drops among 12 aggregates leave on their own charges. Under release 2.1's rule it fails: a 9,000-byte packet on a grant charged for 64 (``make test-bench-before``)"
+   "R39","The scrubber waits a slot on the row of the slot event, even one
+   that is discarded or merged, so a stream of events for the scrubber's row
+   holds up the sweep for as long as it lasts, and the idle rows' times fall
+   behind the floor without bound.","medium","The slot event's row write
+   raises each VT behind floor_s, and a TAT behind floor_s when the row stays
+   out of the heap, to floor_s, so the scrubber steps past that row. It waits
+   only on the row of the slot's table window access, and two window accesses
+   are served at least two slots apart, so a sweep takes at most 2,048
+   slots.","scrub_hold run: met; through 5,136 slots of events on the scrubber's row an idle row reads at most 6,629 ticks behind the floor (bound 16,896), and its next packet is granted 23 cycles after arrival. On release 2.1's RTL it fails: the idle row's TAT stays 13 (``make test-bench-before``)"
 
 A figure of the change's plan was wrong: a maximal-length LFSR never gives 0,
 so its dither is not exactly uniform. The specification states the bias (one

@@ -8,10 +8,25 @@ registers through an AXI4-Lite slave on the configuration clock ``cfg_clk``.
 The tester drives the scan ports. This document gives everything that is seen
 at the ports and registers, and is the reference for the testbench. How the
 block works inside is described in the ARL specification. It describes
-release 2.1. Releases 1.1 and 2.0 differ from it at the ports and registers
-only in the value of ID (section Registers), and release 1.0 also in the
-charge of the members' virtual times (ARL specification, section Increment
-and charge).
+release 3.0. Releases 2.1, 2.0 and 1.1 differ from it at the ports and
+registers in four ways:
+
+* ID reads another value (section Registers).
+* After a core reset that the synchronizer samples low at one or two
+  ``clk`` edges, ``evt_ready`` can rise again before the core enters reset,
+  and an event taken then is lost.
+* After a core reset that the synchronizer samples low at one ``clk`` edge
+  only, the AXI port can miss the reset and stay stuck with a transaction
+  that the core dropped.
+* The scrubber also waits on the row of the slot's event, so a stream of
+  events for one aggregate can hold up the sweep (ARL specification,
+  section Scrubber).
+
+Release 1.0 also differs in the charge of the members' virtual times (ARL
+specification, section Increment and charge). The rule of section Grants for
+the packet behind a grant is a rule of the QM and applies to every release.
+The rule that earlier versions of this document gave was unsafe for every
+release.
 
 Clocks
 ======
@@ -112,14 +127,18 @@ The QM reports the member again once it takes the grant, so it must first
 offer the answer to a grant in a cycle after the grant's handshake.
 
 For example, let BE member m hold packets P1 (64 bytes) and P2 (9,000 bytes)
-while m's grant, charged for P1, waits on ``gnt_member``. The QM drops P1 and
-offers the event (m, 9,000), but ``evt_ready`` is low. In the next cycle the
-QM takes the grant. The grant stood for P1, which is gone, so it is void and
-nothing is sent (section Grants). The event is taken some cycles later and is
-discarded, because m's grant was held in the cycle in which the event was first
-offered. After the handshake the QM offers (m, 9,000) again with
-``evt_after_grant`` = 1, and P2 is granted and charged for 9,000 bytes. The
-aggregate stays charged for the 64 bytes of P1.
+while m's grant, charged for P1, waits in the grant FIFO behind a grant for
+another member, where the QM cannot see it. The QM drops P1 and offers the
+event (m, 9,000). The event is taken and discarded, because m's grant was
+held in the cycle in which the event was first offered. Later m's grant
+reaches ``gnt_member`` and the QM takes it. It is the first grant for m that
+the QM takes since it first offered the drop, so it is void and nothing is
+sent (section Grants). After the handshake the QM offers (m, 9,000) again
+with ``evt_after_grant`` = 1, and P2 is granted and charged for 9,000 bytes.
+The aggregate stays charged for the 64 bytes of P1. Had no grant for m been
+queued, the event would have set m's length to 9,000 and m's next grant
+would have been charged for P2. The QM cannot tell the two cases apart, so
+that grant is void too, and P2 is charged again when the QM reports it.
 
 An event that brings an aggregate back into the heap sets its TAT to the later
 of TAT and ``now`` - W when ``evt_after_grant`` is 1, and to the later of TAT
@@ -135,13 +154,20 @@ A grant names the member whose head packet may leave. The ARL grants a member
 only while it is backlogged, and the grant clears the backlog, so the member
 gets no further grant until an event reports its next head.
 
-A grant stands only for the packet whose length was charged, which is the head
-that the last event taken for the member reported. If the QM has dropped that
-packet meanwhile, the grant is void at the QM and nothing is sent, and after
-the grant's handshake the QM reports the member's current head (length 0 if
-the member is empty) with ``evt_after_grant`` = 1. A void grant leaves the
-aggregate charged for the dropped packet, at most one charge of the largest
-length, since the ARL cannot take back a charge.
+When the QM reports a drop for member m (an event that changes m's head
+without a grant, including one that leaves m empty), the first grant for m
+that it takes in or after the first cycle in which that event is offered is
+void. Nothing is sent on it, and after that grant's handshake the QM reports
+m's current head again (length 0 if m is empty) with ``evt_after_grant`` = 1.
+Every other grant stands for the head that the QM last reported for m. The QM
+decides this from what it sees at its ports alone.
+
+A void grant costs the aggregate at most one extra charge of one packet for
+each drop, since the ARL cannot take back a charge. When the drop's event was
+discarded, the void grant was charged for the dropped packet. When it was
+not, the void grant was charged for the new head, which is charged again
+when the QM reports it. Either way the cost is at most the largest length,
+16,383 bytes, times the increment.
 
 ``gnt_valid`` and ``gnt_member`` come from the output register of a
 four-entry grant FIFO. A grant stays on the port, unchanged, until a cycle in
@@ -164,9 +190,10 @@ are held until ``s_axi_bready`` or ``s_axi_rready`` takes them.
 Let E be the ``cfg_clk`` edge that ends the completing handshake, and E+n the
 n-th ``clk`` edge after it. The core takes the request at edge E+1, which is
 the middle of the next ``cfg_clk`` cycle, and answers as the table below
-gives. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the next ``cfg_clk`` edge
-that sees the answer, which is edge E+4 for a global register access or a
-refusal.
+gives. A transaction that waits behind another takes as E the first
+``cfg_clk`` edge after the one at which the other's response is taken.
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the next ``cfg_clk`` edge that
+sees the answer, which is edge E+4 for a global register access or a refusal.
 
 ===================================  =========================================
 transaction                          the core answers from
@@ -184,7 +211,7 @@ A transaction is answered with SLVERR, and has no other effect, when:
 * its address is unaligned or is not one of those in the register map
 * it writes a read-only register
 * it is a write whose ``s_axi_wstrb`` is not 4'hF (a read ignores the strobes)
-* it writes LATENESS with a value above 65,536
+* it writes a LATENESS word above 65,536, bits 31:17 included
 * it writes AGG_CFG with an increment that would overflow 16 bits when shifted
   left by the LL shift or by the BE shift
 * it writes INIT while an initialization is in progress, whatever the value
@@ -195,14 +222,15 @@ core reset strands is also answered with SLVERR (section Resets).
 Registers
 =========
 
-All registers are 32 bits wide at byte addresses. Bits that are not listed read
-0 and are ignored on writes (AGG_CFG bits 31:24 included). Aggregate a (0 to
-1,023) has its own words in the table window, at the base address plus 4a.
+All registers are 32 bits wide at byte addresses. Bits that are not listed
+read 0 and are ignored on writes (AGG_CFG bits 31:24 included), except on
+LATENESS, whose whole word is checked (0x00020064 is refused). Aggregate a (0
+to 1,023) has its own words in the table window, at the base address plus 4a.
 
 =============  ============  ===  =============================================  ============
 address        name          acc  fields                                         reset
 =============  ============  ===  =============================================  ============
-0x0000         ID            RO   [31:0] 0x41524C21 in release 2.1:              0x41524C21
+0x0000         ID            RO   [31:0] 0x41524C30 in release 3.0:              0x41524C30
                                   [31:8] 0x41524C, [7:4] major and [3:0]
                                   minor number of the release
 0x0004         CTRL          RW   [0] enable, [10:8] tick_shift                  0
@@ -245,20 +273,21 @@ release  bits 7:0    ID
 1.1      0x01        0x41524C01
 2.0      0x01        0x41524C01
 2.1      0x21        0x41524C21
+3.0      0x30        0x41524C30
 =======  ==========  ==========
 
-A later metal revision of the block may change bits 7:0 only; bits 31:8
-stay 0x41524C. How the byte is built and set is described in the ARL
-specification, section Revision byte of the ID register.
+A later metal revision of the block may change bits 7:0 only, and bits 31:8
+stay 0x41524C. The ARL specification, section Revision byte of the ID
+register, describes how each release builds the byte.
 
 The table window shows the aggregate's row. After an initialization, TAT and
 both VTs equal ``now`` as sampled when the sweep began, lengths, backlogged
 and in-heap bits are 0, and the increment and shifts are kept after a core
 reset and cleared by an INIT command. The table macros power up with unknown
 contents, so software writes every AGG_CFG, or issues INIT, before it sets
-CTRL.enable for the first time. Departures and the background scrubber also
-change the window's values, as the ARL specification, sections Departure loop
-and Scrubber, describes.
+CTRL.enable for the first time. Departures, events and the background
+scrubber also change the window's values, as the ARL specification, sections
+Departure loop, Events and grants and Scrubber, describes.
 
 While CTRL.enable is 0, events are still taken and aggregates still enter the
 heap, but nothing departs and ``now`` holds.
@@ -283,7 +312,10 @@ CTRL.tick_shift                ``now`` uses it in every cycle, and the prescaler
 LATENESS                       sampled at phase 0 of each slot
 INIT write                     the initialization starts in the cycle from edge E+2
 global register read           NOW and the counters return their value in the
-                               cycle from edge E+1
+                               cycle from edge E+1. EVENTS includes a handshake
+                               from the second cycle after it, GRANTS a grant
+                               from phase 7 of its slot, and DISCARDS a
+                               discarded event from phase 4 of its slot.
 table window read              returns the row as it stands in phase 4 of the slot
 AGG_CFG write                  written in phase 7 of the slot, used by departures
                                from the next slot
@@ -323,11 +355,16 @@ event, AXI write and loop on one row           Both are merged, each into its ow
 AXI read and loop on one row                   Returns the row as of phase 4, before the slot's
                                                departure is written back.
 event and AXI access on one row, one slot      The event first. The read returns the row with the
-                                               event's update, and the write keeps it.
+                                               event's update, and the write keeps it. On the
+                                               head row, where the event is merged into the
+                                               loop's write-back, a read in that slot returns
+                                               the row without it.
 loop and scrubber on one row                   The scrubber moves on to the next row,
                                                and the loop's write-back does its work
                                                on that row.
-event and scrubber                             The scrubber waits that slot.
+event and scrubber                             The scrubber moves on to the next row, and the
+                                               event's write floors the row itself. A discarded
+                                               event leaves the row to the scrubber.
 AXI access and scrubber                        The scrubber waits that slot.
 event for a member with a queued grant         Discarded (section Events).
 event and grant handshakes for one member      Discarded, because the grant is still held in
@@ -388,6 +425,13 @@ it is in reset. Each ready drops at least one ``cfg_clk`` period before that
 logic enters reset and rises only after it leaves, so a transfer offered at a
 reset edge is never taken into logic in reset.
 
+If ``rst_n`` is first sampled low at ``clk`` edge a, ``evt_ready`` is 0 from
+edge a+2, every ``s_axi_*ready`` from the first ``cfg_clk`` edge from a+2 on,
+and the core is in reset from edge a+5, where ``gnt_valid`` drops. A grant
+taken before edge a+5 stands. This holds for a core reset of any legal width,
+one that the synchronizer samples low at one ``clk`` edge only included, and
+such a reset has every effect that the table below gives.
+
 =========================  ============================================================
 reset                      effect at the ports
 =========================  ============================================================
@@ -398,7 +442,8 @@ core reset (``rst_n``)     ``evt_ready`` and ``gnt_valid`` are 0, and every
                            the core and not yet answered, or was sent during the
                            reset, is answered with SLVERR once the reset is seen.
                            Whether its table write happened is free, but a row is never
-                           partly written.
+                           partly written. For an event still offered when the reset
+                           ends, the stale test starts again then.
 configuration reset        Every ``s_axi_*ready`` is 0 and the transaction in flight
 (``cfg_rst_n``)            is dropped with no response. The core discards a request
                            that it has not started and any response while the

@@ -29,17 +29,21 @@ and LL goes only when BE has nothing to send.
 
 The ports and registers are specified in the ARL interface specification. This
 document describes how the block does its job and how it is built. It is
-revision 7, which describes release 2.1, release 2.0's routed layout with
-the ID register's revision byte added in metal only (sections Revision byte
-of the ID register and Metal revision of release 2.1). Release 2.0 was
-release 1.1's design laid out anew for the chip's next base-layer revision,
-which revision 6 described, and its function is release 2.1's but for the
-value of the ID register. Release 1.1 was the first engineering change order
-on release 1.0, and its RTL and bench are release 2.0's (section Engineering
-change order of release 1.1). Release 1.0 implements revision 4, which
-differs only in the charge of the members' VTs (section Increment and
-charge) and in the revision byte, which releases 1.0, 1.1 and 2.0 all read
-as 0x01.
+revision 8, which describes release 3.0. Release 3.0 is release 2.1's function
+with three mends (design review R37 to R39): a core reset of the least legal
+width (section Resets and initialization), a rule for the QM on the packet
+behind a grant (ARL interface specification, section Grants) and the scrubber
+no longer held by events (section Scrubber). Its ID reads 0x41524C30 from the
+RTL. It is laid out anew by the flow with release 2.1's outline, pins and pin
+order, so every mask is made again. Release 2.1, which revision 7 described,
+was release 2.0's routed layout with the ID register's revision byte added in
+metal only (sections Revision byte of the ID register and Metal revision of
+release 2.1). Release 2.0 was release 1.1's design laid out anew for the
+chip's next base-layer revision, which revision 6 described. Release 1.1 was
+the first engineering change order on release 1.0, and its RTL and bench are
+release 2.0's (section Engineering change order of release 1.1). Release 1.0
+implements revision 4, which differs from release 2.0 only in the charge of
+the members' VTs (section Increment and charge).
 
 Virtual-clock rule
 ==================
@@ -140,8 +144,11 @@ a carry c, which is 1 when P[9:0] + r >= 1,024. Over many packets the charge
 is P / 1,024 on average, and the member's share is as configured.
 
 The dither is the low ten bits of a 17-bit LFSR with the polynomial
-x^17 + x^14 + 1. The core reset sets it to 1, and it moves ten steps at once
-at phase 7 of every slot, so each slot reads ten new bits of its sequence.
+x^17 + x^14 + 1. Each step shifts the LFSR left and enters bit 16 XOR bit 13
+at bit 0. The core reset sets it to 1, and it takes ten steps at once at
+phase 7 of every slot from slot 0, initialization included, so each slot
+reads ten new bits of its sequence. A departure reads r during its own slot,
+in C4.
 Over the period of 131,071 slots every r from 1 to 1,023 appears 128 times and
 r = 0 appears 127 times. A packet is therefore rounded up P[9:0] x 128 /
 131,071 of the time, one part in 131,071 (7.6 ppm) more often than
@@ -222,8 +229,10 @@ Lateness allowance
 A departure can come later than its TAT for two reasons. The loop looks at the
 head only at the start of each slot, which costs up to 7 cycles, and up to
 1,023 other due aggregates can stand ahead of it in the heap, which costs up
-to 1,023 slots. The worst departure is therefore 7 + 1,023 x 8 = 8,191 cycles
-late, which is at most 8,192 ticks at any TICK_SHIFT.
+to 1,023 slots. While the due aggregates ask for no more departures than the
+block gives (section Delivery bound), the worst departure is therefore
+7 + 1,023 x 8 = 8,191 cycles late, which is at most 8,192 ticks at any
+TICK_SHIFT.
 
 Without the floor, a late departure would restart the charge from ``now`` and
 the lost time would lower the aggregate's rate (the ARL design review, finding
@@ -236,8 +245,9 @@ When the QM takes grants more slowly than one per slot, the grant FIFO sets the
 pace and a departure can be later. At the QM's 60 million grants per second
 (14.17 cycles a grant), 1,024 aggregates that come due together are served in
 14,507 cycles. With the default W the later half of such a burst loses part of
-its lateness in the first round, which spreads the keys, and from the next
-round on every aggregate departs within W of its TAT and keeps its rate. A W
+its lateness in the first round, which spreads the keys. In later rounds the
+tail of each round still departs about W late, a few ticks beyond W at most,
+and loses those ticks, so every aggregate keeps its rate to within them. A W
 of 16,384 covers the whole burst at TICK_SHIFT 0.
 
 Delivery bound
@@ -254,7 +264,11 @@ While the QM takes a grant in every slot, so that the grant FIFO never fills,
 an aggregate whose key K is due departs at most 7 + 1,023 x 8 = 8,191 cycles
 after ``now`` reaches K. At most 1,023 other due aggregates stand ahead of it,
 each takes one slot, and the loop looks at the head only at phase 0. The bound
-does not depend on the rates of the aggregates ahead.
+holds while the due aggregates ask for no more departures than the block
+gives. Busy aggregates whose rates add up to more re-enter the heap at the
+floor, ahead of a key set at ``now``, and can depart many times before it
+until the floor passes it, so an aggregate keyed at ``now`` can wait up to W
+ticks longer.
 
 Theorem 4.4 (Section 4.2) promises delivery by d(k) itself, on a server that
 serves in order of d(k) and whose rate covers the sum of the streams' rates.
@@ -296,12 +310,16 @@ stalls.
 
 Idle members and idle aggregates are not in the heap, but their VT and TAT are
 read again later. The scrubber (section Scrubber) raises each VT, and the TAT
-of an aggregate out of the heap, to floor_s when it is behind it. It steps past
-the head aggregate's row, because the loop's write-back floors that row's VTs
-in every active slot, and it waits only on the row of the slot event and the
-row of the table window access. No row therefore escapes the scrubber for more
-than one sweep of 1,024 slots (8,192 cycles) plus one slot for each of those
-waits, and these lags stay below W plus that time.
+of an aggregate out of the heap, to floor_s when it is behind it. In every
+active slot it steps past the head aggregate's row, because the loop's
+write-back floors that row's VTs, and while the shaper is disabled the head's
+row is scrubbed like any other. It also steps past the row that the slot
+event writes, which the event floors the same way. It waits only on the row
+of the slot's table window access, at most one slot a row, so one sweep takes
+at most 2,048 slots (16,384 cycles). Every idle row is therefore floored at
+least once in every 2,048 slots, and its lags stay below W plus 16,384
+cycles' worth of ticks, at most 65,536 + 16,384 = 81,920 ticks, far below
+2^20.
 
 Aggregate table
 ===============
@@ -356,12 +374,13 @@ An agent that has nothing to do in a slot leaves its cycle idle. Every agent
 reads and writes a row inside one slot, so two agents can only meet on a row
 within one slot. The loop owns its row from phase 0 to phase 6. An event or an
 AXI configuration write for that row is merged into the loop's write-back
-(section Merges), and the scrubber skips any row that the loop, the slot event
-or the AXI access uses in its slot. The event's read and write (phases 1 and 3)
-come before the AXI read and write (phases 4 and 7), so an event and an AXI
-access on one row simply take effect in that order. During an initialization
-the loop, the events and the scrubber stop, and only the sweep and AXI
-accesses use the table.
+(section Merges). The scrubber makes no access to a row that the loop, the
+slot event's write or the slot's AXI access uses in its slot. It steps past
+the first two, which floor the row themselves, and waits a slot on the third.
+The event's read and write (phases 1 and 3) come before the AXI read and write
+(phases 4 and 7), so an event and an AXI access on one row simply take effect
+in that order. During an initialization the loop, the events and the scrubber
+stop, and only the sweep and AXI accesses use the table.
 
 Departure loop
 ==============
@@ -420,7 +439,9 @@ if it departed. Otherwise it stays, with the new key TAT' after a departure and
 with its old key when it did not depart. When it stays only because of the
 merged event, the event brings it back as an insertion would. Its key, and the
 row's TAT, become max(K, now_s), or max(K, floor_s) when ``evt_after_grant`` is
-set, where K is TAT' after a departure and the old TAT otherwise. A head that
+set, where K is TAT' after a departure and the old TAT otherwise (with
+fraction 0 when ``now_s`` or floor_s is the later; a TAT equal to the base
+keeps its fraction). A head that
 rejoins this way after ``now`` ran far ahead of it then gets no credit that an
 insertion would not give. The loop always writes the merged row
 back in C6 when it is active, and in that write-back it raises every VT that is
@@ -574,13 +595,16 @@ specification, section Events.
 
 A slot event that is not discarded and whose aggregate is not the loop's reads
 the row in phase 1 and writes it in phase 3 with the member's length and
-backlogged bit (length not zero). If the row was out of the heap and now has a
-backlogged member, it sets in-heap, sets TAT to max(TAT, floor_s) when
-``evt_after_grant`` is set and to max(TAT, now_s) when it is not (with fraction
-0 when the floor or ``now_s`` is the later), and hands
+backlogged bit (length not zero). The same write raises each VT that is
+behind floor_s to floor_s, as the scrubber would. If the row was out of the
+heap and now has a backlogged member, it sets in-heap, sets TAT to max(TAT,
+floor_s) when ``evt_after_grant`` is set and to max(TAT, now_s) when it is
+not (with fraction 0 when the floor or ``now_s`` is the later; a TAT equal
+to the base keeps its fraction), and hands
 the entry ``{TAT, aggregate}`` to the head logic of the same slot as the
-pending insertion P. The event unit never requests an insertion for the loop's
-row, and ``evt_after_grant`` has no other effect.
+pending insertion P. If the row stays out of the heap, a TAT behind floor_s
+becomes floor_s with fraction 0. The event unit never requests an insertion
+for the loop's row, and ``evt_after_grant`` has no other effect.
 
 The grant FIFO has four entries including the output register. A push comes at
 the end of C6 of a departing slot, and a grant pushed into an empty FIFO shows
@@ -597,11 +621,19 @@ and the TAT of an aggregate out of the heap that is behind floor_s, to floor_s
 Then s steps to the next aggregate, modulo 1,024.
 
 The scrubber waits a slot (no access, s unchanged) when s is the aggregate of
-the slot event (even if that event is discarded or merged) or of the slot's AXI
-table access, since those agents use the row later in the same slot. When s is
-the loop's aggregate it makes no access but steps on to the next row, because
-the loop's write-back floors that row itself. A head that stays the head for a
-long time therefore never holds up the sweep. The scrubber does not run during
+the slot's AXI table access, since the window uses the row later in the same
+slot. The slave takes a new request only after the previous response is
+taken, and the core serves a window access in the first slot whose phase 0
+begins at or after edge E+1 (ARL interface specification, section
+Configuration port), so two window accesses are served at least two slots
+apart. The scrubber therefore waits at most one slot on a row, and one sweep
+takes at most 2,048 slots (16,384 cycles). When s is the loop's aggregate, or
+the aggregate whose row the slot event writes, it makes no access but steps
+on to the next row, because the loop's write-back or the event's write
+floors that row itself. A discarded event makes no access, so the scrubber
+scrubs its row normally, and a merged event is on the loop's row. A head that
+stays the head for a long time, or a stream of events for one aggregate,
+therefore never holds up the sweep. The scrubber does not run during
 initialization. Scrubbing never changes the outcome of a departure while the
 keys stay within the quarter window, because a time at the floor and a time
 behind it are treated alike by the saturating rule.
@@ -622,13 +654,18 @@ The ID register reads 0x41524C in bits 31:8 and the release in bits 7:0,
 the major number in bits 7:4 and the minor in bits 3:0. Releases 1.0, 1.1
 and 2.0 all read 0x41524C01, although release 1.1 changed how the members
 are charged, so software cannot tell them apart. Release 2.1 reads
-0x41524C21, and nothing else of the function changes.
+0x41524C21 and release 3.0 reads 0x41524C30.
 
-The RTL holds the ID as one constant (``IDENTITY`` in ``arl_csr``,
-32'h41524C21 in release 2.1's RTL, section Metal revision of release 2.1).
-In the layout, bits 7:0 are built from spare cells on top of release 2.0's
-read path, which still forms the old value, so that a metal revision can set
-the byte:
+The RTL holds the ID as one constant, ``IDENTITY`` in ``arl_csr``. In
+release 3.0 it is 32'h41524C30, and synthesis makes bits 7:0 from it as it
+makes bits 31:8, so release 3.0's layout has no revision byte of spare
+cells. A metal revision of release 3.0 would have to build such a byte from
+its spare cells again, as release 2.1 did.
+
+Release 2.1's RTL holds 32'h41524C21 (section Metal revision of release
+2.1), but its layout is release 2.0's, whose read path still forms the old
+value. There bits 7:0 are built from spare cells on top of that read path,
+so that a metal revision can set the byte:
 
 * A select is true for an answered global read of address 0x0000 and for
   nothing else. It takes the read path's own select of an answered global
@@ -652,14 +689,15 @@ the byte:
   input is group 1's TIELOx1 net. In release 2.1, bits 0 and 5 take
   ``eco2_high`` and the other six bits their groups' TIELOx1 nets.
 
-A later metal revision sets any value of the byte by moving tie pins between
-those nets, with new wiring on M1 to M3 and vias V1 and V2 only. The select,
-the gates and the nets that release 2.1 cut stay as they are, so no cell
-moves and no base-layer mask or mask above M3 is made again. A trial on
-release 2.1's layout set 0x22 that way, which clears bit 0 and sets bit 1;
+A metal revision of release 2.1 could set any value of the byte by moving tie
+pins between those nets, with new wiring on M1 to M3 and vias V1 and V2 only.
+The select, the gates and the nets that release 2.1 cut stay as they are, so
+no cell moves and no base-layer mask or mask above M3 is made again. A trial
+on release 2.1's layout set 0x22 that way, which clears bit 0 and sets bit 1;
 it is not a release (two nets routed again, sign-off's frozen check against
-release 2.1 and its equivalence checks against an RTL of 0x22 passed). Bits 31:8 have no such gates, and a metal
-revision changes bits 7:0 only.
+release 2.1 and its equivalence checks against an RTL of 0x22 passed). Bits
+31:8 have no such gates, so a metal revision of release 2.1 changes bits 7:0
+only.
 
 Resets and initialization
 =========================
@@ -674,10 +712,27 @@ begins at edge e0 + 5 is phase 0 of slot 0.
 
 The ready flops watch the early resets, so each ready drops at least one
 ``cfg_clk`` period before the logic behind it enters reset and rises only after
-it leaves. A core reset empties the heap, the grant FIFO and the event buffer,
-idles the loop and returns the registers and counters to their reset values.
-The port-level effects of each reset are given in the ARL interface
-specification, section Resets.
+it leaves. This holds for a core reset of the least legal width, which the
+synchronizer may sample low at one ``clk`` edge only, so that the early reset
+lasts one cycle:
+
+* The event unit blocks its ``evt_ready`` flop in every cycle from the early
+  reset to the logic reset (the early reset, its copies one, two and three
+  cycles late, and the logic reset), whatever the reset's width.
+* The AXI slave takes the core's early reset held one ``clk`` cycle longer,
+  the early reset OR the inverse of the first delay flop, an output of the
+  synchronizer. A one-cycle early reset then spans a ``cfg_clk`` edge, and
+  the slave refuses requests and answers a stranded transaction with SLVERR
+  as for any core reset.
+
+Such a reset resets the block completely, with the same effects at the
+ports. The core reads the configuration reset without such a hold, since a
+``cfg_clk`` signal lasts at least two ``clk`` cycles.
+
+A core reset empties the heap, the grant FIFO and the event buffer, idles the
+loop and returns the registers and counters to their reset values. The
+port-level effects of each reset are given in the ARL interface specification,
+section Resets.
 
 After every core reset, and on every INIT command, the table and heap are
 brought back in step by an initialization. Let S0 be the first slot whose
@@ -730,6 +785,8 @@ Release 2.1 keeps release 2.0's chains in order and length, but an ID read
 now captures a 1 in bit 5 of the read-data register, so release 2.0's
 patterns fail on release 2.1's parts and the chip's patterns are generated
 again from release 2.1's final netlist (design review R34).
+Release 3.0 is laid out anew, so its chains are its own, and the chip's
+patterns are generated again from its final netlist.
 
 Floorplan and clocking
 ======================
@@ -745,12 +802,16 @@ reason from a report, a review or a failing test.
 The RTL changed twice after the freeze. For three cases of the second review
 (design review R14, R15 and R17, commit 9bea4eb) the event unit gained
 ``evt_after_grant``, a stale flop for events waiting at the port and the
-choice of insertion base, and the hold of ``now`` moved from the grant FIFO
-to the head key. For two cases of the third review (R18 and R20, commit
-b114d8a) the TAT gained its fraction and the removal-slot merge its new key.
-Synthesis of the current RTL gives 29,873 standard cells, 7,623 of them
+choice of insertion base, and the hold of ``now`` moved from the grant FIFO to
+the head key. For two cases of the third review (R18 and R20, commit b114d8a)
+the TAT gained its fraction and the removal-slot merge its new key. Synthesis
+of that RTL, release 1.0's, gives 29,873 standard cells, 7,623 of them
 registers, which start at 47.76% in the frozen outline (4,454.9 um2 at the
-floorplan).
+floorplan). Later, release 1.1 added the VT dither (section Engineering change
+order of release 1.1), and for release 3.0 (R37 and R39) the reset
+synchronizer gained the held early reset, the event unit its longer ready
+block and the floor in its row write, the scrubber lost its wait on the
+event's row, and ID took release 3.0's value.
 
 The plan started from an estimate of 49,000 standard cells (6,400 um2) at
 FLOP_LEVELS = 6, which gave a core L of 27,770 um2. Synthesis of the frozen
@@ -1282,12 +1343,14 @@ Metal revision of release 2.1
 Release 2.1 is release 2.0's first metal revision: the revision byte of
 section Revision byte of the ID register, made on release 2.0's routed
 layout with its spare cells alone, so that no base-layer mask is made
-again. ``rtl/`` and ``tb/`` stay release 2.0's. Two patches in ``eco/`` make
-release 2.1's RTL and bench in a copy, ``build/eco2/src``:
+again. At release 2.1's commit (2008590) ``rtl/`` and ``tb/`` are release
+2.0's, and two patches in ``eco/`` make release 2.1's RTL and bench in a
+copy, ``build/eco2/src``:
 ``eco/rtl.patch`` sets ``IDENTITY`` to 32'h41524C21, and ``eco/tb.patch``
 changes the ID that the reference model and the tests expect, and nothing
 else. The patched RTL is synthesized only to serve as the reference for
-equivalence. The change works in these steps (``eco/eco.mk``).
+equivalence. The change's scripts stay in ``eco/`` and run at that commit.
+The change works in these steps (``eco/eco.mk``).
 
 1. The start is release 2.0's final DEF as the flow builds it from the
    release's files. Its SHA-256 checksum must equal the one recorded from
