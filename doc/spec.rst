@@ -1483,6 +1483,18 @@ charge_carry    an LL VT 79 and 78 ticks ahead of ``now_s`` charged 16,383 bytes
                 increment 65,535, in slots whose dither sets the carry and one
                 whose dither does not, the new VT read back against the limit
                 now_s + 2^20 - 1 (R26)
+reset_width     core resets sampled low at two edges and at one edge, against an
+                event offered from the third edge, which must wait for the
+                initialization and be kept, and against a table read stranded in
+                every position between two ``cfg_clk`` edges, which must be
+                answered with SLVERR (R37)
+grant_charge    a drop discarded against the member's grant queued behind another
+                member's, whose grant must be void, then random drops among 12
+                aggregates under ``gnt_ready`` patterns, every packet sent checked
+                against the length charged (R38)
+scrub_hold      a head change of one aggregate in every slot from the time the
+                scrubber reaches its row, while an idle row's TAT must be floored
+                within two sweeps, then its next packet granted at once (R39)
 ==============  ====================================================================
 
 Runs share entries of the run list (``+test=backpressure,lateness,
@@ -1492,5 +1504,9 @@ whole list takes 105 to 154 s in sign-off's simulator. Release 1.0's bench
 holds member_share too, outside its run list, since it fails there. The
 model's dither and charge_carry came with release 1.1's patch, and since
 release 2.0 they stand in ``tb/``, which is locked as release 1.1 left it.
-Release 2.1's bench is ``tb/`` with ``eco/tb.patch``, which changes only the
-ID value that the model and the axi and resets runs expect.
+Release 3.0's bench is ``tb/`` with ``bench/tb.patch``: the ID value, the
+model's event write and scrubber of section Scrubber, its ready through the
+whole reset window, the QM's rule for the first grant after a drop, and the
+runs reset_width, grant_charge and scrub_hold. Each of these runs fails
+before its mend, on release 2.1's RTL or under release 2.1's rule for the QM
+(``make test-bench-before``).
