@@ -6,15 +6,49 @@ The ARL is handed to the chip as one routed block on the seven-layer ASAP7
 stack (M1 to M7). Its ports and their behaviour are given in the ARL
 interface specification, and its floorplan, clocking and power grid in the
 ARL specification, section Floorplan and clocking. These notes give what a
-chip team needs to place, feed, clock and time the block. The figures in the
-sections after Release 1.1 come from the release run of release 1.0 (commit
-5bf9bbe, tag ``v1.0``): its sign-off of the final layout and the read-back of
-its views (section Read-back of the views). Release 1.1 (commit 59ed052) is
-the same block after its first engineering change order, release 2.0
-is release 1.1's design laid out anew as a drop-in replacement (commit
-c18c23b), and release 2.1 is release 2.0's first metal revision (commit
-2008590). Sections Release 2.1, Release 2.0 and Release 1.1 give what
-changed for the chip, with figures from their own release runs.
+chip team needs to place, feed, clock and time the block. They describe
+release 3.0, the delivered release, and its figures stand once, in section
+Figures. Release 1.0 (commit 5bf9bbe, tag ``v1.0``) is the block as first
+signed off, release 1.1 (commit 59ed052) the same block after its first
+engineering change order, release 2.0 (commit c18c23b) release 1.1's design
+laid out anew as a drop-in replacement, and release 2.1 (commit 2008590)
+release 2.0's first metal revision. Sections Release 3.0 to Release 1.1 give
+what each release changed for the chip, with figures from its own release
+run.
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.1's function with three mends (ARL design review
+R37 to R39), one of them a rule for the queue manager, laid out anew by the
+flow (ARL specification, section Function). Against release 2.1, it changes
+the following.
+
+* Behaviour: a core reset of the least legal width, which the synchronizer
+  may sample low at one ``clk`` edge only, resets the block completely with
+  the same effects at the ports as a longer one. ``evt_ready`` stays low
+  from its start, and the AXI port refuses requests and answers a stranded
+  transaction with SLVERR (ARL interface specification, section Resets).
+  The scrubber no longer waits on the row of the slot's event (ARL
+  specification, section Scrubber). ID reads 0x41524C30, and its bits 7:0
+  now come from synthesis, so release 2.1's revision byte of spare cells is
+  not in the layout (ARL specification, section Revision byte of the ID
+  register).
+* Queue manager: the first grant for a member that the queue manager takes
+  in or after the first cycle in which it offers a drop for that member is
+  void (section Known limits). This rule applies to every release, since
+  the rule given before was unsafe for every release.
+* Masks: a new layout, so every mask is made again. The outline, pins, pin
+  order and supply pins are release 2.1's.
+* Timing models: against release 2.1's, 196 of the 616 functional port
+  figures moved by more than 5 ps, the largest by 127.3 ps, so the chip
+  must time release 3.0 with its own models (section Figures).
+* Scan: the chains are new (section Figures), so the chip's test patterns
+  must be generated again from release 3.0's final netlist.
+* Spare cells: the 23 groups are placed anew with the design. Their places,
+  from ``make spares`` on release 3.0's final layout, are listed by that target
+* Views: ``make handoff`` builds release 3.0's views in ``build/handoff``,
+  with the same file names as before (section Views).
 
 Release 2.1
 ===========
@@ -49,7 +83,7 @@ it changes the following.
 * Spare cells: the change uses spare cells of groups 1, 6 and 7 for the
   revision byte; the other 20 groups stand as in release 2.0 (table in
   section Release 2.0). A used cell is no longer a spare, but the revision
-  byte's ties can be moved again by a later metal revision (ARL
+  byte's ties can be moved again by a metal revision of release 2.1 (ARL
   specification, section Revision byte of the ID register). The spares used
   and those left, group by group:
 
@@ -71,7 +105,7 @@ it changes the following.
   also feeds the revision byte's ties (a 0), and ``eco2_high`` (a 1) is
   group 1's inverter on it.
 
-* Views: ``make eco-handoff`` builds release 2.1's views in
+* Views: at release 2.1's commit, ``make eco-handoff`` builds its views in
   ``build/eco2/handoff``, with the same file names as release 2.0's
   (section Views).
 
@@ -246,6 +280,97 @@ group  cells  box (um)
 
 368 spare cells in 23 groups: 23 AO22x1, 23 AOI21x1, 23 AOI22x1, 23 BUFx2, 23 BUFx4, 46 INVx1, 23 INVx2, 46 NAND2x1, 46 NOR2x1, 23 OAI21x1, 23 OAI22x1, 23 TIELOx1, 23 XOR2x1
 
+Figures
+=======
+
+These are the delivered release's figures, from release 3.0's release run:
+its sign-off (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, functional
+mode), the project's own checks and the read-back of its views. Mean
+arrivals are sign-off's, latest arrivals and skews those of the project's
+clock tree check, and tree arcs and port figures those of the timing models,
+with the clock ideal at the block's pin and no uncertainty (section Port
+timing). Every other section refers to this table.
+
++--------------------------------------------------+------------------------+------------------------+
+| figure                                           | SS                     | FF                     |
++==================================================+========================+========================+
+| setup slack                                      | +72.1 ps               | +467.5 ps              |
++--------------------------------------------------+------------------------+------------------------+
+| hold slack                                       | +29.6 ps               | +15.0 ps               |
++--------------------------------------------------+------------------------+------------------------+
+| ``clk`` mean register arrival                    | 259.1 ps               | 157.5 ps               |
++--------------------------------------------------+------------------------+------------------------+
+| ``cfg_clk`` mean register arrival                | 272.8 ps               | 151.1 ps               |
++--------------------------------------------------+------------------------+------------------------+
+| ``clk`` latest register arrival                  | 281.6 ps               | 171.6 ps               |
++--------------------------------------------------+------------------------+------------------------+
+| ``cfg_clk`` latest register arrival              | 281.1 ps               | 155.0 ps               |
++--------------------------------------------------+------------------------+------------------------+
+| ``clk`` register skew                            | 36.4 ps                | 22.5 ps                |
++--------------------------------------------------+------------------------+------------------------+
+| ``cfg_clk`` register skew                        | 5.9 ps                 | 2.8 ps                 |
++--------------------------------------------------+------------------------+------------------------+
+| memory clock pins, arrival                       | 181.9 to 204.6 ps      | 114.6 to 124.4 ps      |
+|                                                  |                        |                        |
++--------------------------------------------------+------------------------+------------------------+
+| memory clock pins, skew                          | 22.7 ps                | 9.8 ps                 |
++--------------------------------------------------+------------------------+------------------------+
+| ``clk`` tree arcs, earliest / latest             | 169.7 / 273.1 ps       | 107.6 / 168.0 ps       |
++--------------------------------------------------+------------------------+------------------------+
+| ``cfg_clk`` tree arcs, earliest / latest         | 260.2 / 275.3 ps       | 144.9 / 152.1 ps       |
++--------------------------------------------------+------------------------+------------------------+
+| ``evt_*`` inputs, setup / hold                   | -100..-44 / 142..179   | -76..-44 / 107..121    |
++--------------------------------------------------+------------------------+------------------------+
+| ``gnt_ready``, setup / hold                      | 209.2 / 167.8 ps       | 90.1 / 114.0 ps        |
++--------------------------------------------------+------------------------+------------------------+
+| ``evt_ready``, clock to output                   | 439.3 to 524.0 ps      | 242.4 to 280.5 ps      |
++--------------------------------------------------+------------------------+------------------------+
+| ``gnt_valid``, ``gnt_member``, clock to output   | 399.0 to 554.0 ps      | 226.9 to 299.9 ps      |
++--------------------------------------------------+------------------------+------------------------+
+| AXI inputs, setup / hold                         | -116..169 / 173..194   | -75..72 / 101..117     |
++--------------------------------------------------+------------------------+------------------------+
+| AXI outputs, clock to output                     | 361.4 to 461.8 ps      | 196.5 to 248.5 ps      |
++--------------------------------------------------+------------------------+------------------------+
+| ``scan_in[1:7]``, setup / hold                   | -97..-23 / 135..179    | -73..-32 / 85..115     |
++--------------------------------------------------+------------------------+------------------------+
+| ``scan_out``, clock to output                    | 353.7 to 577.1 ps      | 203.1 to 319.9 ps      |
++--------------------------------------------------+------------------------+------------------------+
+| ``rst_n``, ``cfg_rst_n``, edge before clock      | 181.6 to 195.4 ps      | 112.1 to 115.6 ps      |
++--------------------------------------------------+------------------------+------------------------+
+| leakage, of it the memories                      | 1.51 / 1.16 mW         | 1.18 / 1.16 mW         |
++--------------------------------------------------+------------------------+------------------------+
+| power on the workload at TT                      | 64.1 mW, 91.5 mA at 0.7 V                       |
++--------------------------------------------------+-------------------------------------------------+
+| of it, memories (estimate) / standard cells      | 59.7 mW / 4.37 mW                               |
++--------------------------------------------------+-------------------------------------------------+
+| static IR drop, VDD / VSS                        | 2.51% / 1.59%                                   |
++--------------------------------------------------+-------------------------------------------------+
+| placed standard cells, spares included           | 33,781, 368 spares                              |
++--------------------------------------------------+-------------------------------------------------+
+| hold buffers                                     | 1,115                                           |
++--------------------------------------------------+-------------------------------------------------+
+| scan chains                                      | chain 0 on ``cfg_clk``, 120 flops;              |
+|                                                  | chains 1 to 7 on ``clk``, 1,075 or 1,076        |
+|                                                  | flops                                           |
++--------------------------------------------------+-------------------------------------------------+
+| DRC windows drawn                                | the default draw and four more seeds, all       |
+|                                                  | passing; windows of release 3.0 not mapped      |
++--------------------------------------------------+-------------------------------------------------+
+| read-back: abstract                              | 182 signal pins, 2 supply pins with             |
+|                                                  | 48 shapes, 289 obstruction shapes               |
++--------------------------------------------------+-------------------------------------------------+
+| read-back: timing models                         | 180 port arcs a corner, within                  |
+|                                                  | 5 ps of the block                               |
++--------------------------------------------------+-------------------------------------------------+
+| read-back: netlist                               | 33,781 standard cells, 9 memories,              |
+|                                                  | 236,811 taps and fillers                        |
++--------------------------------------------------+-------------------------------------------------+
+| read-back: GDS                                   | 38 layers, 390,236 shapes                       |
++--------------------------------------------------+-------------------------------------------------+
+| pin-access trial                                 | 182 signal pins and 132 supply                  |
+|                                                  | landings reached                                |
++--------------------------------------------------+-------------------------------------------------+
+
 Views
 =====
 
@@ -356,19 +481,16 @@ of a bundle at the feed points, VDD at y = 10 um and VSS at y = 30 um plus
 every multiple of 40 um, wherever the strap exists there (the feed list of
 the sign-off configuration, ``signoff/arl.toml``).
 
-The block draws 64.1 mW from VDD on sign-off's workload at TT, 91.5 mA at
-0.7 V, and the same current returns on VSS. Of that, 59.7 mW is counted for
-the nine memories: their stand-in views' own power plus the figures that the
-specification's limits add for each memory (4 mW per 256x128, 2.5 mW per
-128x64 and 1.5 mW per 64x64). The memories' share is an estimate, since
-their views are stand-ins with a typical corner only. The standard cells take
-4.4 mW. Leakage is 1.50 mW at SS and 1.18 mW at FF, of which the memories
-are 1.16 mW at both corners, since their views give one figure (an estimate
-as well).
+The block draws its power (section Figures) from VDD, and the same current
+returns on VSS. The memories' share is their stand-in views' own power plus
+the figures that the specification's limits add for each memory (4 mW per
+256x128, 2.5 mW per 128x64 and 1.5 mW per 64x64). It is an estimate, since
+their views are stand-ins with a typical corner only. Their leakage is one
+figure at both corners, since their views give one (an estimate as well).
 
-Static IR drop must stay within 3% of the supply on each rail. The block's
-own drop from ideal feed points is 2.34% on VDD and 1.81% on VSS at sign-off.
-The chip must therefore leave the block its 3% on each rail: the drop of the
+Static IR drop must stay within 3% of the supply on each rail. Section
+Figures gives the block's own drop from ideal feed points at sign-off. The
+chip must therefore leave the block its 3% on each rail: the drop of the
 chip's grid up to the feed points is added on top and must come out of the
 chip's own budget, so that the block's share and the chip's together stay
 within the chip's limit.
@@ -383,64 +505,32 @@ balanced so that the chip can clock both pins from one point of its tree.
 
 The timing models carry each tree's latency as clock tree arcs (earliest and
 latest arrival at a clock pin inside the block, from an ideal edge at the
-block's pin). They equal the trees as built:
-
-==========  =========================  ==========================  ===============
-corner      ``clk`` earliest / latest  ``cfg_clk`` earliest /      mean register
-            (ps)                       latest (ps)                 arrival ``clk``
-                                                                   / ``cfg_clk``
-==========  =========================  ==========================  ===============
-SS          176.7 / 273.2              258.8 / 275.7               261.3 / 271.8
-FF          108.6 / 174.1              147.1 / 156.7               159.1 / 154.3
-==========  =========================  ==========================  ===============
+block's pin), which equal the trees as built (section Figures).
 
 The earliest ``clk`` arrival is at the memories' clock pins, which the tree
-clocks about 70 ps ahead of the registers on purpose (ARL specification,
-section Clock tree). The chip should balance its registers against the
-block's mean register arrival (about 265 ps at SS and 157 ps at FF), so its
-tree must reach the block's clock pins that much earlier than its own
-registers. The port budgets of the block's constraints count from that mean
-arrival.
+clocks ahead of the registers on purpose (ARL specification, section Clock
+tree). The chip should balance its registers against the block's mean
+register arrival (section Figures), so its tree must reach the block's clock
+pins that much earlier than its own registers. The port budgets of the
+block's constraints count from that mean arrival.
 
-The block's hold slack is at least 14 ps at FF and 27 ps at SS, which leaves
-room for the few ps that flat timing of a chip reads worse than the block
-alone.
+The block's hold slack (section Figures) leaves room for the few ps that
+flat timing of a chip reads worse than the block alone.
 
 Port timing
 ===========
 
-The table gives the ranges of the models' constraints, with the clock ideal at
-the block's pin and no uncertainty. A negative setup means that data may
-arrive after the clock edge at the pin, because the registers see the clock
-later. The large hold figures are the mirror image of that. With the chip's
-clock balanced to the mean register arrival, each figure moves by that
-arrival (about 265 ps at SS).
-
-=======================  =========  =================  =================  ==================
-ports                    clock      SS setup / hold    FF setup / hold    SS / FF clock to
-                                    (ps)               (ps)               output (ps)
-=======================  =========  =================  =================  ==================
-``evt_*`` inputs         clk        -108 to -12 /      -77 to -31 /
-                                    158 to 181         111 to 120
-``gnt_ready``            clk        230 / 171          93 / 117
-``evt_ready``            clk                                              435 to 516 /
-                                                                          241 to 280
-``gnt_valid``,           clk                                              370 to 557 /
-``gnt_member``                                                            213 to 296
-AXI inputs               cfg_clk    -114 to 212 /      -77 to 88 /
-                                    153 to 194         102 to 120
-AXI outputs              cfg_clk                                          349 to 457 /
-                                                                          195 to 244
-``scan_in[1:7]``         clk        -103 to -38 /      -76 to -42 /
-                                    138 to 190         96 to 121
-``scan_out``             clk,                                             359 to 554 /
-                         cfg_clk                                          206 to 306
-=======================  =========  =================  =================  ==================
+Section Figures gives the ranges of the models' constraints, with the clock
+ideal at the block's pin and no uncertainty. A negative setup means that data
+may arrive after the clock edge at the pin, because the registers see the
+clock later. The large hold figures are the mirror image of that. With the
+chip's clock balanced to the mean register arrival, each figure moves by that
+arrival.
 
 ``scan_in[0]`` and ``scan_out[0]`` belong to the ``cfg_clk`` chain.
-``rst_n`` and ``cfg_rst_n`` need their edge 190 ps before the clock edge at
-SS; they are asynchronous at the pins and enter synchronizers, so they have no
-hold constraint. The constraints of both modes (``arl_func.sdc``,
+``rst_n`` and ``cfg_rst_n`` need their edge a set time before the clock edge
+(section Figures). They are asynchronous at the pins and enter
+synchronizers, so they have no hold constraint. The constraints of both modes (``arl_func.sdc``,
 ``arl_shift.sdc``) budget the ports against the outside as the block was
 signed off: 420 ps on the queue manager port, 1,100 ps on the AXI port.
 
@@ -460,8 +550,8 @@ Scan
 ====
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chain 0 on
-``cfg_clk`` (120 flops) and chains 1 to 7 on ``clk`` (1,071 or 1,072 flops
-each). The scan flops have only an inverted output, so the data invert at
+``cfg_clk`` and chains 1 to 7 on ``clk``, of the lengths that section Figures
+gives. The scan flops have only an inverted output, so the data invert at
 every stage of a chain, and the layout writes the order of each chain to
 ``build/pnr/reports/chains.txt``. Shift runs both clocks at 100 MHz with
 ``scan_en`` at 1, and ``scan_out`` is 0 while ``scan_en`` is 0.
@@ -485,19 +575,25 @@ Known limits
 * Delivery bound (ARL specification, section Delivery bound). The heap is
   keyed by each aggregate's TAT, so due aggregates leave in TAT order. While
   the queue manager takes a grant every slot, an aggregate departs at most
-  7 + 1,023 x 8 = 8,191 cycles after ``now`` reaches its key.
-* The low-latency and best-effort virtual times count whole ticks, so at a
-  large TICK_SHIFT the low-latency member can take more than 1/2^shift of its
-  aggregate's rate. The aggregate's rate itself holds.
-* A void grant charges the aggregate for the dropped packet (ARL interface
-  specification, section Grants).
+  7 + 1,023 x 8 = 8,191 cycles after ``now`` reaches its key. The bound
+  holds while the due aggregates ask for no more departures than the block
+  gives. Busy aggregates whose rates add up to more re-enter at the floor,
+  so an aggregate keyed at ``now`` can wait up to W ticks longer.
+* Void grants (ARL interface specification, section Grants). When the queue
+  manager reports a drop for a member (a head changed without a grant, or
+  the member left empty), the first grant for that member that it takes in
+  or after the first cycle in which it offers that event is void. It sends
+  nothing on it, and after its handshake reports the member's current head
+  again with ``evt_after_grant`` = 1. Every other grant stands for the head
+  that it last reported for the member. It decides from its own ports alone,
+  and each drop costs the aggregate at most one extra charge of one packet.
 * A departure more than the lateness allowance W late restarts its
   aggregate's schedule from ``now`` - W, so the excess is lost to the
   aggregate's rate (ARL specification, section Lateness allowance).
-* Hold at FF is 14.3 ps, most of it on scan chain hops, since the chains are
-  ordered by location only. The latest clock arrival is 282 ps.
-* The DRC deck of sign-off ran on 170 of the 268 windows of the L in nine
-  draws, and never on the windows over the memories.
+* Hold inside the block is repaired to 15 ps and signs off at 10 ps or more
+  (section Figures), and the chip's flat timing reads it a few ps worse.
+* The DRC deck of sign-off samples windows (section Figures gives those
+  drawn), and no draw reaches the windows over the memories.
 * The router's own check marks the 41 queue manager pins against the outside
   of the L (82 markers); sign-off's routing and DRC checks pass there.
 * The pin-access trial routes straight out from each pin of one block in an
@@ -508,52 +604,42 @@ Known limits
 Read-back of the views
 ======================
 
-Each view was read back once, as the chip reads it, by ``make readback`` on
-the views of the final layout (run record: hand-off read-back), and again in
-the release run from a clean checkout, with the same results (run record:
-release 1.0 sign-off). The flow's
-``make test-readback`` shows each read-back failing on a spoilt copy of its
-view.
+The release run reads every view back as the chip reads it (``make
+readback``), and section Figures gives the counts that it reads. ``make
+test-readback`` shows each read-back failing on a spoilt copy of its view.
 
 ==================  =============================================================
-view                what was read and what it showed
+view                what is read and what it must show
 ==================  =============================================================
-abstract            Size 221.94 x 147.96 um, the die's box. All 184 pins (182
-                    signal, VDD and VSS) have the DEF's layer and rectangle.
-                    The notch edges hold 28 and 13 pins in the queue manager's
-                    order. VDD and VSS have 24 pin shapes each, on M7 only,
-                    every one over a strap of its own net. The obstructions
-                    cover 100% of the L on M1 to M7 and nothing of the notch.
+abstract            Size 221.94 x 147.96 um, the die's box. Every pin (signal,
+                    VDD and VSS) has the DEF's layer and rectangle. The notch
+                    edges hold 28 and 13 pins in the queue manager's order. VDD
+                    and VSS pin shapes stand on M7 only, every one over a strap
+                    of its own net. The obstructions cover the whole L on M1
+                    to M7 and nothing of the notch.
 timing models       Each model loads with one warning, on the two constant
                     response bits, which have no arc. In a wrapper with the
                     chip's 5% derates, every port's setup, hold and clock to
-                    output lies within 4.3 ps of the routed block's own timing
-                    with sign-off's parasitics at SS (``s_axi_rready`` setup,
-                    the model the more pessimistic) and within 0.8 ps at FF.
-                    The clock tree arcs equal the trees' earliest and latest
-                    arrivals within 0.1 ps. Area 24,628.7 um2, leakage 1.50 mW
-                    at SS and 1.18 mW at FF, the memories' share marked as an
-                    estimate.
+                    output lies within 5 ps of the routed block's own timing
+                    with sign-off's parasitics at both corners, and the clock
+                    tree arcs equal the trees' earliest and latest arrivals
+                    within 0.1 ps. The area is the L's, and the
+                    memories' share of the leakage is marked as an estimate.
 netlist and SPEF    The netlist links with the kit's cells and the memories'
-                    abstracts: 267,026 instances (36,677 standard cells, 9
-                    memories, 230,340 taps and fillers), none unresolved. Every
-                    net with a load has parasitics at both corners. The 19 nets
-                    with no load (13 driven nets that nothing reads, and the 6
-                    unused protection inputs) and 5 unconnected full-adder
-                    outputs have none, since they have no wire. The SPEF is
-                    sign-off's extraction but for its date line.
-GDS                 Top cell ``arl`` with 224 cells, 38 layers, none above M7
-                    (no M8, M9, V7 or V8), and the die outline of the DEF. The
-                    nine memories are instances of empty cells
-                    (``fakeram_256x128`` 4, ``fakeregfile_128x64`` 3,
-                    ``fakeregfile_64x64`` 2) at the DEF's places, for the
-                    chip's merge to fill.
+                    abstracts, none unresolved. Every net with a load has
+                    parasitics at both corners. Nets with no load (driven nets
+                    that nothing reads, and the 6 unused protection inputs)
+                    and unconnected full-adder outputs have none, since they
+                    have no wire. The SPEF is sign-off's extraction but for
+                    its date line.
+GDS                 Top cell ``arl``, no layer above M7 (no M8, M9, V7 or V8),
+                    and the die outline of the DEF. The nine memories are
+                    instances of empty cells (``fakeram_256x128`` 4,
+                    ``fakeregfile_128x64`` 3, ``fakeregfile_64x64`` 2) at the
+                    DEF's places, for the chip's merge to fill.
 constraints         Both modes load on the final netlist with its SPEF. The
-                    timer's ``check_setup`` names six endpoints as
-                    unconstrained, the unused protection inputs, which drive
-                    nothing. No other endpoint is unconstrained. Worst slack
-                    in this timer: setup +53.8 ps and hold +27.5 ps at SS, hold
-                    +14.2 ps at FF, in the functional mode.
+                    timer's ``check_setup`` names as unconstrained only the six
+                    unused protection inputs, which drive nothing.
 stack script        ``make_platform.py`` from the hand-off folder rebuilds the
                     flow's platform, the same but for the folder names in the
                     layer properties.

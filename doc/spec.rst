@@ -896,12 +896,19 @@ memory, on its pin edge. Left free, as in releases 1.0 and 1.1, its 256 count
 registers went to the north end of the table banks, about 150 um from their
 memory, because their other loads pulled them there. The placer keeps every
 other cell out of a region, so the region is only as large as the level
-needs at about a quarter of its area. The other levels keep to their memory
-or their flop level without one. Level 1, whose registers the departure
-loop at the bottom and level 2 above the banks both read, stands in one part
-at the foot of the left half, with a fifth of its registers (40 of 207) up
-the column between the table banks and the notch. Held in a region of its
-own, it moved the rest of the heap apart, so it is left free.
+needs at about a quarter of its area. The other levels have no region. In
+release 2.0's layout each kept to its memory or its flop level. In release
+3.0's, level 8's count registers did what level 7's had done: 404 of the
+level's 593 registers, its 384 count registers among them, stand above
+table banks 0 and 1, about 150 um from their memory, and the rest beside
+it. The gap between the memories of levels 7 and 8 (7.2 um inside the halos,
+under the channel's partial blockage) cannot hold them, so no region was
+tried, and the paths meet their margins. Level 1, whose registers the
+departure loop at the bottom and level 2 above the banks both read, stands
+at the foot of the left half, with 34 of its 207 registers above the banks
+beside level 2 in release 3.0 (40 up the column beside the notch in release
+2.0). Held in a region of its own, it moved the rest of the heap apart, so
+it is left free.
 
 .. figure:: images/arl_routed.png
    :width: 100%
@@ -1269,12 +1276,17 @@ Release 2.0's layout reads 1.88% on VDD, at level 8's memory in the heap arm
 release 2.0 read 4.02% on VSS beside a clock buffer at the end of a rail from
 which the supply-cut pass had taken both arrays, so the pass now takes an
 array out only where no stretch of the rail is then more than 8.15 um from
-an array. It mirrors the flop instead, and takes the array out after all
-only where the mirrored flop would meet another one (8 arrays on release
-2.0's layout). A flop that would meet the rail's last array either way round
-moves along its row to the nearest free place clear of every array, at most
-40 sites away (``route(v1_shift_sites)``; two flops on release 2.0's
-layout, whose cuts the deck would otherwise find).
+an array. It mirrors the flop instead. Where the mirrored flop would meet
+another array, the flops beside the array move along their rows to the
+nearest free place clear of every array, at most 40 sites away
+(``route(v1_shift_sites)``), and the array goes after all only where one of
+them finds no such place. A flop that would meet the rail's last array
+either way round moves the same way. Release 2.0's pass took 8 arrays out
+where a mirrored flop met another, whatever the gap. On release 3.0's first
+layout that took 16 and left a VSS rail's end 16 um from its nearest array,
+3.09% of drop; with the move first, 3 go that way and 11 flops move, and
+release 3.0 reads 2.51% on VDD, on a rail piece of 7.2 um beside the heap
+arm's memory clock buffers with one array, and 1.59% on VSS.
 
 With the VSS bundle 20 um after the VDD bundle, VSS left the heap arm's last
 30 um, with level 10b, to M6 alone, and read 4.43% at sign-off. One source

@@ -237,3 +237,12 @@ in the windows it drew. Area is standard cells with taps, macros apart.
      - 0 (33 nets routed alone)
      - 0
      - 5471
+   * - `Release 3.0: three mends at the ports, laid out anew <release30.rst>`_
+     - c062f0a to 8644992
+     - release 2.1's function with three faults mended, laid out anew; SIGNOFF PASS and every own check from a clean clone, release bars, read-back, pin access and drop-in checks against release 2.1 (port timing open)
+     - 72.1
+     - 0
+     - 15.0
+     - 0
+     - 0
+     - 5467

@@ -10,128 +10,112 @@ and aggregate state in four 256x128 table macros. Configuration comes over an
 AXI4-Lite slave on a 425 MHz clock. The block is implemented on ASAP7 cut to
 seven metal layers (M1 to M7) as an L-shaped outline.
 
-There are four releases, each named by its commit. Release 1.0 (5bf9bbe) is
-the block as first signed off. Release 1.1 (59ed052) is its first engineering
-change order: the members' VTs are charged without bias by a dither carry, so
-the low-latency member keeps to its share at every tick size, and 23 groups of
-spare cells are added, all on release 1.0's routed layout with no cell of it
-moved. Release 2.0 (c18c23b) is release 1.1's design laid out anew for the
-chip's next base-layer revision, as a drop-in replacement: it signs off from
-a clean checkout (SIGNOFF PASS, the release bars too, every own check) with
-the scan chains ordered by clock leaf, the layout stages timed as sign-off
-times them, every heap level in one part with level 7 beside its memory, the
-late gated clock branches mended in the tree stage, the spare groups placed
-whole with the design and every output driven by a cell that drives nothing
-inside the block, and it keeps release 1.1's outline, every pin's layer,
-shape, place and order, the supply pins, feed points, M7 straps and mean
-clock arrivals; its views read back within tolerance. One item stays open:
-222 of the 616 port figures of its timing models moved by more than 5 ps
-against release 1.1's (missed after four attempts; section What is closed
-and what is open). Release 2.1 (`2008590`) is release 2.0's first metal
-revision: one functional change made on release 2.0's routed layout with its
-spare cells alone, so that no base-layer mask is made again. Every release
-before it reads 0x41524C01 in the ID register, although release 1.1 changed
-how the members are charged, so software cannot tell them apart; from
-release 2.1 on, the ID's bits 7:0 hold the release, major in bits 7:4 and
-minor in bits 3:0, and release 2.1 reads 0x41524C21. The byte is built from
-spare cells so that a later metal revision can set it by moving ties (ARL
-specification, section Revision byte of the ID register). `main` builds
-release 2.0 and release 2.1 (`make signoff` signs off `arl`, release 2.0,
-and `arl_eco2`, release 2.1); `make release-1.0` and `make release-1.1`
-rebuild the earlier releases from their commits.
+There are five releases, each named by its commit. Release 3.0 (`8644992`)
+is the delivered one: release 2.1's function with three faults at its ports
+mended, laid out anew by the flow with release 2.1's outline, pins, pin order
+and supply pins, so that every mask is made again. A core reset of the least
+legal width now resets the block completely, whether the synchronizer samples
+it low at two `clk` edges or at one; the queue manager voids the first grant
+of a member that it takes after offering a drop of that member's head, so that
+no packet leaves on a grant charged for another length; and the slot event's
+row write floors the row as the scrubber would, so that events can no longer
+hold the scrubber on one row (ARL design review R37 to R39). ID reads
+0x41524C30. Release 2.1 (2008590) is release 2.0's first metal revision, the
+ID's revision byte built from spare cells (0x41524C21); release 2.0 (c18c23b)
+is release 1.1's design laid out anew as a drop-in replacement; release 1.1
+(59ed052) is release 1.0's first engineering change order, the dither carry
+of the members' VTs and 23 groups of spare cells; and release 1.0 (5bf9bbe)
+is the block as first signed off. `main` builds release 3.0, and `make
+signoff` signs it off; `make release-1.0` to `make release-2.1` rebuild the
+earlier releases from their commits. Release 2.1's change (`eco/`) and its
+sign-off configuration (`signoff/arl_eco2.toml`) stay in the tree outside
+the build and CI, and run at 2008590.
 
-![ARL placement by unit, release 2.1](doc/images/arl21_units.png)
+![ARL placement by unit, release 3.0](doc/images/arl30_units.png)
 
-*Release 2.1's final placement coloured by unit (`make eco-picture` in its
-release run of 2008590, drawn by scripts/unit_picture.py from the final DEF
-and netlist). Release 2.1 adds, removes and moves no cell of release 2.0:
-the four table banks stand as two facing pairs in the left half, the
-departure loop, event and grant units and the AXI slave along the bottom,
-heap level 1 at the foot of the left half, levels 2 to 5 above the banks,
-level 6 at the foot of the column beside the notch, and levels 7 to 10 with
-their memories in the arm under the queue manager's notch, level 7's
-registers in their region west of its memory. Each level stands in one part;
-40 of level 1's 207 registers stand up the column beside the notch. The
-spare groups are the grey dots. Release 2.0's picture is
+*Release 3.0's final placement coloured by unit (`make picture-units` in its
+release run of 8644992, drawn by scripts/unit_picture.py from the final DEF
+and netlist). The four table banks stand as two facing pairs in the left half, the departure loop, event and grant units and the AXI slave along the bottom, heap level 1 at the foot of the left half, levels 2 and 3 up the column beside the notch, 4 and 5 above the banks, and levels 6 to 10 in the arm with their memories, level 7's registers in their region west of its memory. Level 8's count registers stand above banks 0 and 1, about 150 um from its memory (section What is closed and what is open). Release 2.0's picture, which release 2.1 keeps, is
 `doc/images/arl_units.png`, release 1.1's `doc/images/arl_eco1_units.png`.*
 
-![The change of release 2.1 in metal](doc/images/arl21_change.png)
+## Release 3.0 (8644992): targets and results
 
-*Release 2.1's change (`make eco-picture`, the same run, drawn by
-eco/picture.tcl): the 33 nets that it routed again, highlighted over the
-cells and M1 to M3, from x = 38 to 93 um and y = 0 to 28 um. Group 1 stands
-beside the read-data register at the bottom (the select, bits 0, 1 and 5),
-group 6 at the top left (bits 3, 4 and 7) and group 7 at the top right (bits
-2 and 6); the long wires to groups 6 and 7 run on M2 and M3 alone.*
-
-## Release 2.1 (2008590): targets and results
-
-Release 2.1 is commit `2008590`: release 2.0's final layout, held to that of
-its release run by the DEF's checksum, with the ID register's revision byte
-built from spare cells of groups 1, 6 and 7 and its nets routed again on M2
-and M3, so that the masks made again are V1, M2, V2 and M3 (ARL
-specification, section Metal revision of release 2.1). `rtl/` and `tb/` stay
-release 2.0's; `eco/rtl.patch` and `eco/tb.patch` make release 2.1's RTL and
-bench in `build/eco2/src`. Its release run, from a clean clone of 2008590
-with an empty `build/` and an empty HOME: `make signoff THREADS=8` ended
-with SIGNOFF PASS of `arl` (29 checks) and of `arl_eco2` (30 checks, the
-frozen check among them) and all eight own checks passing on both layouts,
-`signoff run signoff/arl_eco2.toml --release` ended with SIGNOFF PASS (30
-checks), and every target below was run on that build; each figure below
-comes from it. The sign-off excerpts are in `runs/signoff/release21.txt`,
-`release21-arl.txt` and `release21-own-checks.txt`. The run record [Release
-2.1: the revision in metal only](runs/eco2.rst) gives the runs and their
-figures.
+Release 3.0 is commit `8644992`. Its release run, from a clean clone of that
+commit with an empty `build/` and an empty HOME: `make signoff THREADS=8`
+ended with SIGNOFF PASS of `arl` (29 checks) and all eight own checks
+passing, `signoff run signoff/arl.toml --release` ended with SIGNOFF PASS
+(29 checks), and every target below was run on that build; each figure
+below comes from it. The sign-off excerpts are in `runs/signoff/release30.txt`
+and `release30-own-checks.txt`. The run record
+[Release 3.0: three mends at the ports, laid out anew](runs/release30.rst)
+gives the faults, the runs and their figures.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| start (R36) | release 2.0's final DEF as its release run of c18c23b wrote it, by the recorded SHA-256 checksum; the change refuses to start otherwise | the start's DEF has release 2.0's release-run checksum (SHA-256 be94edda...609af4b8), and the check refuses a DEF one character off | `make eco-start` and `make test-eco-start`, 2008590 |
-| cells | none added, removed, moved or resized; spare cells only | none added, removed, moved or resized (0, 0, 0, 0); spares used: 18 spare cells: 10 of group 1, 5 of group 6 and 3 of group 7; the other 20 groups untouched | sign-off's goals of `arl_eco2` and `make eco-spares`, 2008590 |
-| masks (R32) | only V1, M2, V2 and M3 made again (M1's merged shapes unchanged): at most 33 nets routed again, none a clock net; the base layers, V3, M4 to M7 with their vias, the power straps, every clock net's wiring, the ports, pins, pin order and outline as release 2.0's | 33 nets routed again; held: ports, pins, pin order, outline, base layers, clock tree and V3, M4, V4, M5, V5, M6, V6 and M7 with 0 changes (14 of 14 items); GDS layer by layer: V1, M2, V2 and M3 differ and no other layer; M1's merged shapes are the same (refused with one box added on M4) | sign-off's frozen check and goals of `arl_eco2` against release 2.0's final layout, and `make eco-compare-gds`, 2008590 |
-| DRC windows of the change (R35) | every window that holds a new or removed shape drawn by the default draw or a further seed; no judged marker | 15 windows hold a new or removed shape: the default draw reached 11 of them and seeds 15 and 24 the other 4 (6,0, 7,0, 4,1 and 7,2); all three draws pass with no judged marker (the default draw's 83,467 markers in the rules that stock blocks break too are release 2.0's count); with the default draw alone the map fails | sign-off's DRC, further draws and `make eco-windows`, 2008590 |
-| equivalence | the final netlist equal to the patched RTL, synthesized as reference (equiv), and to the patched RTL (rtl) | equiv 6 of 6 items; rtl 7 of 7, the next states of all but 60 of 24,280 compare points proved, those 60 (`u_departure.tat_high[10]` among them, as in release 2.0) on 64 random runs of 20,000 cycles | release sign-off of `arl_eco2`, 2008590 |
-| trial of revision 0x22, not a release | 0x22 set on release 2.1's layout by moving ties alone; sign-off's frozen check against release 2.1 and its equivalence checks against an RTL of that value pass | 2 nets routed again (`eco2_high`, `spare_1_low`), no cell changed; frozen 14 of 14 against release 2.1 with 0 changes, equiv 6 of 6 and rtl 7 of 7 against the RTL of 0x22; slack 36 of 36 on the trial's layout (setup +78.1 ps, hold +14.7 ps) | `make eco-trial`, 2008590 |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +78.1 ps, TNS 0, both modes (TT +393.5, FF +487.1 ps), as release 2.0 | release sign-off of `arl_eco2`, 2008590 |
-| hold at SS and FF, both modes | at least 10 ps | +16.0 ps at SS, +14.7 ps (TT +18.7 ps) at FF | release sign-off of `arl_eco2`, 2008590 |
-| flow against sign-off (R30) | setup at SS within 5 ps, hold at FF within 2 ps | the final layout timed by the layout tool with its hand-off parasitics: +78.1 ps at SS and +15.0 ps at FF, against sign-off's +78.1 and +14.7 ps | netlist read-back of `make eco-readback` and release sign-off of `arl_eco2`, 2008590 |
-| mean register arrivals | as release 2.0's goals: within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF | `clk` 263.2 / 159.8 ps, `cfg_clk` 274.7 / 151.1 ps at SS / FF, within 0.01 ps of release 2.0's | release sign-off of `arl_eco2` (goals), 2008590 |
-| drop-in for release 2.0 | every functional port arc of the timing models within 1 ps of release 2.0's; abstracts equal pin for pin | every port arc within 0.1 ps at both corners (180 arcs a corner); abstracts equal: 182 of 182 signal pins, 2 of 2 supply pins, 289 obstruction shapes | `make eco-dropin` after `make readback` and `make eco-readback`, 2008590 |
-| static IR drop per rail | within 3% | VDD 1.88%, VSS 1.69% | release sign-off of `arl_eco2`, 2008590 |
-| power straps | within 30% of M6 and M7 tracks | M6 27.1%, M7 15.4% | own check, 2008590 |
-| SLVT share | at most 28% | 4.0% of 34,178 cells | own check, 2008590 |
-| shapes above M7 | none | none (38 layers in use) | own check, 2008590 |
-| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off of `arl_eco2` (bench), 2008590 |
-| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes; VT at most now_s + 2^20 - 1 | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes; the carry clamps | release sign-off of `arl_eco2` (bench), 2008590 |
-| coverage and mutants on release 2.1's bench | 90% of lines and branches, 85% and 70% of mutants | 100% of lines (637) and branches (341), three exclusions with reasons; mutants 30 of 30 (2 more proved equivalent) and 19 of 20 | release sign-off of `arl_eco2`, 2008590 |
-| hold buffers | at most 1,385 | 1,346, as release 2.0 | own check, 2008590 |
-| standard-cell power on the workload at TT, memories apart | no higher than release 1.1's 4.424 mW (release 2.0's target, kept); compared with release 2.0's 4.377 mW | 4.377 mW, 1.1% under release 1.1's figure from release 2.0's run record; 0.0008 mW (0.02%) over release 2.0's, from the 18 spares that now switch, so `scripts/cell_power.py`, which fails any rise over its reference, fails against release 2.0 | sign-off's power tables of both releases, 2008590 |
-| hand-off, read-back and pin-access trial | every view built in `build/eco2/handoff` and read back; every pin of the abstract reached | every view built; `make eco-readback` passes (port timing of the models within 5 ps of the block at both corners, abstract, GDS, stack set-up script, netlist with parasitics in three corner and mode runs); pin-access trial: 182 signal pins and 132 supply landings reached, no violation at a pin, and a buried pin refused | `make eco-handoff`, `make eco-readback` and `make eco-pin-access`, 2008590 |
+| the three faults (R37 to R39) | each new run of the bench passes, and fails before its mend | reset_width, grant_charge and scrub_hold pass in the bench (16 of 16 items, 46 s); `make test-bench-before`: reset_width and scrub_hold fail on release 2.1's RTL, grant_charge under release 2.1's queue manager rule, each with its own message | release sign-off (bench) and `make test-bench-before`, 8644992 |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | at least +30 ps | +72.1 ps, TNS 0, both modes (TT +387.2, FF +467.5 ps) | release sign-off, 8644992 |
+| hold at SS and FF, both modes | at least 10 ps | +15.0 ps at FF (TT +22.7, SS +29.6 ps) | release sign-off, 8644992 |
+| mean register arrivals | within 5 ps of release 1.1's 261.4 / 271.8 ps at SS and 159.2 / 154.3 ps at FF (release 2.0's goals, kept) | `clk` 259.1 / 157.5 ps, `cfg_clk` 272.8 / 151.1 ps at SS / FF | release sign-off (goals), 8644992 |
+| clock skew, insertion and balance | skew within 5% of the period, insertion within 25%, the two trees within 25 ps | worst skew 36.4 ps (limit 58.8), worst insertion 281.6 ps (limit 294.1), balance 10.6 ps | own check, 8644992 |
+| drop-in for release 2.1 | outline, ports, pins and pin order as release 2.1's; abstracts equal pin for pin | frozen 4 of 4 against release 2.1's final DEF; abstracts equal: 182 of 182 signal pins, 2 of 2 supply pins | `make dropin` after `make release-2.1-views`, 8644992 |
+| port timing against release 2.1 | every functional port figure within 5 ps | missed: 196 of the 616 figures moved by more than 5 ps (141 at SS, 55 at FF), the largest `gnt_member[6]`'s clock to output at SS, 614.6 to 487.3 ps; open, `tb/pending` | `make dropin`, 8644992 |
+| static IR drop per rail | within 3% | VDD 2.51%, VSS 1.59% | release sign-off, 8644992 |
+| utilization of the L | 48% +- 0.5 | 47.88% | own check, 8644992 |
+| power straps | within 30% of M6 and M7 tracks | M6 27.1%, M7 15.4% | own check, 8644992 |
+| SLVT share | at most 28% | 4.0% of 33,781 cells | own check, 8644992 |
+| shapes above M7 | none | none (38 layers in use) | own check, 8644992 |
+| scan shift | every chain gives its pattern back | 8 chains of 120, 1,075 or 1,076 flops, 1,140 cycles at 100 MHz | own check, 8644992 |
+| departure loop | at most 8 cycles | 8.00 cycles per departure | release sign-off (bench), 8644992 |
+| member_share and charge_carry | LL within 2% of 7,272.7 and 919.5 departures, aggregate within 1%, LL within 2% of half the bytes | 7,279 of 14,545, 920 of 1,839, 50.08% of the bytes | release sign-off (bench), 8644992 |
+| coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% of lines (642) and branches (346), three exclusions with reasons; mutants 30 of 30 (2 more proved equivalent), control mutants 19 of 20 | release sign-off, 8644992 |
+| equivalence | final netlist equal to the synthesized one (equiv) and to the RTL (rtl) | equiv 6 of 6; rtl 7 of 7, the next states of all but 60 of 24,277 compare points proved, those 60 (`u_departure.tat_high[10]` among them) on 64 random runs of 20,000 cycles | release sign-off, 8644992 |
+| hold buffers | at most 1,385 | 1,115 | own check, 8644992 |
+| standard-cell power on the workload at TT, memories apart | no higher than release 2.1's 4.377 mW (its run record) | 4.374 mW; the block 64.06 mW | sign-off's power table and `scripts/cell_power.py`, 8644992 |
+| DRC | no judged marker in the drawn windows | 0 in the default draw and four more (seeds 4, 15, 24, 28), all passing (their windows were not mapped in this run) | release sign-off and further draws, 8644992 |
+| hand-off, read-back and pin-access trial | every view built and read back; every pin of the abstract reached | every view built; `make readback` passes (port timing of the models within 5 ps of the block at both corners, abstract, GDS, stack set-up script, netlist with parasitics in three corner and mode runs); pin-access trial: 182 signal pins and 132 supply landings reached | `make handoff`, `make readback`, `make pin-access`, 8644992 |
 
 ## Earlier releases
+
+Release 2.1 is commit 2008590: release 2.0's final layout, held to that of
+its release run by the DEF's checksum, with the ID register's revision byte
+built from spare cells of groups 1, 6 and 7 and its nets routed again on M2
+and M3, so that the masks made again were V1, M2, V2 and M3. At that commit
+`make signoff` signs off release 2.0 (`arl`) and release 2.1 (`arl_eco2`).
+From a clean clone of it both ended with SIGNOFF PASS (29 and 30 checks, the
+frozen check among them) with all eight own checks on both layouts, the
+release bars passed (30 checks), the trial of revision 0x22 passed, every
+view was read back and the drop-in checks against release 2.0 passed (every
+port arc within 0.1 ps, abstracts equal pin for pin). Setup was +78.1 ps at
+SS and hold +14.7 ps at FF. Its known weaknesses stay those of its layout:
+the two cut nets keep their old wire as dead ends on their drivers (18
+dead-end points), the select's paths to the six bits that tie to 0 are
+untimed, `rsp_rdata[2]`'s setup slack at SS fell from 248.0 to 107.6 ps, and
+its standard cells draw 0.0008 mW more than release 2.0's. The run record
+[Release 2.1: the revision in metal only](runs/eco2.rst) holds its targets,
+results and runs.
 
 Release 2.0 is commit c18c23b. From a clean checkout of that commit a whole
 `make signoff` ended with SIGNOFF PASS (29 checks) and all eight own checks
 passing, the release bars passed with the same checks, every view read
 back, and the drop-in checks against release 1.1's rebuild passed for the
 outline, ports, pins, pin order and abstracts and failed for the port
-timing, which stays open (section What is closed and what is open). The run
-record [Release 2.0 sign-off](runs/release20-signoff.rst) holds its targets
+timing (222 of the 616 figures moved by more than 5 ps). The run record
+[Release 2.0 sign-off](runs/release20-signoff.rst) holds its targets
 and results and the history of its three earlier layouts, and
 [Release 2.0: the layout done again](runs/relayout20.rst) its layout runs.
 
-Release 1.1 is commit 59ed052, and `make release-1.1` rebuilds it. From a
-clean checkout of that commit a whole `make signoff` ended with SIGNOFF PASS
-for release 1.0 (29 checks) and release 1.1 (30, the frozen start included)
-and every own check passing on both layouts, the release bars passed, and
-release 1.1's views read back. The run record
-[Release 1.1 sign-off](runs/release11-signoff.rst) holds its targets and
-results, and [First ECO: the LL member's share](runs/eco1.rst) the change.
+Release 1.1 is commit 59ed052. From a clean checkout of that commit a whole
+`make signoff` ended with SIGNOFF PASS for release 1.0 (29 checks) and
+release 1.1 (30, the frozen start included) and every own check passing on
+both layouts, the release bars passed, and release 1.1's views read back.
+The run record [Release 1.1 sign-off](runs/release11-signoff.rst) holds its
+targets and results, and [First ECO: the LL member's share](runs/eco1.rst)
+the change.
 
-Release 1.0 is commit 5bf9bbe, tagged `v1.0`, and `make release-1.0`
-rebuilds it; release 1.1 starts from its final database. From a clean
-checkout of that commit a whole `make signoff` ended with SIGNOFF PASS (29
-checks) and every own check passing, the release bars passed, and every
-hand-off view was built and read back. The run record
+Release 1.0 is commit 5bf9bbe, tagged `v1.0`; release 1.1 starts from its
+final database. From a clean checkout of that commit a whole `make signoff`
+ended with SIGNOFF PASS (29 checks) and every own check passing, the release
+bars passed, and every hand-off view was built and read back. The run record
 [Release 1.0 sign-off](runs/release-signoff.rst) holds its figures, and
 [Further draws of the sampled checks](runs/review-draws.rst) its further DRC
 and mutant draws.
@@ -139,29 +123,39 @@ and mutant draws.
 The ARL is one flat level: nothing is hardened separately, so flat timing
 across a hierarchy does not apply. On `main` the sign-off configuration
 `signoff/arl.toml`, with the locked limits of the specification, covers
-release 2.0, `signoff/arl_dropin.toml` adds the frozen check of release
-2.0's pins against release 1.1's layout, and `signoff/arl_eco2.toml` covers
-release 2.1, with its frozen check against release 2.0's final layout; all
-three read the block's shared settings from `signoff/arl_block.toml`.
-Release 1.1's own configuration (`signoff/arl_eco1.toml`) stays at its
-commit.
+release 3.0, and `signoff/arl_dropin.toml` adds the frozen check of its
+ports, pins, pin order and outline against release 2.1's layout; both read
+the block's shared settings from `signoff/arl_block.toml`.
+`signoff/arl_eco2.toml` is release 2.1's and runs at its commit, and release
+1.1's own configuration (`signoff/arl_eco1.toml`) stays at its commit.
 
 **RTL freeze.** The RTL was frozen at commit 7225888, which fixed the outline
 (die box 221.94 x 147.96 um, core L 23,834.4 um2); the outline is a setting
-of the flow since then. The RTL changed twice after the freeze. Commit
+of the flow since then. The RTL changed four times after the freeze. Commit
 9bea4eb took in three cases of a second review of the plan (design review
 R14, R15 and R17): `now` keeps running while the queue manager holds grants
 back, a new event input `evt_after_grant` keeps the lateness allowance across
 a reinsertion, and an event is judged stale from its first offer. Commit
 b114d8a took in two cases of a third review (R18 and R20): the TAT keeps a
 7-bit fraction of its charges, and an event that keeps a leaving head in the
-heap re-keys it as an insertion would. Release 2.1's one change, the ID
-value, stands in `eco/rtl.patch`, which is applied to a copy, and leaves
-`rtl/` as it is.
+heap re-keys it as an insertion would. Release 1.1 added the dither carry of
+the members' VTs (folded into `rtl/` for release 2.0). Commit c062f0a, release
+3.0's, took in R37 and R39: the event port's ready stays low through the
+whole reset window, the AXI slave takes the core's early reset held one
+`clk` cycle longer, the slot event's row write floors the row and the
+scrubber steps past it, and ID reads 0x41524C30. R38 changed the queue
+manager's rule and the bench, not the RTL.
 
 ## What is closed and what is open
 
 Closed:
+- Release 3.0 (8644992): SIGNOFF PASS (29 checks) and every own check from a
+  clean clone, the release bars, the views built and read back, the
+  pin-access trial, and the drop-in checks of outline, ports, pins, pin order
+  and abstracts against release 2.1; the three faults of release 2.1 at its
+  ports mended (design review R37 to R39), each with a run of the bench that
+  fails before its mend; the supply-cut pass's gap between arrays kept where
+  a mirrored flop meets another array.
 - Release 2.1 (2008590): SIGNOFF PASS of `arl` and `arl_eco2` and every own
   check on both layouts from one clean checkout, the release bars of
   `arl_eco2`, the trial of revision 0x22, the views built and read back, the
@@ -209,12 +203,12 @@ Closed:
 - Release 1.0 (commit 5bf9bbe, tag `v1.0`): SIGNOFF PASS and every own check
   from a clean checkout, the release bars, every hand-off view built and read
   back (section Earlier releases).
-- The specification (revision 7, release 2.1's), the interface, the
+- The specification (revision 8, release 3.0's), the interface, the
   integration notes and the design review table (`doc/`), with the later
-  reviews' cases (R14 to R36), each with its run.
+  reviews' cases (R14 to R39), each with its run.
 - The whole RTL at full size (`rtl/`, `FLOP_LEVELS` = 6; 5 also builds) and the
   slot-accurate reference model with the self-checking testbench (`tb/`,
-  locked): the runs of the run list, BENCH PASS, with the queue manager
+  locked, with `bench/tb.patch` for release 3.0): the runs of the run list, BENCH PASS, with the queue manager
   checking every packet it sends against the length charged; coverage,
   mutants and gate-level simulation pass in sign-off.
 - The four-state reset check (`make xcheck`) and its failing case.
@@ -231,6 +225,28 @@ Closed:
   (`make pin-access`).
 
 Open and known weaknesses:
+- Release 3.0's port timing against release 2.1: 196 of the 616 functional
+  port figures moved by more than 5 ps (141 at SS, 55 at FF), the largest
+  `gnt_member[6]`'s clock to output at SS, 614.6 to 487.3 ps. The layout is
+  new, so the chip must time release 3.0 with its own models; the item is the
+  project's row `dropin:port_timing` in `tb/pending`.
+- In release 3.0's layout 404 of heap level 8's 593 registers, its 384 count
+  registers among them, stand above table banks 0 and 1, about 150 um from
+  its memory, as level 7's did in releases 1.0 and 1.1; the gap between the
+  memories of levels 7 and 8 cannot hold a region for them, so none was
+  tried. Timing meets its margins.
+- The scrubber's bound of one wait a row rests on two table window accesses
+  being at least two slots apart; no run drives back-to-back window accesses
+  at the scrubber's row.
+- The bench's queue manager takes a grant that comes after it decided a drop
+  but before it offered it as standing for the head last reported, and its
+  drop flags survive a core reset; reset_width requires the event's
+  handshake at exactly edge a+8,240.
+- The VDD drop of 2.51% sits on a 7.2 um rail piece fed by one array beside
+  the heap arm's memory clock buffers; it passes and was left as it is.
+- The further DRC draws of release 3.0 (seeds 4, 15, 24, 28) passed, but
+  their windows were not mapped, so which of the L's windows they reached is
+  not recorded.
 - Release 2.1 (`2008590`): nothing of its targets is open. Known and left
   as they are: the two cut nets keep their old wire as dead ends on their
   drivers, with its M4 part (18 dead-end points in the router's check), so
@@ -358,8 +374,6 @@ Open and known weaknesses:
   in for the chip's vias onto the M7 straps.
 - The DRC deck samples windows: release 2.0's five draws cover 146 of the 268 windows of the L (its first layout's 147), release 1.0's nine 170 and release 1.1's five 144. The windows over the memories
   were never drawn by any seed.
-- The bench's queue manager decides whether a grant is void from the packet
-  numbers that the reference model records; a real one keeps its own.
 - The router's own check marks the 41 queue-manager pins on the notch's
   edges against the outside of the L (82 markers); sign-off's routing and DRC
   checks pass there.
@@ -391,8 +405,14 @@ The test command, which CI runs through `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the lock, design, bench, coverage and mutants checks through the
-sign-off command, the four-state reset check, synthesis, the layout through
+It makes the bench in its copy (`make bench-source`: `tb/` is locked, so
+`bench/tb.patch` makes release 3.0's bench in `build/src`), runs the lock,
+design, bench, coverage and mutants checks through the sign-off command, the
+four-state reset check, the new runs of the bench before their mend (`make
+test-bench-before`: reset_width and scrub_hold on release 2.1's RTL, which
+`bench/rtl21.patch` makes from `rtl/`, and grant_charge under release 2.1's
+rule for the queue manager, each required to fail with its own message),
+synthesis, the layout through
 placement and global route with the floorplan checks (each seen to fail on a
 bad input), the equivalence of the synthesized netlist with the RTL and of the
 placed netlist with the synthesized one, and the early sign-off of the placed
@@ -400,7 +420,9 @@ layout, in about 30 minutes on 8 threads.
 
 Other targets: `make synth`, `make place`, `make picture`, `make equivalence`,
 `make bench` (all runs in the simulator), `make xcheck`,
-`make signoff-function`. Results go to `build/`, which starts empty.
+`make signoff-function`, and `make rtl21-patch`, which writes
+`bench/rtl21.patch` (committed, generated from release 2.1's commit).
+Results go to `build/`, which starts empty.
 
 The layout goes on from placement with `make chains`, `make cts`,
 `make route`, `make eco` and `make gds`, which writes `build/pnr/6_final.def`,
@@ -409,16 +431,17 @@ changes. `make views` writes the abstract, the timing models and the
 constraints of the final layout, and `make handoff` gathers every view that
 the chip takes in `build/handoff` (the integration notes, section Views).
 `make signoff` builds all of it and runs the whole sign-off and the own checks
-(`make own-checks`, `make test-own-checks`), first of release 2.0 (`arl`)
-and then of release 2.1 (`arl_eco2`). `make readback` then reads every
+(`make own-checks`, `make test-own-checks`) of release 3.0 (`arl`). `make
+readback` then reads every
 hand-off view back as the chip would (`make test-readback` shows each
 read-back failing on a bad view); every read-back runs, and the target fails
 at the end if any of them failed. `make pin-access` routes to every pin of
 the hand-off abstract from outside the L in a test top and lands the supply on
 the M7 straps at the feed points (`make test-pin-access`).
 
-The drop-in checks against release 1.1 need its rebuild (`make release-1.1`,
-then `make eco-readback` in `build/release-1.1/src`): `make dropin` runs
+The drop-in checks against release 2.1 need its views (`make
+release-2.1-views`, which builds them at 2008590 in `build/release-2.1/src`
+and reads them back there): `make dropin` runs
 sign-off's frozen check of the ports, pins, pin order and outline
 (`signoff/arl_dropin.toml`, with `--only frozen`), compares the two abstracts
 pin by pin (`make compare-abstracts`) and every functional port arc of the two
@@ -436,31 +459,17 @@ places and clock latencies), and `make release11-ports` writes
 `flow/release11_ports.tsv`, release 1.1's port timing; both are committed and
 generated from release 1.1's rebuild.
 
-Release 2.1's change (`eco/eco.mk`) builds in `build/eco2`. `make eco-start`
-holds its start, release 2.0's final DEF, to the checksum of release 2.0's
-release run (`make test-eco-start` shows it refusing a DEF that differs by
-one character); `make eco-source` and `make eco-synth` make the patched RTL
-and bench and synthesize the RTL as the reference for equivalence, and `make
-eco-id-test` shows the patched bench failing on release 2.0's RTL. `make
-eco-layout` connects the spare cells, cuts the two nets of the cut list,
-routes the changed nets alone with every other net held, splices their
-wiring into the start's DEF and writes the final database, netlist and GDS.
-`make eco-handoff`, `make eco-readback` and `make eco-pin-access` build,
-read back and try release 2.1's views in `build/eco2/handoff`; `make
-eco-dropin` compares its abstract pin for pin and its port timing, within
-1 ps, with release 2.0's; `make eco-compare-gds` compares the two releases'
-GDS files layer by layer, where only V1, M2, V2 and M3 may differ (`make
-test-eco-compare-gds` shows it refusing a box added on M4); `make
-eco-windows` lists the DRC windows that hold a new or removed shape and the
-draws that reached them; `make eco-spares` lists the spare groups with the
-spares used; and `make eco-trial` sets revision 0x22 on release 2.1's
-layout as a trial, not a release.
+Release 2.1's change stays in `eco/` with its sign-off configuration
+`signoff/arl_eco2.toml`, outside the build and CI: its targets (`make
+eco-layout`, `make eco-signoff`, `make eco-dropin`, `make eco-trial` and the
+others) run at its commit, 2008590, where the top Makefile includes
+`eco/eco.mk` and `rtl/` is release 2.0's.
 
-`make release-1.0` and `make release-1.1` export the commit of that release
-under `build/release-N/src` and run its own `make signoff` there, which
-rebuilds the release from its committed files and signs it off (release
-1.1's rebuilds release 1.0 first, as its ECO starts from it). Each takes one
-to two hours on 8 threads.
+`make release-1.0`, `make release-1.1`, `make release-2.0` and `make
+release-2.1` export the commit of that release under `build/release-N/src`
+and run its own `make signoff` there, which rebuilds the release from its
+committed files and signs it off (release 1.1's rebuilds release 1.0 first,
+as its ECO starts from it, and release 2.1's signs off release 2.0 first).
 
 ## Tools
 
@@ -480,14 +489,15 @@ the kit; `make platform` derives the seven-layer stack from it into `build/`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file (release 2.0's, which is release 1.1's, with the dither) |
-| `tb/` | testbench, reference model, own macro models (locked), and the pending list of open items (`tb/pending`) |
+| `rtl/` | the RTL of release 3.0, one module per file |
+| `tb/` | testbench, reference model and own macro models, locked as release 2.0 left them, and the pending list of open items (`tb/pending`) |
+| `bench/` | release 3.0's bench as a patch on `tb/` (`tb.patch`), and `rtl21.patch`, generated, which turns `rtl/` into release 2.1's RTL for the runs before their mend |
 | `tests/` | the four-state reset check, the bad inputs of the own checks and of the GDS layer comparison, and the ECO stage's floor trial |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | stack set-up script, the layout stages with their settings, the scan order by clock leaf, the supply-cut pass, the generated layer RC and the generated tables kept from release 1.1 (pins, port registers, port timing) |
-| `scripts/` | own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), release 1.1's port table, the spare listing, cells by kind, standard-cell power, and for release 2.1 the GDS layer comparison and the change's DRC windows |
-| `eco/` | release 2.1's change: patches, revision mapping, cut list, scratch routing, splice, final stage |
+| `scripts/` | the copy's design paths, own checks (floorplan, congestion map, utilization, straps, SLVT share, GDS layers, clock tree, scan shift, port logic, hold buffers), the DRC window map, read-backs, the pin-access top, the layer RC fit, the drop-in comparisons (abstracts, port timing), release 1.1's port table, the spare listing, cells by kind, standard-cell power, and for release 2.1 the GDS layer comparison and the change's DRC windows |
+| `eco/` | release 2.1's change, run at its commit: patches, revision mapping, cut list, scratch routing, splice, final stage |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | the block's sign-off configuration, the drop-in configuration, release 2.1's configuration (`arl_eco2`), their shared settings and the specification's limits |
+| `signoff/` | the block's sign-off configuration, the drop-in configuration against release 2.1, release 2.1's own configuration (`arl_eco2`, run at its commit), their shared settings and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
